@@ -1,0 +1,210 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan and who worked concrete cases through it. Each
+fault below was shown with its failing case, and the plan was fixed before
+the RTL was written. The figures are hand calculations from the kit's
+views. A second review then worked bursts through the plan's signal
+processing and slot handling. Its five cases held for the plan and are
+listed as S1 to S5 with the way the design handles them.
+
+Test runs are named by their testbench argument. Assertions run in every
+testbench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Channel B closed its window half a slot after channel A. Both
+       channels follow the same UTC slot grid, so B's window held whole
+       messages only for delays of 716 to 1,190 samples, far beyond the
+       100 to 472 samples seen from orbit, and B would decode nothing.
+     - serious
+     - Both channels close together at a phase against the slot grid set
+       by software, 165 to 267 samples, with 165 after reset.
+     - ``+test=delays``, with bursts at the shortest and longest delays on
+       both channels in one slot.
+   * - R2
+     - Sixteen rounds with both windows closed together take 1,572,864
+       cycles, longer than the 1,177,600 cycles after which the ring starts
+       to overwrite the window. No schedule inside a 2,048-sample ring
+       avoids it.
+     - serious
+     - Each pass starts at the oldest sample that stays safe, no lane
+       reads an overwritten sample, LOST counts the skipped samples, and
+       a round that finds nothing new ends its channel's search. About 170
+       samples are lost in the last round at full load, a stated limit.
+     - Bench assertion that no lane reads an overwritten sample.
+       ``+test=workload`` checks LOST against the model.
+   * - R3
+     - With one subtract pointer per channel the lanes could read samples
+       of a burst still waiting for cancellation when a later burst was
+       cancelled first.
+     - serious
+     - Rounds alternate between the channels and the canceller works only
+       on the channel that the lanes are not searching. A channel's next
+       round waits for its cancellation.
+     - ``+test=collision``, with bursts decoded out of start order. Bench
+       assertion that the lanes never read a channel with cancellation
+       pending.
+   * - R4
+     - A channelizer write ranked above the canceller pushed the
+       canceller's write to edge t + 4, past the 4-cycle
+       read-subtract-write, about once a workload run.
+     - serious
+     - Bank order is canceller write, channelizer write (two-entry
+       buffer), canceller read, lane broadcast.
+     - Bench assertion that every read-subtract-write ends within 4
+       cycles, in ``+test=collision`` and ``+test=workload`` with
+       channelizer writes during cancellation.
+   * - R5
+     - Most of the workload's activity came from rounds without
+       cancellation writes, so the IR check would rest on less than full
+       load.
+     - minor
+     - Sign-off power is taken from the interval in which the canceller
+       writes while every lane searches.
+     - Sign-off power and IR over that interval of ``+test=workload``.
+   * - R6
+     - The tap mode stopped ``clk`` and ``s_axi_aclk`` by case analysis,
+       which left every core register without a clock in that mode.
+     - serious
+     - Every mode creates all three clocks. Operation with only TCK
+       running is shown in simulation.
+     - Sign-off timing in the tap mode. ``+test=tap_noclk`` reads IDCODE,
+       BYPASS and the MBIST status with ``clk`` stopped.
+   * - R7
+     - MBIST could raise A_BIST_EN during a lane prefetch or canceller
+       write, which the macro datasheet forbids, and left the FIFO
+       counting overwritten words.
+     - serious
+     - ``bist_active`` holds enables and grants low from two cycles before
+       to two cycles after each A_BIST_EN change, a run is accepted only
+       with the receiver disabled and idle, and the end of a run empties the
+       FIFO.
+     - Bench assertion of the datasheet rule on every macro.
+       ``+test=mbist`` requests a run in mid-traffic.
+   * - R8
+     - ``scan_en`` was held by case analysis in every mode, so the net that
+       reaches every scan flop, clock gate and memory-enable gate was never
+       timed.
+     - serious
+     - The shift mode holds only ``scan_mode`` and gives ``scan_en`` a
+       16 ns input delay against the 40 ns shift clock.
+     - Sign-off timing in the shift mode.
+   * - R9
+     - The TAP could set the MBIST start during a core reset, and March C-
+       then began as soon as the reset ended.
+     - serious
+     - The TAP sees the core reset through a synchronizer, ignores MBIST
+       control updates and reports the reset. A start left set across a
+       core reset starts no run.
+     - ``+test=mbist`` (start during a core reset) and ``+test=resets``
+       (core reset alone during a run).
+   * - R10
+     - Case analysis on the macros' A_BIST_EN pins matched no timing arc,
+       so the mbist mode timed the same paths as func.
+     - minor
+     - Case analysis is set on the sequencer's ``bist_active`` register
+       output.
+     - Sign-off exceptions and timing in the mbist mode.
+   * - R11
+     - March C- on all twelve macros at once draws about 66 mW in the
+       macros, above the functional full load that the grid is sized for.
+     - serious
+     - Two groups of six, about 10,300 cycles in all, under 20,000.
+     - The project's MBIST netlist simulation (cycle count) and its power
+       estimate of the run against full load.
+   * - R12
+     - Clocking the macros 0.3 ns early inside the 0.6 ns skew limit left
+       0.3 ns for a register spread of about 0.35 ns, to save about
+       1,800 um2 of hold cells.
+     - serious
+     - No pre-skew. About 990 macro input pins get one delay cell each,
+       about 2.3% of the cell area.
+     - The project's skew and hold-buffer scripts.
+   * - R13
+     - The shift clock is on the core pin, but the AXI segments of the
+       chains need ``s_axi_aclk`` to toggle as well.
+     - serious
+     - None in the RTL. The tester drives ``s_axi_aclk`` in phase with
+       ``clk`` at 25 MHz during shift, lockup latches absorb the skew
+       between the trees, and the tester description states it.
+     - The project's scan shift simulation with both clocks driven.
+       Sign-off timing in the shift and capture modes.
+   * - R14
+     - A 1.2 ns trunk and a 1.8 ns tree reached the 3.0 ns insertion limit
+       before the 5% late derate, 3.15 ns derated.
+     - minor
+     - Trunk at most 1.0 ns, tree at most 1.8 ns, 2.94 ns derated, and the
+       limit is checked with the derate.
+     - The project's insertion script with the derate applied.
+   * - R15
+     - An AXI reset just before a ``clk`` edge cleared the request,
+       address and data flops inside the core's capture window, so a
+       half-cleared address could write a wrong register. A core reset
+       did the same to the acknowledge and read data. Neither timing nor
+       the crossing check covers these reset arcs.
+     - minor
+     - The handshake registers that the other domain reads are cleared
+       synchronously on their own clock after their reset synchronizer.
+     - ``+test=resets`` asserts each reset alone in the cycle of a register
+       access. Bench assertion that no register changes except by a
+       completed access.
+   * - R16
+     - The sizing rule would pick five lanes if four synthesize at the
+       planned 29,000 cells, or three if four exceed about 32,700.
+     - minor
+     - None. The requirements accept three to five lanes and a lane serves
+       the function. The throughput goal needs four or more, and five is
+       taken only if it is nearer the planned size.
+     - Cell count at the first synthesis, recorded in the run records.
+       ``+test=workload`` measures the throughput.
+   * - S1
+     - A lane cannot follow the carrier phase left by the Doppler grid. A
+       burst 116 Hz from the nearest grid point turns 2.5 times over its
+       21.2 ms, and coherent four-state metrics then make bit errors.
+     - held for the plan
+     - The lanes use differential branch metrics, which see at most 17
+       degrees of rotation a symbol at half the grid step.
+     - ``+test=off_grid``, with bursts midway between Doppler hypotheses.
+       ``+test=single_a`` and ``+test=single_b``.
+   * - S2
+     - One complex amplitude per burst cancels almost nothing when the
+       Doppler is off the grid, since sinc^2(2.46) is 1.6%.
+     - held for the plan
+     - The canceller measures the residual Doppler and corrects the
+       regeneration before it estimates the amplitude.
+     - ``+test=collision``, with off-grid bursts where the weaker one is
+       decoded only after cancellation.
+   * - S3
+     - Late cancellation corrupts new samples of the next window. Round B7
+       ends 598 samples after the close, so old training is subtracted
+       from new samples, and a channelizer write between a read and its
+       write is lost.
+     - held for the plan
+     - The canceller skips every sample below ``safe_index``, which counts
+       buffered channelizer writes.
+     - Bench assertion that the canceller never writes below
+       ``safe_index``. ``+test=workload``.
+   * - S4
+     - The block had no way to learn where the UTC slot starts.
+     - held for the plan
+     - SAMPLE_COUNT and SLOT_REF give the grid, and no window opens after
+       a reset until SLOT_REF is written.
+     - ``+test=regs`` and ``+test=delays``.
+   * - S5
+     - Decoded bursts had no storage between their pass and their
+       cancellation.
+     - held for the plan
+     - Records in the spare words of the delay-line macro, eight per
+       channel. A burst without a free record is reported, marked as not
+       cancelled, and recorded when it is decoded again.
+     - ``+test=workload``, with more than eight bursts on a channel.

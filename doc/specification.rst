@@ -1,0 +1,758 @@
+Specification
+=============
+
+Eigg-AISRX is a flat block in IHP SG13G2 that receives both AIS channels
+from the payload DDC, searches each channel's snapshot with parallel
+Viterbi hypothesis lanes, cancels every burst that passes its CRC and
+searches again. It runs at 115 MHz, holds twelve SRAM macros and about
+31,000 standard cells, and is implemented in OpenROAD-flow-scripts with
+the project's own floorplan, power-grid, clock and repair scripts. The
+block has one level, ``aisrx``, which is also the name of its top module.
+Its ports and registers are specified in the interface chapter.
+
+Data flow
+---------
+
+Complex samples arrive at 200 ksps, one valid cycle in 575 on average. The
+channelizer splits them into channel A (161.975 MHz, bin 7) and channel B
+(162.025 MHz, bin 1) at 50 ksps each and writes both into the snapshot
+rings. Once a slot the scheduler closes a window of 1,536 samples on both
+channels at once, at a phase against the UTC slot grid that software sets.
+It then runs up to eight rounds on each channel. In a round the lanes
+search 32 hypotheses of Doppler offset and timing phase, the
+post-processor decodes the survivors and writes good messages to the
+FIFO, and the canceller subtracts each decoded burst from the snapshot
+before that channel's next round reads it. Software reads the messages and
+the registers over AXI4-Lite.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 58 12 14
+
+   * - Unit
+     - Function
+     - Memories
+     - Planned cells
+   * - ``lane`` (LANES)
+     - Derotation by the hypothesis NCO, Laurent C0 matched filter, symbol
+       strobe at the hypothesis timing phase, differential branch metrics,
+       four-state Viterbi with a one-cycle ACS loop.
+     - none
+     - 3,400 each
+   * - ``channelizer``
+     - Eight-path polyphase filter with twelve taps a path, one shared
+       multiplier, 8-point DFT, bins 1 and 7 out at 50 ksps.
+     - delay line
+     - 4,100
+   * - ``snapshot``
+     - Two rings of 2,048 samples, bank arbiter, lane broadcast, capture
+       registers beside each bank.
+     - eight snapshot banks
+     - in the canceller and control
+   * - ``canceller``
+     - Regeneration of a decoded burst, residual Doppler estimate, complex
+       amplitude estimate, read-subtract-write of the snapshot.
+     - none
+     - 4,000
+   * - ``record_store``
+     - Burst records in the spare words of the delay-line memory.
+     - delay line (shared)
+     - in the canceller
+   * - ``postproc``
+     - Survivor packing, traceback, NRZI decoding, flag search,
+       destuffing, CRC-16, duplicate removal, message assembly.
+     - survivor 0 and 1
+     - 5,300 with the next four
+   * - ``scheduler``
+     - Window timing, round and pass dispatch, lane and canceller
+       sequencing, lost-sample count, window-done event.
+     - none
+     -
+   * - ``msg_fifo``
+     - Controller of the 512-word message FIFO.
+     - FIFO
+     -
+   * - ``regs``
+     - Configuration and status registers on the core clock.
+     - none
+     -
+   * - ``axi_slave``
+     - AXI4-Lite slave on ``s_axi_aclk`` and the ``irq`` register.
+     - none
+     -
+   * - ``mbist``
+     - March C- sequencer and one collar per memory.
+     - none
+     - 2,100 with the TAP
+   * - ``tap``
+     - IEEE Std 1149.1 TAP with IDCODE, BYPASS and the MBIST registers.
+     - none
+     -
+
+The planned total is about 29,000 cells against a budget of 31,000.
+LANES is the sizing parameter, 3 to 5 and planned at 4. It is set after
+the first synthesis to come nearest 31,000 cells, counting all logic but
+not the macros, and the throughput goal below rules out three lanes.
+Every SRAM, clock gate, synchronizer and lockup latch sits behind a
+wrapper module. Every unit sees a memory as a port with enable, write
+enable, read enable, address, write data and read data. A read presented
+in cycle c returns its data in cycle c + 2 from a capture register placed
+beside the macro, and a write presented in cycle c is done at the edge that
+ends cycle c.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 12 14 20
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Size (um)
+     - Clients
+   * - delay line
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 256 x 32
+     - 416.64 x 118.78
+     - channelizer, record store
+   * - snapshot A0 to A3, B0 to B3
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 512 x 32
+     - 416.64 x 191.34
+     - channelizer, lanes, canceller
+   * - survivor 0 and 1
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - 512 x 16
+     - 236.80 x 191.34
+     - lanes, post-processor
+   * - message FIFO
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 512 x 32
+     - 416.64 x 191.34
+     - post-processor, AXI reads
+
+The twelve macros cover 857,600 um2. Writes are always whole words, so
+every bit-mask input is tied high. A_DLY is tied high as the macro
+datasheet recommends. Memory enables are held low while ``scan_en`` is high
+and while ``bist_active`` is high.
+
+Address maps
+~~~~~~~~~~~~
+
+Sample n of a channel lives in bank n mod 4 of that channel at word
+(n div 4) mod 512, so consecutive samples fall in different banks. A
+snapshot word holds I in bits 31:16 and Q in bits 15:0.
+
+The delay-line memory holds the channelizer's last 96 input samples in
+words 0 to 95 as a circular buffer, in the same format. Words
+96 to 255 hold sixteen burst records of ten words, record r at word
+96 + 10 r, with records 0 to 7 for channel A and 8 to 15 for channel B.
+
+A survivor buffer holds the decisions of one pass. A window holds 295
+symbols (1,536 samples at 5.208 samples a symbol) and each lane gives four
+decision bits a symbol, one per trellis state. Decision k x LANES + l (lane
+l, symbol k) occupies bits 4 m + 3 to 4 m of word floor((k x LANES + l) / 4),
+where m = (k x LANES + l) mod 4. A pass therefore needs
+ceil(295 x LANES / 4) words, 295 for four lanes, and 512 words suffice for
+up to six lanes.
+
+The FIFO memory is a circular buffer of 512 words. Messages are eight
+words long and always admitted whole, so message boundaries stay at
+multiples of eight.
+
+Units
+-----
+
+Channelizer
+~~~~~~~~~~~
+
+The channelizer is a polyphase filter bank with eight paths of twelve taps
+(a 96-tap prototype) that decimates by four, so its bins are 25 kHz apart
+and each is sampled at 50 ksps. Each input sample is written to the delay
+line, and after every fourth accepted input the filter computes one output
+for bin 7 (channel A) and one for bin 1 (channel B) and hands them to the
+snapshot, A first. One output pair needs 192 real products in the filter
+and at most 64 in the DFT, 256 in all. One multiplier at one product a
+cycle thus sustains an output pair every 256 cycles, which is four input
+samples at the shortest spacing of 64 cycles. The output pair is written
+within 300 cycles of the fourth input sample. The multiplier is pipelined
+until placed slow-corner timing is within 5% of the period.
+
+Spare delay-line cycles serve the record store. The channelizer has
+priority, and a granted read returns data two cycles later.
+
+Snapshot
+~~~~~~~~
+
+The snapshot keeps a ring of 2,048 samples per channel in four banks. It
+counts the samples written (``wr_count``, equal to SAMPLE_COUNT) and gives
+``safe_index``, the lowest index that cannot be overwritten within the next
+16 cycles, counting channelizer writes still in its buffer. Each bank's
+arbiter grants one access a cycle in this order:
+
+#. canceller write
+#. channelizer write, from a two-entry buffer
+#. canceller read
+#. lane broadcast
+
+The canceller's write ranks first so that its read-subtract-write of a
+sample ends within 4 cycles. The macro samples the read at edge t, its
+data is in the capture register from edge t + 1, and the difference is
+registered at edge t + 2 and written at edge t + 3. A canceller write is
+granted in the cycle it is presented, and a granted canceller read returns
+its data two cycles later. A channelizer
+write arrives once in 2,300 cycles at the real rate and once in 256 at the
+shortest spacing, so its buffer never fills.
+
+All lanes of a pass read the same sample at the same time from one
+broadcast register. The broadcast issues one read every 8 cycles and
+fetches two samples ahead of the lanes, which absorbs a cycle lost to a
+higher-ranked access. Each bank therefore sees one broadcast read in 32
+cycles.
+
+Lanes
+~~~~~
+
+A lane advances one hypothesis by one sample every 8 cycles. It multiplies
+each snapshot sample by exp(-j 2 pi w n / 2^16), where w is the hypothesis
+NCO word and n the sample's position in the pass, filters the result with
+the Laurent C0 pulse of GMSK with BT 0.4 (ITU-R M.1371, Annex 2), and takes
+a symbol strobe every 5.208 samples starting at the hypothesis timing
+phase. The matched filter is pipelined until placed slow-corner timing is
+within 5% of the period.
+
+The branch metrics are differential. The matched-filter output z(k) at
+strobe k is multiplied by the conjugate of z(k - 1), and the four-state
+trellis compares that product with the noiseless product expected for each
+transition, computed from the Laurent C0 response. A coherent metric would
+need the carrier phase to hold over the message, but a burst can lie up to
+half a grid step (457 Hz) from the nearest Doppler hypothesis. At only
+116 Hz from a grid point the carrier turns 2.5 times over the 21.2 ms from
+start flag to end flag, which makes a coherent four-state metric produce
+bit errors. The differential product rotates by only
+360 x 457 / 9,600 = 17 degrees a symbol at the largest offset, which the
+metric tolerates.
+
+The add-compare-select loop completes in one cycle and uses modulo path
+metrics, so no normalization sits in the loop. Every symbol the lane
+writes four decision bits for the post-processor and, after the last
+symbol, the state with the best metric.
+
+Post-processor
+~~~~~~~~~~~~~~
+
+The lanes write one survivor buffer while the post-processor works on the
+other, which holds the previous pass. It traces all lanes back together
+(one word read gives every lane's decisions for a symbol), undoes the NRZI
+coding, searches for the start and end flags, removes stuffed bits and
+checks the HDLC frame check sequence (ISO/IEC 13239, generator
+x^16 + x^12 + x^5 + 1) as ITU-R M.1371, Annex 2 requires. A frame counts
+only if its payload is a whole number of bytes from 8 to 168 bits. The
+post-processor must finish a pass within the next pass, 12,288 cycles.
+
+The same burst often passes at neighbouring hypotheses. The post-processor
+keeps a table of the window's messages and reports a message only if no
+message of the same channel with the same CRC and a start within 16
+samples is in it. Each new
+message is written to the FIFO as eight words and counted for the round.
+For each new burst it also writes a record to the record store, holding
+the on-air bits from the first training bit to the end flag, the start
+position in samples with a fraction, and the hypothesis. The store has
+eight records per channel and round. A burst decoded when no record is
+free is still reported, is marked in the table as not cancelled, and is
+recorded when a later round decodes it again.
+
+Canceller
+~~~~~~~~~
+
+After a channel's round has been decoded, the canceller takes that
+channel's records one by one. It regenerates each burst from its on-air
+bits at the recorded timing and Doppler, and then measures the residual
+Doppler between the snapshot and the regeneration from the phase
+progression of correlations over segments of the burst. It corrects the
+regeneration by that residual, estimates one complex amplitude over the
+burst and subtracts the scaled regeneration from the snapshot with a
+read-subtract-write of each sample. The complex multiply is pipelined
+until placed slow-corner timing is within 5% of the period.
+
+The residual correction is needed because one amplitude over a burst
+whose phase drifts cancels almost nothing. For a residual of 116 Hz over
+21.2 ms the correlation falls to sinc(2.46), so the subtraction removes
+only sinc^2(2.46) = 1.6% of the burst's power. After the correction a
+residual error of df leaves about (pi df T)^2 / 3 of the power, 1.3%
+(-19 dB) for 3 Hz over T = 21.2 ms.
+
+The canceller skips, in estimation and subtraction, every sample below
+``safe_index``. Such a sample has been overwritten by the next window or
+could be overwritten before its write completes, and a channelizer write
+between the canceller's read and write of one sample would otherwise be
+lost. Late cancellation reaches this region. Round B7 ends about 14 x
+98,304 cycles, or 598 samples, after the window closes, by which time the
+ring has replaced the window's first 86 samples with new ones.
+
+The canceller's work for one round must fit within the other channel's
+round of 98,304 cycles, about 12,000 cycles for each of eight bursts, or
+the next round of its channel waits.
+
+Scheduler
+~~~~~~~~~
+
+The scheduler keeps the slot grid, closes windows, latches the search
+configuration at each close and runs the rounds. It starts each pass with
+the first sample index, the sample count and the hypotheses of its lanes,
+starts the post-processor and the canceller, counts lost samples and
+raises the window-done event. It also measures SLOT_CYCLES.
+
+Message FIFO, registers and AXI slave
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The post-processor starts a message only if the FIFO has eight free
+words, so messages are always whole. The FIFO controller keeps the oldest
+word in an output register, so that a FIFO_DATA read is answered without a
+macro access, and refills that register after each pop. A push ranks
+above the refill read. A clear during a message discards the rest of it.
+
+The registers live in the core domain. The AXI slave passes each access to
+them with a request that it holds until the core side acknowledges it, so
+neither side needs to know the phase of the other. The request, address,
+data, acknowledge and read-data registers that the other domain reads are
+cleared synchronously, on their own clock after their own reset
+synchronizer, so they change only on timed edges. While the core is in
+reset the slave holds every READY low.
+
+MBIST and TAP
+~~~~~~~~~~~~~
+
+The MBIST sequencer runs March C- through the macros' BIST ports and owns
+``bist_active``, which selects the BIST ports and holds every functional
+enable and arbiter grant low. Each memory wrapper has a collar that
+registers the operation beside its macro, compares read data from the
+capture register and keeps a sticky fail bit. The TAP starts a run and
+reads the result as the interface chapter specifies.
+
+Window timing
+-------------
+
+AIS slots are 26.667 ms long, 256 bits at 9,600 bit/s and 1,333 1/3
+channel samples, and follow UTC on both channels (ITU-R M.1371, Annex 2).
+A burst starts with 8 bits of ramp-up and 24 bits of training, so the start
+flag begins at bit 32, sample 166.7 after the burst's slot start. The start
+flag, 168 data bits, 16 CRC bits, the end flag and up to 4 stuffed bits end
+at bit 236, sample 1,229.2. From the payload's orbit the propagation delay
+is between 100 samples (2.0 ms) and 471.6 samples (9.43 ms, at the
+horizon).
+
+A window of 1,536 samples starting P samples after the slot start holds
+every whole message if it starts no later than the first sample of the
+earliest message and ends no earlier than the last sample of the latest:
+
+* the earliest message (delay 100) starts at 266.7, so P <= 267
+* the latest message (delay 471.6) ends at 1,700.8, so
+  P + 1,535 >= 1,700 and P >= 165
+
+WINDOW_PHASE may therefore take any value from 165 to 267, and it resets
+to 165. Both channels close together because the same slot grid applies to
+both (design review, R1). Successive windows overlap by 1,536 - 1,333.3 =
+202.7 samples, and no message lies whole in two windows.
+
+The block learns the grid from software. SAMPLE_COUNT counts channel
+samples from the core reset, and software writes into SLOT_REF the sample
+index of a slot start that it derives from its own time reference. Slot k
+starts at SLOT_REF + floor(4000 k / 3). No window opens after a core reset
+until SLOT_REF is written.
+
+Rounds and channel alternation
+------------------------------
+
+Rounds alternate between the channels: A1, B1, A2, B2 and so on. The
+canceller estimates and subtracts the bursts of one channel's round while
+the lanes search the other channel, so no round ever reads a snapshot that
+is being cancelled (design review, R3), and the canceller and the lane
+broadcast never use the same banks at once. A channel's next round waits
+until its cancellation has ended. A round that decodes nothing new ends
+that channel's search, because its next round would see the same
+snapshot, unless FORCE_ROUNDS asks for every round. The other channel then
+runs its rounds alone, each after its own cancellation. The search of a
+window ends when both channels have ended. The cancellation after a
+channel's last round is not run.
+
+Throughput
+----------
+
+A pass runs LANES hypotheses over the window at one sample every 8 cycles,
+so it takes 1,536 x 8 = 12,288 cycles. A round of 32 hypotheses takes
+ceil(32 / LANES) passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 42
+
+   * - LANES
+     - Passes a round
+     - Cycles a round
+     - Sixteen rounds (full load)
+   * - 3
+     - 11
+     - 135,168
+     - 2,162,688
+   * - 4
+     - 8
+     - 98,304
+     - 1,572,864
+   * - 5
+     - 7
+     - 86,016
+     - 1,376,256
+
+A slot lasts 1,333 1/3 x 2,300 = 3,066,667 cycles, so the full load with
+four lanes uses 51% of it. The gaps between rounds come from the
+post-processing of each round's last pass and from any cancellation that
+outlasts the other channel's round. The throughput goal bounds the cycles
+from the input sample that closes both windows to the window-done
+interrupt, with every round forced, at 2,100,000 cycles, the load that
+three lanes were expected to take. Three lanes need 2,162,688 cycles
+before any gap, so the goal holds LANES at four or more.
+
+Ring depth
+----------
+
+A ring of 2,048 samples holds the 1,536-sample window and 512 more, so a
+window's oldest sample is overwritten 512 samples after the window closes.
+At the real rate a channel sample arrives every 4 x 575 = 2,300 cycles,
+which gives 512 x 2,300 = 1,177,600 cycles. The full load of 1,572,864
+cycles runs past that point in its last four rounds. Round A7 starts at
+12 x 98,304 = 1,179,648 cycles, just after it. No schedule inside a
+2,048-sample ring avoids the loss (design review, R2).
+
+Each pass therefore starts at the later of the window's first sample and
+the oldest sample that cannot be overwritten before the lanes read it. The
+broadcast reads one sample every 8 cycles while the ring advances one
+sample in 256 cycles at the fastest, so a pass that starts on a safe
+sample stays safe to its end. The last pass of round B8 starts at about
+15 x 98,304 + 7 x 12,288 = 1,560,576 cycles, when 678.5 samples have
+arrived since the close, and so skips about 167 samples, or about 170 with
+the margin of the buffered writes. The LOST register reports the count for
+each channel. This is a limit of the ring depth. The last rounds can miss
+only messages that start in the skipped samples, those with delays below
+about 170 samples, and the earlier rounds have searched the whole window
+for them.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 18 18 28
+
+   * - Clock
+     - Functional
+     - Shift
+     - Capture, MBIST
+     - Tree
+   * - ``clk``
+     - 8.695 ns (115 MHz)
+     - 40 ns (25 MHz)
+     - 8.695 ns
+     - Core tree, every core register and macro clock pin.
+   * - ``s_axi_aclk``
+     - 17.39 ns, edge-aligned with ``clk``
+     - 40 ns, in phase with ``clk``
+     - 17.39 ns
+     - AXI tree, the AXI4-Lite slave and the ``irq`` register.
+   * - ``jtag_tck``
+     - 50 ns (20 MHz), asynchronous
+     - 50 ns
+     - 50 ns
+     - TCK tree, the TAP only.
+
+The SDC clock names equal the port names. ``clk`` and ``s_axi_aclk`` are
+related (``s_axi_aclk`` is ``clk`` divided by two outside the block, with
+rising edges aligned), so paths between them are timed as synchronous and
+need no synchronizer. The AXI tree has a delay at its root so that its
+insertion at the crossing registers is within 0.15 ns of the core tree's
+mean. Crossings from the TCK domain go through two-flop synchronizers or
+are qualified by a synchronized done flag.
+
+The requirements put the 25 MHz shift clock on the core pin. The tester
+also drives ``s_axi_aclk`` in phase with it during shift, so the AXI flops
+shift on their own tree, keep their functional half rate in capture, and
+no clock multiplexer sits on a functional clock path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Reset
+     - Domain
+     - Behaviour
+   * - ``rst_n``
+     - core
+     - Asserted asynchronously, released through a two-flop synchronizer
+       on ``clk``.
+   * - ``s_axi_aresetn``
+     - AXI
+     - The same on ``s_axi_aclk``.
+   * - ``jtag_trst_n``
+     - TAP
+     - Asynchronous, also reached by five TCK cycles with TMS high.
+
+Each reset acts alone, and the interface chapter gives what each does and
+when each port takes its first transfer after it. In scan mode every reset
+synchronizer is bypassed so that the tester controls the resets.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+   * - ``func``
+     - all three at functional rates
+     - ``scan_mode`` 0, ``scan_en`` 0, ``bist_active`` 0
+   * - ``shift``
+     - ``clk`` and ``s_axi_aclk`` at 40 ns, ``jtag_tck`` at 50 ns
+     - ``scan_mode`` 1. ``scan_en`` is timed with a 16 ns input delay.
+   * - ``capture``
+     - functional rates
+     - ``scan_mode`` 1, ``scan_en`` 0
+   * - ``mbist``
+     - functional rates
+     - ``scan_mode`` 0, ``scan_en`` 0, ``bist_active`` 1
+   * - ``tap``
+     - functional rates
+     - ``scan_mode`` 0, ``scan_en`` 0. ``bist_active`` is left free, so
+       the switch between functional and BIST use is timed.
+
+``bist_active`` is the register output of the MBIST sequencer, and the
+case analysis is set there rather than on the macros' A_BIST_EN pins,
+which have no timing arc to hold. Each mode has its own SDC, arranged by
+clock and interface, and every mode creates all three clocks so that no
+register is left without a clock.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Interface
+     - Side
+     - Budget
+   * - ``clk``, ``rst_n``
+     - north, west corner
+     -
+   * - sample input
+     - west, mid-height
+     - input 3.5 ns
+   * - AXI4-Lite
+     - north, west half
+     - 9.5 ns both ways
+   * - ``irq``
+     - north, west half
+     - output 4.3 ns
+   * - JTAG
+     - south, west half
+     - 25 ns both ways. ``jtag_tdo`` is timed from the falling edge of
+       TCK.
+   * - scan
+     - south, west half
+     - 16 ns both ways. In shift mode every functional port is held to
+       16 ns.
+
+Budgets are set against the mean clock arrival at the registers, with a
+minimum of 0. ``scan_out`` is gated by ``scan_en`` and is constant outside
+shift. Because an AXI input arrives 9.5 ns into a 17.39 ns period and an
+output must leave 9.5 ns before its end, no path may run combinationally
+from an AXI input to an AXI output, and every READY is a register.
+
+Timing plan
+-----------
+
+The read path from a snapshot bank binds. A clock-to-output of 6.5 ns with
+the 5% derate is 6.83 ns, which with 0.26 ns of uncertainty leaves 1.61 ns
+of the 8.695 ns period. After the local skew about 1.2 ns remain for the
+wire and the setup of the capture register, which is why that register has
+no logic before it and is placed beside the macro. The read data then fans
+out from the capture registers to every lane across the die in a cycle of
+its own.
+
+The macros' inputs need up to 0.92 ns of hold at the slow corner, against
+about 0.3 ns of register clock-to-output. The macros are clocked with their
+registers, without pre-skew, and about 990 timed macro input pins get one
+delay cell each, about 16,000 um2 or 2.3% of the cell area. All hold
+buffers together stay under 8% of the cell area.
+
+Floorplan
+---------
+
+The core is a rectangle about 1.3 to 1 wide sized for 52% utilization,
+counting cells and macros. The planned areas give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Quantity
+     - Value
+   * - Placed cells, scan included
+     - about 712,000 um2
+   * - Macros (nine 512x32, two 512x16, one 256x32)
+     - 857,600 um2
+   * - Core area at 52%, (712,000 + 857,600) / 0.52
+     - about 3.02 mm2
+   * - Width, sqrt(3.02 mm2 x 1.3)
+     - about 1,980 um
+   * - Height, sqrt(3.02 mm2 / 1.3)
+     - about 1,520 um
+
+These figures come from the plan's estimates. The outline is recomputed at
+RTL freeze from the synthesized netlist and then joins the targets.
+
+.. code-block:: text
+
+       north: clk, rst_n (west corner)   s_axi_*, irq
+       +-------------------------------------------------------------------+
+       | AXI slave, regs  | msg FIFO (pins S) | snapshot A0 | snapshot A1 |
+       | clock root       | post-processor    |   (R0, pins face the    |
+       |                  | survivor 0, 1     |    channel below)        |
+       | channelizer      | scheduler         |---- A channel logic -----|
+       | delay line       |                   | snapshot A2 | snapshot A3 |
+       | (west, mid)      | lanes 0..L-1 ---> | lanes and canceller      |
+       |                  |                   | snapshot B0 | snapshot B1 |
+       | MBIST sequencer  |                   |---- B channel logic -----|
+       | TAP              |                   | snapshot B2 | snapshot B3 |
+       +-------------------------------------------------------------------+
+       south: jtag_*, scan_*  (west half)
+
+The four banks of a channel form a 2 x 2 block on the east side, about
+873 um wide with halos. Its two rows face each other across a logic channel
+of about 140 um that holds the capture registers, the BIST collars and the
+channel's read multiplexer, so each channel block is about 563 um high and
+the two fit the 1,520 um height with room for the lanes and canceller
+between them. The sample port sits on the west edge next to the
+channelizer and delay line, and the AXI slave sits in the northwest corner
+beside its pins and the clock entry.
+
+Macros are placed by script from the data flow, on the placement grid,
+with halos of at least 20 um and soft blockages over the channel mouths.
+No standard-cell row beside a macro is shorter than a few cells. Pins are
+placed by script on the sides in the port budget table. Signals route on
+Metal1 to Metal5, and TopMetal2 belongs to the chip.
+
+Power grid
+----------
+
+The grid uses Metal1 rails, Metal5 horizontal stripes (also over every
+macro, to reach their Metal4 supply pins) and TopMetal1 vertical stripes
+with a TopMetal1 ring. TopMetal2 is not used. Supply enters at six
+TopMetal1 pins for each of VDD and VSS, three on the north edge and three
+on the south, which are also the feed points for the IR analysis.
+VDDARRAY of every macro joins VDD.
+
+The static IR limit is 24 mV (2% of 1.2 V) per rail at 1.25 times
+full-load power. Drop is proportional to current, so the limit at full load
+is 24 / 1.25 = 19.2 mV, 1.6% of the supply, and sign-off applies that bar
+to the power of the testbench's sustained workload. Full load is the
+interval of that workload in which the canceller writes while every lane
+searches, and it is estimated at 40 mW, about 33 mA per rail. The block is
+flat, so its whole share of the chip's IR budget applies at this one
+level, measured from its own TopMetal1 pins.
+
+An MBIST run draws 47.6 uW/MHz per macro at the typical corner. Twelve
+macros at 115 MHz would draw about 66 mW, above the full load the grid is
+sized for, while a group of six draws about 33 mW.
+
+Clock structure
+---------------
+
+The clock enters at the northwest corner, beside the payload's clock
+source, far from the centroid of the sinks in the east half. A buffered
+trunk on Metal4 and Metal5, with double width and double spacing, carries
+it to a root near the middle of the die in at most 1.0 ns at the slow
+corner. A tree with clusters of at most eight sinks (the Liberty fanout
+limit) covers the die from there in at most 1.8 ns. Insertion is thus at
+most 2.8 ns, or 2.94 ns with the 5% late derate, against the 3.0 ns limit,
+which is checked with the derate applied. Skew stays within 0.6 ns per
+domain over registers and macro clock pins.
+
+The AXI tree is small and sits in the northwest. Its root delay matches
+the core tree as stated under Clocks and resets. The TCK tree serves only
+the TAP in the southwest.
+
+Test
+----
+
+Scan
+~~~~
+
+Full scan uses sg13g2_sdfrbpq flops and sg13g2_slgcp clock gates whose SCE
+pin is driven by ``scan_en``. Eight chains are stitched by placement after
+global placement and balanced to within 2% of each other by construction.
+AXI-domain flops form contiguous segments, and an sg13g2_dllrq lockup
+latch sits wherever a chain passes between the core and AXI domains,
+absorbing the skew between the two trees. The TAP and its TCK-domain
+registers are off the chains, and no chain ends on the first stage of a
+synchronizer.
+
+Consecutive flops of a chain on distant branches of the tree become hold
+paths in shift, so the chain order is checked against the built tree and
+shift hold is repaired with the rest. ``scan_out`` is driven low until the
+chains are stitched.
+
+Memory BIST
+~~~~~~~~~~~
+
+The sequencer runs March C-, {(w0); up(r0, w1); up(r1, w0); down(r0, w1);
+down(r1, w0); (r0)}, which is 10 operations a word at one operation a
+cycle. It tests the macros in two groups of six, snapshot A0 to A3, B0 and
+B1 first, then B2, B3, the FIFO, both survivor buffers and the delay line.
+Each group takes 512 x 10 = 5,120 cycles for its largest macros, so a run
+takes 10,240 cycles plus the guard cycles around each group, about 10,300
+cycles, under the 20,000-cycle limit. Two groups keep the macros' draw
+within the functional full load.
+
+``bist_active`` holds every functional enable and arbiter grant low from
+two cycles before A_BIST_EN rises until two cycles after it falls, and
+A_BIST_MEN is low in the cycles around each change, as the macro datasheet
+requires. A run is accepted only while the receiver is disabled and idle,
+and the end of a run clears the FIFO and the window state, including the
+slot reference. The MBIST run is simulated through the TAP on the final
+netlist, once as it is and once with one macro's model given a stuck bit,
+to show that its fail bit rises.
+
+TAP
+~~~
+
+The TAP starts a run through a synchronized request and reads done and
+the twelve fail bits. It sees the core reset through a synchronizer on
+TCK, and while the core is in reset its MBIST control register ignores
+updates and reports the reset. A core reset clears a pending request. A
+TAP reset stops a running MBIST through the synchronized request and
+returns the macros to functional use. A testbench run reads IDCODE, BYPASS
+and the MBIST status with ``clk`` stopped.
+
+Verification
+------------
+
+The specification and a bit-exact Python model come before the RTL. The
+model turns a list of bursts (MMSI, payload, Doppler, timing, amplitude,
+channel) into 200 ksps input samples with noise and gives the messages
+that the block must report. A committed script generates its cases into
+``tests/cases/``. Every hypothesis count, round count and Doppler
+grid is a register, with 32 hypotheses and eight rounds after reset, so
+short runs can search less.
+
+The self-checking testbench is written from the interface chapter by
+someone other than the RTL's author and has the runs listed in the design
+review table. The workload run fills both windows with overlapping bursts,
+keeps capture running at the real rate, forces all eight rounds on both
+channels and prints ``FIGURE slot_cycles``. Sign-off takes its power from
+the part of that run in which the canceller writes while every lane
+searches.
