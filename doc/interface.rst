@@ -288,17 +288,17 @@ whose ``s_axi_wstrb`` bit is high.
    * - 0x020
      - SEARCH_CFG
      - RW
-     - 0x0008_0220
+     - 0x0008_0120
      - Hypothesis and round counts.
    * - 0x024
      - DOPP_START
      - RW
-     - 0x0000_EF9C
-     - Bits 15:0, signed NCO word of Doppler index 0 (-4,196).
+     - 0x0000_EE73
+     - Bits 15:0, signed NCO word of Doppler index 0 (-4,493).
    * - 0x028
      - DOPP_STEP
      - RW
-     - 1,199
+     - 599
      - Bits 15:0, NCO word step between Doppler indices.
    * - 0x02C
      - LOST
@@ -441,7 +441,7 @@ SEARCH_CFG
      - Hypotheses per round, 0 to 127.
    * - 10:8
      - N_PHASE_LOG2
-     - 2
+     - 1
      - Base-2 logarithm of the number of timing phases, 0 to 3. Values 4
        to 7 are reserved.
    * - 19:16
@@ -512,8 +512,8 @@ a Doppler index d with a timing phase p::
 
 The NCO word is the signed Doppler offset in cycles per channel sample
 times 2^16, so one unit is 0.763 Hz at 50 ksps. The timing phase is the
-symbol-timing offset in symbols times 2^16. After reset the grid has eight
-Doppler offsets and four timing phases:
+symbol-timing offset in symbols times 2^16. After reset the grid has
+sixteen Doppler offsets and two timing phases:
 
 .. list-table::
    :header-rows: 1
@@ -524,42 +524,79 @@ Doppler offsets and four timing phases:
      - NCO word
      - Offset (Hz)
    * - 0
-     - 0 to 3
-     - -4,196
-     - -3,201.3
+     - 0 and 1
+     - -4,493
+     - -3,427.9
    * - 1
-     - 4 to 7
-     - -2,997
-     - -2,286.5
+     - 2 and 3
+     - -3,894
+     - -2,970.9
    * - 2
-     - 8 to 11
-     - -1,798
-     - -1,371.8
+     - 4 and 5
+     - -3,295
+     - -2,513.9
    * - 3
-     - 12 to 15
-     - -599
-     - -457.0
+     - 6 and 7
+     - -2,696
+     - -2,056.9
    * - 4
-     - 16 to 19
-     - 600
-     - 457.8
+     - 8 and 9
+     - -2,097
+     - -1,599.9
    * - 5
-     - 20 to 23
-     - 1,799
-     - 1,372.5
+     - 10 and 11
+     - -1,498
+     - -1,142.9
    * - 6
-     - 24 to 27
-     - 2,998
-     - 2,287.3
+     - 12 and 13
+     - -899
+     - -685.9
    * - 7
-     - 28 to 31
-     - 4,197
-     - 3,202.1
+     - 14 and 15
+     - -300
+     - -228.9
+   * - 8
+     - 16 and 17
+     - 299
+     - 228.1
+   * - 9
+     - 18 and 19
+     - 898
+     - 685.1
+   * - 10
+     - 20 and 21
+     - 1,497
+     - 1,142.1
+   * - 11
+     - 22 and 23
+     - 2,096
+     - 1,599.1
+   * - 12
+     - 24 and 25
+     - 2,695
+     - 2,056.1
+   * - 13
+     - 26 and 27
+     - 3,294
+     - 2,513.1
+   * - 14
+     - 28 and 29
+     - 3,893
+     - 2,970.1
+   * - 15
+     - 30 and 31
+     - 4,492
+     - 3,427.1
 
-The grid step is 914.8 Hz, so no burst within about 3.66 kHz of the channel
-centre is more than about 460 Hz from a grid point. The lanes use
-differential branch metrics and decode such bursts. Timing phases are 0,
-1/4, 1/2 and 3/4 of a symbol.
+The grid step is 457.0 Hz, so no burst within about 3.66 kHz of the channel
+centre is more than about 229 Hz from a grid point. The lanes use
+differential branch metrics and decode such bursts. Timing phases are 0
+and 1/2 of a symbol. Sixteen Doppler steps with two timing phases serve
+better than eight with four, because the expected differential products of
+alternating on-air bits lie only 15 degrees apart, so a residual offset of
+460 Hz (17 degrees a symbol) raised the bit error rate about tenfold at
+10 dB Eb/N0 in the lane model, while half a symbol of timing error cost
+less.
 
 Search
 ------

@@ -59,8 +59,9 @@ module mbist (
     assign start = request && !request_seen && state == IDLE;
 
     always_ff @(posedge clk or negedge rst_n) begin
+        // a request still standing when the core reset ends is not taken, since tck may have stopped during the reset
         if (!rst_n) begin
-            request_seen <= 1'b0;
+            request_seen <= 1'b1;
             refused <= 1'b0;
         end else if (!request) begin
             request_seen <= 1'b0;
