@@ -39,7 +39,7 @@ testbench run.
      - serious
      - Each pass starts at the oldest sample that stays safe, no lane
        reads an overwritten sample, LOST counts the skipped samples, and
-       a round that finds nothing new ends its channel's search. About 170
+       a round that finds nothing new ends its channel's search. About 205
        samples are lost in the last round at full load, a stated limit.
      - Bench assertion that no lane reads an overwritten sample.
        ``+test=workload`` checks LOST against the model.

@@ -629,10 +629,12 @@ Lost samples
 The snapshot rings hold 2,048 samples per channel, so a window's first
 sample is overwritten 512 channel samples after the window closes. Each
 pass of a round over the window starts at the later of the window's first
-sample and the oldest sample that cannot be overwritten before the lanes
-read it. That oldest sample lies between SAMPLE_COUNT - 2,048 and
-SAMPLE_COUNT - 2,044, taken when the pass starts. No lane ever reads an
-overwritten sample, and the canceller leaves such samples alone.
+sample and the oldest sample that the ring will still hold at the end of
+the pass, which is SAMPLE_COUNT - 1,998 taken when the pass starts. The
+margin of 50 samples covers the 48 channel samples that can arrive during
+a 12,288-cycle pass at the shortest input spacing, and the buffered
+writes. No lane ever reads an overwritten sample, and the canceller leaves
+such samples alone.
 
 At the window-done event LOST is loaded, for each channel, with the number
 of window samples that the channel's last pass skipped (0 if it read the
@@ -640,8 +642,8 @@ whole window). LOST_SAMPLES is set if either count is nonzero. If the ring
 has already overwritten the rest of the window when a pass is due, the
 search of both channels ends, and each channel that was still searching
 reports 1,536. At the real input rate with four lanes and every round
-forced, the last round of channel B loses about 170 samples. This is a
-limit of the ring depth.
+forced, the last round of channel B loses about 205 samples and channel
+A about 167. This is a limit of the ring depth.
 
 Message FIFO
 ------------

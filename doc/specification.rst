@@ -427,17 +427,17 @@ cycles runs past that point in its last four rounds. Round A7 starts at
 2,048-sample ring avoids the loss (design review, R2).
 
 Each pass therefore starts at the later of the window's first sample and
-the oldest sample that cannot be overwritten before the lanes read it. The
-broadcast reads one sample every 8 cycles while the ring advances one
-sample in 256 cycles at the fastest, so a pass that starts on a safe
-sample stays safe to its end. The last pass of round B8 starts at about
-15 x 98,304 + 7 x 12,288 = 1,560,576 cycles, when 678.5 samples have
-arrived since the close, and so skips about 167 samples, or about 170 with
-the margin of the buffered writes. The LOST register reports the count for
-each channel. This is a limit of the ring depth. The last rounds can miss
-only messages that start in the skipped samples, those with delays below
-about 170 samples, and the earlier rounds have searched the whole window
-for them.
+the oldest sample that the ring will still hold at the end of the pass.
+That sample is SAMPLE_COUNT - 1,998 at the start of the pass, because at
+the shortest input spacing of 64 cycles 48 channel samples can arrive
+during a 12,288-cycle pass, and two more can wait in the write buffer. The
+last pass of round B8 starts at about 15 x 98,304 + 7 x 12,288 = 1,560,576
+cycles after the close, when about 678 samples have arrived, and so skips
+about 205 samples of channel B (167 of channel A, whose last pass starts
+one round earlier). The LOST register reports the count for each channel.
+This is a limit of the ring depth. The last rounds can miss only messages
+that start in the skipped samples, those with delays below about 205
+samples, and the earlier rounds have searched the whole window for them.
 
 Clocks and resets
 -----------------

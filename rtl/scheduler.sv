@@ -131,6 +131,13 @@ module scheduler #(
   logic        pp_push;
   logic        pp_push_last;
 
+  logic        search_force_rounds;
+  logic [6:0]  search_hyp_count;
+  logic [2:0]  search_phase_log2;
+  logic [3:0]  search_rounds;
+  logic [15:0] search_dopp_start;
+  logic [15:0] search_dopp_step;
+
   logic        other_channel;
   logic        other_ready;
   logic        current_ready;
@@ -139,7 +146,26 @@ module scheduler #(
   logic        drained;
 
   assign run_enable = cfg_enable & ~bist_active;
-  assign rounds     = (cfg_rounds > 4'd8) ? 4'd8 : cfg_rounds;
+  assign rounds     = (search_rounds > 4'd8) ? 4'd8 : search_rounds;
+
+  // search configuration, taken when a window closes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_force_rounds <= 1'b0;
+      search_hyp_count    <= 7'd32;
+      search_phase_log2   <= 3'd1;
+      search_rounds       <= 4'd8;
+      search_dopp_start   <= 16'hEE73;
+      search_dopp_step    <= 16'd599;
+    end else if (search_state == SEARCH_IDLE && close_event) begin
+      search_force_rounds <= cfg_force_rounds;
+      search_hyp_count    <= cfg_hyp_count;
+      search_phase_log2   <= cfg_phase_log2;
+      search_rounds       <= cfg_rounds;
+      search_dopp_start   <= cfg_dopp_start;
+      search_dopp_step    <= cfg_dopp_step;
+    end
+  end
 
   // slot grid, a window closes once its last sample is written
 
@@ -231,9 +257,9 @@ module scheduler #(
 
   // hypothesis generator
 
-  assign phase_mask = 7'((8'd1 << cfg_phase_log2) - 8'd1);
-  assign gen_phase  = 16'({gen_index, 16'd0} >> cfg_phase_log2);
-  assign gen_active = gen_hyp < {1'b0, cfg_hyp_count};
+  assign phase_mask = 7'((8'd1 << search_phase_log2) - 8'd1);
+  assign gen_phase  = 16'({gen_index, 16'd0} >> search_phase_log2);
+  assign gen_active = gen_hyp < {1'b0, search_hyp_count};
 
   // round selection
 
@@ -354,7 +380,7 @@ module scheduler #(
       if (round_end) begin
         round_open[round_end_channel] <= 1'b0;
         if (!finished[round_end_channel]) begin
-          if ((pp_new_count == 8'd0 && !cfg_force_rounds) || channel_round[round_end_channel] >= rounds) begin
+          if ((pp_new_count == 8'd0 && !search_force_rounds) || channel_round[round_end_channel] >= rounds) begin
             finished[round_end_channel] <= 1'b1;
           end else begin
             cancel_pending[round_end_channel] <= 1'b1;
@@ -419,7 +445,7 @@ module scheduler #(
             round_first_pass <= 1'b1;
             gen_hyp          <= '0;
             gen_index        <= '0;
-            gen_freq         <= cfg_dopp_start;
+            gen_freq         <= search_dopp_start;
           end
         end
 
@@ -473,7 +499,7 @@ module scheduler #(
           gen_hyp           <= gen_hyp + 8'd1;
           if (gen_index == phase_mask) begin
             gen_index <= '0;
-            gen_freq  <= gen_freq + cfg_dopp_step;
+            gen_freq  <= gen_freq + search_dopp_step;
           end else begin
             gen_index <= gen_index + 7'd1;
           end
