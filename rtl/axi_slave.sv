@@ -41,10 +41,16 @@ module axi_slave (
   slave_state_t state;
   logic         accept_write;
   logic         accept_read;
+  logic         handshake_write;
+  logic         handshake_read;
 
   // a write waiting together with a read goes first
   assign accept_write = (state == SLAVE_IDLE) & core_ready & ~ack & s_axi_awvalid & s_axi_wvalid;
   assign accept_read  = (state == SLAVE_IDLE) & core_ready & ~ack & s_axi_arvalid & ~accept_write;
+
+  // the core sees an access only once its handshake is complete, so an axi reset before it has no effect
+  assign handshake_write = s_axi_awready & s_axi_wready & core_ready;
+  assign handshake_read  = s_axi_arready & core_ready;
 
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;
@@ -111,13 +117,13 @@ module axi_slave (
       req_address <= '0;
       req_wdata   <= '0;
       req_wstrb   <= '0;
-    end else if (accept_write) begin
+    end else if (handshake_write) begin
       req         <= 1'b1;
       req_write   <= 1'b1;
       req_address <= s_axi_awaddr[11:2];
       req_wdata   <= s_axi_wdata;
       req_wstrb   <= s_axi_wstrb;
-    end else if (accept_read) begin
+    end else if (handshake_read) begin
       req         <= 1'b1;
       req_write   <= 1'b0;
       req_address <= s_axi_araddr[11:2];

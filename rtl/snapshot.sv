@@ -314,9 +314,9 @@ module snapshot (
     // a broadcast read must find its own sample in the word, neither an older nor a newer one
     always @(posedge clk) begin
         if (rst_n && !bc_start && (|fetch_grant)) begin
-            assert ((33'(fetch_absolute) < written[fetch_channel]) && (33'(fetch_absolute) + 33'(RING) >= written[fetch_channel]))
+            assert (32'(written[fetch_channel] - 33'(fetch_absolute) - 33'd1) < 32'(RING))
             else $error("broadcast read of sample %0d on channel %0d, ring holds %0d to %0d", fetch_absolute, fetch_channel,
-                        (written[fetch_channel] > 33'(RING)) ? written[fetch_channel] - 33'(RING) : 33'd0, written[fetch_channel] - 33'd1);
+                        32'(written[fetch_channel] - 33'(RING)), 32'(written[fetch_channel] - 33'd1));
         end
     end
 
