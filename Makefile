@@ -1,0 +1,118 @@
+FLOW_VARIANT ?= base
+NUM_CORES ?= 8
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+WORK := build/flow
+RESULTS := $(WORK)/results/ihp-sg13g2/aisrx/$(FLOW_VARIANT)
+STAMPS := $(WORK)/stamps/$(FLOW_VARIANT)
+OUT := build/aisrx$(if $(filter base,$(FLOW_VARIANT)),,-$(FLOW_VARIANT))
+PLACED := $(OUT)/placed.odb
+
+ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(abspath $(RTL_FILES))"
+
+# A stage reruns when the hash of its inputs and of the stage before changes, never by file dates.
+# Its stamp is named by that hash and lists the input files' own hashes.
+hash = $(firstword $(shell (echo $(1); sha256sum $(2)) | sha256sum))
+
+# inputs by stage
+CONSTRAINTS := $(addprefix constraints/,flow.sdc functional_rates.sdc clocks.sdc environment.sdc ports.sdc crossings.sdc)
+SYNTH_INPUTS := $(RTL_FILES) flow/config.mk flow/synth.mk
+FLOORPLAN_INPUTS := $(CONSTRAINTS) flow/strict_sdc.tcl flow/floorplan.mk flow/outline.tcl flow/scan_replace.tcl flow/pins.tcl flow/tracks.tcl \
+	flow/fastroute.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl flow/clock_domain.tcl
+PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl flow/place_repair.tcl
+CTS_INPUTS := flow/cts.mk flow/cts_repair.tcl
+ROUTE_INPUTS := flow/route.mk
+FINAL_INPUTS := flow/final.mk
+
+SYNTH_HASH := $(call hash,,$(SYNTH_INPUTS))
+FLOORPLAN_HASH := $(call hash,$(SYNTH_HASH),$(FLOORPLAN_INPUTS))
+PLACE_HASH := $(call hash,$(FLOORPLAN_HASH),$(PLACE_INPUTS))
+CTS_HASH := $(call hash,$(PLACE_HASH),$(CTS_INPUTS))
+ROUTE_HASH := $(call hash,$(CTS_HASH),$(ROUTE_INPUTS))
+FINAL_HASH := $(call hash,$(ROUTE_HASH),$(FINAL_INPUTS))
+
+.PHONY: synth floorplan place cts route final ci ci-flow check-floorplan picture clean-flow
+synth: $(STAMPS)/synth.$(SYNTH_HASH)
+floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
+place: $(STAMPS)/place.$(PLACE_HASH)
+cts: $(STAMPS)/cts.$(CTS_HASH)
+route: $(STAMPS)/route.$(ROUTE_HASH)
+final: $(STAMPS)/final.$(FINAL_HASH)
+
+# stamp NAME, inputs: drop the stage's old stamps, run, then write the new one
+define stamp
+	mkdir -p $(STAMPS)
+	rm -f $(STAMPS)/$(1).*
+	sha256sum $(2) > $@.partial
+	mv $@.partial $@
+endef
+
+$(STAMPS)/synth.$(SYNTH_HASH):
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	mkdir -p $(OUT)
+	cp $(RESULTS)/1_2_yosys.v $(OUT)/synth.v
+	$(call stamp,synth,$(SYNTH_INPUTS))
+
+# the flow's constraints are read again here, so that a change to them needs no new synthesis
+$(STAMPS)/floorplan.$(FLOORPLAN_HASH): $(STAMPS)/synth.$(SYNTH_HASH)
+	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	$(ORFS) do-floorplan
+	$(call stamp,floorplan,$(FLOORPLAN_INPUTS))
+
+$(STAMPS)/place.$(PLACE_HASH): $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
+	$(ORFS) do-place
+	mkdir -p $(OUT)
+	cp $(RESULTS)/3_place.odb $(PLACED)
+	$(call stamp,place,$(PLACE_INPUTS))
+
+$(STAMPS)/cts.$(CTS_HASH): $(STAMPS)/place.$(PLACE_HASH)
+	$(ORFS) do-cts
+	$(call stamp,cts,$(CTS_INPUTS))
+
+$(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/cts.$(CTS_HASH)
+	$(ORFS) do-route
+	$(call stamp,route,$(ROUTE_INPUTS))
+
+$(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/route.$(ROUTE_HASH)
+	$(ORFS) do-finish
+	mkdir -p $(OUT)
+	cp $(RESULTS)/6_final.odb $(OUT)/final.odb
+	cp $(RESULTS)/6_final.gds $(OUT)/final.gds
+	$(call stamp,final,$(FINAL_INPUTS))
+
+MODES := func shift capture mbist tap
+OPENROAD := openroad -no_splash -threads $(NUM_CORES) -exit
+
+# the checks that every landing must pass
+ci:
+	signoff run signoff/aisrx.toml --only lock,design,bench
+	$(MAKE) ci-flow
+	signoff run signoff/aisrx.toml --early $(PLACED)
+	$(MAKE) check-floorplan
+
+ci-flow: place
+	ODB=$(PLACED) $(OPENROAD) flow/check_flow.tcl
+	$(MAKE) -j 6 $(addprefix check-sdc-,flow $(MODES))
+
+# each constraint file read alone on the placed database
+check-sdc-%:
+	ODB=$(PLACED) SDC=constraints/$*.sdc openroad -no_splash -threads 1 -exit flow/check_constraints.tcl > $(OUT)/check-sdc-$*.log 2>&1 \
+		|| { grep -A20 -E 'FAIL|Error' $(OUT)/check-sdc-$*.log; exit 1; }
+	tail -1 $(OUT)/check-sdc-$*.log
+
+check-floorplan: place
+	ODB=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl
+
+picture: place
+	ODB=$(PLACED) IMAGE=$(CURDIR)/$(WORK)/$(FLOW_VARIANT)-placed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+clean-flow:
+	rm -rf $(WORK)/results/ihp-sg13g2/aisrx/$(FLOW_VARIANT) $(WORK)/logs/ihp-sg13g2/aisrx/$(FLOW_VARIANT) \
+		$(WORK)/objects/ihp-sg13g2/aisrx/$(FLOW_VARIANT) $(WORK)/reports/ihp-sg13g2/aisrx/$(FLOW_VARIANT) $(STAMPS)

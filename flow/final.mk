@@ -1,0 +1,2 @@
+# final views
+export USE_FILL = 1

@@ -1,0 +1,2 @@
+# routing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
