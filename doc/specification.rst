@@ -5,7 +5,7 @@ Eigg-AISRX is a flat block in IHP SG13G2 that receives both AIS channels
 from the payload DDC, searches each channel's snapshot with parallel
 Viterbi hypothesis lanes, cancels every burst that passes its CRC and
 searches again. It runs at 115 MHz, holds twelve SRAM macros and about
-31,000 standard cells, and is implemented in OpenROAD-flow-scripts with
+45,000 standard cells (52,000 after scan insertion and buffering), and is implemented in OpenROAD-flow-scripts with
 the project's own floorplan, power-grid, clock and repair scripts. The
 block has one level, ``aisrx``, which is also the name of its top module.
 Its ports and registers are specified in the interface chapter.
@@ -32,37 +32,37 @@ the registers over AXI4-Lite.
    * - Unit
      - Function
      - Memories
-     - Planned cells
+     - Cells
    * - ``lane`` (LANES)
      - Derotation by the hypothesis NCO, Laurent C0 matched filter, symbol
        strobe at the hypothesis timing phase, differential branch metrics,
        four-state Viterbi with a one-cycle ACS loop.
      - none
-     - 3,400 each
+     - 4,750 each
    * - ``channelizer``
      - Eight-path polyphase filter with twelve taps a path, one shared
        multiplier, 8-point DFT, bins 1 and 7 out at 50 ksps.
      - delay line
-     - 4,100
+     - 3,900
    * - ``snapshot``
      - Two rings of 2,048 samples, bank arbiter, lane broadcast, capture
        registers beside each bank.
      - eight snapshot banks
-     - in the canceller and control
+     - 2,060
    * - ``canceller``
      - Regeneration of a decoded burst, residual Doppler estimate, complex
        amplitude estimate, read-subtract-write of the snapshot.
      - none
-     - 4,000
+     - 12,060
    * - ``record_store``
      - Burst records in the spare words of the delay-line memory.
      - delay line (shared)
-     - in the canceller
+     - 270
    * - ``postproc``
      - Survivor packing, traceback, NRZI decoding, flag search,
        destuffing, CRC-16, duplicate removal, message assembly.
      - survivor 0 and 1
-     - 5,300 with the next four
+     - 3,410
    * - ``scheduler``
      - Window timing, round and pass dispatch, lane and canceller
        sequencing, lost-sample count, window-done event.
@@ -89,10 +89,18 @@ the registers over AXI4-Lite.
      - none
      -
 
-The planned total is about 29,000 cells against a budget of 31,000.
-LANES is the sizing parameter, 3 to 5 and planned at 4. It is set after
-the first synthesis to come nearest 31,000 cells, counting all logic but
-not the macros, and the throughput goal below rules out three lanes.
+The cell counts are those of each unit synthesized alone with the slow
+library, before scan. The scheduler has about 2,070 cells, the register
+file 920, the FIFO controller and the AXI slave about 360 each, and the
+MBIST sequencer, TAP and collars about 700 together. The whole block comes
+to about 45,000 cells and 695,000 um2 before scan. The plan put it at about
+29,000 cells against a budget of 31,000, for about 712,000 um2 with scan.
+The area is therefore close to the plan, while the cells are smaller on
+average than it assumed. The canceller (12,060 cells against 4,000
+planned) and the lanes (4,750 each against 3,400) account for most of the
+difference. LANES, the sizing parameter (3 to 5), stays at four, because
+three lanes miss the throughput goal below and five would move the block
+further from its planned size.
 Every SRAM, clock gate, synchronizer and lockup latch sits behind a
 wrapper module. Every unit sees a memory as a port with enable, write
 enable, read enable, address, write data and read data. A read presented
