@@ -90,11 +90,10 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 80,
+    "seconds": 52,
     "plusargs": [
       "+test=regs",
-      "+test=single_a",
-      "+test=single_b",
+      "+test=single",
       "+test=delays",
       "+test=collision",
       "+test=off_grid",

@@ -175,7 +175,7 @@ testbench run.
      - The lanes use differential branch metrics, which see at most 17
        degrees of rotation a symbol at half the grid step.
      - ``+test=off_grid``, with bursts midway between Doppler hypotheses.
-       ``+test=single_a`` and ``+test=single_b``.
+       ``+test=single``, with one burst on each channel.
    * - S2
      - One complex amplitude per burst cancels almost nothing when the
        Doppler is off the grid, since sinc^2(2.46) is 1.6%.

@@ -15,9 +15,11 @@ SLOW_SPACING = 575
 PASS_CYCLES = 12288
 ROUND_MARGIN = 4096
 SPARE_SAMPLES = 64
-SLOT_REF = 40
 WINDOW_PHASE = 165
+# the first window starts at channel sample 0, so its fill is no longer than the window
+SLOT_REF = -WINDOW_PHASE
 WINDOW_SAMPLES = 1536
+SLOT_SAMPLES_FLOOR = 1333
 
 REGISTER = {
     "CTRL": 0x004,
@@ -82,17 +84,22 @@ class Search:
 SHORT = Search(12, 1, 2, -1797, 599)
 SINGLE = Search(4, 2, 1, 0, 599)
 FULL = Search(32, 1, 8, -4493, 599, force=True)
-OVERFLOW_WINDOWS = 6
-OVERFLOW_FRAMES = 6
+OVERFLOW_WINDOWS = 5
+OVERFLOW_FRAMES = 18
+
+# software moves SLOT_REF to the start of the current slot once a window has
+# closed, so the next window closes 376 channel samples later instead of a
+# slot later; the bench writes it after the channelizer latency, and the
+# margin keeps that write inside the slot it names
+MOVE_MARGIN = 8
 
 
-def window_close(slot):
-    start = SLOT_REF + (slot * 4000) // 3 + WINDOW_PHASE
-    return start + WINDOW_SAMPLES - 1
+def moved_reference(previous_close):
+    return previous_close + MOVE_MARGIN - (SLOT_SAMPLES_FLOOR - 1)
 
 
 class Case:
-    def __init__(self, name, title, bursts, search, windows=1, noise=60.0, seed=1, threshold=8):
+    def __init__(self, name, title, bursts, search, windows=1, noise=60.0, seed=1, threshold=8, moved=False):
         self.name = name
         self.title = title
         self.bursts = bursts
@@ -101,17 +108,36 @@ class Case:
         self.noise = noise
         self.seed = seed
         self.threshold = threshold
+        self.moved = moved
+
+    def references(self):
+        # SLOT_REF and slot of each window
+        if not self.moved:
+            return [(SLOT_REF, slot) for slot in range(self.windows)]
+        references = [(SLOT_REF, 0)]
+        for _ in range(1, self.windows):
+            reference, slot = references[-1]
+            close = reference + (slot * 4000) // 3 + WINDOW_PHASE + WINDOW_SAMPLES - 1
+            references.append((moved_reference(close), 0))
+        return references
+
+    def closes(self):
+        return [reference + (slot * 4000) // 3 + WINDOW_PHASE + WINDOW_SAMPLES - 1
+                for reference, slot in self.references()]
 
     def segments(self):
-        # fill each window at the shortest spacing, search it at the real rate
+        # fill each window at the shortest spacing, search it at the real rate;
+        # a moved window's search overlaps the next fill
         segments = []
         presented = 0
         slow = -(-self.search.cycles() // SLOW_SPACING) + SPARE_SAMPLES
-        for slot in range(self.windows):
-            closing = 4 * window_close(slot) + 4
+        for index, close in enumerate(self.closes()):
+            closing = 4 * close + 4
             segments.append((closing - presented, FAST_SPACING))
-            segments.append((slow, SLOW_SPACING))
-            presented = closing + slow
+            presented = closing
+            if not self.moved or index == self.windows - 1:
+                segments.append((slow, SLOW_SPACING))
+                presented = closing + slow
         return segments
 
     def sample_count(self):
@@ -127,7 +153,7 @@ class Case:
             ("FIFO_THRESHOLD", self.threshold),
             ("IRQ_ENABLE", IRQ_ALL),
             ("CTRL", control),
-            ("SLOT_REF", SLOT_REF),
+            ("SLOT_REF", SLOT_REF & 0xFFFFFFFF),
         ]
         after = [
             ("IRQ_STATUS", IRQ_ALL),
@@ -147,13 +173,9 @@ def make_cases():
     cases = []
 
     cases.append(Case(
-        "single_a", "one burst on channel A",
-        [burst(0, 0, 210.0, 240.0, 4000.0, 0.7, 227006760, 49.475, 0.13138, 10.3, 87.4, 14, "a")],
-        SHORT))
-
-    cases.append(Case(
-        "single_b", "one burst on channel B",
-        [burst(1, 0, 333.25, -610.0, 4000.0, 2.1, 257061000, 60.3922, 5.3221, 0.1, 301.0, 33, "b")],
+        "single", "one burst on each channel",
+        [burst(0, 0, 210.0, 240.0, 4000.0, 0.7, 227006760, 49.475, 0.13138, 10.3, 87.4, 14, "a"),
+         burst(1, 0, 333.25, -610.0, 4000.0, 2.1, 257061000, 60.3922, 5.3221, 0.1, 301.0, 33, "b")],
         SHORT, seed=2))
 
     # two overlapping bursts 372 samples apart cannot both be decoded, because
@@ -186,22 +208,21 @@ def make_cases():
          burst(1, 0, 260.0, 700.0, 4000.0, 2.0, 219000002, 55.6800, 12.6000, 2.0, 90.0, 51, "b")],
         SHORT, seed=6, threshold=12))
 
-    # each window carries six short frames back to back on each channel, within
-    # one slot's 256 bits, so six windows give 72 messages and the last eight
-    # find the FIFO full
+    # each channel carries one stream of short frames back to back through
+    # five windows that overlap by 1,160 samples, so a frame is decoded in
+    # every window that holds it whole, and the last messages find the FIFO full
     overflow = []
-    for slot in range(OVERFLOW_WINDOWS):
-        for channel in (0, 1):
-            payloads = []
-            for index in range(OVERFLOW_FRAMES):
-                value = (3 * ((slot * 2 + channel) * OVERFLOW_FRAMES + index) + 5) & 0xFF
-                payloads.append([(value >> position) & 1 for position in range(8)])
-            overflow.append(waveform.Burst(channel, slot, 200.0 + 30.0 * channel, doppler=60.0 - 120.0 * channel,
-                                           amplitude=4000.0, phase=0.5 + slot + channel, payloads=payloads,
-                                           name="w{}_{}".format(slot, "ab"[channel])))
+    for channel in (0, 1):
+        payloads = []
+        for index in range(OVERFLOW_FRAMES):
+            value = (3 * (channel * OVERFLOW_FRAMES + index) + 5) & 0xFF
+            payloads.append([(value >> position) & 1 for position in range(8)])
+        overflow.append(waveform.Burst(channel, 0, WINDOW_PHASE + 10.0 + 60.0 * channel,
+                                       doppler=60.0 - 120.0 * channel, amplitude=4000.0, phase=0.5 + channel,
+                                       payloads=payloads, name="{}".format("ab"[channel])))
     cases.append(Case(
-        "fifo_overflow", "short frames back to back in six windows, more messages than the FIFO holds",
-        overflow, SINGLE, windows=OVERFLOW_WINDOWS, seed=8))
+        "fifo_overflow", "short frames back to back in five moved windows, more messages than the FIFO holds",
+        overflow, SINGLE, windows=OVERFLOW_WINDOWS, seed=8, moved=True))
 
     # the stronger burst of each pair starts later, so its ramps fall before
     # the weaker burst's start flag and after its end flag, and a burst of the
@@ -273,13 +294,45 @@ def frame_expectations(case):
     }
 
 
-def model_expectations(case, samples, lanes=LANES):
+def run_model(case, samples, lanes):
     import receiver
 
-    model = receiver.Receiver(lanes)
-    for name, value in case.writes()[0]:
-        model.write(REGISTER[name], value)
-    result = model.run(samples, case.segments())
+    if not case.moved:
+        model = receiver.Receiver(lanes)
+        for name, value in case.writes()[0]:
+            model.write(REGISTER[name], value)
+        return model.run(samples, case.segments())
+
+    # one run for each grid, up to the close of the next window, with the
+    # messages queued in a FIFO that software never reads
+    segments = case.segments()
+    closes = case.closes()
+    merged = None
+    for index, (reference, _) in enumerate(case.references()):
+        model = receiver.Receiver(lanes)
+        for name, value in case.writes()[0]:
+            model.write(REGISTER[name], reference & 0xFFFFFFFF if name == "SLOT_REF" else value)
+        count = len(samples) if index == case.windows - 1 else 4 * closes[index + 1] + 4
+        result = model.run(samples[:count], segments)
+        searched = [window for window in result.windows if not window["skipped"]]
+        if len(searched) != 1 or result.dropped:
+            raise RuntimeError("{}: window {} searched {} times".format(case.name, index, len(searched)))
+        if merged is None:
+            merged = result
+            continue
+        room = FIFO_MESSAGES - len(merged.messages)
+        merged.messages += result.messages[:room]
+        merged.dropped_messages += [message["words"] for message in result.messages[room:]]
+        merged.dropped += max(len(result.messages) - room, 0)
+        merged.windows += result.windows
+        merged.irq |= result.irq
+    if merged.dropped:
+        merged.irq |= IRQ_FIFO_OVERFLOW
+    return merged
+
+
+def model_expectations(case, samples, lanes=LANES):
+    result = run_model(case, samples, lanes)
     frames = frame_messages(case)
     names = []
     for message in result.messages:
@@ -335,6 +388,9 @@ def write_case(case, directory, samples, expectations, command):
     for name, value in after:
         lines.append("write after {:03x} {}".format(REGISTER[name], hex_word(value)))
     lines.append("windows {}".format(case.windows))
+    if case.moved:
+        for index, (reference, _) in enumerate(case.references()[1:], start=1):
+            lines.append("move {} {}".format(index, reference & 0xFFFFFFFF))
     lines.append("lost {} {} {}".format(*expectations["lost"]))
     lines.append("dropped {}".format(expectations["dropped"]))
     lines.append("irq {} {}".format(*[hex_word(value) for value in expectations["irq"]]))
