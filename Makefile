@@ -25,7 +25,8 @@ SYNTH_INPUTS := $(RTL_FILES) flow/config.mk flow/synth.mk
 FLOORPLAN_INPUTS := $(CONSTRAINTS) flow/strict_sdc.tcl flow/floorplan.mk flow/outline.tcl flow/scan_replace.tcl flow/pins.tcl flow/tracks.tcl \
 	flow/fastroute.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl flow/clock_domain.tcl
 PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl flow/place_repair.tcl
-CTS_INPUTS := flow/cts.mk flow/cts_repair.tcl
+CTS_INPUTS := flow/cts.mk flow/clock_trunk.tcl flow/cts_repair.tcl flow/clock_report.tcl
+GROUTE_INPUTS := flow/route.mk flow/route_rules.tcl
 ROUTE_INPUTS := flow/route.mk
 FINAL_INPUTS := flow/final.mk
 
@@ -33,14 +34,16 @@ SYNTH_HASH := $(call hash,,$(SYNTH_INPUTS))
 FLOORPLAN_HASH := $(call hash,$(SYNTH_HASH),$(FLOORPLAN_INPUTS))
 PLACE_HASH := $(call hash,$(FLOORPLAN_HASH),$(PLACE_INPUTS))
 CTS_HASH := $(call hash,$(PLACE_HASH),$(CTS_INPUTS))
-ROUTE_HASH := $(call hash,$(CTS_HASH),$(ROUTE_INPUTS))
+GROUTE_HASH := $(call hash,$(CTS_HASH),$(GROUTE_INPUTS))
+ROUTE_HASH := $(call hash,$(GROUTE_HASH),$(ROUTE_INPUTS))
 FINAL_HASH := $(call hash,$(ROUTE_HASH),$(FINAL_INPUTS))
 
-.PHONY: synth floorplan place cts route final ci ci-flow check-floorplan picture clean-flow
+.PHONY: synth floorplan place cts groute route final handoff power-sources signoff ci ci-flow check-floorplan picture clean-flow
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 place: $(STAMPS)/place.$(PLACE_HASH)
 cts: $(STAMPS)/cts.$(CTS_HASH)
+groute: $(STAMPS)/groute.$(GROUTE_HASH)
 route: $(STAMPS)/route.$(ROUTE_HASH)
 final: $(STAMPS)/final.$(FINAL_HASH)
 
@@ -74,14 +77,22 @@ $(STAMPS)/place.$(PLACE_HASH): $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 
 $(STAMPS)/cts.$(CTS_HASH): $(STAMPS)/place.$(PLACE_HASH)
 	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $(OUT)/cts.odb
 	$(call stamp,cts,$(CTS_INPUTS))
 
-$(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/cts.$(CTS_HASH)
-	$(ORFS) do-route
+# global routing stops on overflow, so detailed routing starts only from a clean global route
+$(STAMPS)/groute.$(GROUTE_HASH): $(STAMPS)/cts.$(CTS_HASH)
+	$(ORFS) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $(OUT)/groute.odb
+	$(call stamp,groute,$(GROUTE_INPUTS))
+
+$(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/groute.$(GROUTE_HASH)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(OUT)/routed.odb
 	$(call stamp,route,$(ROUTE_INPUTS))
 
 $(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/route.$(ROUTE_HASH)
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 	mkdir -p $(OUT)
 	cp $(RESULTS)/6_final.odb $(OUT)/final.odb
 	cp $(RESULTS)/6_final.gds $(OUT)/final.gds
@@ -116,3 +127,47 @@ picture: place
 clean-flow:
 	rm -rf $(WORK)/results/ihp-sg13g2/aisrx/$(FLOW_VARIANT) $(WORK)/logs/ihp-sg13g2/aisrx/$(FLOW_VARIANT) \
 		$(WORK)/objects/ihp-sg13g2/aisrx/$(FLOW_VARIANT) $(WORK)/reports/ihp-sg13g2/aisrx/$(FLOW_VARIANT) $(STAMPS)
+
+# hand-off views of the final database
+VIEWS := $(OUT)/handoff
+VIEW_CORNERS := slow typ fast
+CELL_CORNER_slow := slow_1p08V_125C
+CELL_CORNER_typ := typ_1p20V_25C
+CELL_CORNER_fast := fast_1p32V_m40C
+MACRO_CORNER_slow := slow_1p08V_125C
+MACRO_CORNER_typ := typ_1p20V_25C
+MACRO_CORNER_fast := fast_1p32V_m55C
+
+handoff: final
+	mkdir -p $(VIEWS)
+	cp $(OUT)/final.gds $(VIEWS)/aisrx.gds
+	ODB=$(OUT)/final.odb VIEWS=$(VIEWS) $(OPENROAD) flow/handoff_extract.tcl > $(VIEWS)/extract.log 2>&1
+	# slow and fast parasitics: the extraction rules' capacitance spread of 12%
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/' $(VIEWS)/aisrx_typ.spef > $(VIEWS)/aisrx_slow.spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/' $(VIEWS)/aisrx_typ.spef > $(VIEWS)/aisrx_fast.spef
+	$(MAKE) -j $(NUM_CORES) $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),handoff-timing-$(mode)-$(corner)))
+	ls -l $(VIEWS)
+
+handoff-timing-%:
+	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+		CELL_CORNER=$(CELL_CORNER_$(word 2,$(subst -, ,$*))) MACRO_CORNER=$(MACRO_CORNER_$(word 2,$(subst -, ,$*))) \
+		ODB=$(OUT)/final.odb VIEWS=$(VIEWS) openroad -no_splash -threads 1 -exit flow/handoff_timing.tcl > $(VIEWS)/timing-$*.log 2>&1 \
+		|| { tail -20 $(VIEWS)/timing-$*.log; exit 1; }
+
+# The sign-off's supply feed points are the six TopMetal1 pins of each rail, read from the final database.
+power-sources: final
+	ODB=$(OUT)/final.odb $(OPENROAD) flow/power_sources.tcl > $(OUT)/power_sources.log
+	python3 flow/power_sources.py $(OUT)/power_sources.log signoff/aisrx.toml
+
+# every stage from a clean checkout, then the sign-off and the project's own checks
+SIGNOFF_OUT := build/signoff/aisrx-full
+
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) handoff power-sources
+	signoff run signoff/aisrx.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) > $(OUT)/signoff.log 2>&1; \
+		status=$$?; tail -40 $(OUT)/signoff.log; \
+		$(MAKE) check-own POWER_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
+		exit $$status
+
+include scripts/checks.mk

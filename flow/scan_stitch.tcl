@@ -91,14 +91,14 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
             # lockup latch, transparent while the launching clock is low
             if { $tie_net == "" } {
                 set tie [odb::dbInst_create $block $tie_master scan_lockup_tie]
-                set tie_net [odb::dbNet_create $block scan_lockup_tie]
+                set tie_net [odb::dbNet_create $block scan_lockup_tie_high]
                 [$tie findITerm L_HI] connect $tie_net
                 lassign [center $previous] x y
                 $tie setLocation [expr { round($x * 1e3) }] [expr { round($y * 1e3) }]
                 $tie setPlacementStatus PLACED
             }
             set latch [odb::dbInst_create $block $latch_master "scan_lockup_$lockups"]
-            set latch_net [odb::dbNet_create $block "scan_lockup_$lockups"]
+            set latch_net [odb::dbNet_create $block "scan_lockup_${lockups}_q"]
             [$latch findITerm D] connect $net
             [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
             [$latch findITerm RESET_B] connect $tie_net

@@ -281,6 +281,8 @@ def read_case(directory):
                 case[key] = (int(fields[1], 16), int(fields[2], 16))
             elif key == "order":
                 case[key] = fields[1]
+            elif key == "move":
+                case.setdefault("moves", []).append((int(fields[1]), int(fields[2])))
             else:
                 case[key] = [int(word) for word in fields[1:]]
     samples = []
@@ -301,10 +303,39 @@ def read_case(directory):
 
 
 def run_case(case, lanes=4):
-    receiver = Receiver(lanes)
-    for address, data in case["before"]:
-        receiver.write(address, data)
-    return receiver.run(case["samples"], case["segments"])
+    if "moves" not in case:
+        receiver = Receiver(lanes)
+        for address, data in case["before"]:
+            receiver.write(address, data)
+        return receiver.run(case["samples"], case["segments"])
+
+    # software moves SLOT_REF after each window: one run per grid up to the
+    # close of the next window, messages merged into a FIFO that is never read
+    writes = dict(case["before"])
+    phase = writes.get(0x01C, 165)
+    references = [writes[0x018]] + [reference for _, reference in sorted(case["moves"])]
+    merged = None
+    for index, reference in enumerate(references):
+        receiver = Receiver(lanes)
+        for address, data in case["before"]:
+            receiver.write(address, reference if address == 0x018 else data)
+        if index + 1 < len(references):
+            next_close = (references[index + 1] + phase + WINDOW_SAMPLES - 1) & 0xFFFFFFFF
+            count = 4 * next_close + 4
+        else:
+            count = len(case["samples"])
+        result = receiver.run(case["samples"][:count], case["segments"])
+        if merged is None:
+            merged = result
+            continue
+        room = FIFO_WORDS // MESSAGE_WORDS - len(merged.messages)
+        merged.messages += result.messages[:room]
+        merged.dropped += max(len(result.messages) - room, 0)
+        merged.windows += result.windows
+        merged.irq |= result.irq
+    if merged.dropped:
+        merged.irq |= 1 << 2
+    return merged
 
 
 def matches(expected, actual, mask, tolerance):

@@ -95,22 +95,118 @@ module tap (
             state <= TEST_LOGIC_RESET;
         end else begin
             case (state)
-                TEST_LOGIC_RESET: state <= tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
-                RUN_TEST_IDLE: state <= tms ? SELECT_DR : RUN_TEST_IDLE;
-                SELECT_DR: state <= tms ? SELECT_IR : CAPTURE_DR;
-                CAPTURE_DR: state <= tms ? EXIT1_DR : SHIFT_DR;
-                SHIFT_DR: state <= tms ? EXIT1_DR : SHIFT_DR;
-                EXIT1_DR: state <= tms ? UPDATE_DR : PAUSE_DR;
-                PAUSE_DR: state <= tms ? EXIT2_DR : PAUSE_DR;
-                EXIT2_DR: state <= tms ? UPDATE_DR : SHIFT_DR;
-                UPDATE_DR: state <= tms ? SELECT_DR : RUN_TEST_IDLE;
-                SELECT_IR: state <= tms ? TEST_LOGIC_RESET : CAPTURE_IR;
-                CAPTURE_IR: state <= tms ? EXIT1_IR : SHIFT_IR;
-                SHIFT_IR: state <= tms ? EXIT1_IR : SHIFT_IR;
-                EXIT1_IR: state <= tms ? UPDATE_IR : PAUSE_IR;
-                PAUSE_IR: state <= tms ? EXIT2_IR : PAUSE_IR;
-                EXIT2_IR: state <= tms ? UPDATE_IR : SHIFT_IR;
-                default: state <= tms ? SELECT_DR : RUN_TEST_IDLE;
+                TEST_LOGIC_RESET: begin
+                    if (tms) begin
+                        state <= TEST_LOGIC_RESET;
+                    end else begin
+                        state <= RUN_TEST_IDLE;
+                    end
+                end
+                RUN_TEST_IDLE: begin
+                    if (tms) begin
+                        state <= SELECT_DR;
+                    end else begin
+                        state <= RUN_TEST_IDLE;
+                    end
+                end
+                SELECT_DR: begin
+                    if (tms) begin
+                        state <= SELECT_IR;
+                    end else begin
+                        state <= CAPTURE_DR;
+                    end
+                end
+                CAPTURE_DR: begin
+                    if (tms) begin
+                        state <= EXIT1_DR;
+                    end else begin
+                        state <= SHIFT_DR;
+                    end
+                end
+                SHIFT_DR: begin
+                    if (tms) begin
+                        state <= EXIT1_DR;
+                    end else begin
+                        state <= SHIFT_DR;
+                    end
+                end
+                EXIT1_DR: begin
+                    if (tms) begin
+                        state <= UPDATE_DR;
+                    end else begin
+                        state <= PAUSE_DR;
+                    end
+                end
+                PAUSE_DR: begin
+                    if (tms) begin
+                        state <= EXIT2_DR;
+                    end else begin
+                        state <= PAUSE_DR;
+                    end
+                end
+                EXIT2_DR: begin
+                    if (tms) begin
+                        state <= UPDATE_DR;
+                    end else begin
+                        state <= SHIFT_DR;
+                    end
+                end
+                UPDATE_DR: begin
+                    if (tms) begin
+                        state <= SELECT_DR;
+                    end else begin
+                        state <= RUN_TEST_IDLE;
+                    end
+                end
+                SELECT_IR: begin
+                    if (tms) begin
+                        state <= TEST_LOGIC_RESET;
+                    end else begin
+                        state <= CAPTURE_IR;
+                    end
+                end
+                CAPTURE_IR: begin
+                    if (tms) begin
+                        state <= EXIT1_IR;
+                    end else begin
+                        state <= SHIFT_IR;
+                    end
+                end
+                SHIFT_IR: begin
+                    if (tms) begin
+                        state <= EXIT1_IR;
+                    end else begin
+                        state <= SHIFT_IR;
+                    end
+                end
+                EXIT1_IR: begin
+                    if (tms) begin
+                        state <= UPDATE_IR;
+                    end else begin
+                        state <= PAUSE_IR;
+                    end
+                end
+                PAUSE_IR: begin
+                    if (tms) begin
+                        state <= EXIT2_IR;
+                    end else begin
+                        state <= PAUSE_IR;
+                    end
+                end
+                EXIT2_IR: begin
+                    if (tms) begin
+                        state <= UPDATE_IR;
+                    end else begin
+                        state <= SHIFT_IR;
+                    end
+                end
+                default: begin
+                    if (tms) begin
+                        state <= SELECT_DR;
+                    end else begin
+                        state <= RUN_TEST_IDLE;
+                    end
+                end
             endcase
         end
     end

@@ -1,0 +1,78 @@
+CHECKS := build/checks
+CHECK_OPENROAD := openroad -no_splash -threads 4 -exit
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# databases of the flow, newest first; each can be given on the command line
+FINAL_ODB := $(OUT)/final.odb
+ROUTE_ODB := $(RESULTS)/5_route.odb
+CTS_ODB := $(RESULTS)/4_cts.odb
+FLOORPLAN_ODB := $(RESULTS)/2_floorplan.odb
+TREE_ODB ?= $(firstword $(wildcard $(FINAL_ODB) $(ROUTE_ODB) $(CTS_ODB)) $(CTS_ODB))
+SCAN_ODB ?= $(firstword $(wildcard $(FINAL_ODB) $(ROUTE_ODB) $(CTS_ODB)) $(PLACED))
+LATEST_ODB ?= $(firstword $(wildcard $(FINAL_ODB) $(ROUTE_ODB) $(CTS_ODB)) $(PLACED))
+
+# netlists: the flow's synthesis, else one of our own; MBIST runs on the final database once it exists
+SYNTH_NETLIST ?= $(firstword $(wildcard $(OUT)/synth.v) $(CHECKS)/synth.v)
+MBIST_SOURCE ?= $(firstword $(wildcard $(FINAL_ODB)) $(SYNTH_NETLIST))
+STUCK_MACRO ?= u_snap_b2
+CHECK_SDC ?= constraints/func.sdc
+POWER_REPORT ?= build/signoff/aisrx/report.json
+
+.PHONY: check-scan check-reset check-mbist check-clock check-hold check-chains check-utilisation check-mbist-power check-own
+
+# cell models whose outputs settle 0.1 ns after the clock, so that no register takes a value
+# that another register launched on the same edge behind a deeper clock path
+$(CHECKS)/cells.v: $(KIT_CELLS)
+	mkdir -p $(CHECKS)
+	sed -E '/^\s*buf \(Q(_N)?, /s/buf \(/buf #(0.1) (/' $< > $@.partial
+	grep -q 'buf #(0.1) (Q' $@.partial
+	mv $@.partial $@
+
+$(CHECKS)/synth.v: $(RTL_FILES) scripts/synth_netlist.tcl
+	mkdir -p $(CHECKS)
+	NETLIST=$@.partial yosys -q -l $(CHECKS)/synth.log -c scripts/synth_netlist.tcl
+	mv $@.partial $@
+
+check-scan: $(CHECKS)/cells.v
+	scripts/check_scan.sh $(SCAN_ODB) $(CHECKS)/scan $(CHECKS)/cells.v
+
+check-reset: $(CHECKS)/cells.v $(SYNTH_NETLIST)
+	status=0; \
+	scripts/check_reset.sh $(SYNTH_NETLIST) $(CHECKS)/reset_netlist $(CHECKS)/cells.v || status=1; \
+	scripts/check_reset.sh rtl $(CHECKS)/reset_rtl $(CHECKS)/cells.v || status=1; \
+	exit $$status
+
+check-mbist: $(CHECKS)/cells.v $(MBIST_SOURCE)
+	scripts/check_mbist.sh $(MBIST_SOURCE) $(CHECKS)/mbist $(CHECKS)/cells.v $(STUCK_MACRO)
+
+check-clock:
+	ODB=$(TREE_ODB) SDC=$(CHECK_SDC) $(CHECK_OPENROAD) scripts/check_clock.tcl
+
+check-hold:
+	ODB=$(TREE_ODB) $(CHECK_OPENROAD) scripts/check_hold.tcl
+
+check-chains:
+	ODB=$(SCAN_ODB) $(CHECK_OPENROAD) scripts/check_chains.tcl
+
+check-utilisation:
+	ODB=$(FLOORPLAN_ODB) STAGE=floorplan TARGET_PCT=$$(sed -n 's/^export FLOORPLAN_UTILIZATION *= *//p' flow/floorplan.mk | awk '{ print $$1 * 100 }') \
+		$(CHECK_OPENROAD) scripts/check_utilisation.tcl
+	ODB=$(LATEST_ODB) STAGE=latest $(CHECK_OPENROAD) scripts/check_utilisation.tcl
+
+check-mbist-power:
+	ODB=$(LATEST_ODB) TOP_RTL=rtl/aisrx.sv POWER_REPORT=$(POWER_REPORT) $(CHECK_OPENROAD) scripts/check_mbist_power.tcl
+
+# every check whose input the flow has built; the clock and hold checks need the clock tree
+OWN_CHECKS := check-reset check-mbist
+OWN_CHECKS += $(if $(wildcard $(SCAN_ODB)),check-scan check-chains check-mbist-power)
+OWN_CHECKS += $(if $(wildcard $(FLOORPLAN_ODB)),check-utilisation)
+OWN_CHECKS += $(if $(wildcard $(TREE_ODB)),check-clock check-hold)
+
+check-own:
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+		echo "== $$check"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { echo "CHECK FAIL $$check"; status=1; }; \
+	done; \
+	echo "not built yet: $(filter-out $(OWN_CHECKS),check-scan check-reset check-mbist check-clock check-hold check-chains check-utilisation check-mbist-power)"; \
+	exit $$status
