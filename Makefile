@@ -38,7 +38,7 @@ GROUTE_HASH := $(call hash,$(CTS_HASH),$(GROUTE_INPUTS))
 ROUTE_HASH := $(call hash,$(GROUTE_HASH),$(ROUTE_INPUTS))
 FINAL_HASH := $(call hash,$(ROUTE_HASH),$(FINAL_INPUTS))
 
-.PHONY: synth floorplan place cts groute route final handoff power-sources signoff ci ci-flow check-floorplan picture clean-flow
+.PHONY: synth floorplan place cts groute route final handoff power-sources signoff ci ci-function ci-flow check-floorplan picture clean-flow
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 place: $(STAMPS)/place.$(PLACE_HASH)
@@ -103,10 +103,13 @@ OPENROAD := openroad -no_splash -threads $(NUM_CORES) -exit
 
 # the checks that every landing must pass
 ci:
-	signoff run signoff/aisrx.toml --only lock,design,bench
-	$(MAKE) ci-flow
-	signoff run signoff/aisrx.toml --early $(PLACED)
+	$(MAKE) -j 2 ci-function ci-flow
+	signoff run signoff/aisrx.toml --early $(PLACED) --out build/signoff/early
 	$(MAKE) check-floorplan
+
+# the bench, its coverage and its mutants run beside the flow
+ci-function:
+	signoff run signoff/aisrx.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
 ci-flow: place
 	ODB=$(PLACED) $(OPENROAD) flow/check_flow.tcl
@@ -123,6 +126,10 @@ check-floorplan: place
 
 picture: place
 	ODB=$(PLACED) IMAGE=$(CURDIR)/$(WORK)/$(FLOW_VARIANT)-placed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+# a later stage's database, for example picture-cts or picture-final
+picture-%:
+	ODB=$(OUT)/$*.odb IMAGE=$(CURDIR)/$(WORK)/$(FLOW_VARIANT)-$*.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
 clean-flow:
 	rm -rf $(WORK)/results/ihp-sg13g2/aisrx/$(FLOW_VARIANT) $(WORK)/logs/ihp-sg13g2/aisrx/$(FLOW_VARIANT) \

@@ -350,6 +350,18 @@ module snapshot (
     assign write_done = bank_men[write_bank] && bank_wen[write_bank] && (bank_addr[write_bank] == cx_wr_index[10:2])
                         && (bank_din[write_bank] == cx_wr_data);
 
+    // the canceller never reads or writes a sample that the channelizer may already have overwritten
+    always @(posedge clk) begin
+        if (rst_n && cx_rd_gnt) begin
+            assert (safe_index == '0 || (cx_rd_index - safe_index) < 32'h8000_0000)
+            else $error("canceller read of sample %0d below the safe index %0d", cx_rd_index, safe_index);
+        end
+        if (rst_n && cx_wr_req) begin
+            assert (safe_index == '0 || (cx_wr_index - safe_index) < 32'h8000_0000)
+            else $error("canceller write of sample %0d below the safe index %0d", cx_wr_index, safe_index);
+        end
+    end
+
     // read granted in cycle c (edge t), its write must reach the bank by the end of cycle c + 3 (edge t + 3)
     always @(posedge clk) begin
         if (rst_n && cx_wr_req) begin
