@@ -41,8 +41,9 @@ testbench run.
        reads an overwritten sample, LOST counts the skipped samples, and
        a round that finds nothing new ends its channel's search. About 205
        samples are lost in the last round at full load, a stated limit.
-     - Bench assertion that no lane reads an overwritten sample.
-       ``+test=workload`` checks LOST against the model.
+     - RTL assertion in the snapshot that no broadcast reads an
+       overwritten sample, active in every run. ``+test=workload`` checks
+       LOST against the model.
    * - R3
      - With one subtract pointer per channel the lanes could read samples
        of a burst still waiting for cancellation when a later burst was
@@ -51,9 +52,9 @@ testbench run.
      - Rounds alternate between the channels and the canceller works only
        on the channel that the lanes are not searching. A channel's next
        round waits for its cancellation.
-     - ``+test=collision``, with bursts decoded out of start order. Bench
-       assertion that the lanes never read a channel with cancellation
-       pending.
+     - ``+test=collision``, with bursts decoded out of start order. RTL
+       assertion in the scheduler that no broadcast starts on a channel
+       whose cancellation is pending, shown to fire by a planted fault.
    * - R4
      - A channelizer write ranked above the canceller pushed the
        canceller's write to edge t + 4, past the 4-cycle
@@ -61,8 +62,8 @@ testbench run.
      - serious
      - Bank order is canceller write, channelizer write (two-entry
        buffer), canceller read, lane broadcast.
-     - Bench assertion that every read-subtract-write ends within 4
-       cycles, in ``+test=collision`` and ``+test=workload`` with
+     - RTL assertion in the snapshot that every read-subtract-write ends
+       within 4 cycles, in ``+test=collision`` and ``+test=workload`` with
        channelizer writes during cancellation.
    * - R5
      - Most of the workload's activity came from rounds without
@@ -89,8 +90,9 @@ testbench run.
        to two cycles after each A_BIST_EN change, a run is accepted only
        with the receiver disabled and idle, and the end of a run empties the
        FIFO.
-     - Bench assertion of the datasheet rule on every macro.
-       ``+test=mbist`` requests a run in mid-traffic.
+     - RTL assertion of the datasheet rule in every memory wrapper, shown
+       to fire by a planted fault. ``+test=mbist`` requests a run in
+       mid-traffic.
    * - R8
      - ``scan_en`` was held by case analysis in every mode, so the net that
        reaches every scan flop, clock gate and memory-enable gate was never
@@ -192,8 +194,12 @@ testbench run.
      - held for the plan
      - The canceller skips every sample below ``safe_index``, which counts
        buffered channelizer writes.
-     - Bench assertion that the canceller never writes below
-       ``safe_index``. ``+test=workload``.
+     - RTL assertion in the snapshot that the canceller never reads or
+       writes below ``safe_index``, active in every run, and the
+       canceller's skip agrees bit for bit with the model. No bench run
+       yet places a burst record's start in samples that the ring has
+       already overwritten, so the skip itself is not exercised at the top
+       level.
    * - S4
      - The block had no way to learn where the UTC slot starts.
      - held for the plan
@@ -207,4 +213,6 @@ testbench run.
      - Records in the spare words of the delay-line macro, eight per
        channel. A burst without a free record is reported, marked as not
        cancelled, and recorded when it is decoded again.
-     - ``+test=workload``, with more than eight bursts on a channel.
+     - ``+test=collision`` writes and consumes records. No bench run yet
+       decodes more than eight bursts on a channel in one round, so the
+       full record store is not exercised at the top level.

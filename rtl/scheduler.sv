@@ -546,4 +546,14 @@ module scheduler #(
   assign bc_first   = pass_first;
   assign searching  = (search_state != SEARCH_IDLE);
 
+`ifndef SYNTHESIS
+  // the lanes never read a channel whose cancellation is still pending, simulation only
+  always @(posedge clk) begin
+    if (rst_n && bc_start) begin
+      assert (!cancel_pending[bc_channel] && !(cx_running && cx_channel == bc_channel))
+      else $error("broadcast of channel %0d while its cancellation is pending", bc_channel);
+    end
+  end
+`endif
+
 endmodule

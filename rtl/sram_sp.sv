@@ -160,6 +160,35 @@ module sram_sp #(
 
     assign mismatch = rdata ^ {BITS{expect_stage[2]}};
 
+`ifndef SYNTHESIS
+    // macro datasheet rule around a change of A_BIST_EN, simulation only: the functional
+    // enables stay off two cycles before and after it, and A_BIST_MEN is low beside it
+    logic [1:0] active_before;
+    logic       enable_before;
+    logic       bist_men_before;
+    logic [1:0] hold_after;
+
+    always @(posedge clk) begin
+        active_before <= {active_before[0], bist_active};
+        enable_before <= collar_en;
+        bist_men_before <= collar_men;
+        hold_after <= {hold_after[0], collar_en != enable_before};
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && collar_en != enable_before) begin
+            assert (bist_active && active_before == 2'b11)
+            else $error("%m: A_BIST_EN changed less than two cycles after the functional enables stopped");
+            assert (!collar_men && !bist_men_before)
+            else $error("%m: A_BIST_MEN high beside a change of A_BIST_EN");
+        end
+        if (rst_n && |hold_after) begin
+            assert (bist_active)
+            else $error("%m: functional enables released less than two cycles after A_BIST_EN changed");
+        end
+    end
+`endif
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bist_fail <= 1'b0;
