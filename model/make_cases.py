@@ -83,6 +83,8 @@ class Search:
 # centre, and the workload runs the reset grid
 SHORT = Search(12, 1, 2, -1797, 599)
 SINGLE = Search(4, 2, 1, 0, 599)
+# eight timing phases on a coarse grid, one round
+PHASES = Search(24, 3, 1, -1198, 1198)
 FULL = Search(32, 1, 8, -4493, 599, force=True)
 OVERFLOW_WINDOWS = 5
 OVERFLOW_FRAMES = 18
@@ -181,26 +183,34 @@ def make_cases():
     # two overlapping bursts 372 samples apart cannot both be decoded, because
     # the stronger one's ramp stays in the snapshot, and a burst at the longest
     # delay overlaps one at the shortest delay in the next slot, so slot 0 has
-    # the shortest delay on both channels and slot 1 the longest
+    # the shortest delay on both channels and slot 1 the longest; channel A's
+    # longest burst ends on the window's last symbol and decodes first at
+    # hypothesis 5, in the pass whose phase 7 lane has one symbol more
     cases.append(Case(
         "delay_limits", "shortest and longest delays on both channels, in two consecutive slots",
         [burst(0, 0, 100.0, 150.0, 3000.0, 0.3, 366999712, 37.8021, -122.4182, 12.0, 45.0, 5, "a_shortest"),
          burst(1, 0, 100.0, 880.0, 3000.0, 1.9, 211331640, 53.5459, 9.9660, 3.4, 120.0, 37, "b_shortest"),
-         burst(0, 1, 472.0, -820.0, 3000.0, 4.0, 538003913, 1.2644, 103.8222, 14.2, 250.3, 36, "a_longest"),
+         burst(0, 1, 472.0, -480.0, 3000.0, 4.0, 538003913, 1.2644, 103.8222, 14.2, 250.3, 36, "a_longest"),
          burst(1, 1, 472.0, -90.0, 3000.0, 5.5, 244660000, 51.9225, 4.4792, 7.7, 12.5, 8, "b_longest")],
-        SHORT, windows=2, seed=3))
+        PHASES, windows=2, seed=3))
 
+    # channel B's weaker burst decodes only when the stronger one is
+    # cancelled closely, so small faults in the canceller show
     cases.append(Case(
-        "collision", "two bursts 10 dB apart on channel A, the weaker one first",
+        "collision", "two bursts 10 dB apart on channel A and 16 dB apart on channel B, the weaker one first",
         [burst(0, 0, 150.0, -650.0, 1265.0, 2.5, 232004321, 50.1234, -1.4321, 8.8, 190.2, 21, "weak_first"),
-         burst(0, 0, 200.0, 300.0, 4000.0, 0.9, 636091234, -33.9249, 18.4241, 15.5, 270.0, 22, "strong_later")],
-        SHORT, seed=4))
+         burst(0, 0, 200.0, 300.0, 4000.0, 0.9, 636091234, -33.9249, 18.4241, 15.5, 270.0, 22, "strong_later"),
+         burst(1, 0, 300.0, 500.0, 610.0, 1.7, 244123456, 45.1, 7.2, 11.1, 75.0, 23, "b_weak_first"),
+         burst(1, 0, 350.0, -400.0, 4000.0, 4.4, 538112233, 22.3, 114.2, 6.6, 320.0, 24, "b_strong_later")],
+        SHORT, seed=13))
 
+    # the weak burst on channel B decodes at hypotheses 3 and 5 alone, so a
+    # fault in the lane of hypothesis 3 shows as the wrong hypothesis index
     cases.append(Case(
-        "doppler_midway", "one burst midway between two Doppler hypotheses on each channel",
+        "doppler_midway", "one burst midway between two Doppler hypotheses on each channel, the one on B near the noise",
         [burst(0, 0, 250.0, 228.5, 3000.0, 3.3, 316001234, 43.6532, -79.3832, 5.0, 10.0, 40, "a_midway"),
-         burst(1, 0, 400.0, -685.5, 3000.0, 0.1, 412345678, 31.2304, 121.4737, 9.9, 200.0, 41, "b_midway")],
-        SHORT, seed=5))
+         burst(1, 0, 400.0, -685.5, 65.0, 0.1, 412345678, 31.2304, 121.4737, 9.9, 200.0, 41, "b_midway")],
+        SHORT, seed=13))
 
     cases.append(Case(
         "fifo_threshold", "more words than a small FIFO threshold",
