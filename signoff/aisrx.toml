@@ -61,6 +61,52 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches, transparent while the launching clock is low, where a scan chain passes between the core and AXI domains"
 
+# AXI4-Lite responses are always OKAY and registers are whole words
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every access is answered OKAY, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words, so the byte offset inside a word is not decoded"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist", "tap"]
+from = ["rst_n", "s_axi_aresetn"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_axi_reset.stage1", "u_axi_reset.stage2"]
+reason = "each reset is asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["rst_n", "s_axi_aresetn"]
+reason = "in scan mode the reset synchronizers are bypassed and the tester drives the resets directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2"]
+reason = "the TAP sees the synchronized core reset through a two-flop synchronizer on jtag_tck"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+reason = "the TAP reset is asynchronous by IEEE Std 1149.1; the TAP leaves Test-Logic-Reset only on a TCK edge with TMS low, which the tester holds high around the release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.ack", "u_mbist.bist_active", "u_mbist.done", "u_mbist.refused", "u_tap.mbist_request"]
+reason = "the MBIST request and its status pass two-flop synchronizers between clk and jtag_tck"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dline.bist_fail", "u_fifo_mem.bist_fail", "u_snap_a*.bist_fail", "u_snap_b*.bist_fail", "u_surv0.bist_fail", "u_surv1.bist_fail"]
+to = ["u_tap.dr_shift"]
+reason = "the fail bits are stable while done is set, and the TAP takes them only when its synchronized done flag is set"
+
 # each fault shows that a simulation-only assertion of the RTL stops the bench
 [[fault]]
 patch = "tests/faults/early_bist_enable.patch"
