@@ -25,7 +25,7 @@ SYNTH_INPUTS := $(RTL_FILES) flow/config.mk flow/synth.mk
 FLOORPLAN_INPUTS := $(CONSTRAINTS) flow/strict_sdc.tcl flow/floorplan.mk flow/outline.tcl flow/scan_replace.tcl flow/pins.tcl flow/tracks.tcl \
 	flow/fastroute.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl flow/clock_domain.tcl
 PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl flow/place_repair.tcl
-CTS_INPUTS := flow/cts.mk flow/clock_trunk.tcl flow/cts_repair.tcl flow/clock_report.tcl
+CTS_INPUTS := flow/cts.mk flow/clock_trunk.tcl flow/cts_repair.tcl flow/clock_report.tcl flow/clock_fanout.tcl
 GROUTE_INPUTS := flow/route.mk flow/route_rules.tcl
 ROUTE_INPUTS := flow/route.mk
 FINAL_INPUTS := flow/final.mk

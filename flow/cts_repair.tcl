@@ -1,8 +1,126 @@
+source /opt/signoff/sdc.tcl
+source $::env(PROJECT_DIR)/flow/clock_report.tcl
+source $::env(PROJECT_DIR)/flow/clock_domain.tcl
+source $::env(PROJECT_DIR)/flow/clock_fanout.tcl
+
+set block [ord::get_db_block]
+
+# Each macro hangs on a buffer of its own beside its clock pins, driven by the net that drives the
+# nearest leaf buffer, so that it is clocked with its registers and no leaf passes eight loads.
+set leaves {}
+foreach inst [$block getInsts] {
+    if { ![string match clkbuf_* [$inst getName]] } {
+        continue
+    }
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if { [[$iterm getMTerm] getName] eq "CLK" && [clock_domain [$iterm getInst]] eq "clk" } {
+            lappend leaves $inst
+            break
+        }
+    }
+}
+set macro_buffers 0
+foreach macro [lsort -unique [lmap pin $::macro_clock_pins { lindex $pin 0 }]] {
+    set inst [$block findInst $macro]
+    set pin_box [[$inst findITerm A_CLK] getBBox]
+    set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+    set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+    set ranked {}
+    foreach leaf $leaves {
+        set box [$leaf getBBox]
+        set distance [expr { abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y) }]
+        lappend ranked [list $distance $leaf]
+    }
+    set parent NULL
+    foreach entry [lsort -integer -index 0 $ranked] {
+        set leaf [lindex $entry 1]
+        set candidate [[$leaf findITerm A] getNet]
+        if { [$candidate getITermCount] < 8 } {
+            set parent $candidate
+            break
+        }
+    }
+    if { $parent == "NULL" } {
+        utl::error FLW 941 "no clock net beside $macro has room for another load"
+    }
+    set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$macro_buffers]
+    set net [odb::dbNet_create $block clock_macro_$macro_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $net
+    foreach pin $::macro_clock_pins {
+        if { [lindex $pin 0] eq $macro } {
+            [$inst findITerm [lindex $pin 1]] connect $net
+        }
+    }
+    set macro_box [$inst getBBox]
+    set outside [expr { $pin_y - [$macro_box yMin] < [$macro_box yMax] - $pin_y ? [$macro_box yMin] - 10000 : [$macro_box yMax] + 10000 }]
+    $buffer setLocation $pin_x $outside
+    $buffer setPlacementStatus PLACED
+    incr macro_buffers
+}
+puts "clock tree: $macro_buffers macro clock buffers on the register tree"
+split_wide_clock_nets
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The axi tree is shorter than the core tree, so buffers at its root delay it until its registers see
+# s_axi_aclk as close as it can get to the core registers' mean at both corners. The buffers' share of
+# the delay differs between the corners, so the count is the one whose larger gap is least.
+set port_box [[lindex [[$block findBTerm s_axi_aclk] getBPins] 0] getBBox]
+set port_x [expr { ([$port_box xMin] + [$port_box xMax]) / 2e3 }]
+set core [$block getCoreArea]
+set delay_y [expr { [$core yMax] / 1e3 - 10.0 }]
+set core_slow [clock_mean clk slow]
+set core_fast [clock_mean clk fast]
+puts "clock tree: clk registers at [format %.3f $core_slow] ns slow, [format %.3f $core_fast] ns fast on average"
+set slow_gap [expr { $core_slow - [clock_mean s_axi_aclk slow] }]
+set fast_gap [expr { $core_fast - [clock_mean s_axi_aclk fast] }]
+set delays 0
+set count 1
+while { $count > 0 && $delays < 60 } {
+    for { set index 0 } { $index < $count } { incr index } {
+        set name axi_clock_delay_$delays
+        insert_buffer -buffer_cell sg13g2_buf_2 -net s_axi_aclk -location [list [expr { $port_x + 3.0 * $delays }] $delay_y] \
+            -buffer_name $name -net_name $name
+        incr delays
+    }
+    estimate_parasitics -placement
+    set slow_before $slow_gap
+    set fast_before $fast_gap
+    set slow_gap [expr { $core_slow - [clock_mean s_axi_aclk slow] }]
+    set fast_gap [expr { $core_fast - [clock_mean s_axi_aclk fast] }]
+    set slow_stage [expr { ($slow_before - $slow_gap) / $count }]
+    set fast_stage [expr { ($fast_before - $fast_gap) / $count }]
+    set count 0
+    set best [expr { max(abs($slow_gap), abs($fast_gap)) }]
+    for { set more 1 } { $slow_stage > 0 && $more * $slow_stage < $slow_gap + $best } { incr more } {
+        set worst [expr { max(abs($slow_gap - $more * $slow_stage), abs($fast_gap - $more * $fast_stage)) }]
+        if { $worst < $best } {
+            set best $worst
+            set count $more
+        }
+    }
+    puts [format "clock tree: %d buffers, gap %.3f ns slow and %.3f ns fast, %d more" $delays $slow_gap $fast_gap $count]
+}
+puts "clock tree: $delays buffers at the s_axi_aclk root"
+detailed_placement
+
 # port delays follow the built tree: read the constraints again, then repair
 set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
 read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_clock_tree "before repair"
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_tree "after repair"
+report_hold_cells
+report_tns
+report_wns
+report_worst_slack -min

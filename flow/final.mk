@@ -1,2 +1,3 @@
 # final views
-export USE_FILL = 1
+# Metal density fill belongs to the chip, which fills around the block as a whole.
+export USE_FILL = 0

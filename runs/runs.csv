@@ -1,2 +1,7 @@
 run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 place-1,9ba177f,detailed placement,-0.07,-0.21,,,,,first full-size placement; slow corner after setup repair
+cts-trial-1,0d3f914,clock tree,,,,,,,trunk buffer every 250 um and tree buffer every 100 um: trunk 1.22 ns and insertion 3.59 ns at slow; stopped before repair
+cts-trial-2,0d3f914,clock tree,-0.30,-0.49,-23.87,,,930655,trunk 500 um and tree 200 um: insertion 2.71 ns; scan multicycles in core periods on axi registers strung 801 hold cells
+cts-2,c704bfb,clock tree,0.00,0.00,-7.88,,,918139,corrected scan multicycles read again before global routing: hold 0.04 ns; insertion 2.76 ns; skew 0.29 ns; hold cells 0.38%
+groute-1,c704bfb,global route,0.048,0.00,0.050,0,,,clock nets on Metal4 and Metal5 with the trunk at double width and spacing; overflow in the macro row at y 1000 to 1250 um cleared in 9 extra iterations; repair at global route took 16 minutes
+route-1,c704bfb,detailed route,-2.74,-135.6,-0.17,0,0,,sign-off extraction at slow and fast corners; 186 setup and 671 recovery endpoints miss; extracted wire capacitance about twice the flow's estimate

@@ -1,0 +1,102 @@
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set clock_port [$block findBTerm clk]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2e3 }]
+set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2e3 }]
+
+# Trunk waypoints from the northwest clock pin to the root at the middle of the die. The trunk first runs
+# southeast through the west logic, clear of the survivor buffers, then east under them to the root.
+set root_x [expr { ([$die xMin] + [$die xMax]) / 2e3 }]
+set root_y [expr { ([$die yMin] + [$die yMax]) / 2e3 }]
+set survivor_left 1e9
+set survivor_bottom 1e9
+foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] && [regexp {^u_surv[01][./]} [$inst getName]] } {
+        set box [$inst getBBox]
+        set survivor_left [expr { min($survivor_left, [$box xMin] / 1e3) }]
+        set survivor_bottom [expr { min($survivor_bottom, [$box yMin] / 1e3) }]
+    }
+}
+set bend_x [expr { $survivor_left - 50.0 }]
+set bend_y [expr { min($survivor_bottom - 60.0, ($pin_y + $root_y) / 2) }]
+set waypoints [list [list $pin_x [expr { $pin_y - 20.0 }]] [list $bend_x $bend_y] [list $root_x $root_y]]
+
+# trunk length along the waypoints, as the router runs it
+set length 0.0
+foreach from [lrange $waypoints 0 end-1] to [lrange $waypoints 1 end] {
+    set length [expr { $length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1]) }]
+}
+
+# Strong buffers at equal steps of about 500 um, the first beside the pin and the last at the root.
+# The buffer at the root drives the tree that clock_tree_synthesis builds below it.
+set trunk_master sg13g2_buf_16
+set spacing 500.0
+set stages [expr { int(ceil($length / $spacing)) + 1 }]
+set step [expr { $length / ($stages - 1) }]
+set ::trunk_nets {}
+set ::trunk_insts {}
+set net [$clock_port getNet]
+for { set stage 0 } { $stage < $stages } { incr stage } {
+    set remaining [expr { $stage * $step }]
+    foreach from [lrange $waypoints 0 end-1] to [lrange $waypoints 1 end] {
+        set leg [expr { abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1]) }]
+        if { $remaining <= $leg + 1e-6 || $to eq [lindex $waypoints end] } {
+            set fraction [expr { $leg > 0 ? min(1.0, $remaining / $leg) : 0.0 }]
+            set x [expr { [lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0]) }]
+            set y [expr { [lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1]) }]
+            break
+        }
+        set remaining [expr { $remaining - $leg }]
+    }
+    set buffer [insert_buffer -buffer_cell $trunk_master -net [$net getName] -location [list $x $y] \
+        -buffer_name clock_trunk_$stage -net_name clock_trunk_$stage]
+    set name [get_full_name $buffer]
+    set net [[[$block findInst $name] findITerm X] getNet]
+    lappend ::trunk_insts $name
+    puts "clock trunk: $name at [format %.1f $x] [format %.1f $y]"
+}
+# supplies first: a cell that is not to be touched keeps its pins off the later global connections
+global_connect
+set_dont_touch [get_cells $::trunk_insts]
+
+# Each buffer is inserted at the driver end of the loads' net, so the chain runs from the last one
+# inserted back to the first. The nets between the pin and the root carry the trunk's routing rule.
+set net [$clock_port getNet]
+set ::trunk_nets {}
+proc trunk_load { net } {
+    foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] && [string match clock_trunk_* [[$iterm getInst] getName]] } {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+while { [set load [trunk_load $net]] ne "" } {
+    lappend ::trunk_nets [$net getName]
+    set net [[$load findITerm X] getNet]
+}
+set root_net [$net getName]
+puts "clock trunk: $stages buffers over [format %.0f $length] um, root net $root_net"
+
+# Macro clock pins leave the root net here, so that the tree builder puts them on no tree of their
+# own, and join the register tree after it is built.
+set ::macro_clock_pins {}
+foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+        lappend ::macro_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        $iterm disconnect
+    }
+}
+puts "clock trunk: [llength $::macro_clock_pins] macro clock pins wait for the register tree"
+
+# The tree is built below the trunk's root and on the other two clocks. With the nets listed, the
+# tree builder leaves the trunk alone, and it skips a net whose driver is one of its own buffers,
+# so the tree takes sg13g2_buf_8. Liberty's fanout limit of 8 binds the leaves, so every clustering
+# flag is repeated here.
+set tree_nets [list $root_net s_axi_aclk jtag_tck]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list sg13g2_buf_8 \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+    -clk_nets $tree_nets]
