@@ -8,42 +8,62 @@ snapshot by a canceller, and the search repeats for up to eight rounds per chann
 the registers over AXI4-Lite. The block is flat, in IHP SG13G2 at 115 MHz, with twelve SRAM macros, full scan, memory
 BIST behind an IEEE 1149.1 TAP, and five timing modes (`func`, `shift`, `capture`, `mbist`, `tap`).
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
 The specification is in `doc/` (interface, specification, design review). The figures below come from commit
-`9ba177f` unless a row names another run.
+`882def7` and the runs named in the last column, which `runs/` records.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at the slow corner | placed WNS -0.07 ns, TNS -0.21 ns | placement run, `runs/` |
-| cells | about 31,000 | about 52,000 logic cells after scan insertion; cell area about 725,000 um2 (the plan's 712,000) | synthesis in the flow |
+| core clock | 115 MHz (8.695 ns), slow corner with OCV | setup WNS +0.048 ns, hold WNS +0.050 ns (flow estimate at global route) | run groute-1 |
+| cells | about 31,000 | about 45,000 before scan, 52,000 with scan and buffering; cell area about 725,000 um2 (plan 712,000) | synthesis, run place-1 |
 | full-load slot | at most 2,100,000 cycles | 1,546,650 cycles | bench `+test=workload` |
-| MBIST | under 20,000 cycles | 10,266 cycles | bench `+test=mbist` |
-| outline | about 1.3:1 at 52% utilisation | 2046 x 1576 um core, 1.30:1, 51.9% at the outline, 53.8% placed | floorplan |
-| scan | eight chains within 2% | 8 chains of equal length, 2 lockup latches | placement |
-| insertion, skew | 3.0 ns, 0.6 ns per domain | not yet measured | |
-| hold buffers | under 8% of cell area | not yet measured | |
-| static IR | 24 mV at 1.25 x full load (1.6% at full load) | not yet measured | |
-| sign-off | SIGNOFF PASS in all five modes | not yet run on a routed design | |
+| MBIST | under 20,000 cycles, all twelve macros | 10,264 cycles (bench), 10,299 on the synthesized netlist through the TAP | bench `+test=mbist`, `make check-mbist` |
+| outline | about 1.3:1 at 52% utilisation | core 2046 x 1576 um (1.30:1), die 2107 x 1637 um (3.45 mm2), 51.9% at the outline, 53.8% placed | run place-1 |
+| clock insertion | at most 3.0 ns per domain | clk 2.76 ns, trunk 0.93 ns (placement parasitics) | run cts-2 |
+| clock skew | at most 0.6 ns per domain | clk 0.29 ns slow, 0.17 ns fast | run cts-2 |
+| AXI tree against core | within 0.15 ns of the core mean | -0.04 ns slow, 0.15 ns fast | run cts-2 |
+| hold buffers | under 8% of cell area | 0.38% after the tree | run cts-2 |
+| scan | eight chains within 2% | 8 chains, 792 x 7 and 791 flops, 2 lockup latches | `make check-chains` on the placed database |
+| routing | no overflow, no violation | 0 overflow, 0 router violations | run route-1 |
+| static IR | 24 mV at 1.25 x full load (1.6% at full load) | not yet measured by sign-off | |
+| coverage | 90% of lines and branches | 96.6% lines, 94.6% branches | `signoff run --only coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 25 of 30, 16 of 20 | `signoff run --only mutants`, open |
+| sign-off | SIGNOFF PASS in all five modes | not yet passed, see below | |
 
 ## Status
 
 Closed: RTL of every unit at full size, the bit-exact Python model and its generated cases, the self-checking
-testbench, constraints for the five modes, and the flow through placement on the designed floorplan. Open: clock
-trees, routing, GDS and the full sign-off run, and the items in `signoff/pending`. The design is not signed off.
+testbench (ten runs, all passing), constraints for the five modes, and the flow from synthesis to a routed GDS with
+the project's own floorplan, macro, pin, grid, scan, clock-trunk and routing scripts.
+
+Open, and listed in `signoff/pending` where sign-off sees them:
+
+- Five mutants of the full draw survive, one more than the bar allows. Each changes no output that a test reaches,
+  by reasoning and model runs, but the prover leaves them undecided.
+- No clock gate is instantiated yet. The `clock_gate` wrapper exists, but no unit uses it and the flow's platform
+  lists the gate cell as one not to use, so the requirement of scan with clock gating is not met.
+- The first full sign-off run on the routed database has not finished at this commit, so timing with extracted
+  parasitics, power, IR drop, DRC and LVS have no verdict yet. `make signoff` from a clean checkout has not been run.
+- The RTL is not frozen.
+
+The design is not signed off.
 
 ## Building
 
 The project needs the `signoff` command (the project's sign-off; only its SIGNOFF PASS counts as signed off),
-OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with the IHP SG13G2
+OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, with the IHP SG13G2
 kit installed at `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench`, the flow through placement with its constraint and floorplan checks, and `signoff run --early` on the placed database |
-| `make place` | synthesis, floorplan and placement; each stage reruns only when the content of its inputs changes |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, then the flow's constraint checks, `signoff run --early` on the placed database and the floorplan check |
+| `make place`, `make cts`, `make route`, `make final` | the flow by stage; a stage reruns only when the content of its inputs changes |
+| `make handoff` | GDS, LEF, Liberty timing views for every mode and corner, the scan-inserted netlist, SPEF and SDC |
+| `make signoff` | rebuilds from a clean flow to GDS and runs the whole sign-off and the project's own checks |
+| `make check-own` | the project's own checks: scan shift, four-state reset, MBIST through the TAP, chains, clock, hold, utilisation, MBIST power |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
 | `python3 model/receiver.py tests/cases/*` | runs the model on every case |
 
