@@ -1,3 +1,7 @@
+# Clock nets route on Metal4 and Metal5, so the tree is built and balanced on their resistance, about a
+# quarter of the platform's estimate for clock wires.
+set_wire_rc -clock -layers {Metal4 Metal5}
+
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set clock_port [$block findBTerm clk]

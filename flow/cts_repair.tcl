@@ -4,6 +4,7 @@ source $::env(PROJECT_DIR)/flow/clock_domain.tcl
 source $::env(PROJECT_DIR)/flow/clock_fanout.tcl
 
 set block [ord::get_db_block]
+set_wire_rc -clock -layers {Metal4 Metal5}
 
 # Each macro hangs on a buffer of its own beside its clock pins, driven by the net that drives the
 # nearest leaf buffer, so that it is clocked with its registers and no leaf passes eight loads.
@@ -61,9 +62,10 @@ foreach macro [lsort -unique [lmap pin $::macro_clock_pins { lindex $pin 0 }]] {
     incr macro_buffers
 }
 puts "clock tree: $macro_buffers macro clock buffers on the register tree"
-split_wide_clock_nets
 
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+split_wide_clock_nets
 estimate_parasitics -placement
 
 # The axi tree is shorter than the core tree, so buffers at its root delay it until its registers see

@@ -5,3 +5,5 @@ cts-trial-2,0d3f914,clock tree,-0.30,-0.49,-23.87,,,930655,trunk 500 um and tree
 cts-2,c704bfb,clock tree,0.00,0.00,-7.88,,,918139,corrected scan multicycles read again before global routing: hold 0.04 ns; insertion 2.76 ns; skew 0.29 ns; hold cells 0.38%
 groute-1,c704bfb,global route,0.048,0.00,0.050,0,,,clock nets on Metal4 and Metal5 with the trunk at double width and spacing; overflow in the macro row at y 1000 to 1250 um cleared in 9 extra iterations; repair at global route took 16 minutes
 route-1,c704bfb,detailed route,-2.74,-135.6,-0.17,0,0,,sign-off extraction at slow and fast corners; 186 setup and 671 recovery endpoints miss; extracted wire capacitance about twice the flow's estimate
+signoff-1,c704bfb,signoff,-2.74,-135.6,-0.17,0,0,925778,routing grid antenna placement structure crossings equiv pass; electrical and slack fail on extracted parasitics; clk insertion 1.76 ns skew 0.14 ns; axi tree 0.5 ns late
+cts-trial-3,c704bfb,clock tree,0.00,0.00,0.05,,,917553,clock wires estimated on Metal4 and Metal5 and wide clock nets split: insertion 2.39 ns; skew 0.28 ns; axi gap 0.012 ns slow and 0.038 ns fast; hold cells 0.32%
