@@ -10,28 +10,29 @@ BIST behind an IEEE 1149.1 TAP, and five timing modes (`func`, `shift`, `capture
 
 ![routed layout](runs/routed.png)
 
-The specification is in `doc/` (interface, specification, design review). The figures below come from commit
-`882def7` and the runs named in the last column, which `runs/` records.
+The specification is in `doc/` (interface, specification, design review). The layout figures below come from the
+routes of commit `882def7`, and each row names the run that `runs/` records.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns), slow corner with OCV | setup WNS +0.048 ns, hold WNS +0.050 ns (flow estimate at global route) | run groute-1 |
+| core clock | 115 MHz (8.695 ns), slow corner with OCV | setup WNS -2.74 ns (186 endpoints), recovery -1.28 ns, hold -0.17 ns with extracted parasitics; +0.048 ns setup and +0.050 ns hold on the flow's own estimate | runs signoff-1, groute-1 |
 | cells | about 31,000 | about 45,000 before scan, 52,000 with scan and buffering; cell area about 725,000 um2 (plan 712,000) | synthesis, run place-1 |
 | full-load slot | at most 2,100,000 cycles | 1,546,650 cycles | bench `+test=workload` |
 | MBIST | under 20,000 cycles, all twelve macros | 10,264 cycles (bench), 10,299 on the synthesized netlist through the TAP | bench `+test=mbist`, `make check-mbist` |
 | outline | about 1.3:1 at 52% utilisation | core 2046 x 1576 um (1.30:1), die 2107 x 1637 um (3.45 mm2), 51.9% at the outline, 53.8% placed | run place-1 |
-| clock insertion | at most 3.0 ns per domain | clk 2.76 ns, trunk 0.93 ns (placement parasitics) | run cts-2 |
-| clock skew | at most 0.6 ns per domain | clk 0.29 ns slow, 0.17 ns fast | run cts-2 |
-| AXI tree against core | within 0.15 ns of the core mean | -0.04 ns slow, 0.15 ns fast | run cts-2 |
-| hold buffers | under 8% of cell area | 0.38% after the tree | run cts-2 |
+| clock insertion | at most 3.0 ns per domain | clk 1.76 ns | run signoff-1, extracted |
+| clock skew | at most 0.6 ns per domain | clk 0.14 ns | run signoff-1, extracted |
+| AXI tree against core | within 0.15 ns of the core mean | about 0.5 ns late | run signoff-1, open |
+| hold buffers | under 8% of cell area | 0.48% | run signoff-1 |
 | scan | eight chains within 2% | 8 chains, 792 x 7 and 791 flops, 2 lockup latches | `make check-chains` on the placed database |
-| routing | no overflow, no violation | 0 overflow, 0 router violations | run route-1 |
-| static IR | 24 mV at 1.25 x full load (1.6% at full load) | not yet measured by sign-off | |
+| routing | no overflow, no violation | 0 overflow, 0 router violations, antenna and LVS pass | runs route-1, signoff-1 |
+| power | | 61.0 mW in the workload's cancellation window | run signoff-1 |
+| static IR | 24 mV at 1.25 x full load (1.6% at full load) | 15.2 mV (1.27%) at full load | run signoff-1 |
 | coverage | 90% of lines and branches | 96.6% lines, 94.6% branches | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 25 of 30, 16 of 20 | `signoff run --only mutants`, open |
-| sign-off | SIGNOFF PASS in all five modes | not yet passed, see below | |
+| sign-off | SIGNOFF PASS in all five modes | not passed: slack and electrical fail, DRC and gate simulation not yet judged | run signoff-1 |
 
 ## Status
 
@@ -45,8 +46,11 @@ Open, and listed in `signoff/pending` where sign-off sees them:
   by reasoning and model runs, but the prover leaves them undecided.
 - No clock gate is instantiated yet. The `clock_gate` wrapper exists, but no unit uses it and the flow's platform
   lists the gate cell as one not to use, so the requirement of scan with clock gating is not met.
-- The first full sign-off run on the routed database has not finished at this commit, so timing with extracted
-  parasitics, power, IR drop, DRC and LVS have no verdict yet. `make signoff` from a clean checkout has not been run.
+- The first sign-off of the routed database (run signoff-1) fails slack and electrical: the flow repairs on an
+  estimate of about half the wire capacitance that sign-off extracts, so long reset and snapshot nets miss slew,
+  setup and recovery. Repair on extracted parasitics after routing is the next step. The AXI tree arrives about
+  0.5 ns after the core tree's mean. DRC and the gate-level simulation have not been judged yet, and
+  `make signoff` from a clean checkout has not been run.
 - The RTL is not frozen.
 
 The design is not signed off.
