@@ -32,7 +32,7 @@ routes of commit `882def7`, and each row names the run that `runs/` records.
 | static IR | 24 mV at 1.25 x full load (1.6% at full load) | 15.2 mV (1.27%) at full load | run signoff-1 |
 | coverage | 90% of lines and branches | 96.6% lines, 94.6% branches | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 25 of 30, 16 of 20 | `signoff run --only mutants`, open |
-| sign-off | SIGNOFF PASS in all five modes | not passed: slack and electrical fail, DRC and gate simulation not yet judged | run signoff-1 |
+| sign-off | SIGNOFF PASS in all five modes | not passed: slack and electrical fail, DRC and gate simulation have no verdict yet | run signoff-1 |
 
 ## Status
 
@@ -49,8 +49,9 @@ Open, and listed in `signoff/pending` where sign-off sees them:
 - The first sign-off of the routed database (run signoff-1) fails slack and electrical: the flow repairs on an
   estimate of about half the wire capacitance that sign-off extracts, so long reset and snapshot nets miss slew,
   setup and recovery. Repair on extracted parasitics after routing is the next step. The AXI tree arrives about
-  0.5 ns after the core tree's mean. DRC and the gate-level simulation have not been judged yet, and
-  `make signoff` from a clean checkout has not been run.
+  0.5 ns after the core tree's mean. The gate-level simulation has not been judged, and `make signoff` from a
+  clean checkout has not been run. A DRC run on the GDS had not finished at this commit. Its front-end, back-end
+  and well parts and three of its six extra-rule parts had ended with no marker, which is no verdict.
 - The RTL is not frozen.
 
 The design is not signed off.
