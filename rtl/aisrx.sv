@@ -342,6 +342,7 @@ module aisrx #(
     channelizer u_channelizer (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .rx_enable   (cfg_enable && !bist_active),
         .smp_valid   (sample_valid),
         .smp_i       (sample_i),
@@ -498,6 +499,7 @@ module aisrx #(
         lane u_lane (
             .clk        (clk),
             .rst_n      (core_rst_n),
+            .scan_en    (scan_en),
             .pass_start (pass_start),
             .lane_active(pass_lanes_active[index]),
             .hyp_freq   (lane_freq[index*16 +: 16]),
@@ -598,6 +600,7 @@ module aisrx #(
     canceller u_canceller (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .cx_start         (cx_start),
         .cx_channel       (cx_channel),
         .cx_done          (cx_done),

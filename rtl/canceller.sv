@@ -5,6 +5,7 @@ module canceller #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        cx_start,
     input  logic        cx_channel,
@@ -106,6 +107,11 @@ module canceller #(
     logic [3:0]         record_total;
     logic [2:0]         record_slot;
     logic [3:0]         drain;
+
+    // datapath clock
+    logic [3:0]         busy_history;
+    logic               clock_enable;
+    logic               gated_clk;
 
     // record header and start time
     logic               header_word;
@@ -282,6 +288,25 @@ module canceller #(
     logic signed [23:0] far_sum;
 
     assign cx_busy = state != IDLE;
+
+    // datapath clock, the history covers a short drain after the return to idle
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            busy_history <= '0;
+        end else begin
+            busy_history <= {busy_history[2:0], cx_busy};
+        end
+    end
+
+    assign clock_enable = cx_busy || (busy_history != '0);
+
+    clock_gate u_clock_gate (
+        .clk        (clk),
+        .enable     (clock_enable),
+        .test_enable(scan_en),
+        .gclk       (gated_clk)
+    );
+
     assign cx_rd_channel = channel;
     assign cx_wr_channel = channel;
     assign rec_rd_channel = channel;
@@ -300,7 +325,7 @@ module canceller #(
     assign first_index = whole - 32'd8;
 
     canceller_regenerator u_regenerator (
-        .clk         (clk),
+        .clk         (gated_clk),
         .rst_n       (rst_n),
         .start       (pass_start),
         .fraction    (fraction),
@@ -337,7 +362,7 @@ module canceller #(
     assign pipe_exit = pipe_valid[READ_LATENCY-1];
     assign pipe_exit_skip = pipe_skip[READ_LATENCY-1];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_done <= 1'b0;
             read_symbol <= '0;
@@ -380,7 +405,7 @@ module canceller #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_head <= '0;
             queue_tail <= '0;
@@ -407,7 +432,7 @@ module canceller #(
     end
 
     // credits: reads ahead of the slots, or model samples ahead of the reads
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             space <= '0;
             pending_model <= '0;
@@ -443,7 +468,7 @@ module canceller #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             cx_wr_req <= 1'b0;
             cx_wr_index <= '0;
@@ -478,7 +503,7 @@ module canceller #(
                         && regen_valid && ((pass == 2'd3) ? (space != '0) : (queue_count != '0));
     assign regen_pop = slot_start;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_active <= 1'b0;
             slot_cycle <= '0;
@@ -677,7 +702,7 @@ module canceller #(
     end
 
     canceller_multiplier u_multiplier (
-        .clk    (clk),
+        .clk    (gated_clk),
         .rst_n  (rst_n),
         .a      (multiply_a),
         .b      (multiply_b),
@@ -691,7 +716,7 @@ module canceller #(
     assign scaled_pair = 18'(pair_total >>> 9);
     assign model_pair = 18'(pair_total >>> 10);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int stage = 0; stage < 3; stage++) begin
                 tag[stage] <= TAG_NONE;
@@ -771,7 +796,7 @@ module canceller #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             accumulate <= 1'b0;
             target <= TARGET_A;
@@ -828,7 +853,7 @@ module canceller #(
                              || !((&accumulator_c[30:21]) || !(|accumulator_c[30:21]))
                              || !((&accumulator_d[30:21]) || !(|accumulator_d[30:21]));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             segment_state <= SEGMENT_IDLE;
             segment_step <= '0;
@@ -880,7 +905,7 @@ module canceller #(
     end
 
     // accumulators
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             accumulator_a <= '0;
             accumulator_b <= '0;
@@ -1030,7 +1055,7 @@ module canceller #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             divide_pending <= 1'b0;
             timing_sum <= '0;
@@ -1057,7 +1082,7 @@ module canceller #(
     end
 
     canceller_divider u_divider (
-        .clk     (clk),
+        .clk     (gated_clk),
         .rst_n   (rst_n),
         .start   (divide_start),
         .dividend(divide_dividend),
@@ -1068,7 +1093,7 @@ module canceller #(
     );
 
     canceller_cordic u_cordic (
-        .clk           (clk),
+        .clk           (gated_clk),
         .rst_n         (rst_n),
         .start         (cordic_start),
         .real_part     (cordic_far ? far_real : near_real),

@@ -1,6 +1,7 @@
 module channelizer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        rx_enable,
 
     input  logic        smp_valid,
@@ -99,6 +100,11 @@ module channelizer (
 
     logic [1:0]  spare_read_delay;
 
+    // datapath clock
+    logic [2:0]  busy_history;
+    logic        clock_enable;
+    logic        gated_clk;
+
     // port arbitration: filter reads, then input writes, then the spare port
     assign compute_read = busy && (step < 8'(READ_STEPS)) && !step[0];
     assign input_write = input_pending && !compute_read;
@@ -191,6 +197,24 @@ module channelizer (
         end
     end
 
+    // the history covers the multiplier and carry tail after an abort by rx_enable
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            busy_history <= '0;
+        end else begin
+            busy_history <= {busy_history[1:0], busy};
+        end
+    end
+
+    assign clock_enable = busy || (busy_history != '0);
+
+    clock_gate u_clock_gate (
+        .clk        (clk),
+        .enable     (clock_enable),
+        .test_enable(scan_en),
+        .gclk       (gated_clk)
+    );
+
     // operand loading, I two cycles after each read and Q one cycle later
     assign load_i = read_delay[1];
     assign tap_valid = load_tap[6:2] <= valid_groups;
@@ -221,7 +245,7 @@ module channelizer (
     );
 
     // taps older than the first input after enable read as zero
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             operand <= '0;
             coefficient <= '0;
@@ -264,7 +288,7 @@ module channelizer (
     end
 
     channelizer_multiplier u_multiplier (
-        .clk        (clk),
+        .clk        (gated_clk),
         .rst_n      (rst_n),
         .operand    (operand),
         .coefficient(coefficient),
@@ -302,7 +326,7 @@ module channelizer (
 
     for (genvar term = 0; term < 4; term++) begin : g_accumulator
         channelizer_accumulator u_accumulator (
-            .clk     (clk),
+            .clk     (gated_clk),
             .rst_n   (rst_n),
             .clear   (term_clear),
             .enable  (term_enable[term]),
@@ -334,17 +358,21 @@ module channelizer (
             emit_a <= 1'b0;
             emit_b <= 1'b0;
             chz_valid <= 1'b0;
-            chz_channel <= 1'b0;
-            chz_data <= '0;
         end else begin
             settle <= rx_enable && tag_valid[2] && tag_last[2];
             emit_a <= rx_enable && settle;
             emit_b <= rx_enable && emit_a;
             chz_valid <= rx_enable && (emit_a || emit_b);
-            if (emit_a || emit_b) begin
-                chz_channel <= emit_b;
-                chz_data <= {output_real, output_imaginary};
-            end
+        end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            chz_channel <= 1'b0;
+            chz_data <= '0;
+        end else if (emit_a || emit_b) begin
+            chz_channel <= emit_b;
+            chz_data <= {output_real, output_imaginary};
         end
     end
 

@@ -1,6 +1,7 @@
 module lane (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        pass_start,
     input  logic        lane_active,
     input  logic [15:0] hyp_freq,
@@ -29,6 +30,8 @@ module lane (
     logic        draining;
     logic [5:0]  drain_count;
     logic        datapath_enable;
+    logic        clock_enable;
+    logic        gated_clk;
     logic        pair_select;
     logic        final_select;
 
@@ -113,8 +116,18 @@ module lane (
         end
     end
 
-    lane_nco u_nco (
+    // datapath clock, held off while the lane is inactive and between passes
+    assign clock_enable = pass_start || datapath_enable || draining || decision_valid;
+
+    clock_gate u_clock_gate (
         .clk        (clk),
+        .enable     (clock_enable),
+        .test_enable(scan_en),
+        .gclk       (gated_clk)
+    );
+
+    lane_nco u_nco (
+        .clk        (gated_clk),
         .rst_n      (rst_n),
         .pass_start (pass_start),
         .hyp_freq   (hyp_freq),
@@ -126,7 +139,7 @@ module lane (
     );
 
     lane_timing u_timing (
-        .clk           (clk),
+        .clk           (gated_clk),
         .rst_n         (rst_n),
         .pass_start    (pass_start),
         .hyp_phase     (hyp_phase),
@@ -144,7 +157,7 @@ module lane (
     );
 
     lane_filter u_filter (
-        .clk          (clk),
+        .clk          (gated_clk),
         .rst_n        (rst_n),
         .enable       (datapath_enable),
         .step         (step),
@@ -164,7 +177,7 @@ module lane (
     );
 
     lane_metric u_metric (
-        .clk         (clk),
+        .clk         (gated_clk),
         .rst_n       (rst_n),
         .pass_start  (pass_start),
         .symbol_start(symbol_start),
@@ -176,7 +189,7 @@ module lane (
     );
 
     lane_viterbi u_viterbi (
-        .clk           (clk),
+        .clk           (gated_clk),
         .rst_n         (rst_n),
         .pass_start    (pass_start),
         .metric_ready  (metric_ready),
@@ -193,7 +206,7 @@ module lane (
     assign sym_valid = decision_valid;
     assign sym_dec   = decision;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             sym_index <= '0;
         end else if (pass_start) begin
