@@ -23,11 +23,12 @@ hash = $(firstword $(shell (echo $(1); sha256sum $(2)) | sha256sum))
 CONSTRAINTS := $(addprefix constraints/,flow.sdc functional_rates.sdc clocks.sdc environment.sdc ports.sdc crossings.sdc)
 SYNTH_INPUTS := $(RTL_FILES) flow/config.mk flow/synth.mk
 FLOORPLAN_INPUTS := $(CONSTRAINTS) flow/strict_sdc.tcl flow/floorplan.mk flow/outline.tcl flow/scan_replace.tcl flow/pins.tcl flow/tracks.tcl \
-	flow/fastroute.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl flow/clock_domain.tcl
-PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl flow/place_repair.tcl
-CTS_INPUTS := flow/cts.mk flow/clock_trunk.tcl flow/cts_repair.tcl flow/clock_report.tcl flow/clock_fanout.tcl
+	flow/fastroute.tcl flow/wire_rc.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl flow/clock_domain.tcl
+PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl flow/reset_tree.tcl flow/place_repair.tcl flow/rebuffer_chains.tcl
+CTS_INPUTS := flow/cts.mk flow/clock_gates.tcl flow/rebuffer_chains.tcl flow/clock_trunk.tcl flow/cts_repair.tcl flow/clock_report.tcl flow/clock_fanout.tcl
 GROUTE_INPUTS := flow/route.mk flow/route_rules.tcl
 ROUTE_INPUTS := flow/route.mk
+ECO_INPUTS := flow/eco.tcl flow/rebuffer_chains.tcl
 FINAL_INPUTS := flow/final.mk
 
 SYNTH_HASH := $(call hash,,$(SYNTH_INPUTS))
@@ -36,15 +37,17 @@ PLACE_HASH := $(call hash,$(FLOORPLAN_HASH),$(PLACE_INPUTS))
 CTS_HASH := $(call hash,$(PLACE_HASH),$(CTS_INPUTS))
 GROUTE_HASH := $(call hash,$(CTS_HASH),$(GROUTE_INPUTS))
 ROUTE_HASH := $(call hash,$(GROUTE_HASH),$(ROUTE_INPUTS))
-FINAL_HASH := $(call hash,$(ROUTE_HASH),$(FINAL_INPUTS))
+ECO_HASH := $(call hash,$(ROUTE_HASH),$(ECO_INPUTS))
+FINAL_HASH := $(call hash,$(ECO_HASH),$(FINAL_INPUTS))
 
-.PHONY: synth floorplan place cts groute route final handoff power-sources signoff ci ci-function ci-flow check-floorplan picture clean-flow
+.PHONY: synth floorplan place cts groute route eco final handoff power-sources signoff ci ci-function ci-flow check-floorplan picture clean-flow
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 place: $(STAMPS)/place.$(PLACE_HASH)
 cts: $(STAMPS)/cts.$(CTS_HASH)
 groute: $(STAMPS)/groute.$(GROUTE_HASH)
 route: $(STAMPS)/route.$(ROUTE_HASH)
+eco: $(STAMPS)/eco.$(ECO_HASH)
 final: $(STAMPS)/final.$(FINAL_HASH)
 
 # stamp NAME, inputs: drop the stage's old stamps, run, then write the new one
@@ -91,7 +94,14 @@ $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/groute.$(GROUTE_HASH)
 	cp $(RESULTS)/5_route.odb $(OUT)/routed.odb
 	$(call stamp,route,$(ROUTE_INPUTS))
 
-$(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/route.$(ROUTE_HASH)
+# repair on extracted parasitics, always from the database as the router left it
+$(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
+	cp $(OUT)/routed.odb $(RESULTS)/5_4_eco_in.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_route.odb $(OUT)/eco.odb
+	$(call stamp,eco,$(ECO_INPUTS))
+
+$(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/eco.$(ECO_HASH)
 	$(ORFS) do-finish do-gds
 	mkdir -p $(OUT)
 	cp $(RESULTS)/6_final.odb $(OUT)/final.odb
@@ -166,11 +176,12 @@ power-sources: final
 	ODB=$(OUT)/final.odb $(OPENROAD) flow/power_sources.tcl > $(OUT)/power_sources.log
 	python3 flow/power_sources.py $(OUT)/power_sources.log signoff/aisrx.toml
 
-# every stage from a clean checkout, then the sign-off and the project's own checks
+# Every stage whose inputs changed (from a clean checkout, all of them), then the sign-off and the
+# project's own checks. Stages rerun by the content of their inputs, so a stage kept from an earlier
+# run was built from the same files.
 SIGNOFF_OUT := build/signoff/aisrx-full
 
 signoff:
-	$(MAKE) clean-flow
 	$(MAKE) handoff power-sources
 	signoff run signoff/aisrx.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) > $(OUT)/signoff.log 2>&1; \
 		status=$$?; tail -40 $(OUT)/signoff.log; \

@@ -620,8 +620,30 @@ counting cells and macros. The planned areas give:
    * - Height, sqrt(3.02 mm2 / 1.3)
      - about 1,520 um
 
-These figures come from the plan's estimates. The outline is recomputed at
-RTL freeze from the synthesized netlist and then joins the targets.
+These figures come from the plan's estimates. At RTL freeze the outline is
+recomputed from the synthesized netlist of the frozen RTL, as the floorplan
+stage does on every run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Quantity, frozen netlist
+     - Value
+   * - Standard cells, synthesis buffers left out (the flow removes them)
+     - 726,576 um2
+   * - Growth of 6,342 registers to scan flip-flops
+     - 92,055 um2
+   * - Macros
+     - 857,586 um2
+   * - Core area at 52%, 1,676,218 um2 / 0.52
+     - 3,223,496 um2
+   * - Core, on the site and row grid
+     - 2,047.20 x 1,576.26 um, 1.299 to 1, 51.9%
+   * - Die, with a 30.24 um margin on each side
+     - 2,107.68 x 1,636.74 um, 3.450 mm2
+
+The die area of 3.450 mm2 is the block's outline from RTL freeze on.
 
 .. code-block:: text
 

@@ -94,13 +94,15 @@ foreach iterm [$net getITerms] {
 }
 puts "clock trunk: [llength $::macro_clock_pins] macro clock pins wait for the register tree"
 
-# The tree is built below the trunk's root and on the other two clocks. With the nets listed, the
-# tree builder leaves the trunk alone, and it skips a net whose driver is one of its own buffers,
-# so the tree takes sg13g2_buf_8. Liberty's fanout limit of 8 binds the leaves, so every clustering
-# flag is repeated here.
-set tree_nets [list $root_net s_axi_aclk jtag_tck]
+# The tree is built below the trunk's root, below each clock gate and on the other two clocks. With
+# the nets listed, the tree builder leaves the trunk alone, and it skips a net whose driver is one of
+# its own buffers, so the tree takes sg13g2_buf_8. A gated net gets a tree only if it is listed.
+# Liberty's fanout limit of 8 binds the leaves, so every clustering flag is repeated here.
+source $::env(PROJECT_DIR)/flow/clock_gates.tcl
+set tree_nets [list $root_net {*}[gated_clock_nets] s_axi_aclk jtag_tck]
+puts "clock trunk: trees on [llength $tree_nets] nets, [llength [gated_clock_nets]] of them behind clock gates"
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list sg13g2_buf_8 \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-    -clk_nets $tree_nets]
+    -clk_nets [join $tree_nets " "]]

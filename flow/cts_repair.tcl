@@ -2,6 +2,8 @@ source /opt/signoff/sdc.tcl
 source $::env(PROJECT_DIR)/flow/clock_report.tcl
 source $::env(PROJECT_DIR)/flow/clock_domain.tcl
 source $::env(PROJECT_DIR)/flow/clock_fanout.tcl
+source $::env(PROJECT_DIR)/flow/clock_gates.tcl
+source $::env(PROJECT_DIR)/flow/rebuffer_chains.tcl
 
 set block [ord::get_db_block]
 set_wire_rc -clock -layers {Metal4 Metal5}
@@ -67,6 +69,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 split_wide_clock_nets
 estimate_parasitics -placement
+balance_clock_gates
 
 # The axi tree is shorter than the core tree, so buffers at its root delay it until its registers see
 # s_axi_aclk as close as it can get to the core registers' mean at both corners. The buffers' share of
@@ -116,7 +119,9 @@ read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree "before repair"
+remove_rebuffer_chains
 repair_timing_helper
+remove_rebuffer_chains
 detailed_placement
 check_placement -verbose
 

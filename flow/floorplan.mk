@@ -10,6 +10,9 @@ export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# wire parasitics for every estimate
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/wire_rc.tcl
+
 # macros
 export MACRO_PLACE_HALO = 20 20
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl

@@ -1,0 +1,141 @@
+# Repair on extracted parasitics, as an engineering change on the routed database.
+#
+# The routed block is extracted with the platform's rules, the slow and fast corners take the rules'
+# capacitance spread, and slew, capacitance, fanout, setup, recovery and hold are repaired on those
+# parasitics. Only new and resized cells move; every net whose pins changed loses its wires and is
+# routed again, then antenna repair, fill and the supply connections follow.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_DIR)/flow/rebuffer_chains.tcl
+load_design 5_4_eco_in.odb 5_route.sdc
+
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+
+proc extract_corners { label } {
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/5_4_eco_$label
+    write_spef $spef.typ.spef
+    # slow and fast: the extraction rules' capacitance spread of 12%
+    foreach {corner unit} {slow 1.12 fast 0.88} {
+        set in [open $spef.typ.spef]
+        set out [open $spef.$corner.spef w]
+        set scaled 0
+        while { [gets $in line] >= 0 } {
+            if { !$scaled && $line eq "*C_UNIT 1 PF" } {
+                set line "*C_UNIT $unit PF"
+                set scaled 1
+            }
+            puts $out $line
+        }
+        close $in
+        close $out
+        if { !$scaled } {
+            utl::error FLW 951 "no capacitance unit line in $spef.typ.spef"
+        }
+        read_spef -corner $corner $spef.$corner.spef
+    }
+}
+
+proc report_eco { label } {
+    puts "eco $label: setup [format %.3f [sta::worst_slack_cmd max]] ns, tns [format %.2f [sta::total_negative_slack_cmd max]] ns"
+    puts "eco $label: hold [format %.3f [sta::worst_slack_cmd min]] ns, tns [format %.2f [sta::total_negative_slack_cmd min]] ns"
+    puts "eco $label: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance and [sta::max_fanout_violation_count] fanout misses"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+}
+
+# pins of every net and the place of every cell, to find what the repair touched
+proc layout_state { block } {
+    set nets {}
+    foreach net [$block getNets] {
+        if { [$net isSpecial] } {
+            continue
+        }
+        dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+    }
+    set cells {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    }
+    return [list $nets $cells]
+}
+
+extract_corners routed
+report_eco "before repair"
+
+remove_fillers
+global_route -start_incremental
+lassign [layout_state $block] nets_before cells_before
+
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+remove_rebuffer_chains
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
+
+# only the new and the resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+         && [lindex [dict get $cells_before $name] 2] eq [[$inst getMaster] getName] } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+lassign [layout_state $block] nets_after cells_after
+set moved {}
+dict for {name state} $cells_after {
+    if { ![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state } {
+        dict set moved $name 1
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+        continue
+    }
+    set name [$net getName]
+    set touched [expr { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name] }]
+    foreach iterm [$net getITerms] {
+        if { $touched } {
+            break
+        }
+        set touched [dict exists $moved [[$iterm getInst] getName]]
+    }
+    if { $touched && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted $touched
+}
+puts "eco: [dict size $moved] cells new, resized or moved, $rerouted nets routed again"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log \
+    -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+for { set round 1 } { $round <= 3 && [check_antennas] } { incr round } {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if { ![design_is_routed] } {
+    utl::error FLW 952 "the change left nets unrouted"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+extract_corners repaired
+report_eco "after repair"

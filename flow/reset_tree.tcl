@@ -1,0 +1,26 @@
+# The core reset releases about 6,200 registers spread over the whole core within one core period.
+# Left to repair_design, its net becomes chains of small buffers that take about 10 ns and miss recovery,
+# and setup repair does not rebuild them. The tree builder gives every such net a buffered tree of
+# sg13g2_buf_8 instead, before the design repair. A reset needs no balance, so no dummy loads.
+set block [ord::get_db_block]
+set reset_nets {}
+foreach net [$block getNets] {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if { [[$iterm getMTerm] getName] eq "RESET_B" } {
+            incr loads
+        }
+    }
+    if { $loads > 500 } {
+        lappend reset_nets [$net getName]
+        puts "reset tree: [$net getName] with $loads reset pins"
+    }
+}
+if { [llength $reset_nets] == 0 } {
+    utl::error FLW 961 "no reset net with more than 500 reset pins"
+}
+clock_tree_synthesis -clk_nets [join $reset_nets " "] -buf_list sg13g2_buf_8 -sink_clustering_enable \
+    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 200 \
+    -apply_ndr none -dont_use_dummy_load
+# the clocks stay ideal until their own trees are built
+unset_propagated_clock [all_clocks]
