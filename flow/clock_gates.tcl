@@ -35,9 +35,14 @@ proc sta_cell_pin { cell direction } {
 # Register clock pins below a clock gate's output, through the tree's buffers, by full name.
 proc sta_clock_sinks { pin } {
     set sinks {}
-    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if { [llength $net] == 0 } {
+        return {}
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
         set cell [get_cells -of_objects $load]
         if { [string match sg13g2_buf_* [get_property $cell ref_name]] } {
+            # the tree builder's dummy loads drive nothing
             lappend sinks {*}[sta_clock_sinks [sta_cell_pin $cell output]]
         } else {
             lappend sinks [get_full_name $load]
@@ -71,7 +76,13 @@ proc balance_clock_gates { } {
     set arrivals [clock_sink_arrivals clk]
     set gated {}
     foreach gate [sta_gate_cells] {
-        dict set gated [get_full_name $gate] [sta_clock_sinks [sta_cell_pin $gate output]]
+        set sinks {}
+        foreach pin [sta_clock_sinks [sta_cell_pin $gate output]] {
+            if { [dict exists $arrivals slow $pin] } {
+                lappend sinks $pin
+            }
+        }
+        dict set gated [get_full_name $gate] $sinks
     }
     set all_gated {}
     foreach sinks [dict values $gated] {
