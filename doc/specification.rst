@@ -597,6 +597,11 @@ registers, without pre-skew, and about 990 timed macro input pins get one
 delay cell each, about 16,000 um2 or 2.3% of the cell area. All hold
 buffers together stay under 8% of the cell area.
 
+The block is flat: one netlist, timed as a whole in every mode and corner
+by sign-off. No part of it is hardened on its own or has timing views of
+its own, so no hierarchical timing script exists; the block's own views
+for the chip are written by ``make handoff``, one mode and corner a session.
+
 Floorplan
 ---------
 
@@ -711,6 +716,20 @@ limit) covers the die from there in at most 1.8 ns. Insertion is thus at
 most 2.8 ns, or 2.94 ns with the 5% late derate, against the 3.0 ns limit,
 which is checked with the derate applied. Skew stays within 0.6 ns per
 domain over registers and macro clock pins.
+
+Six sg13g2_slgcp clock gates, each behind the ``clock_gate`` wrapper, stop
+the clock of most of the datapath while it has no work. Each lane's gate is
+open from the start of a pass until its last symbol decision has left,
+the canceller's while it is busy and for four cycles after, and the
+channelizer's while it is computing and for three cycles after, which
+cover the multiplier and carry tail after an abort by ``rx_enable``. Behind them sit 3,930 of the 6,342
+registers: 548 in each lane, 1,437 in the canceller and 301 in the
+channelizer's accumulators. The gates' test enable is ``scan_en``, so every
+register shifts and captures as if ungated in the test modes, and the
+functional enable still decides in capture. Each gate's output net gets a
+tree of its own, and the gate's clock pin then moves to the level of the
+core tree at which its registers' mean arrival comes closest to the
+ungated registers' mean at both corners.
 
 The AXI tree is small and sits in the northwest. Its root delay matches
 the core tree as stated under Clocks and resets. The TCK tree serves only

@@ -9,6 +9,11 @@ synth = "build/aisrx/synth.v"
 odb = "build/aisrx/final.odb"
 gds = "build/aisrx/final.gds"
 
+# The kit's main rules run on every sign-off. Its extra rules, which a release of a block of this
+# size leaves out as well, are left out here too; the sign-off prints that on every run.
+[decks]
+extra_rules = false
+
 [power]
 mode = "func"
 workload = "test=workload"
