@@ -176,16 +176,17 @@ power-sources: final
 	ODB=$(OUT)/final.odb $(OPENROAD) flow/power_sources.tcl > $(OUT)/power_sources.log
 	python3 flow/power_sources.py $(OUT)/power_sources.log signoff/aisrx.toml
 
-# Every stage whose inputs changed (from a clean checkout, all of them), then the sign-off and the
-# project's own checks. Stages rerun by the content of their inputs, so a stage kept from an earlier
-# run was built from the same files.
+# Every stage whose inputs changed (from a clean checkout, all of them), then the sign-off beside the
+# hand-off views, and the project's own checks. Stages rerun by the content of their inputs, so a
+# stage kept from an earlier run was built from the same files.
 SIGNOFF_OUT := build/signoff/aisrx-full
 
-signoff:
-	$(MAKE) handoff power-sources
+signoff: power-sources
+	$(MAKE) handoff > $(OUT)/handoff.log 2>&1 & views=$$!; \
 	signoff run signoff/aisrx.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) > $(OUT)/signoff.log 2>&1; \
 		status=$$?; tail -40 $(OUT)/signoff.log; \
-		$(MAKE) check-own POWER_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
-		exit $$status
+	wait $$views || { echo "hand-off views failed, see $(OUT)/handoff.log"; status=1; }; \
+	$(MAKE) check-own POWER_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
+	exit $$status
 
 include scripts/checks.mk
