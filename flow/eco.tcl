@@ -41,11 +41,12 @@ proc extract_corners { label } {
 }
 
 proc report_eco { label } {
-    puts "eco $label: setup [format %.3f [sta::worst_slack_cmd max]] ns, tns [format %.2f [sta::total_negative_slack_cmd max]] ns"
-    puts "eco $label: hold [format %.3f [sta::worst_slack_cmd min]] ns, tns [format %.2f [sta::total_negative_slack_cmd min]] ns"
-    puts "eco $label: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance and [sta::max_fanout_violation_count] fanout misses"
-    report_worst_slack -max -digits 3
-    report_worst_slack -min -digits 3
+    puts "eco $label: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
+        tns [format %.2f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ns"
+    puts "eco $label: hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns,\
+        tns [format %.2f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] ns"
+    # the fanout count of this version crashes on the routed block, so only slew and capacitance are counted
+    puts "eco $label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
 }
 
 # pins of every net and the place of every cell, to find what the repair touched
