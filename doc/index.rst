@@ -6,7 +6,7 @@ Eigg-AISRX is a multi-hypothesis AIS burst receiver block in IHP SG13G2. It
 takes 200 ksps complex baseband from the payload DDC, searches both AIS
 channels with parallel Viterbi lanes, cancels each decoded burst and
 searches again, and reports the messages through a FIFO read over
-AXI4-Lite. It runs at 115 MHz with about 45,000 cells and twelve SRAM
+AXI4-Lite. It runs at 115 MHz with about 53,000 cells and twelve SRAM
 macros, and is implemented flat with OpenROAD-flow-scripts.
 
 The interface chapter specifies the ports, registers, message format and

@@ -5,7 +5,7 @@ Eigg-AISRX is a flat block in IHP SG13G2 that receives both AIS channels
 from the payload DDC, searches each channel's snapshot with parallel
 Viterbi hypothesis lanes, cancels every burst that passes its CRC and
 searches again. It runs at 115 MHz, holds twelve SRAM macros and about
-45,000 standard cells (52,000 after scan insertion and buffering), and is implemented in OpenROAD-flow-scripts with
+53,000 standard cells (flat synthesis, without its buffers), and is implemented in OpenROAD-flow-scripts with
 the project's own floorplan, power-grid, clock and repair scripts. The
 block has one level, ``aisrx``, which is also the name of its top module.
 Its ports and registers are specified in the interface chapter.
@@ -93,7 +93,9 @@ The cell counts are those of each unit synthesized alone with the slow
 library, before scan. The scheduler has about 2,070 cells, the register
 file 920, the FIFO controller and the AXI slave about 360 each, and the
 MBIST sequencer, TAP and collars about 700 together. The whole block comes
-to about 45,000 cells and 695,000 um2 before scan. The plan put it at about
+to about 45,000 cells and 695,000 um2 before scan. Flat synthesis of the
+frozen RTL, with the flow's delay-driven mapping, gives 52,900 cells
+without its buffers, which the flow removes. The plan put it at about
 29,000 cells against a budget of 31,000, for about 712,000 um2 with scan.
 The area is therefore close to the plan, while the cells are smaller on
 average than it assumed. The canceller (12,060 cells against 4,000

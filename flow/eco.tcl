@@ -118,7 +118,22 @@ foreach net [$block getNets] {
     }
     incr rerouted $touched
 }
-puts "eco: [dict size $moved] cells new, resized or moved, $rerouted nets routed again"
+# The router writes some routes into macro pins with a diagonal step, which it cannot read back
+# (DRT-1010) when it routes again: every net on a macro pin is routed again as well.
+set macro_nets 0
+foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] == "NULL" } {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if { [[[$iterm getInst] getMaster] isBlock] } {
+            odb::dbWire_destroy [$net getWire]
+            incr macro_nets
+            break
+        }
+    }
+}
+puts "eco: [dict size $moved] cells new, resized or moved, $rerouted nets routed again, and $macro_nets more on macro pins"
 global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log \
