@@ -118,11 +118,16 @@ foreach net [$block getNets] {
     }
     incr rerouted $touched
 }
-# The router writes some routes into macro pins with a diagonal step, which it cannot read back
-# (DRT-1010) when it routes again: every net on a macro pin is routed again as well.
+# The router writes some routes into macro pins and block pins with a diagonal step, which it cannot
+# read back (DRT-1010) when it routes again: every net on a macro pin or a block pin is routed again.
 set macro_nets 0
 foreach net [$block getNets] {
     if { [$net isSpecial] || [$net getWire] == "NULL" } {
+        continue
+    }
+    if { [llength [$net getBTerms]] > 0 } {
+        odb::dbWire_destroy [$net getWire]
+        incr macro_nets
         continue
     }
     foreach iterm [$net getITerms] {
@@ -133,7 +138,7 @@ foreach net [$block getNets] {
         }
     }
 }
-puts "eco: [dict size $moved] cells new, resized or moved, $rerouted nets routed again, and $macro_nets more on macro pins"
+puts "eco: [dict size $moved] cells new, resized or moved, $rerouted nets routed again, and $macro_nets more on macro and block pins"
 global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log \
