@@ -37,7 +37,9 @@ PLACE_HASH := $(call hash,$(FLOORPLAN_HASH),$(PLACE_INPUTS))
 CTS_HASH := $(call hash,$(PLACE_HASH),$(CTS_INPUTS))
 GROUTE_HASH := $(call hash,$(CTS_HASH),$(GROUTE_INPUTS))
 ROUTE_HASH := $(call hash,$(GROUTE_HASH),$(ROUTE_INPUTS))
-ECO_HASH := $(call hash,$(ROUTE_HASH),$(ECO_INPUTS))
+# ECO=0 takes the routed database as it is, for a pass whose ECO stage is not to run
+ECO ?= 1
+ECO_HASH := $(call hash,$(ROUTE_HASH) eco=$(ECO),$(ECO_INPUTS))
 FINAL_HASH := $(call hash,$(ECO_HASH),$(FINAL_INPUTS))
 
 .PHONY: synth floorplan place cts groute route eco final handoff power-sources signoff ci ci-function ci-flow check-floorplan picture clean-flow
@@ -96,8 +98,12 @@ $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/groute.$(GROUTE_HASH)
 
 # repair on extracted parasitics, always from the database as the router left it
 $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
+ifeq ($(ECO),1)
 	cp $(OUT)/routed.odb $(RESULTS)/5_4_eco_in.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+else
+	cp $(OUT)/routed.odb $(RESULTS)/5_route.odb
+endif
 	cp $(RESULTS)/5_route.odb $(OUT)/eco.odb
 	$(call stamp,eco,$(ECO_INPUTS))
 
