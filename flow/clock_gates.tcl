@@ -11,6 +11,31 @@ proc clock_gate_insts { } {
     return $gates
 }
 
+# 1 if a clock gate drives the clock tree above a tree buffer
+proc behind_clock_gate { inst } {
+    set iterm [$inst findITerm A]
+    for { set depth 0 } { $depth < 64 && $iterm != "NULL" } { incr depth } {
+        set net [$iterm getNet]
+        if { $net == "NULL" || [llength [$net getBTerms]] > 0 } {
+            return 0
+        }
+        set source ""
+        foreach candidate [$net getITerms] {
+            if { [$candidate isOutputSignal] } {
+                set source [$candidate getInst]
+            }
+        }
+        if { $source == "" } {
+            return 0
+        }
+        if { [[$source getMaster] getName] eq "sg13g2_slgcp_1" } {
+            return 1
+        }
+        set iterm [$source findITerm A]
+    }
+    return 0
+}
+
 proc gated_clock_nets { } {
     return [lmap gate [clock_gate_insts] { [[$gate findITerm GCLK] getNet] getName }]
 }

@@ -9,7 +9,8 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layers {Metal4 Metal5}
 
 # Each macro hangs on a buffer of its own beside its clock pins, driven by the net that drives the
-# nearest leaf buffer, so that it is clocked with its registers and no leaf passes eight loads.
+# nearest leaf buffer of the ungated tree, so that it is clocked with its registers and no leaf passes
+# eight loads.
 set leaves {}
 foreach inst [$block getInsts] {
     if { ![string match clkbuf_* [$inst getName]] } {
@@ -17,7 +18,7 @@ foreach inst [$block getInsts] {
     }
     set output [[$inst findITerm X] getNet]
     foreach iterm [$output getITerms] {
-        if { [[$iterm getMTerm] getName] eq "CLK" && [clock_domain [$iterm getInst]] eq "clk" } {
+        if { [[$iterm getMTerm] getName] eq "CLK" && [clock_domain [$iterm getInst]] eq "clk" && ![behind_clock_gate $inst] } {
             lappend leaves $inst
             break
         }
