@@ -7,3 +7,8 @@ groute-1,c704bfb,global route,0.048,0.00,0.050,0,,,clock nets on Metal4 and Meta
 route-1,c704bfb,detailed route,-2.74,-135.6,-0.17,0,0,,sign-off extraction at slow and fast corners; 186 setup and 671 recovery endpoints miss; extracted wire capacitance about twice the flow's estimate
 signoff-1,c704bfb,signoff,-2.74,-135.6,-0.17,0,0,925778,routing grid antenna placement structure crossings equiv pass; electrical and slack fail on extracted parasitics; clk insertion 1.76 ns skew 0.14 ns; axi tree 0.5 ns late
 cts-trial-3,c704bfb,clock tree,0.00,0.00,0.05,,,917553,clock wires estimated on Metal4 and Metal5 and wide clock nets split: insertion 2.39 ns; skew 0.28 ns; axi gap 0.012 ns slow and 0.038 ns fast; hold cells 0.32%
+place-2,17cd9cf,detailed placement,-1.60,-505.26,,,,,clean checkout; wire capacitance at 1.5 times the platform's; reset tree of 932 leaf buffers before design repair (recovery met); 87 series rebuffers taken out; canceller read issue binds
+cts-3,17cd9cf,clock tree,-1.71,-62.26,0.05,,,953121,six gated trees within 0.17 ns of the ungated mean; clk insertion 2.806 ns and skew 0.573 ns at slow; AXI gap -0.044 ns slow and +0.030 ns fast with 17 delay buffers; 334 series rebuffers taken out; hold cells 0.28%
+groute-2,17cd9cf,global route,,,,0,,,no repair at global route; 27.1% of the routing resources; no antenna violation
+route-2,17cd9cf,detailed route,-3.504,-458.09,-0.772,0,0,,0 router violations after four passes (24 min) and two antenna rounds (37 diodes); figures extracted with the sign-off rules and spread: 371 slew and 84 capacitance misses
+eco-1,e77395b,ECO,,,,,,,repair on extracted parasitics reached -1.00 ns setup and +0.05 ns hold (326 hold buffers) on its estimate; the reroute of 3703 nets had 129605 violations halfway through its first pass and was stopped; the pass went on without it (make ECO=0)
