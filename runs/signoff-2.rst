@@ -99,6 +99,8 @@ macros          PASS     15 of 15
 exceptions      PASS     3 of 3
 constrained     PASS     40 of 40
 sdc             PASS     49 of 49
+mutants         PASS     26 of 30, 17 of 20
+goals, faults   PASS
 equiv           FAIL     6 of 1,742 macro inputs differ: A_CLK and A_BIST_CLK of snapshot B0, B2, delay line
 rtl             FAIL     the same six macro inputs; 7 of 6,642 registers' next states undecided
 gatesim         FAIL     11 of 20: every run passes on the synthesized netlist, and on the final netlist every
@@ -141,6 +143,16 @@ Violation classes
   stage.
 - Clock-pin slew (clocks): five registers of the scheduler at 209 ps at the typical corner.
 
-The mutants, goals and remaining function checks had not reported when this record was written; see the
-README for the verdict at landing.
+Verdict::
+
+    PASS  mutants      2 of 2 items passed, 2703 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 158 s
+    FAIL  record       3 of 7 items passed, 0 s
+    SIGNOFF FAIL aisrx (not signed off): 21 passed; failed: gatesim, equiv, rtl, power, ir, clocks, record; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels
+
+The record check fails because ``runs/signoff.csv`` still holds the figures of run signoff-1. Lock is not
+applicable in the clone, which has no lock folder beside it. The project's own checks, which ``make signoff``
+runs after the sign-off, had not ended when this record was written.
 

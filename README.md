@@ -36,7 +36,7 @@ records.
 | gate simulation | every run on both netlists | passes on the synthesized netlist; fails on the final netlist for the same three macros | run signoff-2, open |
 | electrical | Liberty's slew, capacitance, fanout | 371 slew and 84 capacitance misses at slow | run signoff-2, open |
 | power and IR | 24 mV at 1.25 x full load | no figure: the workload fails on the final netlist | run signoff-2, open |
-| sign-off | SIGNOFF PASS in all five modes | not passed | run signoff-2 |
+| sign-off | SIGNOFF PASS in all five modes | SIGNOFF FAIL: 21 passed; failed gatesim, equiv, rtl, power, ir, clocks, record; open slack, electrical | run signoff-2 |
 
 ## RTL freeze
 
@@ -50,7 +50,8 @@ Closed: RTL of every unit at full size, frozen, with six clock gates; the bit-ex
 cases; the self-checking testbench (ten runs, all passing, coverage and both mutant bars met); constraints for the
 five modes; and the flow from synthesis to a routed GDS and the hand-off views with the project's own floorplan, macro,
 pin, grid, scan, reset-tree, clock-trunk, clock-gate, routing and ECO scripts. `make signoff` has run from a clean
-checkout to a verdict (run signoff-2).
+checkout through the flow, the hand-off views and the sign-off (run signoff-2); its verdict is SIGNOFF FAIL, with 21 checks passed, gatesim,
+equiv, rtl, power, ir, clocks and record failed, and slack and electrical open.
 
 Open, and listed in `signoff/pending` where sign-off sees them:
 
@@ -65,10 +66,12 @@ Open, and listed in `signoff/pending` where sign-off sees them:
   in run signoff-2. The clock script is mended (commit `635d6d6`) and shown to pick out exactly these three on the
   run's database, but the mended flow has not run yet.
 - Clock-pin slew is 209 ps against 150 ps at the typical corner on five registers.
+- `runs/signoff.csv` still holds the figures of run signoff-1, so the record check fails; the figures of run
+  signoff-2 are in its record under `runs/`.
 - The AXI tree meets its alignment on the flow's estimate; with extracted parasitics it was last measured in run
   signoff-1.
-- The project's own checks ran after the sign-off in `make signoff`; their results are in the run's folder and not
-  recorded here when they had not ended at this commit.
+- The project's own checks run after the sign-off in `make signoff`; in run signoff-2 they had not ended when this
+  was written, so no result of theirs is recorded for it.
 
 Weaknesses found and left: the bench's check of a FIFO clear on a message's last word is tuned to the present timing
 from decode to FIFO push and would stop reaching that case if the timing moved; a record-store access in the same
