@@ -154,5 +154,14 @@ Verdict::
 
 The record check fails because ``runs/signoff.csv`` still holds the figures of run signoff-1. Lock is not
 applicable in the clone, which has no lock folder beside it. The project's own checks, which ``make signoff``
-runs after the sign-off, had not ended when this record was written.
+runs after the sign-off, gave::
+
+    PASS no output or memory enable unknown in 400 cycles after reset      (netlist and RTL)
+    FAIL fail bits 0xXX0, 0x000 expected                                   (MBIST through the TAP, final netlist)
+    PASS 8 chains, 1650 shift cycles
+    PASS chains                                                            (spread 0.13%, 2 lockup latches)
+    PASS MBIST power within the functional full load                       (27.02 mW)
+    PASS floorplan utilisation within 1.0 of 52%                           (52.12%)
+
+The clock and hold checks had not ended when this record was written.
 

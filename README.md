@@ -70,8 +70,11 @@ Open, and listed in `signoff/pending` where sign-off sees them:
   signoff-2 are in its record under `runs/`.
 - The AXI tree meets its alignment on the flow's estimate; with extracted parasitics it was last measured in run
   signoff-1.
-- The project's own checks run after the sign-off in `make signoff`; in run signoff-2 they had not ended when this
-  was written, so no result of theirs is recorded for it.
+- The project's own checks, run by `make signoff` after the sign-off in run signoff-2: four-state reset, scan shift
+  through all eight chains (1,650 shift cycles), chain balance (0.13%, two lockup latches), MBIST power (27.0 mW
+  against the 40 mW full load) and floorplan utilisation (52.1%) pass; MBIST through the TAP on the final netlist
+  fails (unknown fail bits of the three macros clocked through gated trees); the clock and hold checks had not
+  ended when this was written.
 
 Weaknesses found and left: the bench's check of a FIFO clear on a message's last word is tuned to the present timing
 from decode to FIFO push and would stop reaching that case if the timing moved; a record-store access in the same
