@@ -36,6 +36,64 @@ proc behind_clock_gate { inst } {
     return 0
 }
 
+# Every macro clock pin must be reached from a clock port through buffers and inverters only. A macro
+# behind a clock gate stops when its registers stop, which the design does not allow (MBIST and the
+# ring run with the gate closed), and equivalence then fails on the routed netlist.
+proc check_macro_clocks { } {
+    set gated {}
+    set pins 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if { ![[$inst getMaster] isBlock] } {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if { ![string match *_CLK [[$iterm getMTerm] getName]] } {
+                continue
+            }
+            incr pins
+            set net [$iterm getNet]
+            set path {}
+            for { set depth 0 } { $depth < 64 } { incr depth } {
+                if { $net == "NULL" } {
+                    utl::error FLW 961 "[$inst getName]/[[$iterm getMTerm] getName] has no clock"
+                }
+                if { [llength [$net getBTerms]] > 0 } {
+                    break
+                }
+                set source ""
+                foreach candidate [$net getITerms] {
+                    if { [$candidate isOutputSignal] } {
+                        set source [$candidate getInst]
+                    }
+                }
+                if { $source == "" } {
+                    utl::error FLW 962 "clock net [$net getName] of [$inst getName] has no driver"
+                }
+                set master [[$source getMaster] getName]
+                lappend path [$source getName]
+                if { $master eq "sg13g2_slgcp_1" } {
+                    lappend gated "[$inst getName]/[[$iterm getMTerm] getName] through [$source getName]"
+                    break
+                }
+                if { ![regexp {^sg13g2_(buf|inv)_} $master] } {
+                    utl::error FLW 963 "clock of [$inst getName] passes $master [$source getName]"
+                }
+                set net [[$source findITerm A] getNet]
+            }
+            if { $depth == 64 } {
+                utl::error FLW 964 "clock of [$inst getName] passes more than 64 cells"
+            }
+        }
+    }
+    if { $pins == 0 } {
+        utl::error FLW 965 "no macro clock pin found"
+    }
+    if { [llength $gated] > 0 } {
+        utl::error FLW 960 "[llength $gated] macro clock pins behind a clock gate: [join $gated {, }]"
+    }
+    puts "clock tree: $pins macro clock pins, none behind a clock gate"
+}
+
 proc gated_clock_nets { } {
     return [lmap gate [clock_gate_insts] { [[$gate findITerm GCLK] getNet] getName }]
 }

@@ -65,6 +65,7 @@ foreach macro [lsort -unique [lmap pin $::macro_clock_pins { lindex $pin 0 }]] {
     incr macro_buffers
 }
 puts "clock tree: $macro_buffers macro clock buffers on the register tree"
+check_macro_clocks
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

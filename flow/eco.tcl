@@ -6,6 +6,7 @@
 # routed again, then antenna repair, fill and the supply connections follow.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/rebuffer_chains.tcl
+source $::env(PROJECT_DIR)/flow/clock_gates.tcl
 load_design 5_4_eco_in.odb 5_route.sdc
 
 set block [ord::get_db_block]
@@ -156,6 +157,7 @@ if { ![design_is_routed] } {
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+check_macro_clocks
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
 extract_corners repaired
