@@ -186,10 +186,12 @@ power-sources: final
 # hand-off views, and the project's own checks. Stages rerun by the content of their inputs, so a
 # stage kept from an earlier run was built from the same files.
 SIGNOFF_OUT := build/signoff/aisrx-full
+# e.g. SIGNOFF_ARGS=--record to renew runs/signoff.csv from this run
+SIGNOFF_ARGS ?=
 
 signoff: power-sources
 	$(MAKE) handoff > $(OUT)/handoff.log 2>&1 & views=$$!; \
-	signoff run signoff/aisrx.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) > $(OUT)/signoff.log 2>&1; \
+	signoff run signoff/aisrx.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(OUT)/signoff.log 2>&1; \
 		status=$$?; tail -40 $(OUT)/signoff.log; \
 	wait $$views || { echo "hand-off views failed, see $(OUT)/handoff.log"; status=1; }; \
 	$(MAKE) check-own POWER_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
