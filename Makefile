@@ -26,7 +26,7 @@ FLOORPLAN_INPUTS := $(CONSTRAINTS) flow/strict_sdc.tcl flow/floorplan.mk flow/ou
 	flow/fastroute.tcl flow/wire_rc.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl flow/clock_domain.tcl
 PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl flow/reset_tree.tcl flow/place_repair.tcl flow/rebuffer_chains.tcl
 CTS_INPUTS := flow/cts.mk flow/clock_gates.tcl flow/rebuffer_chains.tcl flow/clock_trunk.tcl flow/cts_repair.tcl flow/clock_report.tcl flow/clock_fanout.tcl
-GROUTE_INPUTS := flow/route.mk flow/route_rules.tcl
+GROUTE_INPUTS := flow/route.mk flow/route_rules.tcl flow/groute_repair.tcl flow/rebuffer_chains.tcl
 ROUTE_INPUTS := flow/route.mk
 ECO_INPUTS := flow/eco.tcl flow/rebuffer_chains.tcl flow/clock_gates.tcl
 FINAL_INPUTS := flow/final.mk
@@ -165,6 +165,7 @@ handoff: final
 	mkdir -p $(VIEWS)
 	cp $(OUT)/final.gds $(VIEWS)/aisrx.gds
 	ODB=$(OUT)/final.odb VIEWS=$(VIEWS) $(OPENROAD) flow/handoff_extract.tcl > $(VIEWS)/extract.log 2>&1
+	ODB=$(OUT)/final.odb DESCRIPTION=$(VIEWS)/aisrx_tester.json openroad -no_splash -threads 1 -exit scripts/tester_description.tcl > $(VIEWS)/tester.log 2>&1 || { tail -5 $(VIEWS)/tester.log; exit 1; }
 	# slow and fast parasitics: the extraction rules' capacitance spread of 12%
 	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/' $(VIEWS)/aisrx_typ.spef > $(VIEWS)/aisrx_slow.spef
 	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/' $(VIEWS)/aisrx_typ.spef > $(VIEWS)/aisrx_fast.spef

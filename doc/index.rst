@@ -12,8 +12,9 @@ macros, and is implemented flat with OpenROAD-flow-scripts.
 The interface chapter specifies the ports, registers, message format and
 the behaviour at resets and wherever requests meet, and the testbench is
 written from it. The specification gives the units, memories, timing,
-clocking, floorplan, power grid and test. The design review records the
-faults found in the plan and what covers each.
+clocking, floorplan, power grid and test. The production test chapter
+gives the tester the scan chains, the test modes and the TAP. The design
+review records the faults found in the plan and what covers each.
 
 .. contents::
    :depth: 1
@@ -22,5 +23,7 @@ faults found in the plan and what covers each.
 .. include:: interface.rst
 
 .. include:: specification.rst
+
+.. include:: tester.rst
 
 .. include:: design_review.rst

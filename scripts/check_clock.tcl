@@ -8,11 +8,9 @@ proc fail { message } {
     incr failures
 }
 
-foreach file [list $::env(ODB) {*}[expr { [info exists ::env(SPEF)] ? $::env(SPEF) : {} }]] {
-    if { ![file exists $file] } {
-        puts "FAIL no file $file"
-        exit 1
-    }
+if { ![file exists $::env(ODB)] } {
+    puts "FAIL no database $::env(ODB)"
+    exit 1
 }
 set corner $::env(CORNER)
 set macro_corner [string map {fast_1p32V_m40C fast_1p32V_m55C} $corner]
@@ -51,8 +49,8 @@ foreach net [$block getNets] {
     }
 }
 if { $routed } {
-    if { ![info exists ::env(SPEF)] } {
-        puts "FAIL $::env(ODB) is routed, and no extracted parasitics were given"
+    if { ![info exists ::env(SPEF)] || ![file exists $::env(SPEF)] } {
+        puts "FAIL $::env(ODB) is routed, and sign-off's extracted parasitics at $corner are missing"
         exit 1
     }
     read_spef $::env(SPEF)

@@ -17,8 +17,10 @@ MBIST_SOURCE ?= $(firstword $(wildcard $(FINAL_ODB)) $(SYNTH_NETLIST))
 STUCK_MACRO ?= u_snap_b2
 CHECK_SDC ?= constraints/func.sdc
 POWER_REPORT ?= build/signoff/aisrx/report.json
+# the chain order that the shift simulation checks comes from the hand-off's tester description
+TESTER_DESCRIPTION ?= $(VIEWS)/aisrx_tester.json
 
-.PHONY: check-scan check-reset check-mbist check-clock check-hold check-chains check-utilisation check-mbist-power check-own
+.PHONY: check-rc check-scan check-reset check-mbist check-clock check-hold check-chains check-utilisation check-mbist-power check-own
 
 # cell models whose outputs settle 0.1 ns after the clock, so that no register takes a value
 # that another register launched on the same edge behind a deeper clock path
@@ -34,7 +36,7 @@ $(CHECKS)/synth.v: $(RTL_FILES) scripts/synth_netlist.tcl
 	mv $@.partial $@
 
 check-scan: $(CHECKS)/cells.v
-	scripts/check_scan.sh $(SCAN_ODB) $(CHECKS)/scan $(CHECKS)/cells.v
+	scripts/check_scan.sh $(SCAN_ODB) $(CHECKS)/scan $(CHECKS)/cells.v $(TESTER_DESCRIPTION)
 
 check-reset: $(CHECKS)/cells.v $(SYNTH_NETLIST)
 	status=0; \
@@ -45,8 +47,20 @@ check-reset: $(CHECKS)/cells.v $(SYNTH_NETLIST)
 check-mbist: $(CHECKS)/cells.v $(MBIST_SOURCE)
 	scripts/check_mbist.sh $(MBIST_SOURCE) $(CHECKS)/mbist $(CHECKS)/cells.v $(STUCK_MACRO)
 
+# a routed database is judged on the sign-off's extracted parasitics of each corner
+SIGNOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 check-clock:
-	ODB=$(TREE_ODB) SDC=$(CHECK_SDC) $(CHECK_OPENROAD) scripts/check_clock.tcl
+	status=0; \
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+		ODB=$(TREE_ODB) SDC=$(CHECK_SDC) CORNER=$$corner SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef \
+			$(CHECK_OPENROAD) scripts/check_clock.tcl || status=1; \
+	done; \
+	exit $$status
+
+# the flow's wire estimate against the sign-off's extraction on the final database
+check-rc:
+	ODB=$(FINAL_ODB) SDC=$(RESULTS)/6_final.sdc SPEF=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef OUT=$(CHECKS)/rc \
+		PROJECT_DIR=$(CURDIR) $(CHECK_OPENROAD) flow/rc_correlation.tcl
 
 check-hold:
 	ODB=$(TREE_ODB) $(CHECK_OPENROAD) scripts/check_hold.tcl
@@ -67,6 +81,7 @@ OWN_CHECKS := check-reset check-mbist
 OWN_CHECKS += $(if $(wildcard $(SCAN_ODB)),check-scan check-chains check-mbist-power)
 OWN_CHECKS += $(if $(wildcard $(FLOORPLAN_ODB)),check-utilisation)
 OWN_CHECKS += $(if $(wildcard $(TREE_ODB)),check-clock check-hold)
+OWN_CHECKS += $(if $(wildcard $(FINAL_ODB)),check-rc)
 
 check-own:
 	status=0; \
@@ -74,5 +89,5 @@ check-own:
 		echo "== $$check"; \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { echo "CHECK FAIL $$check"; status=1; }; \
 	done; \
-	echo "not built yet: $(filter-out $(OWN_CHECKS),check-scan check-reset check-mbist check-clock check-hold check-chains check-utilisation check-mbist-power)"; \
+	echo "not built yet: $(filter-out $(OWN_CHECKS),check-scan check-reset check-mbist check-clock check-hold check-chains check-utilisation check-mbist-power check-rc)"; \
 	exit $$status
