@@ -315,6 +315,13 @@ the first sample index, the sample count and the hypotheses of its lanes,
 starts the post-processor and the canceller, counts lost samples and
 raises the window-done event. It also measures SLOT_CYCLES.
 
+A window closes in the cycle after SAMPLE_COUNT reaches the window's start
+plus 1,536, that is once its last sample is written. The scheduler compares
+the window against its own registered copy of the sample count and allows
+for a sample written in the current cycle. This needs the count to advance
+by at most one a cycle, which holds because the snapshot counts a sample
+only after both channels have written it.
+
 Message FIFO, registers and AXI slave
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -90,7 +90,15 @@ module scheduler #(
   logic [10:0] window_step;
   logic [16:0] window_low_sum;
   logic        window_carry;
-  logic [31:0] reach_difference;
+  logic [31:0] sample_count;
+  logic [16:0] reach_low;
+  logic [15:0] reach_high;
+  logic [15:0] reach_high_borrow;
+  logic [1:0]  reach_plain;
+  logic [1:0]  reach_borrow;
+  logic [1:0]  reach;
+  logic [1:0]  reach_held;
+  logic        sample_step;
   logic        window_reached;
   logic        window_armed;
   logic        catch_up;
@@ -102,6 +110,7 @@ module scheduler #(
   logic        lost_negative;
   logic        lost_expired;
   logic [10:0] lost_samples;
+  logic        slot_low_full;
 
   logic [7:0]  gen_hyp;
   logic [6:0]  gen_index;
@@ -169,15 +178,39 @@ module scheduler #(
 
   // slot grid, a window closes once its last sample is written
 
-  assign reach_difference = wr_count - window_start;
+  // The long wire from the snapshot ends at a copy of wr_count and at a flag that marks a new
+  // sample. The compare runs on the copy and on the copy plus one and the flag picks the result,
+  // so wr_count must never advance by more than one a cycle.
+  function automatic logic [1:0] reach_test(input logic [15:0] high, input logic [15:0] low);
+    reach_test[0] = !high[15] && (high != '0 || low >= WINDOW_LENGTH[15:0]);
+    if (high != '0) begin
+      reach_test[1] = !high[15] && !(high == 16'h7FFF && low == 16'hFFFF);
+    end else begin
+      reach_test[1] = low >= WINDOW_LENGTH[15:0] - 16'd1;
+    end
+  endfunction
+
+  // upper half with and without the lower borrow
+  assign reach_low         = {1'b0, sample_count[15:0]} - {1'b0, window_start[15:0]};
+  assign reach_high        = sample_count[31:16] - window_start[31:16];
+  assign reach_high_borrow = sample_count[31:16] + ~window_start[31:16];
+  assign reach_plain       = reach_test(reach_high, reach_low[15:0]);
+  assign reach_borrow      = reach_test(reach_high_borrow, reach_low[15:0]);
+  assign reach             = reach_low[16] ? reach_borrow : reach_plain;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_reached <= 1'b0;
+      sample_count <= '0;
+      sample_step  <= 1'b0;
+      reach_held   <= '0;
     end else begin
-      window_reached <= $signed(reach_difference) >= $signed(WINDOW_LENGTH);
+      sample_count <= wr_count;
+      sample_step  <= wr_count[0] ^ sample_count[0];
+      reach_held   <= reach;
     end
   end
+
+  assign window_reached = sample_step ? reach_held[1] : reach_held[0];
 
   assign close_event = (track_state == TRACK_WAIT) & window_reached & ~catch_up & window_armed;
 
@@ -321,6 +354,7 @@ module scheduler #(
       lost_a            <= '0;
       lost_b            <= '0;
       slot_cycles       <= '0;
+      slot_low_full     <= 1'b0;
     end else if (bist_end) begin
       search_state   <= SEARCH_IDLE;
       round_running  <= 1'b0;
@@ -341,8 +375,14 @@ module scheduler #(
       window_done    <= 1'b0;
       window_skipped <= 1'b0;
 
+      // The upper half takes its carry from a flag that records an all-ones lower half,
+      // so no carry runs through all 32 bits in one cycle.
       if (search_state != SEARCH_IDLE) begin
-        slot_cycles <= slot_cycles + 32'd1;
+        slot_cycles[15:0] <= slot_cycles[15:0] + 16'd1;
+        slot_low_full     <= slot_cycles[15:0] == 16'hFFFE;
+        if (slot_low_full) begin
+          slot_cycles[31:16] <= slot_cycles[31:16] + 16'd1;
+        end
       end
 
       // lanes
@@ -414,6 +454,7 @@ module scheduler #(
             lost_a           <= '0;
             lost_b           <= '0;
             slot_cycles      <= '0;
+            slot_low_full    <= 1'b0;
           end
         end
 
@@ -547,6 +588,14 @@ module scheduler #(
   assign searching  = (search_state != SEARCH_IDLE);
 
 `ifndef SYNTHESIS
+  // the window compare relies on wr_count advancing by at most one, simulation only
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (wr_count == sample_count || wr_count == sample_count + 32'd1)
+      else $error("wr_count moved from %0d to %0d in one cycle", sample_count, wr_count);
+    end
+  end
+
   // the lanes never read a channel whose cancellation is still pending, simulation only
   always @(posedge clk) begin
     if (rst_n && bc_start) begin
