@@ -90,7 +90,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 52,
+    "seconds": 54,
     "plusargs": [
       "+test=regs",
       "+test=single",
@@ -101,6 +101,7 @@
       "+test=resets",
       "+test=mbist",
       "+test=tap_noclk",
+      "+test=record_store",
       "+test=workload"
     ]
   },

@@ -7,7 +7,8 @@ fault below was shown with its failing case, and the plan was fixed before
 the RTL was written. The figures are hand calculations from the kit's
 views. A second review then worked bursts through the plan's signal
 processing and slot handling. Its five cases held for the plan and are
-listed as S1 to S5 with the way the design handles them.
+listed as S1 to S5 with the way the design handles them. S7 was found by
+the testbench.
 
 Test runs are named by their testbench argument. Assertions run in every
 testbench run.
@@ -194,12 +195,13 @@ testbench run.
      - held for the plan
      - The canceller skips every sample below ``safe_index``, which counts
        buffered channelizer writes.
-     - RTL assertion in the snapshot that the canceller never reads or
-       writes below ``safe_index``, active in every run, and the
-       canceller's skip agrees bit for bit with the model. No bench run
-       yet places a burst record's start in samples that the ring has
-       already overwritten, so the skip itself is not exercised at the top
-       level.
+     - ``+test=record_store`` keeps the input at the shortest spacing, so
+       the first samples of two records of channel A are overwritten by
+       the next window before their cancellation in round A2. Burst y of
+       the next window lies in those ring words and must be decoded there,
+       which needs the skip. RTL assertion in the snapshot that the
+       canceller never reads or writes below ``safe_index``, active in
+       every run.
    * - S4
      - The block had no way to learn where the UTC slot starts.
      - held for the plan
@@ -213,6 +215,24 @@ testbench run.
      - Records in the spare words of the delay-line macro, eight per
        channel. A burst without a free record is reported, marked as not
        cancelled, and recorded when it is decoded again.
-     - ``+test=collision`` writes and consumes records. No bench run yet
-       decodes more than eight bursts on a channel in one round, so the
-       full record store is not exercised at the top level.
+     - ``+test=record_store`` decodes ten new frames on channel A in its
+       first round, two streams of short frames 6.6 kHz apart, and every
+       frame must be reported once. The two frames beyond the eight
+       records are recorded in round A2, and their cancellation is the one
+       that meets the overwritten samples of S3. The input at the shortest
+       spacing puts record-store accesses in cycles of channelizer input
+       writes, and a lost access shows in the messages and in SLOT_CYCLES.
+       ``+test=collision`` writes and consumes records.
+   * - S7
+     - A record of a full-length message keeps the canceller about 23,000
+       cycles, so eight records take about 183,000 cycles, nearly twice
+       the other channel's round of 98,304 cycles, and the next round of
+       their channel waits.
+     - found in verification
+     - None in the RTL. The specification gives the worst case, 3,026,382
+       cycles from close to window done with eight records of 256 bits in
+       every round of both channels, within the slot of 3,066,667 cycles
+       but far above the throughput goal of 2,100,000 cycles.
+     - ``+test=record_store`` holds SLOT_CYCLES of a window whose first
+       round on each channel leaves eight records to the model's schedule
+       within 1%, and prints ``FIGURE store_slot_cycles``.

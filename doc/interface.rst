@@ -497,7 +497,8 @@ A window that closes while the previous window is still being searched is
 not searched. It raises no WINDOW_DONE and leaves SEARCHING, LOST and
 SLOT_CYCLES unchanged, SKIPPED counts it and LOST_SAMPLES is set. At the
 real input rate with four lanes this cannot happen, because a full search
-takes less than 2,100,000 of the 3,066,667 cycles in a slot.
+takes at most 3,026,382 of the 3,066,667 cycles in a slot, with eight of
+the largest records in every round of both channels.
 
 Hypothesis grid
 ---------------
@@ -616,7 +617,9 @@ Every message is therefore reported once per window.
 
 SLOT_CYCLES is loaded at the window-done event with the number of ``clk``
 cycles from the window's close. With four lanes and every round forced, a
-window's search takes at most 2,100,000 cycles.
+window's search at the workload's load takes at most 2,100,000 cycles, and
+one with eight of the largest records in every round takes up to 3,026,382
+cycles.
 
 Clearing ENABLE during a search starts no further pass or cancellation.
 SEARCHING falls once the running pass, its decoding and any running

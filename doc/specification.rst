@@ -302,9 +302,41 @@ lost. Late cancellation reaches this region. Round B7 ends about 14 x
 98,304 cycles, or 598 samples, after the window closes, by which time the
 ring has replaced the window's first 86 samples with new ones.
 
-The canceller's work for one round must fit within the other channel's
-round of 98,304 cycles, about 12,000 cycles for each of eight bursts, or
-the next round of its channel waits.
+The canceller takes 19 cycles for each sample that a record spans, its
+bits and 16 samples of pulse tails, and 72 cycles more for each record. A
+record of a full-length message (228 bits, about 1,203 samples) therefore
+takes about 23,000 cycles, and one of the largest 256 bits about 25,700.
+Eight records of full-length messages take about 183,000 cycles, nearly
+twice the other channel's round of 98,304 cycles, and the next round of
+their channel waits for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Records, with every round forced
+     - Close to window done
+     - Share of the slot
+   * - the workload's bursts (measured)
+     - 1,546,440 cycles
+     - 50.4%
+   * - eight of 228 bits (full-length messages) in every round of both
+       channels
+     - 2,757,342 cycles
+     - 89.9%
+   * - eight of 256 bits (the largest record) in every round of both
+       channels
+     - 3,026,382 cycles
+     - 98.7%
+
+The two lower rows come from the scheduler's model with the canceller
+timing above, which the ``record_store`` testbench run confirms within 1%
+for a window with eight records in the first round of each channel. The
+worst case fits the slot of 3,066,667 cycles with 40,285 cycles to spare,
+so no window is skipped at the real input rate. It is, however, far above
+the throughput goal of 2,100,000 cycles, which holds only while rounds
+carry few records, and the last rounds then lose about 763 samples of
+channel A and 850 of channel B instead of 167 and 205.
 
 Scheduler
 ~~~~~~~~~
@@ -813,4 +845,9 @@ review table. The workload run fills both windows with overlapping bursts,
 keeps capture running at the real rate, forces all eight rounds on both
 channels and prints ``FIGURE slot_cycles``. Sign-off takes its power from
 the part of that run in which the canceller writes while every lane
-searches.
+searches. The canceller's writes are not seen at the ports, so the run
+prints ``FIGURE full_load_from_ns`` and ``FIGURE full_load_to_ns`` from the
+model's schedule of its first cancellation, counted from the closing sample
+that the run presented, and fails if SLOT_CYCLES departs from that
+schedule. Goals in the sign-off configuration keep the power window inside
+this interval.

@@ -4,6 +4,7 @@ import os
 import sys
 
 import ais
+import scheduler
 import waveform
 
 COMMAND = "python3 model/make_cases.py"
@@ -88,6 +89,9 @@ PHASES = Search(24, 3, 1, -1198, 1198)
 FULL = Search(32, 1, 8, -4493, 599, force=True)
 OVERFLOW_WINDOWS = 5
 OVERFLOW_FRAMES = 18
+# four Doppler offsets from -3.4 to +3.4 kHz, so two overlapping streams of
+# short frames 6.6 kHz apart decode in one pass, each at its own lanes
+STORE = Search(8, 1, 3, -4493, 2995, force=True)
 
 # software moves SLOT_REF to the start of the current slot once a window has
 # closed, so the next window closes 376 channel samples later instead of a
@@ -101,7 +105,8 @@ def moved_reference(previous_close):
 
 
 class Case:
-    def __init__(self, name, title, bursts, search, windows=1, noise=60.0, seed=1, threshold=8, moved=False):
+    def __init__(self, name, title, bursts, search, windows=1, noise=60.0, seed=1, threshold=8, moved=False,
+                 full_load=False, fast=False):
         self.name = name
         self.title = title
         self.bursts = bursts
@@ -111,6 +116,8 @@ class Case:
         self.seed = seed
         self.threshold = threshold
         self.moved = moved
+        self.full_load = full_load
+        self.fast = fast
 
     def references(self):
         # SLOT_REF and slot of each window
@@ -130,6 +137,8 @@ class Case:
     def segments(self):
         # fill each window at the shortest spacing, search it at the real rate;
         # a moved window's search overlaps the next fill
+        if self.fast:
+            return [(4 * self.closes()[-1] + 4 + self.search.cycles() // FAST_SPACING + SPARE_SAMPLES, FAST_SPACING)]
         segments = []
         presented = 0
         slow = -(-self.search.cycles() // SLOW_SPACING) + SPARE_SAMPLES
@@ -169,6 +178,16 @@ def burst(channel, slot, delay, doppler, amplitude, phase, mmsi, latitude, longi
                                   heading=int(course) % 360, second=second)
     return waveform.Burst(channel, slot, delay, doppler=doppler, amplitude=amplitude, phase=phase,
                           message=message, name=name)
+
+
+def short_frames(channel, slot, delay, doppler, amplitude, phase, count, first, name):
+    # one stream of frames with one-byte payloads, one flag between two frames
+    payloads = []
+    for index in range(count):
+        value = (7 * (first + index) + 3) & 0xFF
+        payloads.append([(value >> position) & 1 for position in range(8)])
+    return waveform.Burst(channel, slot, delay, doppler=doppler, amplitude=amplitude, phase=phase,
+                          payloads=payloads, name=name)
 
 
 def make_cases():
@@ -244,7 +263,25 @@ def make_cases():
          burst(0, 1, 100.0, -350.0, 4000.0, 2.0, 201000222, 12.0, -22.0, 6.0, 60.0, 2, "a_next_slot"),
          burst(1, 0, 380.0, 2400.0, 2500.0, 2.8, 201001000, 11.0, -20.0, 0.0, 0.0, 3, "b_weak"),
          burst(1, 0, 430.75, -3100.0, 8000.0, 3.6, 201001111, 12.0, -21.0, 3.0, 30.0, 4, "b_strong")],
-        FULL, seed=7))
+        FULL, seed=7, full_load=True))
+
+    # Channel A carries eight frames at -3.3 kHz and two at +3.3 kHz in window
+    # 0, so its first round decodes ten new frames: the eight at the lower
+    # hypotheses fill the record store and the two far frames are reported
+    # without a record. Round A2 decodes them again and records them. Input
+    # stays at the shortest spacing, so their cancellation, which waits for
+    # sixteen records of rounds A1 and B1, finds the start of the far frames
+    # overwritten by the next window. The burst y of window 1 lies in those
+    # ring words and decodes only if the canceller skipped them. The input
+    # spacing also puts many record-store accesses in cycles of channelizer
+    # input writes, which the delay line must serve one after the other.
+    cases.append(Case(
+        "record_store", "record store filled on channel A, and a late cancellation over samples of the next window",
+        [short_frames(0, 0, 125.0, -3300.0, 4000.0, 0.3, 9, 0, "a"),
+         short_frames(0, 0, 130.0, 3300.0, 4000.0, 1.3, 2, 40, "a_far"),
+         short_frames(1, 0, 105.0, 3300.0, 4000.0, 2.3, 9, 20, "b"),
+         short_frames(0, 1, 715.0, 1100.0, 4000.0, 2.0, 1, 70, "y")],
+        STORE, windows=2, seed=5, fast=True))
     return cases
 
 
@@ -341,8 +378,39 @@ def run_model(case, samples, lanes):
     return merged
 
 
+def full_load_interval(case, window):
+    import receiver
+
+    # cycles from the window's closing input sample to the start and end of
+    # the first cancellation's overlap with the other channel's round, in
+    # which the canceller works while every lane searches
+    channel, round_index, cancel_start, cancel_done = window.cancels[0]
+    passes = [item for item in window.passes
+              if item.channel != channel and item.start < cancel_done and item.lane_done > cancel_start]
+    if not passes:
+        raise RuntimeError("{}: the first cancellation runs while no lane searches".format(case.name))
+    timeline = receiver.Timeline(case.sample_count(), case.segments())
+    close = case.closes()[-1]
+    origin = timeline.write[close] + 1 + scheduler.CLOSE_LATENCY - timeline.arrival[4 * close + 3]
+    return (origin + max(cancel_start, passes[0].start), origin + min(cancel_done, passes[-1].lane_done))
+
+
 def model_expectations(case, samples, lanes=LANES):
-    result = run_model(case, samples, lanes)
+    # the receiver keeps its windows' schedules to itself, so they are
+    # collected on their way out of the scheduler
+    schedules = []
+    schedule = scheduler.schedule
+
+    def recorded(*arguments):
+        window = schedule(*arguments)
+        schedules.append(window)
+        return window
+
+    scheduler.schedule = recorded
+    try:
+        result = run_model(case, samples, lanes)
+    finally:
+        scheduler.schedule = schedule
     frames = frame_messages(case)
     names = []
     for message in result.messages:
@@ -371,6 +439,9 @@ def model_expectations(case, samples, lanes=LANES):
         "mask": [0xFFFFFFFF] * 8,
         "tolerance": [0] * 8,
         "notes": notes,
+        "full_load": full_load_interval(case, schedules[-1]) if case.full_load else None,
+        "window_cycles": [(index, window["slot_cycles"], int(window["slot_cycles"] * CYCLE_TOLERANCE))
+                          for index, window in enumerate(searched[:-1])] if case.fast else [],
     }
 
 
@@ -405,6 +476,10 @@ def write_case(case, directory, samples, expectations, command):
     lines.append("dropped {}".format(expectations["dropped"]))
     lines.append("irq {} {}".format(*[hex_word(value) for value in expectations["irq"]]))
     lines.append("slot_cycles {} {}".format(*expectations["slot_cycles"]))
+    if expectations.get("full_load"):
+        lines.append("full_load {} {}".format(*expectations["full_load"]))
+    for window in expectations.get("window_cycles", []):
+        lines.append("window_cycles {} {} {}".format(*window))
     lines.append("order {}".format(expectations["order"]))
     lines.append("mask " + " ".join(hex_word(value) for value in expectations["mask"]))
     lines.append("tolerance " + " ".join(str(value) for value in expectations["tolerance"]))
