@@ -207,20 +207,60 @@ arbiter grants one access a cycle in this order:
 #. canceller read
 #. lane broadcast
 
+Every request reaches the arbiters from a register. Each arbiter registers
+the address, enables and write data of its macro beside the macro, so an
+access reaches the macro one cycle after its grant. The grants to the
+canceller and to the broadcast are registered too, and a unit learns of a
+grant in the cycle that the macro takes the access. No path runs from a
+unit's request to its grant and back within one cycle. A unit holds its
+request until the grant returns, and the request is ignored in that
+cycle.
+
 The canceller's write ranks first so that its read-subtract-write of a
-sample ends within 4 cycles. The macro samples the read at edge t, its
-data is in the capture register from edge t + 1, and the difference is
-registered at edge t + 2 and written at edge t + 3. A canceller write is
-granted in the cycle it is presented, and a granted canceller read returns
-its data two cycles later. A channelizer
-write arrives once in 2,300 cycles at the real rate and once in 256 at the
-shortest spacing, so its buffer never fills.
+sample ends within 4 cycles. In the subtraction pass the snapshot does the
+subtraction itself, beside each channel's banks, from the bank's capture
+register and the model sample that the canceller supplies (``cx_rd_model``,
+18-bit real and imaginary parts). The table counts the cycles of one
+sample from the cycle c in which its read is granted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Cycle
+     - Canceller
+     - Snapshot
+   * - c
+     - request held
+     - read granted, macro pins registered
+   * - c + 1
+     - grant seen, next index taken
+     - macro takes the read at the edge that ends the cycle (edge t)
+   * - c + 2
+     - model sample of the next write-back shown
+     - data in the capture register from edge t + 1, model sample registered
+   * - c + 3
+     - read data taken into the queue (estimation passes)
+     - difference saturated to 16 bits, write granted ahead of every other
+       access, macro pins registered at edge t + 2
+   * - c + 4
+     -
+     - macro takes the write at edge t + 3
+
+The canceller checks the current and the following sample index against
+``safe_index`` and ``wr_count`` in the cycle before it decides, so the
+decision starts from registers. It keeps one read outstanding, which gives
+one read in three cycles and one skipped sample a cycle, against slots of
+four cycles or more. A channelizer write arrives once in 2,300 cycles at
+the real rate and once in 256 at the shortest spacing, so its buffer never
+fills.
 
 All lanes of a pass read the same sample at the same time from one
 broadcast register. The broadcast issues one read every 8 cycles and
 fetches two samples ahead of the lanes, which absorbs a cycle lost to a
 higher-ranked access. Each bank therefore sees one broadcast read in 32
-cycles.
+cycles. Because its grant returns registered, the broadcast requests at
+most every other cycle.
 
 Lanes
 ~~~~~

@@ -190,13 +190,11 @@ module aisrx #(
     logic                cx_rd_req;
     logic                cx_rd_channel;
     logic [31:0]         cx_rd_index;
+    logic                cx_rd_subtract;
+    logic [35:0]         cx_rd_model;
     logic                cx_rd_gnt;
     logic                cx_rd_valid;
     logic [31:0]         cx_rd_data;
-    logic                cx_wr_req;
-    logic                cx_wr_channel;
-    logic [31:0]         cx_wr_index;
-    logic [31:0]         cx_wr_data;
 
     // memory ports, in macro order: snapshot a0..a3, b0..b3, fifo, survivor 0 and 1, delay line
     localparam int MACROS = 12;
@@ -387,14 +385,12 @@ module aisrx #(
         .bc_busy      (bc_busy),
         .cx_rd_req    (cx_rd_req),
         .cx_rd_channel(cx_rd_channel),
-        .cx_rd_index  (cx_rd_index),
-        .cx_rd_gnt    (cx_rd_gnt),
-        .cx_rd_valid  (cx_rd_valid),
-        .cx_rd_data   (cx_rd_data),
-        .cx_wr_req    (cx_wr_req),
-        .cx_wr_channel(cx_wr_channel),
-        .cx_wr_index  (cx_wr_index),
-        .cx_wr_data   (cx_wr_data),
+        .cx_rd_index   (cx_rd_index),
+        .cx_rd_subtract(cx_rd_subtract),
+        .cx_rd_model   (cx_rd_model),
+        .cx_rd_gnt     (cx_rd_gnt),
+        .cx_rd_valid   (cx_rd_valid),
+        .cx_rd_data    (cx_rd_data),
         .snap_a0_men  (mem_men[0]),
         .snap_a0_wen  (mem_wen[0]),
         .snap_a0_ren  (mem_ren[0]),
@@ -621,13 +617,11 @@ module aisrx #(
         .cx_rd_req        (cx_rd_req),
         .cx_rd_channel    (cx_rd_channel),
         .cx_rd_index      (cx_rd_index),
+        .cx_rd_subtract   (cx_rd_subtract),
+        .cx_rd_model      (cx_rd_model),
         .cx_rd_gnt        (cx_rd_gnt),
         .cx_rd_valid      (cx_rd_valid),
-        .cx_rd_data       (cx_rd_data),
-        .cx_wr_req        (cx_wr_req),
-        .cx_wr_channel    (cx_wr_channel),
-        .cx_wr_index      (cx_wr_index),
-        .cx_wr_data       (cx_wr_data)
+        .cx_rd_data       (cx_rd_data)
     );
 
     // memories, one group of six at a time under bist

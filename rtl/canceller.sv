@@ -30,13 +30,11 @@ module canceller #(
     output logic        cx_rd_req,
     output logic        cx_rd_channel,
     output logic [31:0] cx_rd_index,
+    output logic        cx_rd_subtract,
+    output logic [35:0] cx_rd_model,
     input  logic        cx_rd_gnt,
     input  logic        cx_rd_valid,
-    input  logic [31:0] cx_rd_data,
-    output logic        cx_wr_req,
-    output logic        cx_wr_channel,
-    output logic [31:0] cx_wr_index,
-    output logic [31:0] cx_wr_data
+    input  logic [31:0] cx_rd_data
 );
 
     localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
@@ -150,16 +148,22 @@ module canceller #(
     logic [15:0]        safe_distance;
     logic [15:0]        count_distance;
     logic               read_interior;
+    logic               following_interior;
     logic               read_usable;
+    logic               following_usable;
+    logic               read_ready;
+    logic               read_moved;
+    logic               current_need;
+    logic               following_need;
     logic               read_need;
     logic               read_credit;
     logic               read_try;
+    logic               read_skip;
     logic               read_issue;
     logic [READ_LATENCY-1:0] pipe_valid;
     logic [READ_LATENCY-1:0] pipe_skip;
     logic               pipe_exit;
     logic               pipe_exit_skip;
-    logic [31:0]        write_index;
     logic [QUEUE_BITS:0] space;
     logic [QUEUE_BITS:0] pending_model;
 
@@ -174,16 +178,6 @@ module canceller #(
     logic               queue_push_skip;
     logic               queue_pop;
     logic [35:0]        queue_head_data;
-
-    // write-back
-    logic signed [15:0] sample_real;
-    logic signed [15:0] sample_imaginary;
-    logic signed [17:0] model_real;
-    logic signed [17:0] model_imaginary;
-    logic signed [18:0] difference_real;
-    logic signed [18:0] difference_imaginary;
-    logic signed [15:0] result_real;
-    logic signed [15:0] result_imaginary;
 
     // sample slots
     logic               slot_active;
@@ -308,7 +302,6 @@ module canceller #(
     );
 
     assign cx_rd_channel = channel;
-    assign cx_wr_channel = channel;
     assign rec_rd_channel = channel;
     assign rec_rd_slot = record_slot;
     assign rec_clear_channel = channel;
@@ -350,17 +343,48 @@ module canceller #(
     assign read_advance = read_stepped_offset > 8'sd62;
     assign read_stepped_symbol = read_advance ? read_symbol + 10'sd1 : read_symbol;
     assign read_interior = (read_symbol >= 10'sd1) && (read_symbol <= $signed({1'b0, bit_count}) - 10'sd2);
+    assign following_interior = (read_stepped_symbol >= 10'sd1) && (read_stepped_symbol <= $signed({1'b0, bit_count}) - 10'sd2);
+
+    // the current and the following index are checked a cycle ahead of the decision
     assign safe_distance = read_index[15:0] - safe_index[15:0];
     assign count_distance = wr_count[15:0] - 16'd1 - read_index[15:0];
     assign read_usable = !safe_distance[15] && !count_distance[15];
-    assign read_need = read_usable && ((pass == 2'd3) || read_interior);
+    assign following_usable = (!safe_distance[15] || (safe_distance == 16'hffff)) && !count_distance[15] && (count_distance != '0);
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            current_need <= 1'b0;
+            following_need <= 1'b0;
+            read_moved <= 1'b0;
+            read_ready <= 1'b0;
+        end else begin
+            current_need <= read_usable && ((pass == 2'd3) || read_interior);
+            following_need <= following_usable && ((pass == 2'd3) || following_interior);
+            read_moved <= read_issue && !pass_start;
+            read_ready <= !pass_start;
+        end
+    end
+
+    // one read outstanding, its request held until the registered grant returns
+    assign read_need = read_moved ? following_need : current_need;
     assign read_credit = (pass == 2'd3) ? (pending_model != '0) : (space != '0);
-    assign read_try = (state == PASS) && !pass_start && !read_done && read_credit;
-    assign cx_rd_req = read_try && read_need;
+    assign read_try = (state == PASS) && !pass_start && read_ready && !read_done && read_credit && !cx_rd_req;
+    assign read_skip = read_try && !read_need;
+    assign read_issue = read_skip || cx_rd_gnt;
     assign cx_rd_index = read_index;
-    assign read_issue = read_try && (!read_need || cx_rd_gnt);
+    assign cx_rd_subtract = pass == 2'd3;
     assign pipe_exit = pipe_valid[READ_LATENCY-1];
     assign pipe_exit_skip = pipe_skip[READ_LATENCY-1];
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cx_rd_req <= 1'b0;
+        end else if (pass_start || cx_rd_gnt) begin
+            cx_rd_req <= 1'b0;
+        end else if (read_try && read_need) begin
+            cx_rd_req <= 1'b1;
+        end
+    end
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -379,7 +403,7 @@ module canceller #(
             pipe_skip <= '0;
         end else begin
             pipe_valid <= {pipe_valid[READ_LATENCY-2:0], read_issue};
-            pipe_skip <= {pipe_skip[READ_LATENCY-2:0], !read_need};
+            pipe_skip <= {pipe_skip[READ_LATENCY-2:0], read_skip};
             if (read_issue) begin
                 read_index <= read_index + 32'd1;
                 read_offset <= read_advance ? read_stepped_offset - 8'sd125 : read_stepped_offset;
@@ -447,45 +471,8 @@ module canceller #(
         end
     end
 
-    // subtraction in the cycle of the read data, write-back in the next
-    assign sample_real = cx_rd_data[31:16];
-    assign sample_imaginary = cx_rd_data[15:0];
-    assign model_real = queue_head_data[35:18];
-    assign model_imaginary = queue_head_data[17:0];
-    assign difference_real = 19'(sample_real) - 19'(model_real);
-    assign difference_imaginary = 19'(sample_imaginary) - 19'(model_imaginary);
-
-    always_comb begin
-        if ((&difference_real[18:15]) || !(|difference_real[18:15])) begin
-            result_real = 16'(difference_real);
-        end else begin
-            result_real = difference_real[18] ? -16'sd32768 : 16'sd32767;
-        end
-        if ((&difference_imaginary[18:15]) || !(|difference_imaginary[18:15])) begin
-            result_imaginary = 16'(difference_imaginary);
-        end else begin
-            result_imaginary = difference_imaginary[18] ? -16'sd32768 : 16'sd32767;
-        end
-    end
-
-    always_ff @(posedge gated_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            cx_wr_req <= 1'b0;
-            cx_wr_index <= '0;
-            cx_wr_data <= '0;
-            write_index <= '0;
-        end else if (pass_start) begin
-            cx_wr_req <= 1'b0;
-            write_index <= first_index;
-        end else begin
-            cx_wr_req <= (pass == 2'd3) && pipe_exit && !pipe_exit_skip;
-            if ((pass == 2'd3) && pipe_exit) begin
-                cx_wr_index <= write_index;
-                cx_wr_data <= {result_real, result_imaginary};
-                write_index <= write_index + 32'd1;
-            end
-        end
-    end
+    // model sample of the next read to leave the pipe, which the snapshot subtracts and writes back
+    assign cx_rd_model = queue_data[queue_head + QUEUE_BITS'(pipe_exit)];
 
     // sample slots of eight, six and four cycles
     always_comb begin

@@ -22,13 +22,11 @@ module snapshot (
     input  logic        cx_rd_req,
     input  logic        cx_rd_channel,
     input  logic [31:0] cx_rd_index,
+    input  logic        cx_rd_subtract,
+    input  logic [35:0] cx_rd_model,
     output logic        cx_rd_gnt,
     output logic        cx_rd_valid,
     output logic [31:0] cx_rd_data,
-    input  logic        cx_wr_req,
-    input  logic        cx_wr_channel,
-    input  logic [31:0] cx_wr_index,
-    input  logic [31:0] cx_wr_data,
 
     output logic        snap_a0_men,
     output logic        snap_a0_wen,
@@ -114,9 +112,24 @@ module snapshot (
     logic             fetch_read;
     logic             fetch_channel;
     logic [10:0]      fetch_index;
+    logic             fetch_granted;
 
+    // canceller reads, one-hot bank from the grant to the returned data
+    logic             cancel_read;
+    logic [7:0]       cancel_granted;
     logic [1:0]       cancel_return_valid;
     logic [7:0]       cancel_select [2];
+    logic [31:0]      channel_data [2];
+
+    // write-back of subtracting reads
+    logic [2:0]       subtract_valid;
+    logic [8:0]       subtract_word [3];
+    logic [17:0]      model_real [2];
+    logic [17:0]      model_imaginary [2];
+    logic [18:0]      difference_real [2];
+    logic [18:0]      difference_imaginary [2];
+    logic [15:0]      result_real [2];
+    logic [15:0]      result_imaginary [2];
 
     assign snap_a0_men = bank_men[0];
     assign snap_a0_wen = bank_wen[0];
@@ -174,20 +187,24 @@ module snapshot (
     assign snap_b3_din = bank_din[7];
     assign bank_rdata[7] = snap_b3_rdata;
 
-    // bank arbiters
+    // bank arbiters, every request from a register
+    assign cancel_read = cx_rd_req && !cx_rd_gnt;
+
     for (genvar bank = 0; bank < 8; bank++) begin : g_bank
         localparam logic CHANNEL = 1'(bank / 4);
         localparam logic [1:0] BANK = 2'(bank % 4);
 
-        assign cancel_write_hit[bank] = cx_wr_req && (cx_wr_channel == CHANNEL) && (cx_wr_index[1:0] == BANK);
+        assign cancel_write_hit[bank] = subtract_valid[2] && cancel_select[1][bank];
         assign sample_hit[bank] = entry_full[CHANNEL] && (wr_count[1:0] == BANK);
-        assign cancel_read_hit[bank] = cx_rd_req && (cx_rd_channel == CHANNEL) && (cx_rd_index[1:0] == BANK);
+        assign cancel_read_hit[bank] = cancel_read && (cx_rd_channel == CHANNEL) && (cx_rd_index[1:0] == BANK);
         assign fetch_hit[bank] = fetch_read && (fetch_channel == CHANNEL) && (fetch_index[1:0] == BANK);
 
         snapshot_arbiter u_arbiter (
+            .clk              (clk),
+            .rst_n            (rst_n),
             .cancel_write     (cancel_write_hit[bank]),
-            .cancel_write_word(cx_wr_index[10:2]),
-            .cancel_write_data(cx_wr_data),
+            .cancel_write_word(subtract_word[2]),
+            .cancel_write_data({result_real[CHANNEL], result_imaginary[CHANNEL]}),
             .sample_write     (sample_hit[bank]),
             .sample_word      (wr_count[10:2]),
             .sample_data      (entry_data[CHANNEL]),
@@ -246,26 +263,86 @@ module snapshot (
         end
     end
 
-    // canceller reads return two cycles after the grant
-    assign cx_rd_gnt = |cancel_read_grant;
+    // grants are registered, so a canceller read returns three cycles after its grant
     assign cx_rd_valid = cancel_return_valid[1];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            cx_rd_gnt <= 1'b0;
+            cancel_granted <= '0;
             cancel_return_valid <= '0;
             cancel_select[0] <= '0;
             cancel_select[1] <= '0;
+            fetch_granted <= 1'b0;
         end else begin
+            cx_rd_gnt <= |cancel_read_grant;
+            cancel_granted <= cancel_read_grant;
             cancel_return_valid <= {cancel_return_valid[0], cx_rd_gnt};
-            cancel_select[0] <= cancel_read_grant;
+            cancel_select[0] <= cancel_granted;
             cancel_select[1] <= cancel_select[0];
+            fetch_granted <= (|fetch_grant) && !bc_start;
         end
     end
 
+    // returned word, ored within each channel
     always_comb begin
-        cx_rd_data = '0;
-        for (int bank = 0; bank < 8; bank++) begin
-            cx_rd_data = cx_rd_data | (bank_rdata[bank] & {32{cancel_select[1][bank]}});
+        for (int channel = 0; channel < 2; channel++) begin
+            channel_data[channel] = '0;
+            for (int bank = 4 * channel; bank < 4 * channel + 4; bank++) begin
+                channel_data[channel] = channel_data[channel] | (bank_rdata[bank] & {32{cancel_select[1][bank]}});
+            end
+        end
+    end
+
+    assign cx_rd_data = channel_data[0] | channel_data[1];
+
+    // subtracting reads write back three cycles after the read, from the capture register of the bank
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            subtract_valid <= '0;
+            for (int stage = 0; stage < 3; stage++) begin
+                subtract_word[stage] <= '0;
+            end
+        end else begin
+            subtract_valid <= {subtract_valid[1:0], (|cancel_read_grant) && cx_rd_subtract};
+            subtract_word[0] <= cx_rd_index[10:2];
+            subtract_word[1] <= subtract_word[0];
+            subtract_word[2] <= subtract_word[1];
+        end
+    end
+
+    // the canceller shows the model sample of the next write-back the cycle before it
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int channel = 0; channel < 2; channel++) begin
+                model_real[channel] <= '0;
+                model_imaginary[channel] <= '0;
+            end
+        end else begin
+            for (int channel = 0; channel < 2; channel++) begin
+                if (subtract_valid[1] && (cx_rd_channel == channel[0])) begin
+                    model_real[channel] <= cx_rd_model[35:18];
+                    model_imaginary[channel] <= cx_rd_model[17:0];
+                end
+            end
+        end
+    end
+
+    // subtraction and saturation beside each channel's banks
+    always_comb begin
+        for (int channel = 0; channel < 2; channel++) begin
+            difference_real[channel] = 19'($signed(channel_data[channel][31:16])) - 19'($signed(model_real[channel]));
+            difference_imaginary[channel] = 19'($signed(channel_data[channel][15:0])) - 19'($signed(model_imaginary[channel]));
+            if ((&difference_real[channel][18:15]) || !(|difference_real[channel][18:15])) begin
+                result_real[channel] = difference_real[channel][15:0];
+            end else begin
+                result_real[channel] = difference_real[channel][18] ? 16'h8000 : 16'h7fff;
+            end
+            if ((&difference_imaginary[channel][18:15]) || !(|difference_imaginary[channel][18:15])) begin
+                result_imaginary[channel] = difference_imaginary[channel][15:0];
+            end else begin
+                result_imaginary[channel] = difference_imaginary[channel][18] ? 16'h8000 : 16'h7fff;
+            end
         end
     end
 
@@ -280,7 +357,7 @@ module snapshot (
         .fetch_read   (fetch_read),
         .fetch_channel(fetch_channel),
         .fetch_index  (fetch_index),
-        .fetch_grant  (|fetch_grant),
+        .fetch_grant  (fetch_granted),
         .bank_rdata   (bank_rdata),
         .bc_valid     (bc_valid),
         .bc_data      (bc_data),
@@ -296,9 +373,27 @@ module snapshot (
     logic        history_valid [8];
     logic        history_channel [8];
     logic [31:0] history_index [8];
+    logic        history_subtract [8];
     int          youngest;
+    logic        write_valid;
+    logic        write_channel;
+    logic [31:0] write_index;
+    logic [31:0] write_data;
+    logic [2:0]  read_bank;
     logic [2:0]  write_bank;
     logic        write_done;
+
+    // expected write-back from the capture register and the model sample, apart from the datapath
+    function automatic logic [15:0] saturated(input logic [15:0] sample, input logic [17:0] model);
+        int difference;
+        difference = int'($signed(sample)) - int'($signed(model));
+        if (difference > 32767) begin
+            return 16'h7fff;
+        end else if (difference < -32768) begin
+            return 16'h8000;
+        end
+        return 16'(difference);
+    endfunction
 
     assign written[0] = 33'(wr_count) + 33'(written_flag[0]);
     assign written[1] = 33'(wr_count) + 33'(written_flag[1]);
@@ -306,20 +401,21 @@ module snapshot (
     always @(posedge clk) begin
         if (bc_start) begin
             fetch_absolute <= bc_first;
-        end else if (|fetch_grant) begin
+        end else if (fetch_granted) begin
             fetch_absolute <= fetch_absolute + 32'd1;
         end
     end
 
-    // a broadcast read must find its own sample in the word, neither an older nor a newer one
+    // a broadcast read, checked in the cycle that the macro takes it, must find its own sample in the word
     always @(posedge clk) begin
-        if (rst_n && !bc_start && (|fetch_grant)) begin
+        if (rst_n && !bc_start && fetch_granted) begin
             assert (32'(written[fetch_channel] - 33'(fetch_absolute) - 33'd1) < 32'(RING))
             else $error("broadcast read of sample %0d on channel %0d, ring holds %0d to %0d", fetch_absolute, fetch_channel,
                         32'(written[fetch_channel] - 33'(RING)), 32'(written[fetch_channel] - 33'd1));
         end
     end
 
+    // canceller reads by age, counted from the cycle that the macro takes them
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int age = 0; age < 8; age++) begin
@@ -329,26 +425,47 @@ module snapshot (
             history_valid[1] <= cx_rd_gnt;
             history_channel[1] <= cx_rd_channel;
             history_index[1] <= cx_rd_index;
+            history_subtract[1] <= cx_rd_subtract;
             for (int age = 2; age < 8; age++) begin
                 history_valid[age] <= history_valid[age-1];
                 history_channel[age] <= history_channel[age-1];
                 history_index[age] <= history_index[age-1];
+                history_subtract[age] <= history_subtract[age-1];
             end
+        end
+    end
+
+    // write-back as the macro takes it, one cycle after its pins are loaded
+    assign read_bank = {history_channel[2], history_index[2][1:0]};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_valid <= 1'b0;
+            write_channel <= 1'b0;
+            write_index <= '0;
+            write_data <= '0;
+        end else begin
+            write_valid <= subtract_valid[2];
+            write_channel <= history_channel[2];
+            write_index <= history_index[2];
+            write_data <= {saturated(bank_rdata[read_bank][31:16], model_real[history_channel[2]]),
+                           saturated(bank_rdata[read_bank][15:0], model_imaginary[history_channel[2]])};
         end
     end
 
     always_comb begin
         youngest = 0;
         for (int age = 7; age >= 1; age--) begin
-            if (history_valid[age] && (history_channel[age] == cx_wr_channel) && (history_index[age] == cx_wr_index)) begin
+            if (history_valid[age] && history_subtract[age] && (history_channel[age] == write_channel)
+                && (history_index[age] == write_index)) begin
                 youngest = age;
             end
         end
     end
 
-    assign write_bank = {cx_wr_channel, cx_wr_index[1:0]};
-    assign write_done = bank_men[write_bank] && bank_wen[write_bank] && (bank_addr[write_bank] == cx_wr_index[10:2])
-                        && (bank_din[write_bank] == cx_wr_data);
+    assign write_bank = {write_channel, write_index[1:0]};
+    assign write_done = bank_men[write_bank] && bank_wen[write_bank] && (bank_addr[write_bank] == write_index[10:2])
+                        && (bank_din[write_bank] == write_data);
 
     // the canceller never reads or writes a sample that the channelizer may already have overwritten
     always @(posedge clk) begin
@@ -356,19 +473,20 @@ module snapshot (
             assert (safe_index == '0 || (cx_rd_index - safe_index) < 32'h8000_0000)
             else $error("canceller read of sample %0d below the safe index %0d", cx_rd_index, safe_index);
         end
-        if (rst_n && cx_wr_req) begin
-            assert (safe_index == '0 || (cx_wr_index - safe_index) < 32'h8000_0000)
-            else $error("canceller write of sample %0d below the safe index %0d", cx_wr_index, safe_index);
+        if (rst_n && write_valid) begin
+            assert (safe_index == '0 || (write_index - safe_index) < 32'h8000_0000)
+            else $error("canceller write of sample %0d below the safe index %0d", write_index, safe_index);
         end
     end
 
-    // read granted in cycle c (edge t), its write must reach the bank by the end of cycle c + 3 (edge t + 3)
+    // read by the macro at edge t, its write must be taken by the macro at edge t + 3 at the latest
     always @(posedge clk) begin
-        if (rst_n && cx_wr_req) begin
+        if (rst_n && write_valid) begin
             assert (write_done)
-            else $error("canceller write of sample %0d on channel %0d not performed when presented", cx_wr_index, cx_wr_channel);
-            assert (youngest <= 3)
-            else $error("canceller write of sample %0d on channel %0d comes %0d cycles after its read", cx_wr_index, cx_wr_channel,
+            else $error("canceller write of sample %0d on channel %0d not on the bank pins with its difference", write_index,
+                        write_channel);
+            assert (youngest >= 1 && youngest <= 3)
+            else $error("canceller write of sample %0d on channel %0d comes %0d cycles after its read", write_index, write_channel,
                         youngest);
         end
     end

@@ -31,7 +31,7 @@ module snapshot_broadcast (
     logic [10:0] last_index;
     logic        deliver;
 
-    // fetch returns, one-hot bank select two cycles after the grant
+    // fetch returns, one-hot bank select two cycles after the registered grant
     logic [1:0]  return_valid;
     logic [7:0]  return_select [2];
     logic [31:0] return_data;
@@ -41,7 +41,8 @@ module snapshot_broadcast (
     logic        write_pointer;
     logic        read_pointer;
 
-    assign fetch_read = active && (fetch_left != '0) && (credits != 2'd2);
+    // the grant comes back registered, so no request is made in the cycle that it returns
+    assign fetch_read = active && (fetch_left != '0) && (credits != 2'd2) && !fetch_grant;
     assign deliver = active && (timer == '0);
 
     always_comb begin
