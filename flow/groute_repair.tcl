@@ -22,6 +22,10 @@ detailed_placement
 global_route -end_incremental
 check_placement -verbose
 
+repair_antennas -iterations 5
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
 estimate_parasitics -global_routing
 puts "global route repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses after"
 report_worst_slack -max
