@@ -236,3 +236,164 @@ testbench run.
      - ``+test=record_store`` holds SLOT_CYCLES of a window whose first
        round on each channel leaves eight records to the model's schedule
        within 1%, and prints ``FIGURE store_slot_cycles``.
+
+Review of the changes since the plan
+------------------------------------
+
+The changes made after the plan's review were reviewed from the
+requirements and the specification alone, by a reviewer who had no part in
+them and who worked concrete cases: the differential branch metrics, the
+canceller's residual Doppler and timing estimation, the record store, the
+slot grid with SLOT_REF, the pipelined canceller read issue with the
+snapshot arbitration, and the worst-case slot. The review read neither the
+RTL nor the testbench. Its findings follow. Those marked open have no fix or
+no run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The specification describes the canceller's residual Doppler
+       estimate but no timing estimate, so the regeneration would take its
+       timing from the lane's phase alone. A timing error of 0.25 symbol
+       leaves 9% of the burst's power and 0.5 symbol leaves 31%, so a burst
+       15 dB weaker beneath it is lost.
+     - major
+     - The RTL has a timing state between the Doppler and the amplitude
+       estimates. The specification must describe it. Open.
+     - Open: no run places a strong burst 0.25 and 0.45 symbol off the
+       timing grid with a burst 15 dB weaker beneath it.
+   * - C2
+     - The record keeps the first hypothesis that decoded, not the
+       nearest, so the residual Doppler can reach 430 to 690 Hz. The
+       specification gives neither the estimator's range nor its segment
+       length, and segments longer than 58 samples alias at 429 Hz.
+     - major
+     - Open. State the range and segment length, or record the best
+       hypothesis.
+     - Open: bursts at +200, 0 and +228 Hz, each with a weaker burst
+       beneath it.
+   * - C3
+     - Half a grid step is given as 457 Hz. Half of the 457 Hz step is
+       228.5 Hz.
+     - minor
+     - Correct the text. Open.
+     - Not a test item.
+   * - C4
+     - A ninth burst recorded in the next round is never cancelled when that
+       round reports nothing new, since the channel then ends.
+     - minor
+     - Open. A written record should count as progress for the round.
+     - Open.
+   * - C5
+     - A poorly cancelled strong burst decodes again, counts as a duplicate
+       and is never recorded again.
+     - minor
+     - Open. Record it again, with a limit per window.
+     - Open.
+   * - C6
+     - The wording of ``safe_index`` allows an implementation in which a
+       channelizer output arriving one cycle after the canceller's
+       decision lets the write-back corrupt a sample of the next window.
+     - minor
+     - State ``safe_index`` as the write count plus the buffered writes
+       plus one, less 2,048. Open in the text.
+     - RTL assertion in the snapshot that no canceller read or write falls
+       below ``safe_index``, active in every run.
+   * - C7
+     - The 4-cycle read-subtract-write bound has no defined start, the
+       general memory latency in the text disagrees with the snapshot's,
+       and the order of a read after a write at a record boundary is not
+       stated.
+     - minor
+     - Open in the text.
+     - RTL assertion of the bound from the macro read to the macro write,
+       active in every run.
+   * - C8
+     - The worst-case slot of 3,026,382 cycles fits only because late
+       records lose samples below ``safe_index``. With no sample skipped
+       the search takes 3,076,016 to 3,100,592 cycles, beyond the slot.
+       The margin should be taken against the 1,333-sample slot.
+     - minor
+     - Open. The specification must say that the worst case relies on the
+       skip.
+     - ``+test=record_store`` confirms the canceller's timing for one round
+       only.
+   * - C9
+     - SLOT_REF in the past is allowed in one place and must be the current
+       or a later slot in another, and the outcome for old references, for
+       2^31 and for a write at the close is not given.
+     - minor
+     - Open in the text.
+     - ``+test=regs`` and ``+test=delays`` for references in range.
+   * - C10
+     - A grid correction written near a close loses a slot (backward) or
+       gives a false SKIPPED and LOST_SAMPLES (forward).
+     - note
+     - Open. Document it.
+     - Open.
+   * - C11
+     - A SLOT_REF write while disabled or during MBIST, and SAMPLE_COUNT
+       across MBIST, are not specified.
+     - minor
+     - Open in the text.
+     - Open.
+   * - C12
+     - WINDOW_PHASE resets to 165, the edge of its range, with no margin for
+       the matched filter, the flags or drift.
+     - minor
+     - Open. Review the range and reset value.
+     - Open.
+   * - C13
+     - Bursts at the horizon reach about 3,735 Hz, beyond the grid's
+       3,656 Hz.
+     - note
+     - Open.
+     - Open.
+   * - C14
+     - The differential metric's form, scaling, first strobe and expected
+       decoding performance are not given.
+     - minor
+     - Open in the text.
+     - ``+test=off_grid`` and ``+test=single`` decode on the model's
+       metrics.
+   * - C15
+     - A record with no usable sample (an amplitude estimate over zero
+       energy) and frames of more than 256 on-air bits are not specified.
+     - minor
+     - Open.
+     - Open.
+   * - C16
+     - The size of the duplicate table and its behaviour when full are not
+       given.
+     - note
+     - Open in the text.
+     - Open.
+   * - C17
+     - The 2^32 wrap of SAMPLE_COUNT cannot be reached from the ports, and
+       the first window after a reset runs with negative indices.
+     - note
+     - Open.
+     - Open.
+   * - C18
+     - Eight decoded bursts in one round of one window are physically
+       implausible, so the specification should say how the confirming run
+       builds them.
+     - note
+     - The run uses short frames in two streams 6.6 kHz apart. Open in the
+       text.
+     - ``+test=record_store``.
+   * - C19
+     - The rule that channelizer outputs stay at least 256 cycles apart,
+       on which the safe index, the write buffer and the window close rely,
+       is not stated.
+     - note
+     - Open in the text.
+     - RTL assertion in the scheduler that the write count steps by at most
+       one a cycle.
