@@ -12,9 +12,11 @@ macros, and is implemented flat with OpenROAD-flow-scripts.
 The interface chapter specifies the ports, registers, message format and
 the behaviour at resets and wherever requests meet, and the testbench is
 written from it. The specification gives the units, memories, timing,
-clocking, floorplan, power grid and test. The production test chapter
-gives the tester the scan chains, the test modes and the TAP. The design
-review records the faults found in the plan and what covers each.
+clocking, floorplan, power grid and test. The integration chapter gives
+the chip what it needs to place, supply, clock and time the block, and the
+production test chapter gives the tester the scan chains, the test modes
+and the TAP. The design review records the faults found in the plan and
+what covers each.
 
 .. contents::
    :depth: 1
@@ -23,6 +25,8 @@ review records the faults found in the plan and what covers each.
 .. include:: interface.rst
 
 .. include:: specification.rst
+
+.. include:: integration.rst
 
 .. include:: tester.rst
 

@@ -22,4 +22,72 @@ if { $corner eq "typ" } {
 
 # the chip's tree adds its own source latency
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name aisrx_${mode}_$corner -cell_name aisrx $::env(VIEWS)/aisrx_${mode}_$corner.lib
+set view $::env(VIEWS)/aisrx_${mode}_$corner.lib
+write_timing_model -library_name aisrx_${mode}_$corner -cell_name aisrx $view
+
+# write_timing_model leaves the derates out of the setup and hold arcs of the inputs, though not out of
+# the clock-to-output arcs. Each input arc is therefore moved by what the derates add on the block itself.
+proc input_checks { } {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+    }
+    set checks {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if { $name in $clock_ports } {
+            continue
+        }
+        # one clock at a time, since the paths under set_max_delay share one group
+        foreach clock [all_clocks] {
+            set clock_name [get_name $clock]
+            foreach delay {max min} {
+                foreach path_end [find_timing_paths -from $port -to $clock -path_delay $delay -group_path_count 20] {
+                    if { [$path_end is_output_delay] } {
+                        continue
+                    }
+                    set start [get_property [lindex [get_property $path_end points] 0] arrival]
+                    set data [expr { [$path_end data_arrival_time] * 1e9 - $start }]
+                    set margin [expr { [$path_end margin] * 1e9 }]
+                    set clock_delay [expr { [$path_end target_clk_delay] * 1e9 }]
+                    if { $delay eq "max" } {
+                        set check setup
+                        set value [expr { $data + $margin - $clock_delay }]
+                    } else {
+                        set check hold
+                        set value [expr { $margin + $clock_delay - $data }]
+                    }
+                    if { ![dict exists $checks $name $check $clock_name] || $value > [dict get $checks $name $check $clock_name] } {
+                        dict set checks $name $check $clock_name $value
+                    }
+                }
+            }
+        }
+    }
+    return $checks
+}
+set derated [input_checks]
+unset_timing_derate
+set plain [input_checks]
+
+set lines {}
+set pin ""
+set clock ""
+set check ""
+foreach line [split [read [open $view]] \n] {
+    if { [regexp {^\s*pin\("(.*)"\) \{} $line -> pin] } {
+        set check ""
+    } elseif { [regexp {related_pin : "(.*)";} $line -> clock] } {
+    } elseif { [regexp {timing_type : (setup|hold)_(rising|falling);} $line -> check] } {
+    } elseif { [regexp {timing_type :} $line] } {
+        set check ""
+    } elseif { $check ne "" && [dict exists $derated $pin $check $clock] && [dict exists $plain $pin $check $clock]
+               && [regexp {^(\s*values\(")([-0-9.e]+)("\);)$} $line -> head value tail] } {
+        set offset [expr { [dict get $derated $pin $check $clock] - [dict get $plain $pin $check $clock] }]
+        set line "$head[format %.5f [expr { $value + $offset }]]$tail"
+    }
+    lappend lines $line
+}
+set out [open $view w]
+puts -nonewline $out [join $lines \n]
+close $out

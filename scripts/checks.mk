@@ -89,5 +89,31 @@ check-own:
 		echo "== $$check"; \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { echo "CHECK FAIL $$check"; status=1; }; \
 	done; \
-	echo "not built yet: $(filter-out $(OWN_CHECKS),check-scan check-reset check-mbist check-clock check-hold check-chains check-utilisation check-mbist-power check-rc)"; \
+	echo "not built yet: $(filter-out $(OWN_CHECKS),check-scan check-reset check-mbist check-clock check-hold check-chains check-utilisation check-mbist-power check-rc check-abstracts)"; \
+	exit $$status
+
+# Each mode's Liberty abstract at slow and fast against the block's own timing on its netlist and SPEF.
+ABSTRACT_VIEWS ?= $(VIEWS)
+ABSTRACT_LIMIT_PS ?= 20
+CHECK_STA := sta -no_splash -threads 2 -exit
+OWN_CHECKS += $(if $(wildcard $(ABSTRACT_VIEWS)/aisrx_func_slow.lib),check-abstracts)
+
+.PHONY: check-abstracts
+check-abstracts:
+	mkdir -p $(CHECKS)/abstracts
+	status=0; \
+	for mode in $(MODES); do \
+		for corner in slow fast; do \
+			run=$(CHECKS)/abstracts/$${mode}_$$corner; \
+			rm -f $$run.figures; \
+			MODE=$$mode CORNER=$$corner VIEWS=$(ABSTRACT_VIEWS) FIGURES=$$run.figures \
+				$(CHECK_STA) flow/compare_abstracts.tcl > $$run.block.log 2>&1 \
+				|| { tail -5 $$run.block.log; echo "FAIL $$mode at $$corner: the block was not timed"; status=1; continue; }; \
+			MODE=$$mode CORNER=$$corner VIEWS=$(ABSTRACT_VIEWS) FIGURES=$$run.figures \
+				ABSTRACT=$(ABSTRACT_VIEWS)/aisrx_$${mode}_$$corner.lib LIMIT_PS=$(ABSTRACT_LIMIT_PS) \
+				$(CHECK_STA) flow/compare_abstracts.tcl > $$run.log 2>&1 || status=1; \
+			grep -E '^(FIGURE|PASS|FAIL|Error)' $$run.log || status=1; \
+			grep -q '^PASS' $$run.log || status=1; \
+		done; \
+	done; \
 	exit $$status
