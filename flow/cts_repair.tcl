@@ -67,6 +67,120 @@ foreach macro [lsort -unique [lmap pin $::macro_clock_pins { lindex $pin 0 }]] {
 puts "clock tree: $macro_buffers macro clock buffers on the register tree"
 check_macro_clocks
 
+# net above a tree buffer's chain: the clock gate's output or the tree's root
+proc tree_source { inst } {
+    while { [string match clkbuf_* [$inst getName]] } {
+        set net [[$inst findITerm A] getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if { [$iterm isOutputSignal] } {
+                set driver [$iterm getInst]
+            }
+        }
+        if { $driver eq "" } {
+            return [$net getName]
+        }
+        set inst $driver
+    }
+    return [[[$inst findITerm [expr { [$inst findITerm GCLK] != "NULL" ? "GCLK" : "X" }]] getNet] getName]
+}
+
+proc center_of { object } {
+    set box [$object getBBox]
+    return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# The tree builder clusters sinks without regard to macros, so a register can hang on a buffer across a
+# macro row. Such a net runs through a macro channel, where the router detours it: extracted, one had
+# twice its estimated capacitance and 209 ps of clock slew at the typical corner. Each register further
+# from its buffer than three cluster diameters moves to the nearest leaf net of the same gate or root
+# that has room, or else to a leaf buffer of its own.
+set reach [expr { 3 * $::env(CTS_CLUSTER_DIAMETER) * 1000 }]
+set leaf_nets {}
+foreach inst [$block getInsts] {
+    if { ![string match clkbuf_* [$inst getName]] || [string match clkbuf_macro_* [$inst getName]] } {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm D] != "NULL" } {
+            incr registers
+        }
+    }
+    if { $registers > 0 && $registers == [$net getITermCount] - 1 } {
+        lappend leaf_nets [list $net $inst [tree_source $inst]]
+    }
+}
+set moved_sinks 0
+set added_leaves 0
+foreach inst [$block getInsts] {
+    if { ![string match clkbuf_* [$inst getName]] || [string match clkbuf_macro_* [$inst getName]] } {
+        continue
+    }
+    lassign [center_of $inst] driver_x driver_y
+    set source ""
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if { ![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" || [[$iterm getInst] findITerm D] == "NULL" } {
+            continue
+        }
+        lassign [center_of [$iterm getInst]] x y
+        if { abs($x - $driver_x) + abs($y - $driver_y) <= $reach } {
+            continue
+        }
+        if { $source eq "" } {
+            set source [tree_source $inst]
+        }
+        set best ""
+        set best_distance $reach
+        foreach leaf $leaf_nets {
+            lassign $leaf net buffer leaf_source
+            if { $leaf_source ne $source || [$net getITermCount] > 8 } {
+                continue
+            }
+            lassign [center_of $buffer] leaf_x leaf_y
+            set distance [expr { abs($x - $leaf_x) + abs($y - $leaf_y) }]
+            if { $distance < $best_distance } {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if { $best eq "" } {
+            # full leaves: a leaf buffer of its own, on the net that feeds the nearest leaf buffer
+            set parent ""
+            set best_distance 1e12
+            foreach leaf $leaf_nets {
+                lassign $leaf net buffer leaf_source
+                set feed [[$buffer findITerm A] getNet]
+                if { $leaf_source ne $source || [$feed getITermCount] > 8 } {
+                    continue
+                }
+                lassign [center_of $buffer] leaf_x leaf_y
+                set distance [expr { abs($x - $leaf_x) + abs($y - $leaf_y) }]
+                if { $distance < $best_distance } {
+                    set parent $feed
+                    set best_distance $distance
+                }
+            }
+            if { $parent eq "" } {
+                utl::error FLW 942 "no clock net near [[$iterm getInst] getName] has room for another load"
+            }
+            set buffer [odb::dbInst_create $block [$inst getMaster] clkbuf_reach_$added_leaves]
+            set best [odb::dbNet_create $block clock_reach_$added_leaves]
+            $best setSigType CLOCK
+            [$buffer findITerm A] connect $parent
+            [$buffer findITerm X] connect $best
+            $buffer setLocation [expr { round($x) }] [expr { round($y) }]
+            $buffer setPlacementStatus PLACED
+            incr added_leaves
+        }
+        $iterm disconnect
+        $iterm connect $best
+        incr moved_sinks
+    }
+}
+puts "clock tree: $moved_sinks registers moved to a leaf net beside them, $added_leaves of them on a new leaf buffer"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 split_wide_clock_nets
@@ -124,12 +238,98 @@ report_clock_tree "before repair"
 remove_rebuffer_chains
 repair_timing_helper
 remove_rebuffer_chains
+
+# A hold cell or chain of them that feeds a macro input moves beside the pin, so that the long wire
+# stays with the stronger driver ahead of it and the weak delay cell drives only a short stub.
+set moved 0
+foreach inst [$block getInsts] {
+    if { ![string match hold* [$inst getName]] } {
+        continue
+    }
+    set output [$inst findITerm X]
+    set pin ""
+    for { set hops 0 } { $hops < 16 } { incr hops } {
+        set net [$output getNet]
+        if { [$net getITermCount] != 2 } {
+            break
+        }
+        foreach iterm [$net getITerms] {
+            if { [$iterm isInputSignal] } {
+                set load $iterm
+            }
+        }
+        if { [[[$load getInst] getMaster] isBlock] } {
+            set pin $load
+            break
+        }
+        if { ![string match hold* [[$load getInst] getName]] } {
+            break
+        }
+        set output [[$load getInst] findITerm X]
+    }
+    if { $pin eq "" } {
+        continue
+    }
+    lassign [center_of $pin] pin_x pin_y
+    set macro_box [[$pin getInst] getBBox]
+    set outside [expr { $pin_y - [$macro_box yMin] < [$macro_box yMax] - $pin_y ? [$macro_box yMin] - 10000 : [$macro_box yMax] + 10000 }]
+    $inst setLocation $pin_x $outside
+    incr moved
+}
+puts "hold cells: $moved moved beside the macro pins that they feed"
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
 report_clock_tree "after repair"
-report_hold_cells
 report_tns
 report_wns
 report_worst_slack -min
+
+# A tree net that crosses a macro row is routed round to a channel, since the macros block Metal4 and
+# Metal5 runs horizontally. Extracted, the branch to the message FIFO had 4.6 times its estimated
+# capacitance, and the macro saw its clock 0.7 ns later than estimated, which no margin covers. A global
+# route finds such clock pins: each one that the route makes later than its clock's median pin by more
+# than the hold margin is listed, for the repair on extracted parasitics after routing.
+set estimated {}
+foreach clock {clk s_axi_aclk jtag_tck} {
+    dict set estimated $clock [clock_sink_arrivals $clock]
+}
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+report_worst_slack -min
+
+set late_pins {}
+foreach clock {clk s_axi_aclk jtag_tck} {
+    set routed [clock_sink_arrivals $clock]
+    set excess {}
+    foreach corner {slow fast} {
+        set lateness {}
+        dict for {pin time} [dict get $routed $corner] {
+            dict set lateness $pin [expr { $time - [dict get $estimated $clock $corner $pin] }]
+        }
+        set sorted [lsort -real [dict values $lateness]]
+        set median [lindex $sorted [expr { [llength $sorted] / 2 }]]
+        dict for {pin late} $lateness {
+            set previous [expr { [dict exists $excess $pin] ? [dict get $excess $pin] : 0 }]
+            dict set excess $pin [expr { max($previous, $late - $median) }]
+        }
+    }
+    dict for {pin late} $excess {
+        if { $late > $::env(HOLD_SLACK_MARGIN) } {
+            lappend late_pins [list $late $pin]
+        }
+    }
+}
+puts "clock tree: [llength $late_pins] clock pins later on the global route than their clock's median by more than the hold margin"
+foreach entry [lrange [lsort -real -decreasing -index 0 $late_pins] 0 19] {
+    puts [format "clock tree: %s %.3f ns late on the global route" [lindex $entry 1] [lindex $entry 0]]
+}
+
+estimate_parasitics -placement
+report_hold_cells

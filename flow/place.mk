@@ -2,9 +2,17 @@
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+# capture registers move beside their macro pins, then the chains are stitched (flow/scan_stitch.tcl)
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/capture_registers.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/reset_tree.tcl
+# Long broadcast nets (collar registers shared by all collars, the snapshot fetch index, capture
+# register outputs) missed their slew and capacitance limits once extracted, so design repair aims
+# 20% under the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.05
+# The estimate is to be within about 10% of extraction. A tenth of the longest hold-repaired path
+# (about 1 ns of macro hold time and clock-to-output at the slow corner) gives the margin.
+export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
