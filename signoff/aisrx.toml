@@ -129,3 +129,15 @@ fails = "bench:run/test=mbist"
 [[fault]]
 patch = "tests/faults/search_during_cancellation.patch"
 fails = "bench:run/test=collision"
+
+[[fault]]
+patch = "tests/faults/late_write_back.patch"
+fails = "bench:run/test=collision"
+
+[[fault]]
+patch = "tests/faults/unsubtracted_write_back.patch"
+fails = "bench:run/test=collision"
+
+[[fault]]
+patch = "tests/faults/sample_bit_write_back.patch"
+fails = "bench:run/test=collision"
