@@ -8,6 +8,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/rebuffer_chains.tcl
 source $::env(PROJECT_DIR)/flow/clock_gates.tcl
 load_design 5_4_eco_in.odb 5_route.sdc
+set start [clock seconds]
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -66,6 +67,16 @@ proc layout_state { block } {
     return [list $nets $cells]
 }
 
+# Extraction orders every wire from its driver into long paths, and the detailed router misreads such a
+# path: a point with its own extension (a wire that ends flush with a macro pin or a block pin) becomes
+# a diagonal (DRT-1010), and the first routing pass found over 100,000 violations. Each net keeps the
+# router's own wire in its global wire through extraction and repair, and gets it back before routing.
+foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+        [odb::dbWire_create $net 1] append [$net getWire]
+    }
+}
+
 extract_corners routed
 report_eco "before repair"
 
@@ -73,10 +84,18 @@ remove_fillers
 global_route -start_incremental
 lassign [layout_state $block] nets_before cells_before
 
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-remove_rebuffer_chains
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
+# ECO_REPAIRS names the repairs to run, for a change restricted to hold or to design rules.
+set repairs [expr { [info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "design setup hold" }]
+if { "design" in $repairs } {
+    repair_design
+}
+if { "setup" in $repairs } {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+    remove_rebuffer_chains
+}
+if { "hold" in $repairs } {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
+}
 
 # only the new and the resized cells move
 set locked {}
@@ -101,7 +120,10 @@ dict for {name state} $cells_after {
         dict set moved $name 1
     }
 }
-set rerouted 0
+global_route -end_incremental
+
+set removed [llength [lmap name [dict keys $cells_before] { expr { [dict exists $cells_after $name] ? [continue] : $name } }]]
+set rerouted {}
 foreach net [$block getNets] {
     if { [$net isSpecial] } {
         continue
@@ -114,42 +136,52 @@ foreach net [$block getNets] {
         }
         set touched [dict exists $moved [[$iterm getInst] getName]]
     }
-    if { $touched && [$net getWire] != "NULL" } {
+    if { [$net getWire] != "NULL" } {
         odb::dbWire_destroy [$net getWire]
     }
-    incr rerouted $touched
-}
-# The router writes some routes into macro pins and block pins with a diagonal step, which it cannot
-# read back (DRT-1010) when it routes again: every net on a macro pin or a block pin is routed again.
-set macro_nets 0
-foreach net [$block getNets] {
-    if { [$net isSpecial] || [$net getWire] == "NULL" } {
-        continue
+    if { $touched } {
+        lappend rerouted $net
+    } elseif { [$net getGlobalWire] != "NULL" } {
+        [odb::dbWire_create $net] append [$net getGlobalWire]
     }
-    if { [llength [$net getBTerms]] > 0 } {
-        odb::dbWire_destroy [$net getWire]
-        incr macro_nets
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        if { [[[$iterm getInst] getMaster] isBlock] } {
-            odb::dbWire_destroy [$net getWire]
-            incr macro_nets
-            break
-        }
+    if { [$net getGlobalWire] != "NULL" } {
+        odb::dbWire_destroy [$net getGlobalWire]
     }
 }
-puts "eco: [dict size $moved] cells new, resized or moved, $rerouted nets routed again, and $macro_nets more on macro and block pins"
-global_route -end_incremental
+puts "eco: [dict size $moved] cells new, resized or moved, $removed removed, [llength $rerouted] nets to route again"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log \
-    -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
+# A change of more than a few hundred nets is a new route rather than an ECO: the miss must be
+# mended before routing.
+set net_limit [expr { [info exists ::env(ECO_NET_LIMIT)] ? $::env(ECO_NET_LIMIT) : 600 }]
+if { [llength $rerouted] > $net_limit } {
+    utl::error FLW 953 "the repair changed [llength $rerouted] nets, more than the limit of $net_limit for a change on the routed block"
+}
+
+# The first two passes show whether the change converges: the full route of the block left 3,400
+# violations after them, so more than 2,000 for a change of a few hundred nets stops the stage.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args -droute_end_iter 1
+set violations [detailed_route_num_drvs]
+puts "eco: $violations violations after two routing passes"
+if { $violations > 2000 } {
+    utl::error FLW 954 "detailed routing of the change does not converge: $violations violations after two passes"
+}
+if { $violations > 0 } {
+    detailed_route {*}$route_args -droute_end_iter 20
+    set violations [detailed_route_num_drvs]
+}
+if { $violations > 0 } {
+    utl::error FLW 955 "the change left $violations routing violations"
+}
 for { set round 1 } { $round <= 3 && [check_antennas] } { incr round } {
     repair_antennas
-    detailed_route {*}$route_args
+    detailed_route {*}$route_args -droute_end_iter 20
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+set violations [detailed_route_num_drvs]
+if { $violations > 0 } {
+    utl::error FLW 956 "the antenna repair left $violations routing violations"
+}
 if { ![design_is_routed] } {
     utl::error FLW 952 "the change left nets unrouted"
 }
@@ -162,3 +194,4 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
 extract_corners repaired
 report_eco "after repair"
+puts "eco: [format %.1f [expr { ([clock seconds] - $start) / 60.0 }]] minutes"
