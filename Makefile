@@ -147,6 +147,11 @@ picture: place
 picture-%:
 	ODB=$(OUT)/$*.odb IMAGE=$(CURDIR)/$(WORK)/$(FLOW_VARIANT)-$*.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
+# placement picture coloured by unit (registers keep their unit's name), for example unit-map-placed
+unit-map-%:
+	ODB=$(OUT)/$*.odb BOXES=$(WORK)/$(FLOW_VARIANT)-$*-units.txt $(OPENROAD) flow/unit_map.tcl > /dev/null
+	python3 flow/unit_map.py $(WORK)/$(FLOW_VARIANT)-$*-units.txt $(CURDIR)/$(WORK)/$(FLOW_VARIANT)-$*-units.png
+
 clean-flow:
 	rm -rf $(WORK)/results/ihp-sg13g2/aisrx/$(FLOW_VARIANT) $(WORK)/logs/ihp-sg13g2/aisrx/$(FLOW_VARIANT) \
 		$(WORK)/objects/ihp-sg13g2/aisrx/$(FLOW_VARIANT) $(WORK)/reports/ihp-sg13g2/aisrx/$(FLOW_VARIANT) $(STAMPS)
