@@ -99,6 +99,7 @@
       "+test=off_grid",
       "+test=fifo_overflow",
       "+test=resets",
+      "+test=reset_offsets",
       "+test=mbist",
       "+test=tap_noclk",
       "+test=record_store",

@@ -154,13 +154,30 @@ testbench run.
        address and data flops inside the core's capture window, so a
        half-cleared address could write a wrong register. A core reset
        did the same to the acknowledge and read data. Neither timing nor
-       the crossing check covers these reset arcs.
+       the crossing check covers these reset arcs. The second review
+       found that the synchronous clear of these flops still came from
+       the synchronizer output, which asserts asynchronously, and that the
+       logic feeding them was cleared asynchronously, so a reset in the
+       setup window of the edge that loads them still left them half
+       cleared.
      - minor
-     - The handshake registers that the other domain reads are cleared
-       synchronously on their own clock after their reset synchronizer.
+     - A timed copy of each reset, which asserts through two more flops
+       and releases with the synchronizer, clears the registers that the
+       other domain reads and all logic of the AXI slave and the register
+       block that feeds them, so they change only at edges. The AXI output
+       registers still clear at once. A read is acknowledged two cycles
+       after it samples its register, so a status value that a core reset
+       clears at that edge is never returned. The slave keeps the kind of
+       each taken access for its response.
      - ``+test=resets`` asserts each reset alone in the cycle of a register
-       access. Bench assertion that no register changes except by a
-       completed access.
+       access. ``+test=reset_offsets`` asserts each reset alone at 78
+       offsets across a write and across a read, at every quarter
+       ``clk`` period and 0.1 ns either side of each ``clk`` edge, and
+       reads back every writable register after each. Bench assertion
+       that no register changes except by a completed access, and RTL
+       assertion that the timed reset never changes in the half cycle
+       before an edge. A zero-delay simulation cannot show a half-cleared
+       register itself.
    * - R16
      - The sizing rule would pick five lanes if four synthesize at the
        planned 29,000 cells, or three if four exceed about 32,700.

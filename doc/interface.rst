@@ -703,7 +703,7 @@ Interrupt
 It is a register on ``s_axi_aclk`` that samples a registered copy of the
 core's status, so it follows a change of the status two or three ``clk``
 cycles later, at a rising edge of ``s_axi_aclk``. It is low while the AXI
-domain is in reset, and it falls at the latest at the second rising edge
+domain is in reset, and it falls at the latest at the third rising edge
 of ``s_axi_aclk`` after ``rst_n`` falls.
 
 AXI4-Lite access
@@ -800,7 +800,11 @@ Each of the three resets acts on its own domain only. Each is asserted
 asynchronously. ``rst_n`` and ``s_axi_aresetn`` are released through a
 two-flop synchronizer on their own clock. If edge 0 is the first rising
 edge of that clock at which the pin is high, the logic behind it changes
-state from edge 2 on. ``jtag_trst_n`` is asynchronous in both directions,
+state from edge 2 on. The registers that pass an access between the two
+domains, and the logic that feeds them, see the assertion two edges of
+their clock later than the rest of the domain. Each of these two resets
+must stay low for at least two cycles of its clock, and high for at least
+four between pulses. ``jtag_trst_n`` is asynchronous in both directions,
 as IEEE Std 1149.1 requires. In scan mode the synchronizers are bypassed.
 
 .. list-table::
@@ -814,7 +818,7 @@ as IEEE Std 1149.1 requires. In scan mode the synchronizers are bypassed.
      - Every register of the map returns to its reset value, so ENABLE is
        0, SLOT_VALID is 0, SAMPLE_COUNT is 0 and the FIFO is empty. A
        search or an MBIST run stops. The sample port ignores
-       ``smp_valid``. Every AXI READY is low from the second rising edge
+       ``smp_valid``. Every AXI READY is low from the third rising edge
        of ``s_axi_aclk`` after ``rst_n`` falls, and ``irq`` falls by then.
        The TAP keeps working, reports CORE_IN_RESET and ignores MBIST_CTRL
        updates.
@@ -826,10 +830,11 @@ as IEEE Std 1149.1 requires. In scan mode the synchronizers are bypassed.
        receiver is enabled.
    * - ``s_axi_aresetn`` (AXI)
      - The slave returns to idle with every READY, ``s_axi_bvalid``,
-       ``s_axi_rvalid`` and ``irq`` low, and a pending response is lost.
-       An access whose handshake completed is still carried out in the
-       core, and one whose handshake did not complete is not. A FIFO_DATA
-       word popped by a completed read is lost. The core keeps receiving,
+       ``s_axi_rvalid`` and ``irq`` low at once, and a pending response is
+       lost. An access that the slave took before the reset, by raising
+       its READY, is still carried out in the core, also when the reset
+       ends the READY cycle. One that it had not taken is not. A FIFO_DATA
+       word popped by a taken read is lost. The core keeps receiving,
        decoding and filling the FIFO, and every register keeps its value.
      - Let edge 0 be the first rising edge of ``s_axi_aclk`` at which
        ``s_axi_aresetn`` is high. READY can be high in the cycle that
@@ -845,9 +850,10 @@ as IEEE Std 1149.1 requires. In scan mode the synchronizers are bypassed.
        is acted on. With ``jtag_tms`` low it moves the TAP to
        Run-Test/Idle.
 
-If ``rst_n`` falls while an AXI READY is high, or in the cycle before the
-slave samples a VALID, the access may still be taken. It is then answered
-OKAY as an access waiting for the core, without effect.
+If ``rst_n`` falls while an AXI READY is high, or in the two cycles of
+``s_axi_aclk`` before the slave samples a VALID, the access may still be
+taken. It is then answered OKAY as an access waiting for the core,
+without effect.
 
 After the core reset the sample port stays closed until CTRL.ENABLE is
 written to 1. A sample presented after the response of that write is

@@ -405,11 +405,19 @@ above the refill read. A clear during a message discards the rest of it.
 
 The registers live in the core domain. The AXI slave passes each access to
 them with a request that it holds until the core side acknowledges it, so
-neither side needs to know the phase of the other. The request, address,
-data, acknowledge and read-data registers that the other domain reads are
-cleared synchronously, on their own clock after their own reset
-synchronizer, so they change only on timed edges. While the core is in
-reset the slave holds every READY low.
+neither side needs to know the phase of the other. The registers that the
+other domain reads are the request, direction, address, data and strobe
+registers of the slave and the ready, acknowledge, read-data and interrupt
+registers of the register block. They, and all logic of the slave and the
+register block that feeds them, are cleared synchronously by a timed copy
+of their domain's reset. That copy asserts two edges of its clock after
+the reset synchronizer's output and releases with it, so these registers
+change only on timed edges. A read is acknowledged two cycles after it
+samples its register, so that a status value which a core reset clears
+at the sampling edge is never returned. The AXI output registers still
+clear as soon as ``s_axi_aresetn`` falls, and an access that the slave
+took before that is carried out. While the core is in reset the slave
+holds every READY low.
 
 MBIST and TAP
 ~~~~~~~~~~~~~
@@ -579,17 +587,22 @@ no clock multiplexer sits on a functional clock path.
    * - ``rst_n``
      - core
      - Asserted asynchronously, released through a two-flop synchronizer
-       on ``clk``.
+       on ``clk``. The register block takes a timed copy that asserts
+       through two more flops.
    * - ``s_axi_aresetn``
      - AXI
-     - The same on ``s_axi_aclk``.
+     - The same on ``s_axi_aclk``. The AXI output registers clear at
+       once, and the rest of the slave takes the timed copy.
    * - ``jtag_trst_n``
      - TAP
      - Asynchronous, also reached by five TCK cycles with TMS high.
 
 Each reset acts alone, and the interface chapter gives what each does and
-when each port takes its first transfer after it. In scan mode every reset
-synchronizer is bypassed so that the tester controls the resets.
+when each port takes its first transfer after it. ``rst_n`` and
+``s_axi_aresetn`` must stay low for at least two cycles of their clock
+and high for at least four between pulses, so that the timed copy
+follows every pulse. In scan mode every reset synchronizer is bypassed
+so that the tester controls the resets.
 
 Modes
 -----

@@ -41,22 +41,26 @@ module aisrx #(
     output logic [7:0]  scan_out
 );
 
-    // resets
+    // resets, and the timed copies that the crossing registers take
     logic core_rst_n;
+    logic core_timed_rst_n;
     logic axi_rst_n;
+    logic axi_timed_rst_n;
 
     reset_sync u_core_reset (
-        .clk      (clk),
-        .rst_n_in (rst_n),
-        .scan_mode(scan_mode),
-        .rst_n_out(core_rst_n)
+        .clk        (clk),
+        .rst_n_in   (rst_n),
+        .scan_mode  (scan_mode),
+        .rst_n_out  (core_rst_n),
+        .rst_n_timed(core_timed_rst_n)
     );
 
     reset_sync u_axi_reset (
-        .clk      (s_axi_aclk),
-        .rst_n_in (s_axi_aresetn),
-        .scan_mode(scan_mode),
-        .rst_n_out(axi_rst_n)
+        .clk        (s_axi_aclk),
+        .rst_n_in   (s_axi_aresetn),
+        .scan_mode  (scan_mode),
+        .rst_n_out  (axi_rst_n),
+        .rst_n_timed(axi_timed_rst_n)
     );
 
     // sample input registers
@@ -232,6 +236,7 @@ module aisrx #(
     axi_slave u_axi_slave (
         .clk          (s_axi_aclk),
         .rst_n        (axi_rst_n),
+        .rst_n_timed  (axi_timed_rst_n),
         .s_axi_awvalid(s_axi_awvalid),
         .s_axi_awready(s_axi_awready),
         .s_axi_awaddr (s_axi_awaddr),
@@ -266,7 +271,7 @@ module aisrx #(
         .LANES(LANES)
     ) u_regs (
         .clk                   (clk),
-        .rst_n                 (core_rst_n),
+        .rst_n                 (core_timed_rst_n),
         .req                   (axi_req),
         .req_write             (axi_req_write),
         .req_address           (axi_req_address),

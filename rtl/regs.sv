@@ -72,6 +72,7 @@ module regs #(
   logic        access;
   logic        write_access;
   logic        read_access;
+  logic [1:0]  read_wait;
   logic        fifo_read;
   logic        fifo_ready;
   logic [31:0] read_value;
@@ -89,7 +90,7 @@ module regs #(
   // a FIFO_DATA read waits until the prefetched head word is present
   assign fifo_read    = (req_address == ADDRESS_FIFO_DATA) & ~req_write;
   assign fifo_ready   = fifo_head_valid | fifo_empty;
-  assign access       = req & ~ack & core_ready & (~fifo_read | fifo_ready);
+  assign access       = req & ~ack & ~(|read_wait) & core_ready & (~fifo_read | fifo_ready);
   assign write_access = access & req_write & (req_wstrb != 4'b0000);
   assign read_access  = access & ~req_write;
 
@@ -121,21 +122,25 @@ module regs #(
     endcase
   end
 
-  // handshake with the AXI slave, cleared synchronously so that it changes only on timed edges
+  // Every register here takes the timed core reset, which reaches it two edges after the rest of the core.
+  // A read is acknowledged two cycles after it samples its register, so a value sampled at the edge where a
+  // core reset asserts, while the status behind it clears at once, is never acknowledged.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_ready  <= 1'b0;
       ack         <= 1'b0;
       ack_rdata   <= '0;
+      read_wait   <= '0;
       irq_pending <= 1'b0;
     end else begin
       core_ready  <= 1'b1;
       irq_pending <= |(irq_status & irq_enable);
-      if (access) begin
+      read_wait   <= {read_wait[0], read_access};
+      if (read_access) begin
+        ack_rdata <= read_value;
+      end
+      if ((access && req_write) || read_wait[1]) begin
         ack <= 1'b1;
-        if (!req_write) begin
-          ack_rdata <= read_value;
-        end
       end else if (!req) begin
         ack <= 1'b0;
       end
@@ -150,7 +155,7 @@ module regs #(
 
   assign irq_clear = (write_access & req_wstrb[0] & (req_address == ADDRESS_IRQ_STATUS)) ? req_wdata[3:0] : 4'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       irq_status <= '0;
     end else begin
@@ -159,7 +164,7 @@ module regs #(
   end
 
   // configuration
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_enable         <= 1'b0;
       cfg_force_rounds   <= 1'b0;
@@ -249,7 +254,7 @@ module regs #(
   end
 
   // window results and counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       lost_last_a      <= '0;
       lost_last_b      <= '0;
@@ -270,5 +275,21 @@ module regs #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // the reset of the handshake registers never changes in the half cycle before an edge, simulation only
+  logic reset_at_fall;
+
+  always @(negedge clk) begin
+    reset_at_fall <= rst_n;
+  end
+
+  always @(posedge clk) begin
+    if (reset_at_fall !== 1'bx) begin
+      assert (rst_n === reset_at_fall)
+      else $error("reset of the core handshake registers changed in the half cycle before an edge of clk");
+    end
+  end
+`endif
 
 endmodule

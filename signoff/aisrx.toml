@@ -92,7 +92,7 @@ scheme = "reset"
 modes = ["func", "mbist", "tap"]
 from = ["rst_n", "s_axi_aresetn"]
 to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_axi_reset.stage1", "u_axi_reset.stage2"]
-reason = "each reset is asserted asynchronously and released through its two-flop synchronizer"
+reason = "each reset is asserted asynchronously and released through its two-flop synchronizer, and the timed copy for the crossing registers passes hold1 and hold2 after stage2, so the raw reset reaches no other flop"
 
 [[crossing]]
 scheme = "other"
@@ -141,3 +141,7 @@ fails = "bench:run/test=collision"
 [[fault]]
 patch = "tests/faults/sample_bit_write_back.patch"
 fails = "bench:run/test=collision"
+
+[[fault]]
+patch = "tests/faults/untimed_crossing_reset.patch"
+fails = "bench:run/test=reset_offsets"
