@@ -122,8 +122,11 @@ dict for {name state} $cells_after {
 }
 global_route -end_incremental
 
+# ECO_REROUTE = all routes every signal net again on its guides, in place of the changed nets alone.
+set reroute_all [expr { [info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all" }]
 set removed [llength [lmap name [dict keys $cells_before] { expr { [dict exists $cells_after $name] ? [continue] : $name } }]]
 set rerouted {}
+set unguided 0
 foreach net [$block getNets] {
     if { [$net isSpecial] } {
         continue
@@ -136,12 +139,16 @@ foreach net [$block getNets] {
         }
         set touched [dict exists $moved [[$iterm getInst] getName]]
     }
+    set again [expr { $touched || ($reroute_all && [$net getWire] != "NULL") }]
+    if { $again && [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+        incr unguided
+    }
     if { [$net getWire] != "NULL" } {
         odb::dbWire_destroy [$net getWire]
     }
     if { $touched } {
         lappend rerouted $net
-    } elseif { [$net getGlobalWire] != "NULL" } {
+    } elseif { !$reroute_all && [$net getGlobalWire] != "NULL" } {
         [odb::dbWire_create $net] append [$net getGlobalWire]
     }
     if { [$net getGlobalWire] != "NULL" } {
@@ -149,6 +156,9 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: [dict size $moved] cells new, resized or moved, $removed removed, [llength $rerouted] nets to route again"
+if { $unguided > 0 } {
+    utl::error FLW 954 "$unguided nets to route again have no guides"
+}
 
 # A change of more than a few hundred nets is a new route rather than an ECO: the miss must be
 # mended before routing.
@@ -157,19 +167,13 @@ if { [llength $rerouted] > $net_limit } {
     utl::error FLW 953 "the repair changed [llength $rerouted] nets, more than the limit of $net_limit for a change on the routed block"
 }
 
-# The first two passes show whether the change converges: the full route of the block left 3,400
-# violations after them, so more than 2,000 for a change of a few hundred nets stops the stage.
+# The change is routed in one call of the router with all its passes. A second call in the same
+# session keeps the violations that the first call left, at the same places, even where both nets lose
+# their wires, so no call may stop early.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args -droute_end_iter 1
+detailed_route {*}$route_args -droute_end_iter 20
 set violations [detailed_route_num_drvs]
-puts "eco: $violations violations after two routing passes"
-if { $violations > 2000 } {
-    utl::error FLW 954 "detailed routing of the change does not converge: $violations violations after two passes"
-}
-if { $violations > 0 } {
-    detailed_route {*}$route_args -droute_end_iter 20
-    set violations [detailed_route_num_drvs]
-}
+puts "eco: $violations routing violations"
 if { $violations > 0 } {
     utl::error FLW 955 "the change left $violations routing violations"
 }

@@ -148,3 +148,81 @@ Open items
   by hand after its first pass (551,866 violations), and the design-repair run loaded the stage before
   FLW-955 was moved ahead of the antenna rounds.
 - Hold repair alone legalises every cell after each pass, which is too slow for the stage.
+
+Reroute in one call
+-------------------
+
+The stall came from the second call of the router, not from the kept wires. The runs below start from
+one database, written by the stage just before routing with ``ECO_REPAIRS=design``, and route at four
+threads. This time the design repair inserted 90 buffers and resized 25 cells, so that 115 cells were
+new, resized or moved and 192 nets were routed again (147 and 251 in the run above, from the same input;
+the difference was not traced). After ``global_route -end_incremental`` every one of the 63,331 signal
+nets with two or more pins had guides.
+
+One call of the router with all its passes (``-droute_end_iter 20``) routed the change clean in its
+fifth pass, 21.7 minutes after the call began::
+
+    [INFO DRT-0199]   Number of violations = 3093.
+    [INFO DRT-0199]   Number of violations = 311.
+    [INFO DRT-0199]   Number of violations = 261.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Rerouting both nets of each violation in a second call did not help. A first call of two passes left 311
+violations, 267 of them between a changed net and a kept one, 18 between two changed nets, 11 between two
+kept nets and 15 on one net alone. The 183 nets named in them lost their wires, the kept neighbours
+too, and the router was called again. That call counted the first call's 311 from its start, stood at
+2,659 after its first pass and at 311 from its fifth pass to its twentieth. Its report lists the same
+311 violations at the same places as the first call's, although every net in them had been routed
+anew and the total wire length had changed (3,657,016 um after the first call, 3,656,920 um after the
+second). The router appears to keep the first call's violations in its own copy of the design without
+checking them again, so no later call in the same session can clear them. The run was stopped in its third round.
+
+Routing every signal net again on its guides (``ECO_REROUTE=all``) destroyed 63,139 wires in 8 seconds
+and found no net without guides. Its first pass ended 26.5 minutes after the call began, with more
+violations than the full route of the block had after its own first pass, and the run was stopped there::
+
+    [INFO DRT-0199]   Number of violations = 16945.
+    [INFO DRT-0267] cpu time = 01:04:06, elapsed time = 00:16:28, memory = 2988.82 (MB), peak = 3233.80 (MB)
+
+The full route of run signoff-2 took 2.4 hours of processor time in the passes of its first call
+(16,724, 3,390, 2,816, 15 and 0 violations). At the pace of the first pass above, its remaining passes
+would have taken about 35 minutes more, about an hour in all.
+
+======================== ======== =========================================== ========== ==========
+route                    nets     violations after each pass                  time       result
+======================== ======== =========================================== ========== ==========
+one call, 20 passes      192      3,093, 311, 261, 1, 0                       21.7 min   clean
+two passes               192      3,093, 311                                  21.1 min   311 left
+then both nets again     183      2,659, 441, 438, 312, then 311 to pass 20   22.6 min   311 left
+every signal net again   63,139   16,945                                      26.5 min   stopped
+======================== ======== =========================================== ========== ==========
+
+Pin access took 9.3 to 10.5 minutes of each call at four threads, and a pass over the block with a
+change of this size about 5 minutes.
+
+The stage now routes the change in one call of 20 passes and stops with FLW-955 if any violation is
+left. The former FLW-954, a bound after two passes, is gone, since it needed a second call. FLW-954 now stops the stage
+when a net to be routed again has no guides, which matters when ``ECO_REROUTE=all`` selects the full
+reroute. With the guides of one kept net (net6347) removed from the input, the full reroute stopped
+before routing::
+
+    eco: 115 cells new, resized or moved, 0 removed, 192 nets to route again
+    [ERROR FLW-0954] 1 nets to route again have no guides
+
+Open items of the one-call reroute
+----------------------------------
+
+- The stage in this form was not run to its end. The antenna rounds, fill and the extraction after the
+  repair were not reached, so there is still no extracted figure after the repair.
+- A change that does not converge now runs all 20 passes before FLW-955 stops it, about 22 minutes at
+  four threads for 192 nets.
+- Each antenna round calls the router again in the same session. That worked after a clean call in the
+  route stage (499 and 75 violations to 0 in run signoff-2), but violations left by one round would stay
+  through the next, and FLW-956 would stop the stage.
+- Both nets of each violation could be routed again in a new session, from a database written after the
+  first call. That was not tried, since it needs a stage of its own.
+- The full reroute was stopped after its first pass, so its final count and whether the clock nets and
+  the trunk's rule (five nets at 0.4 um on Metal4 and Metal5) route as before were not checked.
+- FLW-955 was not seen to stop the stage in this form. The two-pass run shows the case it catches.
+- The full repair (1,966 nets) was not routed in one call, and the net check stops it before routing.
