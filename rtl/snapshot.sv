@@ -379,6 +379,11 @@ module snapshot (
     logic        write_channel;
     logic [31:0] write_index;
     logic [31:0] write_data;
+    logic [31:0] check_word;
+    logic [17:0] check_model_real;
+    logic [17:0] check_model_imaginary;
+    logic [15:0] check_real;
+    logic [15:0] check_imaginary;
     logic [2:0]  read_bank;
     logic [2:0]  write_bank;
     logic        write_done;
@@ -438,6 +443,13 @@ module snapshot (
     // write-back as the macro takes it, one cycle after its pins are loaded
     assign read_bank = {history_channel[2], history_index[2][1:0]};
 
+    // Icarus takes neither a function call inside a concatenation nor a part of a variable element as an argument
+    assign check_word = bank_rdata[read_bank];
+    assign check_model_real = model_real[history_channel[2]];
+    assign check_model_imaginary = model_imaginary[history_channel[2]];
+    assign check_real = saturated(check_word[31:16], check_model_real);
+    assign check_imaginary = saturated(check_word[15:0], check_model_imaginary);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_valid <= 1'b0;
@@ -448,8 +460,7 @@ module snapshot (
             write_valid <= subtract_valid[2];
             write_channel <= history_channel[2];
             write_index <= history_index[2];
-            write_data <= {saturated(bank_rdata[read_bank][31:16], model_real[history_channel[2]]),
-                           saturated(bank_rdata[read_bank][15:0], model_imaginary[history_channel[2]])};
+            write_data <= {check_real, check_imaginary};
         end
     end
 
