@@ -2,6 +2,10 @@
 export FLOORPLAN_UTILIZATION = 0.52
 export FLOORPLAN_ASPECT = 1.3
 export CORE_MARGIN = 30
+# The outline was derived from the netlist at RTL freeze and is a goal of the limits since, so later RTL
+# changes fill it more densely instead of growing it: run signoff-3 derived it again and its die grew
+# to 3,530,100 um2 against the goal of 3,450,000.
+export FROZEN_CORE = 2047.20 1576.26
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/outline.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl

@@ -46,6 +46,10 @@ set site_width [expr { [$site getWidth] / 1e3 }]
 set row_height [expr { [$site getHeight] / 1e3 }]
 set core_width [expr { ceil(sqrt($core_target * $aspect) / $site_width) * $site_width }]
 set core_height [expr { ceil($core_target / $core_width / $row_height) * $row_height }]
+if { [info exists ::env(FROZEN_CORE)] && $::env(FROZEN_CORE) ne "" } {
+    puts "outline: derived core [format %.2f $core_width] x [format %.2f $core_height] um, the frozen one is kept"
+    lassign $::env(FROZEN_CORE) core_width core_height
+}
 set margin_x [expr { ceil($::env(CORE_MARGIN) / $site_width) * $site_width }]
 set margin_y [expr { ceil($::env(CORE_MARGIN) / $row_height) * $row_height }]
 

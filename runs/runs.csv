@@ -15,3 +15,5 @@ eco-1,e77395b,ECO,,,,,,,repair on extracted parasitics reached -1.00 ns setup an
 place-3,5c7c405,detailed placement,-0.23,-12.62,,,,,pipelined canceller read issue and scheduler compare; wire values from sign-off's extraction; 352 capture registers beside their macro pins (longest read-data net 659 um before and 65 um after); chains of 849 and 848 registers
 cts-4,5c7c405,clock tree,0.00,0.00,0.07,,,1001184,clk insertion 2.815 ns and skew 0.507 ns at slow on the estimate; AXI gap -0.048 ns slow and +0.033 ns fast with 17 delay buffers; 16 far registers moved to a leaf beside them; 529 hold cells moved beside macro pins; hold cells 1.59%; the stage's global route puts 607 clock pins more than 0.1 ns late (up to 0.43 ns)
 groute-3,5c7c405,global route,-1.79,-98.86,-0.05,0,,,guides' estimate before repair -4.54 ns and 107 slew misses; repair_design 178 buffers and repair_timing to -0.32 ns; the incremental reroute after legalisation left -1.79 ns on a shared MBIST compare (u_dline.expect_stage to u_snap_b1.bist_fail)
+route-3,5c7c405,detailed route,-1.514,-16.55,-0.104,0,0,,0 router violations; antenna clean; figures extracted by sign-off (setup at slow and hold at fast)
+signoff-3,ee1a68b,signoff,-1.514,-16.55,-0.104,0,0,1001184,make signoff ECO=0 in a clone beside the locked limits; equiv rtl gatesim power ir clocks drc lvs pass; slack electrical and mutants miss; clk skew 0.735 ns at slow extracted

@@ -10,78 +10,87 @@ BIST behind an IEEE 1149.1 TAP, and five timing modes (`func`, `shift`, `capture
 
 ![routed layout](runs/routed.png)
 
-The specification is in `doc/` (interface, specification, design review). The layout figures below come from
-`make signoff` run from a clean checkout of commit `ddd7ac3` (run signoff-2), and each row names the run that `runs/`
-records.
+The specification is in `doc/` (interface, specification, integration, production test, design review). The
+layout figures below come from `make signoff` run in a clone beside the locked limits (run signoff-3, flow stages
+built from commit `5c7c405`, sign-off at commit `ee1a68b`), and each row names the run that `runs/` records.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns), slow corner with OCV | setup -3.50 ns (258 endpoints, the canceller's read issue), hold -0.77 ns slow and -0.49 ns fast on macro data inputs, with extracted parasitics and without the ECO stage | run signoff-2 |
-| cells | about 31,000 | 52,900 from flat synthesis without its buffers (6,342 registers, six clock gates); 953,000 um2 of standard cells after the clock trees | runs place-2, cts-3 |
-| full-load slot | at most 2,100,000 cycles | 1,546,650 cycles | bench `+test=workload` |
-| MBIST | under 20,000 cycles, all twelve macros | 10,264 cycles (bench) | bench `+test=mbist`, `make check-mbist` |
-| outline | about 1.3:1 at 52% utilisation | core 2,047 x 1,576 um (1.30:1), die 2,108 x 1,637 um (3.450 mm2), 51.9% at the outline | floorplan of run signoff-2 |
-| clock insertion | at most 3.0 ns per domain | clk 2.81 ns at slow on the flow's estimate | run cts-3 |
-| clock skew | at most 0.6 ns per domain | clk 0.57 ns at slow on the flow's estimate | run cts-3 |
-| AXI tree against core | within 0.15 ns of the core mean | 0.044 ns early at slow, 0.030 ns late at fast, on the flow's estimate | run cts-3 |
-| hold buffers | under 8% of cell area | 0.28% after the clock trees | run cts-3 |
-| scan | eight chains within 2% | 8 chains of 793 x 6 and 792 x 2 registers, 0.13% apart, 2 lockup latches | `make check-floorplan` on the placed database |
-| routing | no overflow, no violation | 0 overflow, 0 router violations | run route-2 |
-| coverage | 90% of lines and branches | 96.6% lines, 94.6% branches | `signoff run --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff run --only mutants` |
-| DRC and LVS | no marker, every pin matched | DRC passes (the kit's main rules; its extra rules left out, as at a release), LVS 12 of 12, antenna passes | run signoff-2 |
-| equivalence | final netlist equal to the RTL | fails: three macros clocked through gated trees | run signoff-2, open |
-| gate simulation | every run on both netlists | passes on the synthesized netlist; fails on the final netlist for the same three macros | run signoff-2, open |
-| electrical | Liberty's slew, capacitance, fanout | 371 slew and 84 capacitance misses at slow | run signoff-2, open |
-| power and IR | 24 mV at 1.25 x full load | no figure: the workload fails on the final netlist | run signoff-2, open |
-| sign-off | SIGNOFF PASS in all five modes | SIGNOFF FAIL: 21 passed; failed gatesim, equiv, rtl, power, ir, clocks, record; open slack, electrical | run signoff-2 |
+| core clock | 115 MHz (8.695 ns), slow corner with OCV | setup -1.514 ns (96 endpoints, TNS -16.55 ns: the shared MBIST comparison and the snapshot's write-back subtraction); hold -0.104 ns at fast on the message FIFO's data inputs; extracted, without the ECO stage | run signoff-3, open |
+| cells | about 31,000 | 56,900 cells after synthesis with the pipelined canceller; 1,001,000 um2 of standard cells after the clock trees | run signoff-3 |
+| full-load slot | at most 2,100,000 cycles | 1,546,650 cycles; 3,026,382 cycles with eight of the largest records in every round (model, within the slot of 3,066,667) | bench `+test=workload`, specification |
+| MBIST | under 20,000 cycles, all twelve macros | 10,260 cycles (bench); on the final netlist every macro passes, and a stuck bit in snapshot B2 raises exactly its fail bit | bench `+test=mbist`, `make check-mbist` in run signoff-3 |
+| outline | about 1.3:1 at 52% utilisation, die at most 3,450,000 um2 | die 2,132 x 1,656 um, 3.530 mm2 (fails): the outline was derived again from the pipelined netlist; 52% at the floorplan, 56.5% at the end. The frozen outline (die 2,108 x 1,637 um, 3.450 mm2, about 53.2%) is kept from the next pass on | run signoff-3, open |
+| clock insertion | at most 3.0 ns per domain with the 5% late derate | clk 2.818 ns at slow and 1.232 ns at fast, extracted | `make check-clock`, run signoff-3 |
+| clock skew | at most 0.6 ns per domain | clk 0.735 ns at slow (fails), 0.321 ns at fast; AXI 0.012 ns; TCK 0.058 ns | `make check-clock`, run signoff-3, open |
+| AXI tree against core | within 0.15 ns at the crossing registers | 0.007 ns early at slow, 0.014 ns early at fast, extracted | `make check-clock`, run signoff-3 |
+| hold buffers | under 8% of cell area | 1.58% | `make check-hold`, run signoff-3 |
+| scan | eight chains within 2% | 8 chains of 849 and 848 registers, 6,792 cells shifted through as the tester description lists them | `make check-scan`, run signoff-3 |
+| routing | no overflow, no violation | 0 overflow, 0 router violations | run signoff-3 |
+| wire estimate | median within about 10% of extraction | 0.992 on signal nets, 0.966 on clock nets | `make check-rc`, run signoff-3 |
+| coverage | 90% of lines and branches | 97.0% lines, 94.9% branches | run signoff-3 |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30 (fails), 18 of 20 | run signoff-3, open |
+| DRC and LVS | no marker, every pin matched | DRC passes (the kit's main rules; its extra rules left out, as at a release), LVS 12 of 12, antenna passes | run signoff-3 |
+| equivalence, gate simulation | final netlist equal to the RTL, every run on both netlists | pass | run signoff-3 |
+| electrical | Liberty's slew, capacitance, fanout | 3 slew misses on one net at slow; 15 scan inputs without a port buffer | run signoff-3, open |
+| power and IR | 24 mV at 1.25 x full load | IR passes at the six TopMetal1 taps per rail; power window held inside the workload's full-load interval by goals | run signoff-3 |
+| abstracts | each mode's view within 20 ps of the block | func, mbist, tap pass; shift and capture differ by 37.8 ps (slow) and 74.1 ps (fast) on rst_n | `make check-abstracts`, run signoff-3, open |
+| sign-off | SIGNOFF PASS in all five modes | not signed off: slack, electrical, mutants and the die-area goal miss (see below) | run signoff-3 |
 
 ## RTL freeze
 
-The RTL is frozen at commit `8c8ec75`, which put the clock gates in. Its synthesized netlist gives the outline, at
+The RTL was frozen at commit `8c8ec75`, which put the clock gates in. Its synthesized netlist gives the outline, at
 52% utilisation and 1.3:1: core 2,047.20 x 1,576.26 um and die 2,107.68 x 1,636.74 um, 3.450 mm2 (specification,
-Floorplan). A later change of the RTL needs a reason from a report, a review or a failing test.
+Floorplan). Since then each change of the RTL has named its reason in its commit:
+
+| commit | change | reason |
+|---|---|---|
+| `d7939e5` | scheduler: sample count registered beside the scheduler, slot counter in two halves | routed timing of run signoff-2 (-1.28 ns, -0.66 ns) |
+| `a21c0bf` | canceller and snapshot: pipelined read issue, registered arbitration and macro pins, write-back subtraction beside the banks | routed timing of run signoff-2 (-3.65 ns) |
+| `caee70d` | AXI and core crossing: timed reset of the crossing registers | review R15 (second plan review, case 6) |
+| `fc2181f` | snapshot: simulation-only check rewritten for Icarus | own reset check of run signoff-3 |
+
+The outline is unchanged. The change of `caee70d` came after run signoff-3 and has not been through layout.
 
 ## Status
 
-Closed: RTL of every unit at full size, frozen, with six clock gates; the bit-exact Python model and its generated
-cases; the self-checking testbench (ten runs, all passing, coverage and both mutant bars met); constraints for the
-five modes; and the flow from synthesis to a routed GDS and the hand-off views with the project's own floorplan, macro,
-pin, grid, scan, reset-tree, clock-trunk, clock-gate, routing and ECO scripts. `make signoff` has run from a clean
-checkout through the flow, the hand-off views and the sign-off (run signoff-2); its verdict is SIGNOFF FAIL, with 21 checks passed, gatesim,
-equiv, rtl, power, ir, clocks and record failed, and slack and electrical open.
+Closed: RTL of every unit at full size with the pipelined canceller read issue; the bit-exact Python model and its
+generated cases; the self-checking testbench (twelve runs, all passing, coverage met); constraints for the five
+modes; the flow from synthesis to a routed GDS with the project's floorplan, macro, pin, grid, scan, capture
+register, reset-tree, clock-trunk, clock-gate, global-route repair, routing and ECO scripts; the hand-off views with
+a tester description generated from the final database; the integration and production test chapters. Run
+signoff-3 passed lock, design, size, structure, antenna, crossings, placement, equiv, rtl, gatesim, grid, parasitics,
+corners, bench, routing, exceptions, constrained, clocks, sdc, coverage, power, ir, lvs, drc and macros.
 
 Open, and listed in `signoff/pending` where sign-off sees them:
 
-- Timing (run signoff-2, without the ECO stage): setup misses by 3.50 ns in the canceller's read issue, where the
-  read index is compared with the safe index and the write count, the request crosses to the snapshot arbiter by the
-  east banks and the grant returns to enable the read pointers, all in one cycle. Buffering and sizing do not close
-  it; the report calls for a pipelined read request in the canceller. Hold misses by up to 0.77 ns on macro data
-  inputs, and 371 slew and 84 capacitance misses remain, which the ECO stage repairs on extracted parasitics; its
-  reroute of 3,703 nets did not converge in the time of this pass, so the pass went on without it (`make ECO=0`).
-- Three macros (snapshot B0, B2 and the delay line) were hung on leaves of gated clock trees by the clock stage, so
-  equivalence, the RTL comparison, gate simulation of the final netlist and the workload behind power and IR fail
-  in run signoff-2. The clock script is mended (commit `635d6d6`) and shown to pick out exactly these three on the
-  run's database, but the mended flow has not run yet.
-- Clock-pin slew is 209 ps against 150 ps at the typical corner on five registers.
-- `runs/signoff.csv` still holds the figures of run signoff-1, so the record check fails; the figures of run
-  signoff-2 are in its record under `runs/`.
-- The AXI tree meets its alignment on the flow's estimate; with extracted parasitics it was last measured in run
-  signoff-1.
-- The project's own checks, run by `make signoff` after the sign-off in run signoff-2: four-state reset, scan shift
-  through all eight chains (1,650 shift cycles), chain balance (0.13%, two lockup latches), MBIST power (27.0 mW
-  against the 40 mW full load) and floorplan utilisation (52.1%) pass; MBIST through the TAP on the final netlist
-  fails (unknown fail bits of the three macros clocked through gated trees); the clock and hold checks had not
-  ended when this was written.
+- Setup misses by 1.514 ns at slow on the MBIST comparison that synthesis shares between the twelve collars, whose
+  net the incremental global route lengthened after the repair, and by 0.57 ns on the snapshot's write-back
+  subtraction (about 38 gate levels in one cycle). Hold misses by 0.104 ns at fast on the message FIFO's data
+  inputs. The ECO stage repairs these on extracted parasitics; on this run's database its change of 451 nets routed
+  with 0 violations in one router call and closed hold, but left setup at -1.671 ns, so the pass stands without it
+  (`make ECO=0`, runs/eco-3.rst).
+- Clock skew of clk is 0.735 ns at slow with extracted parasitics: tree nets that cross a macro row detour through
+  the channels between the macros, which the estimate does not see.
+- Mutants: 25 of 30 caught against 26. The new survivor inverts one sample bit of the write-back subtraction, an
+  error of 2 LSB that no decoded message shows.
+- The die grew to 3,530,100 um2 against the goal of 3,450,000, because the outline was derived again from the
+  pipelined netlist; the flow now keeps the outline frozen at RTL freeze, not yet through a pass.
+- Electrical: the three slew misses of the MBIST comparison, and 15 scan inputs reach their first chain register
+  without a port buffer.
+- The abstracts of shift and capture differ from the block on rst_n.
+- The design review of the changes since the plan (C1 to C19 in the design review) has two major findings that are
+  not yet answered: the canceller's timing estimate is not in the specification, and the residual Doppler range is
+  not specified; most of its minor findings are open in the text.
+- Review R15 is fixed in the RTL and the bench (`+test=reset_offsets`) after this pass, not yet through layout.
 
 Weaknesses found and left: the bench's check of a FIFO clear on a message's last word is tuned to the present timing
-from decode to FIFO push and would stop reaching that case if the timing moved; a record-store access in the same
-cycle as a channelizer input write is lost under one surviving mutant, and no run makes such a collision change a
-decoded message; seven mutants survive (the bars allow them), six of them argued unobservable at the ports; the power
-window in `signoff/aisrx.toml` is given in absolute times from one bench build rather than from a figure that the
-workload prints; the bench takes about 43 s against the 40 s aim.
+from decode to FIFO push; the power window's goals rest on the model's schedule of the first cancellation, since the
+bench cannot see the canceller's writes; the bench takes about 60 s against the 40 s aim; the ECO stage has not
+yet run inside a pass; the safe index is checked one to two cycles before the macro read, so a write-back can land
+six cycles after its check, covered by the RTL assertion but by no directed run at the boundary.
 
 The design is not signed off.
 
@@ -95,9 +104,10 @@ kit installed at `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, then the flow's constraint checks, `signoff run --early` on the placed database and the floorplan check |
 | `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final` | the flow by stage; a stage reruns only when the content of its inputs changes; `eco` repairs the routed database on extracted parasitics |
-| `make handoff` | GDS, LEF, Liberty timing views for every mode and corner, the scan-inserted netlist, SPEF and SDC |
+| `make handoff` | GDS, LEF, Liberty timing views for every mode and corner, the scan-inserted netlist, SPEF, SDC and the tester description of the chains and the TAP |
 | `make signoff` | builds every stage whose inputs changed (from a clean checkout, all of them) to GDS and the hand-off views, then runs the whole sign-off and the project's own checks |
-| `make check-own` | the project's own checks: scan shift, four-state reset, MBIST through the TAP, chains, clock, hold, utilisation, MBIST power |
+| `make check-own` | the project's own checks: scan shift, four-state reset, MBIST through the TAP, chains, clock, hold, utilisation, MBIST power, the wire estimate against the extraction, and the abstracts against the block |
+| `make unit-map-placed` | a placement picture with each unit's registers in a colour of its own |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
 | `python3 model/receiver.py tests/cases/*` | runs the model on every case |
 
