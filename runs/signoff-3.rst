@@ -42,7 +42,14 @@ up to 0.43 ns, on tree nets that cross a macro row and detour through the channe
 Sign-off
 --------
 
-Verdict and the tool's own lines are in ``runs/signoff-3.log``. Against run signoff-2:
+The tool's own lines are in ``runs/signoff-3.log``. Its verdict::
+
+    SIGNOFF FAIL aisrx (not signed off): 20 passed; failed: mutants, gatesim, equiv, rtl, power, ir, clocks,
+    goals, record; open: slack, electrical; not applicable: frozen, rebuilt, levels
+
+Of the failed checks, gatesim, equiv, rtl, power, ir, clocks and record met their bars and failed only because
+their pending rows of run signoff-2 were no longer needed; the rows are taken out. Mutants (25 of 30) and the
+die-area goal miss. Power is 63.0 mW and the static drop 15.1 mV (1.26%) at full load. Against run signoff-2:
 
 =============== ======================================= ===============================================
 check           signoff-2                               signoff-3
@@ -83,6 +90,7 @@ scan shift          pass     8 chains, 6,792 cells as the tester description giv
 MBIST               pass     fail bits 0x000, and 0x040 with a stuck bit in snapshot B2's model
 four-state reset    fail     the netlist passes (0 unknown in 400 cycles); the RTL run did not compile in
                              Icarus (a simulation-only check in the snapshot); mended after this pass
+MBIST power         pass     50.3 mW against the 63.0 mW full load
 clock               fail     clk skew 0.735 ns at slow against 0.6 ns (insertion 2.818 ns with the late derate);
                              fast passes (1.232 ns, 0.321 ns); AXI tree 0.007 ns early at slow and 0.014 ns
                              early at fast at the crossing registers
@@ -90,8 +98,8 @@ hold cells          pass     1.58% of cell area
 chains              pass
 utilisation         pass     52% at the floorplan; 56.5% at the end
 wire estimate       pass     median extracted over estimated 0.992 for signal and 0.966 for clock nets
-abstracts           fail     func, mbist and tap within 20 ps; shift and capture differ on one figure each
-                             (rst_n, on the safe side)
+abstracts           fail     func, mbist and tap within 20 ps; shift and capture differ on rst_n setup by
+                             37.8 ps at slow and 74.1 ps at fast
 =================== ======== =========================================================================
 
 The clock skew comes from the same macro crossings as the hold misses: the tree builder draws leaf and branch nets

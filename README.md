@@ -19,9 +19,9 @@ built from commit `5c7c405`, sign-off at commit `ee1a68b`), and each row names t
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock | 115 MHz (8.695 ns), slow corner with OCV | setup -1.514 ns (96 endpoints, TNS -16.55 ns: the shared MBIST comparison and the snapshot's write-back subtraction); hold -0.104 ns at fast on the message FIFO's data inputs; extracted, without the ECO stage | run signoff-3, open |
-| cells | about 31,000 | 56,900 cells after synthesis with the pipelined canceller; 1,001,000 um2 of standard cells after the clock trees | run signoff-3 |
+| cells | about 31,000 | 54,562 logic cells from flat synthesis without its buffers (6,790 registers), 66,020 placed; 1,009,700 um2 of standard cells at the end | run signoff-3 |
 | full-load slot | at most 2,100,000 cycles | 1,546,650 cycles; 3,026,382 cycles with eight of the largest records in every round (model, within the slot of 3,066,667) | bench `+test=workload`, specification |
-| MBIST | under 20,000 cycles, all twelve macros | 10,260 cycles (bench); on the final netlist every macro passes, and a stuck bit in snapshot B2 raises exactly its fail bit | bench `+test=mbist`, `make check-mbist` in run signoff-3 |
+| MBIST | under 20,000 cycles, all twelve macros | 10,264 cycles (bench; 10,260 after the R15 change); on the final netlist every macro passes, and a stuck bit in snapshot B2 raises exactly its fail bit; MBIST power 50.3 mW within the 63.0 mW full load | bench `+test=mbist`, `make check-mbist`, `make check-mbist-power` in run signoff-3 |
 | outline | about 1.3:1 at 52% utilisation, die at most 3,450,000 um2 | die 2,132 x 1,656 um, 3.530 mm2 (fails): the outline was derived again from the pipelined netlist; 52% at the floorplan, 56.5% at the end. The frozen outline (die 2,108 x 1,637 um, 3.450 mm2, about 53.2%) is kept from the next pass on | run signoff-3, open |
 | clock insertion | at most 3.0 ns per domain with the 5% late derate | clk 2.818 ns at slow and 1.232 ns at fast, extracted | `make check-clock`, run signoff-3 |
 | clock skew | at most 0.6 ns per domain | clk 0.735 ns at slow (fails), 0.321 ns at fast; AXI 0.012 ns; TCK 0.058 ns | `make check-clock`, run signoff-3, open |
@@ -35,9 +35,9 @@ built from commit `5c7c405`, sign-off at commit `ee1a68b`), and each row names t
 | DRC and LVS | no marker, every pin matched | DRC passes (the kit's main rules; its extra rules left out, as at a release), LVS 12 of 12, antenna passes | run signoff-3 |
 | equivalence, gate simulation | final netlist equal to the RTL, every run on both netlists | pass | run signoff-3 |
 | electrical | Liberty's slew, capacitance, fanout | 3 slew misses on one net at slow; 15 scan inputs without a port buffer | run signoff-3, open |
-| power and IR | 24 mV at 1.25 x full load | IR passes at the six TopMetal1 taps per rail; power window held inside the workload's full-load interval by goals | run signoff-3 |
+| power and IR | 24 mV (2%) at 1.25 x full load | 63.0 mW and 15.1 mV (1.26%) at full load with the six TopMetal1 taps per rail; 18.9 mV (1.58%) at 1.25 times, scaled from the static drop, which is linear in the current; the power window is held inside the workload's full-load interval by goals | run signoff-3 |
 | abstracts | each mode's view within 20 ps of the block | func, mbist, tap pass; shift and capture differ by 37.8 ps (slow) and 74.1 ps (fast) on rst_n | `make check-abstracts`, run signoff-3, open |
-| sign-off | SIGNOFF PASS in all five modes | not signed off: slack, electrical, mutants and the die-area goal miss (see below) | run signoff-3 |
+| sign-off | SIGNOFF PASS in all five modes | SIGNOFF FAIL, 20 passed: mutants and the die-area goal miss, slack and electrical open; equiv, rtl, gatesim, power, ir, clocks and record passed their checks but failed on pending rows that they no longer needed, which are now taken out | run signoff-3 |
 
 ## RTL freeze
 
@@ -61,8 +61,9 @@ generated cases; the self-checking testbench (twelve runs, all passing, coverage
 modes; the flow from synthesis to a routed GDS with the project's floorplan, macro, pin, grid, scan, capture
 register, reset-tree, clock-trunk, clock-gate, global-route repair, routing and ECO scripts; the hand-off views with
 a tester description generated from the final database; the integration and production test chapters. Run
-signoff-3 passed lock, design, size, structure, antenna, crossings, placement, equiv, rtl, gatesim, grid, parasitics,
-corners, bench, routing, exceptions, constrained, clocks, sdc, coverage, power, ir, lvs, drc and macros.
+signoff-3 passed lock, design, size, structure, antenna, crossings, placement, grid, parasitics, corners, bench,
+routing, exceptions, constrained, sdc, coverage, lvs, drc, macros and faults, and equiv, rtl, gatesim, power, ir,
+clocks and record met their bars (each failed only on a pending row it no longer needed).
 
 Open, and listed in `signoff/pending` where sign-off sees them:
 
