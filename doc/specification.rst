@@ -719,9 +719,8 @@ counting cells and macros. The planned areas give:
    * - Height, sqrt(3.02 mm2 / 1.3)
      - about 1,520 um
 
-These figures come from the plan's estimates. At RTL freeze the outline is
-recomputed from the synthesized netlist of the frozen RTL, as the floorplan
-stage does on every run:
+These figures come from the plan's estimates. At RTL freeze the outline was
+recomputed from the synthesized netlist of the frozen RTL:
 
 .. list-table::
    :header-rows: 1
@@ -742,7 +741,11 @@ stage does on every run:
    * - Die, with a 30.24 um margin on each side
      - 2,107.68 x 1,636.74 um, 3.450 mm2
 
-The die area of 3.450 mm2 is the block's outline from RTL freeze on.
+The die area of 3.450 mm2 is the block's outline from RTL freeze on, and
+the floorplan stage keeps it whatever the netlist. The changes made after
+freeze (the pipelined canceller read issue, the scheduler's registered
+sample count and the timed reset of the AXI crossing) add 457 registers,
+so the same core holds 1,716,625 um2 at 53.2% utilization.
 
 .. code-block:: text
 
