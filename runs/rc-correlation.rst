@@ -14,7 +14,7 @@ nominal one. The comparison and its check run as::
 
 The script writes three estimates as SPEF (placement with the signal and clock values of the wire file,
 placement with the clock tree's Metal4 and Metal5 values, global route from the routing guides), the guided
-and routed length of every net on each layer, and the clock nets. Its helper reads the SPEF files, sums
+and routed length of every net on each layer, and the clock nets. Its Python part reads the SPEF files, sums
 the ground and coupling capacitance of every net, and takes the largest resistance from the driver to a
 load. It fails when a median of extracted over estimated capacitance misses 1 by more than 10% for signal
 or clock nets at placement, for clock nets under the clock tree's values, or for signal nets over 50 um at
