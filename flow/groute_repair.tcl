@@ -4,23 +4,38 @@
 # extracted parasitics of the ECO stage, since every hold buffer here is legalized and routed again.
 source $::env(PROJECT_DIR)/flow/rebuffer_chains.tcl
 
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns
-puts "global route repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses before"
+# Each round's incremental route lengthens some repaired nets again (run signoff-3: -0.32 ns after repair,
+# -1.79 ns after the reroute, one gate left driving 234 fF), so rounds repeat on the new guides while they gain.
+set last_slack -1e30
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -global_routing
+  set slack [sta::worst_slack -max]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  puts [format "global route repair, round %d: setup %.3f ns, tns %.2f ns, %d slew and %d capacitance misses before" \
+    $round $slack [sta::total_negative_slack -max] $slew $capacitance]
+  if {$slew == 0 && $capacitance == 0 && $slack >= 0} {
+    break
+  }
+  if {$round > 1 && $slew == 0 && $capacitance == 0 && $slack <= $last_slack + 0.01} {
+    puts "global route repair: no gain in round [expr {$round - 1}], stopped"
+    break
+  }
+  set last_slack $slack
 
-repair_design_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
 
-estimate_parasitics -global_routing
-repair_timing_helper -setup
-remove_rebuffer_chains
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-check_placement -verbose
+  estimate_parasitics -global_routing
+  repair_timing_helper -setup
+  remove_rebuffer_chains
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  check_placement -verbose
+}
 
 repair_antennas -iterations 5
 check_placement -verbose

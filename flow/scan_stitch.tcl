@@ -135,3 +135,14 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     puts "scan: chain $chain has [llength $members] registers"
 }
 puts "scan: $total registers in $chains chains, $lockups lockup latches"
+
+# port buffers, since the scan inputs had no load when the flow buffered the ports
+set core [$block getCoreArea]
+for { set chain 0 } { $chain < $chains } { incr chain } {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set box [$port getBBox]
+    set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / 1e3 }]
+    set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / 1e3 }]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [[$port getNet] getName] -location [list $x $y] \
+        -buffer_name scan_in_buffer_${chain}_ -net_name scan_in_buffered_${chain}_
+}

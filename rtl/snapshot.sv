@@ -126,10 +126,10 @@ module snapshot (
     logic [8:0]       subtract_word [3];
     logic [17:0]      model_real [2];
     logic [17:0]      model_imaginary [2];
-    logic [18:0]      difference_real [2];
-    logic [18:0]      difference_imaginary [2];
-    logic [15:0]      result_real [2];
-    logic [15:0]      result_imaginary [2];
+    logic [18:0]      difference_real [8];
+    logic [18:0]      difference_imaginary [8];
+    logic [15:0]      result_real [8];
+    logic [15:0]      result_imaginary [8];
 
     assign snap_a0_men = bank_men[0];
     assign snap_a0_wen = bank_wen[0];
@@ -204,7 +204,7 @@ module snapshot (
             .rst_n            (rst_n),
             .cancel_write     (cancel_write_hit[bank]),
             .cancel_write_word(subtract_word[2]),
-            .cancel_write_data({result_real[CHANNEL], result_imaginary[CHANNEL]}),
+            .cancel_write_data({result_real[bank], result_imaginary[bank]}),
             .sample_write     (sample_hit[bank]),
             .sample_word      (wr_count[10:2]),
             .sample_data      (entry_data[CHANNEL]),
@@ -328,20 +328,22 @@ module snapshot (
         end
     end
 
-    // subtraction and saturation beside each channel's banks
+    // subtraction and saturation beside each bank
+    // A write-back goes to the bank that was read, so each bank subtracts from its own capture register and the
+    // read data never crosses between banks on the way back.
     always_comb begin
-        for (int channel = 0; channel < 2; channel++) begin
-            difference_real[channel] = 19'($signed(channel_data[channel][31:16])) - 19'($signed(model_real[channel]));
-            difference_imaginary[channel] = 19'($signed(channel_data[channel][15:0])) - 19'($signed(model_imaginary[channel]));
-            if ((&difference_real[channel][18:15]) || !(|difference_real[channel][18:15])) begin
-                result_real[channel] = difference_real[channel][15:0];
+        for (int bank = 0; bank < 8; bank++) begin
+            difference_real[bank] = 19'($signed(bank_rdata[bank][31:16])) - 19'($signed(model_real[bank / 4]));
+            difference_imaginary[bank] = 19'($signed(bank_rdata[bank][15:0])) - 19'($signed(model_imaginary[bank / 4]));
+            if ((&difference_real[bank][18:15]) || !(|difference_real[bank][18:15])) begin
+                result_real[bank] = difference_real[bank][15:0];
             end else begin
-                result_real[channel] = difference_real[channel][18] ? 16'h8000 : 16'h7fff;
+                result_real[bank] = difference_real[bank][18] ? 16'h8000 : 16'h7fff;
             end
-            if ((&difference_imaginary[channel][18:15]) || !(|difference_imaginary[channel][18:15])) begin
-                result_imaginary[channel] = difference_imaginary[channel][15:0];
+            if ((&difference_imaginary[bank][18:15]) || !(|difference_imaginary[bank][18:15])) begin
+                result_imaginary[bank] = difference_imaginary[bank][15:0];
             end else begin
-                result_imaginary[channel] = difference_imaginary[channel][18] ? 16'h8000 : 16'h7fff;
+                result_imaginary[bank] = difference_imaginary[bank][18] ? 16'h8000 : 16'h7fff;
             end
         end
     end
