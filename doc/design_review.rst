@@ -264,7 +264,8 @@ canceller's residual Doppler and timing estimation, the record store, the
 slot grid with SLOT_REF, the pipelined canceller read issue with the
 snapshot arbitration, and the worst-case slot. The review read neither the
 RTL nor the testbench. Its findings follow. Those marked open have no fix or
-no run yet.
+no run yet. A fix that begins with Text is text now in the specification or
+the interface chapter, written from the RTL and the bit-exact model.
 
 .. list-table::
    :header-rows: 1
@@ -282,9 +283,13 @@ no run yet.
        leaves 9% of the burst's power and 0.5 symbol leaves 31%, so a burst
        15 dB weaker beneath it is lost.
      - major
-     - The RTL has a timing state between the Doppler and the amplitude
-       estimates. The specification must describe it. Open.
-     - Open: no run places a strong burst 0.25 and 0.45 symbol off the
+     - Text: specification, Canceller, Timing. The first pass measures the
+       slope of the correlation phase against the regeneration's phase
+       steps, and the correction, limited to 2 samples in steps of 1/24
+       sample, moves the start of the second and third passes. In the
+       bit-exact model a noiseless burst 0.25 and 0.45 symbol off keeps
+       0.18% and 0.86% of its power.
+     - Open: no run yet places a strong burst 0.25 and 0.45 symbol off the
        timing grid with a burst 15 dB weaker beneath it.
    * - C2
      - The record keeps the first hypothesis that decoded, not the
@@ -292,35 +297,48 @@ no run yet.
        specification gives neither the estimator's range nor its segment
        length, and segments longer than 58 samples alias at 429 Hz.
      - major
-     - Open. State the range and segment length, or record the best
-       hypothesis.
-     - Open: bursts at +200, 0 and +228 Hz, each with a weaker burst
-       beneath it.
+     - Text: specification, Canceller, Residual Doppler. Segments are 32
+       samples, the lags 32 and 128 samples, and the range -781.25 to
+       +781.06 Hz, which covers 430 to 690 Hz. The record still keeps the
+       first hypothesis. The timing estimate, taken before the Doppler
+       correction, is biased at large residuals, and a noiseless burst
+       690 Hz off keeps 1.9% of its power in the model. The text states
+       this as a limit.
+     - Open: no run yet with bursts at +200, 0 and +228 Hz, each with a
+       weaker burst beneath it.
    * - C3
      - Half a grid step is given as 457 Hz. Half of the 457 Hz step is
        228.5 Hz.
      - minor
-     - Correct the text. Open.
+     - Text: specification, Lanes. Half a grid step is 228.5 Hz, a
+       rotation of 8.6 degrees a symbol, and a full step of 457 Hz gives
+       17 degrees.
      - Not a test item.
    * - C4
      - A ninth burst recorded in the next round is never cancelled when that
        round reports nothing new, since the channel then ends.
      - minor
-     - Open. A written record should count as progress for the round.
-     - Open.
+     - Text: specification, Rounds and channel alternation. Only new
+       messages count as progress, so such a record is not cancelled
+       unless FORCE_ROUNDS is 1. The RTL is unchanged.
+     - Open: no run yet.
    * - C5
      - A poorly cancelled strong burst decodes again, counts as a duplicate
        and is never recorded again.
      - minor
-     - Open. Record it again, with a limit per window.
-     - Open.
+     - Text: specification, Post-processor. A burst in the table is
+       neither reported nor recorded again, so it is cancelled at most once
+       in a window. The RTL is unchanged.
+     - Open: no run yet.
    * - C6
      - The wording of ``safe_index`` allows an implementation in which a
        channelizer output arriving one cycle after the canceller's
        decision lets the write-back corrupt a sample of the next window.
      - minor
-     - State ``safe_index`` as the write count plus the buffered writes
-       plus one, less 2,048. Open in the text.
+     - Text: specification, Snapshot. ``safe_index`` is the write count
+       less 2,047, registered, and 0 before the count reaches 2,047. The
+       buffered write replaces the sample below it, and the next one comes
+       at least 256 cycles later, so no term for buffered writes is needed.
      - RTL assertion in the snapshot that no canceller read or write falls
        below ``safe_index``, active in every run.
    * - C7
@@ -329,7 +347,12 @@ no run yet.
        and the order of a read after a write at a record boundary is not
        stated.
      - minor
-     - Open in the text.
+     - Text: specification, Data flow and Snapshot. The bound runs from
+       the edge t at which the macro takes the read to the edge t + 3 at
+       which it takes the write. The wrapper's two-cycle read latency is
+       distinguished from the snapshot's, which adds the arbiter's
+       register. A record's first read always follows the previous
+       record's last write-back.
      - RTL assertion of the bound from the macro read to the macro write,
        active in every run.
    * - C8
@@ -338,29 +361,43 @@ no run yet.
        the search takes 3,076,016 to 3,100,592 cycles, beyond the slot.
        The margin should be taken against the 1,333-sample slot.
      - minor
-     - Open. The specification must say that the worst case relies on the
-       skip.
+     - Text: specification, Canceller, and interface, Slot grid and
+       windows. The worst case relies on the skip, and its margin is
+       39,518 cycles against the 1,333-sample spacing of 3,065,900
+       cycles.
      - ``+test=record_store`` confirms the canceller's timing for one round
-       only.
+       only. Open: no run of the worst case.
    * - C9
      - SLOT_REF in the past is allowed in one place and must be the current
        or a later slot in another, and the outcome for old references, for
        2^31 and for a write at the close is not given.
      - minor
-     - Open in the text.
-     - ``+test=regs`` and ``+test=delays`` for references in range.
+     - Text: interface, Slot grid and windows. Past windows are passed
+       over without an event or a count, a window 2^31 or more samples
+       back is taken as lying in the future, and a reference may lie up to
+       about 2^31 samples either way. The interface's table of concurrent
+       events already gives a write at the close.
+     - ``+test=regs`` and ``+test=delays`` for references in range. Open:
+       no run yet for references in the past or 2^31 or more samples
+       back.
    * - C10
      - A grid correction written near a close loses a slot (backward) or
        gives a false SKIPPED and LOST_SAMPLES (forward).
      - note
-     - Open. Document it.
-     - Open.
+     - Text: interface, Slot grid and windows. A move of d samples
+       written within d samples of a close passes over a slot (backward)
+       or gives a false SKIPPED and LOST_SAMPLES (forward), and software
+       writes corrections away from a close.
+     - Open: no run yet.
    * - C11
      - A SLOT_REF write while disabled or during MBIST, and SAMPLE_COUNT
        across MBIST, are not specified.
      - minor
-     - Open in the text.
-     - Open.
+     - Text: interface, Slot grid and windows. A write while disabled is
+       taken but its first window is passed over. A write during MBIST is
+       undone at the end of the run. SAMPLE_COUNT holds through the run,
+       and windows with indices from before it give undefined messages.
+     - Open: no run yet.
    * - C12
      - WINDOW_PHASE resets to 165, the edge of its range, with no margin for
        the matched filter, the flags or drift.
@@ -371,27 +408,35 @@ no run yet.
      - Bursts at the horizon reach about 3,735 Hz, beyond the grid's
        3,656 Hz.
      - note
-     - Open.
-     - Open.
+     - Text: interface, Hypothesis grid. Such bursts lie up to 308 Hz from
+       the outermost grid point. The reset grid is unchanged.
+     - Open: no run yet at 3,735 Hz.
    * - C14
      - The differential metric's form, scaling, first strobe and expected
        decoding performance are not given.
      - minor
-     - Open in the text.
+     - Text: specification, Lanes. The timing start, the first strobe,
+       the fixed-point format of every step and the metric's form are
+       given. No bit error rate against Eb/N0 is specified.
      - ``+test=off_grid`` and ``+test=single`` decode on the model's
-       metrics.
+       metrics. Open: no measured decoding performance.
    * - C15
      - A record with no usable sample (an amplitude estimate over zero
        energy) and frames of more than 256 on-air bits are not specified.
      - minor
-     - Open.
-     - Open.
+     - Text: specification, Canceller and Post-processor. A zero energy
+       gives a zero amplitude and the samples are written back unchanged.
+       A record keeps the first 256 on-air bits of a longer frame.
+     - Open: no run yet.
    * - C16
      - The size of the duplicate table and its behaviour when full are not
        given.
      - note
-     - Open in the text.
-     - Open.
+     - Text: specification, Post-processor, and interface, Search. The
+       table holds 16 entries per channel and window. A further message is
+       reported and recorded each time it decodes.
+     - Open: no run yet with more than 16 messages of one channel in a
+       window.
    * - C17
      - The 2^32 wrap of SAMPLE_COUNT cannot be reached from the ports, and
        the first window after a reset runs with negative indices.
@@ -403,14 +448,17 @@ no run yet.
        implausible, so the specification should say how the confirming run
        builds them.
      - note
-     - The run uses short frames in two streams 6.6 kHz apart. Open in the
-       text.
+     - Text: specification, Verification. The run uses streams of short
+       frames with one-byte payloads, nine at -3,300 Hz and two at
+       +3,300 Hz on channel A and nine on channel B.
      - ``+test=record_store``.
    * - C19
      - The rule that channelizer outputs stay at least 256 cycles apart,
        on which the safe index, the write buffer and the window close rely,
        is not stated.
      - note
-     - Open in the text.
+     - Text: specification, Snapshot. Outputs of a channel stay at least
+       256 cycles apart, and the write buffer, ``safe_index`` and the
+       window close rely on it.
      - RTL assertion in the scheduler that the write count steps by at most
-       one a cycle.
+       one a cycle. No assertion checks the spacing itself.

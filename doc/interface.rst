@@ -478,16 +478,45 @@ after channel sample S(k) + WINDOW_PHASE + 1,535 of both channels has been
 written, and its search starts then.
 
 After a core reset no window is searched until SLOT_REF is written, and
-the same holds after an MBIST run. The first window searched after a
-SLOT_REF write is the first that closes after the write. Windows of slots
-that closed before the write are skipped, so a reference in the past is
-allowed. Software writes the start of the current or of a later slot, at
-most 2^31 samples from SAMPLE_COUNT. A window that includes indices from
-before the core reset gives undefined messages. Software sets ENABLE
-before it writes SLOT_REF, because a window whose position was computed
-while the receiver was disabled is not searched. The grid counts channel
-samples, which stop while the receiver is disabled, so software also
-writes SLOT_REF again whenever it sets ENABLE.
+the same holds after an MBIST run. A SLOT_REF write restarts the grid
+with slot 0 at SLOT_REF. The block then steps from slot to slot, four
+cycles a slot, past every window whose last sample has already been
+written. It closes none of them, so they raise no event and neither
+SKIPPED nor LOST_SAMPLES counts them. The first window searched after the
+write is therefore the first that closes after it, and a reference in the
+past is allowed.
+
+The block takes a window's last sample as written when SAMPLE_COUNT less
+the window's start, modulo 2^32, lies from 1,536 to 2^31 - 1. A window
+that starts 2^31 or more samples before SAMPLE_COUNT is therefore taken as
+lying in the future, and no window is searched until SAMPLE_COUNT reaches
+it, up to 2^31 samples (11.9 hours) later. A reference may thus lie up to
+about 2^31 samples before or after SAMPLE_COUNT, and software normally
+writes the start of the current or the next slot. A window that includes
+indices from before the core reset gives undefined messages.
+
+A SLOT_REF write that moves the grid by d samples takes effect at once,
+so software writes it well away from a window close. Moved back and
+written less than d samples before a close, it passes over that window,
+and that slot is not searched, with no event or count. Moved forward
+and written less than d samples after a close, it places the same slot's
+window again d samples later. If that slot's search is still running,
+SKIPPED counts the window and LOST_SAMPLES is set although the slot was
+searched.
+
+Software sets ENABLE before it writes SLOT_REF, because a window whose
+position was computed while the receiver was disabled is not searched. A
+SLOT_REF write while the receiver is disabled is taken and sets
+SLOT_VALID, but the first window that it places is passed over. The grid
+counts channel samples, which stop while the receiver is disabled, so
+software also writes SLOT_REF again whenever it sets ENABLE.
+
+SAMPLE_COUNT keeps its value through an MBIST run and does not advance
+during it, since no input sample is taken. The run overwrites the snapshot
+rings, so a window that includes indices written before the run gives
+undefined messages. A SLOT_REF write during the run sets SLOT_VALID, but
+the end of the run clears SLOT_VALID and stops the grid, so the write has
+no effect. Software writes SLOT_REF after the run has ended.
 
 The window must start between 165 and 267 samples after the slot start to
 hold every whole message from orbit, and WINDOW_PHASE resets to 165. The
@@ -497,8 +526,11 @@ A window that closes while the previous window is still being searched is
 not searched. It raises no WINDOW_DONE and leaves SEARCHING, LOST and
 SLOT_CYCLES unchanged, SKIPPED counts it and LOST_SAMPLES is set. At the
 real input rate with four lanes this cannot happen, because a full search
-takes at most 3,026,382 of the 3,066,667 cycles in a slot, with eight of
-the largest records in every round of both channels.
+takes at most 3,026,382 cycles with eight of the largest records in every
+round of both channels, and the closest window closes are 1,333 samples
+or 3,065,900 cycles apart. That worst case holds because the late
+cancellations leave alone the samples that the ring has already
+overwritten.
 
 Hypothesis grid
 ---------------
@@ -590,7 +622,10 @@ sixteen Doppler offsets and two timing phases:
      - 3,427.1
 
 The grid step is 457.0 Hz, so no burst within about 3.66 kHz of the channel
-centre is more than about 229 Hz from a grid point. The lanes use
+centre is more than about 229 Hz from a grid point. Bursts from near the
+horizon can reach about 3,735 Hz (design review, C13), up to 308 Hz from
+the outermost grid point, and are decoded only as far as the differential
+metric tolerates that offset. The lanes use
 differential branch metrics and decode such bursts. Timing phases are 0
 and 1/2 of a symbol. Sixteen Doppler steps with two timing phases serve
 better than eight with four, because the expected differential products of
@@ -612,8 +647,11 @@ alone. The window-done event is raised when both channels have ended.
 With HYP_COUNT or ROUNDS at 0 a window is reported done without a search.
 
 A message is new if no message with the same CRC and a time stamp within
-16 samples of it has been reported from the same window and channel.
-Every message is therefore reported once per window.
+16 samples of it has been reported from the same window and channel. The
+block remembers the first 16 messages of each channel and window, so each
+of these is reported once per window. A message found after 16 others of
+its channel in the same window is reported each time a hypothesis or a
+round decodes it.
 
 SLOT_CYCLES is loaded at the window-done event with the number of ``clk``
 cycles from the window's close. With four lanes and every round forced, a

@@ -106,9 +106,11 @@ further from its planned size.
 Every SRAM, clock gate, synchronizer and lockup latch sits behind a
 wrapper module. Every unit sees a memory as a port with enable, write
 enable, read enable, address, write data and read data. A read presented
-in cycle c returns its data in cycle c + 2 from a capture register placed
-beside the macro, and a write presented in cycle c is done at the edge that
-ends cycle c.
+at the wrapper's port in cycle c returns its data in cycle c + 2 from a
+capture register placed beside the macro, and a write presented in cycle c
+is done at the edge that ends cycle c. The snapshot's arbiters register
+each access before the port, so its units see one cycle more, as the
+snapshot's cycle table shows for the canceller.
 
 Memories
 --------
@@ -196,14 +198,39 @@ priority, and a granted read returns data two cycles later.
 Snapshot
 ~~~~~~~~
 
-The snapshot keeps a ring of 2,048 samples per channel in four banks. It
-counts the samples written (``wr_count``, equal to SAMPLE_COUNT) and gives
-``safe_index``, the lowest index that cannot be overwritten within the next
-16 cycles, counting channelizer writes still in its buffer. Each bank's
-arbiter grants one access a cycle in this order:
+The snapshot keeps a ring of 2,048 samples per channel in four banks.
+Sample n lies in bank n mod 4 of its channel. The snapshot counts the
+samples written (``wr_count``, equal to SAMPLE_COUNT). The count advances
+at the edge at which the macro takes the later of the two channels' writes
+of a sample. It also gives ``safe_index``, registered from the count::
+
+    safe_index = wr_count - 2,047   once wr_count has reached 2,047, else 0
+
+Sample ``wr_count`` - 2,048 is the one that the buffered or the next
+channelizer write replaces, so it lies below ``safe_index``. Sample
+``safe_index`` itself is replaced only by the channelizer output after
+that one, which comes at least 256 cycles later (see below), far more
+than the canceller's decision and its read-subtract-write take. A
+simulation assertion checks in every run that no canceller read or
+write-back falls below ``safe_index``.
+
+Channelizer outputs of one channel stay at least 256 cycles apart. The
+sample port accepts inputs at least 64 cycles apart, and the channelizer
+starts one filter run when it writes the fourth input of a group into the
+delay line. A run makes its 96 delay-line reads in 192 cycles and writes
+the channel A and B samples a few cycles later, in consecutive cycles. It
+therefore ends before the next group's fourth input arrives, and each run
+starts and ends at the same distance from its fourth input. Three things
+rely on this spacing. The write buffer
+holds one sample per channel and is emptied long before the next output.
+``safe_index`` needs no allowance for a second buffered write. The
+scheduler's window close needs ``wr_count`` to advance by at most one a
+cycle, which a simulation assertion checks.
+
+Each bank's arbiter grants one access a cycle in this order:
 
 #. canceller write
-#. channelizer write, from a two-entry buffer
+#. channelizer write, from a buffer of one sample per channel
 #. canceller read
 #. lane broadcast
 
@@ -217,11 +244,17 @@ request until the grant returns, and the request is ignored in that
 cycle.
 
 The canceller's write ranks first so that its read-subtract-write of a
-sample ends within 4 cycles. In the subtraction pass the snapshot does the
-subtraction itself, beside each channel's banks, from the bank's capture
-register and the model sample that the canceller supplies (``cx_rd_model``,
-18-bit real and imaginary parts). The table counts the cycles of one
-sample from the cycle c in which its read is granted.
+sample ends within 4 cycles. The bound runs from the edge t at which the
+macro takes the read, which ends the cycle after the grant, to the edge
+t + 3 at which the macro takes the write, and a simulation assertion checks
+it for every write-back. In the subtraction pass the snapshot does the
+subtraction itself, from the capture register of the bank that was read and
+the model sample that the canceller supplies (``cx_rd_model``, 18-bit real
+and imaginary parts). The write-back goes to the same bank, since the
+sample's index selects the bank, so each of the eight banks has its own
+subtractor beside it and the read data never leaves its bank on the way
+back. The table counts the cycles of one sample from the cycle c in which
+its read is granted.
 
 .. list-table::
    :header-rows: 1
@@ -246,6 +279,14 @@ sample from the cycle c in which its read is granted.
    * - c + 4
      -
      - macro takes the write at edge t + 3
+
+Within a pass the canceller reads each sample once, in increasing order.
+It ends a subtraction pass only when no read is outstanding and its queue
+is empty, which is no earlier than the edge at which the macro takes the
+pass's last write. The next record starts with two record-store reads, so
+its first snapshot read always follows the previous record's last
+write-back, and a sample that two records share is read with the first
+record's difference in it.
 
 The canceller checks the current and the following sample index against
 ``safe_index`` and ``wr_count`` in the cycle before it decides, so the
@@ -278,12 +319,63 @@ strobe k is multiplied by the conjugate of z(k - 1), and the four-state
 trellis compares that product with the noiseless product expected for each
 transition, computed from the Laurent C0 response. A coherent metric would
 need the carrier phase to hold over the message, but a burst can lie up to
-half a grid step (457 Hz) from the nearest Doppler hypothesis. At only
+half a grid step, 228.5 Hz, from the nearest Doppler hypothesis. At only
 116 Hz from a grid point the carrier turns 2.5 times over the 21.2 ms from
 start flag to end flag, which makes a coherent four-state metric produce
 bit errors. The differential product rotates by only
-360 x 457 / 9,600 = 17 degrees a symbol at the largest offset, which the
-metric tolerates.
+360 x 228.5 / 9,600 = 8.6 degrees a symbol at the largest offset from the
+nearest hypothesis, which the metric tolerates. At a full grid step of
+457 Hz it rotates by 17 degrees a symbol, which raises the bit error rate
+about tenfold (interface chapter, Hypothesis grid).
+
+The timing accumulator counts in 1/125 symbol, adds 24 each sample and
+wraps at 125. It starts at the hypothesis timing phase expressed in
+1/125 symbol and rounded down. Strobe k
+is the sample at which it wraps for the (k + 1)th time, and the value
+left after the wrap, divided by 6, selects one of four quarter-sample tap
+sets of the ten-tap matched filter. The output of strobe k is centred half
+a symbol after the centre of on-air bit k's frequency pulse. The first
+strobe of a pass has no predecessor, so its decision word is zero and the
+trellis starts at the second strobe. The lane's arithmetic is as follows,
+and every shift is a floor shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Step
+     - Format
+   * - input
+     - the four low bits of I and Q dropped, 12-bit signed
+   * - derotation
+     - 16-bit NCO phase addressing a quarter-wave table by its top 8 bits,
+       9-bit cosine and sine of amplitude 255, products rounded by 2^8 and
+       saturated to 12 bits
+   * - matched filter
+     - ten 8-bit taps for each quarter-sample phase, products shifted right
+       by 5, 18-bit sums
+   * - normalization
+     - both parts of z(k) shifted right by one amount, from the leading one
+       of the larger magnitude, to 6-bit signed parts
+   * - differential product
+     - d = z(k) conj(z(k - 1)), 13-bit signed parts
+   * - branch metric
+     - (Re d Re E + Im d Im E) / 2^8, or with the imaginary term negated
+       for the branch with every bit inverted, 8-bit signed
+   * - path metric
+     - 10 bits, modulo 2^10, the larger candidate survives
+
+E is one of four expected products, one for each pair of the bits on
+either side of a 1 bit. Each is the noiseless product from the C0 symbol
+correlation, averaged over the bits further out and rounded to a vector
+of length 7. The branch with every bit inverted expects the conjugate
+product, so eight branch metrics come from four table entries. The metric
+is thus a correlation with the expected rotation, and it falls with the
+residual Doppler's rotation of 8.6 to 17 degrees a symbol described
+above. The spread of the path metrics stays below 448, so the sign of a
+10-bit difference orders them. No bit error rate against Eb/N0 is
+specified. The interface chapter gives the one figure measured in the
+lane model, a tenfold rise at 10 dB Eb/N0 for a residual of 460 Hz.
 
 The add-compare-select loop completes in one cycle and uses modulo path
 metrics, so no normalization sits in the loop. Every symbol the lane
@@ -305,27 +397,82 @@ post-processor must finish a pass within the next pass, 12,288 cycles.
 The same burst often passes at neighbouring hypotheses. The post-processor
 keeps a table of the window's messages and reports a message only if no
 message of the same channel with the same CRC and a start within 16
-samples is in it. Each new
+samples is in it. The table holds 16 entries per channel and is emptied at
+the first pass of each window. An entry takes two words in the survivor
+memory, written to both buffers so that the next pass finds it. It holds
+the CRC, the start modulo 4,096 samples and whether the burst has a
+record, and starts are compared modulo 4,096. Once a channel's table holds
+16 entries, a further new message is still reported and recorded but not
+entered, so each later decoding of it in the same window is reported and
+recorded again. Each new
 message is written to the FIFO as eight words and counted for the round.
 For each new burst it also writes a record to the record store, holding
 the on-air bits from the first training bit to the end flag, the start
-position in samples with a fraction, and the hypothesis. The store has
+position in samples with a fraction, and the hypothesis. A record holds at
+most 256 on-air bits, 28 more than a full-length message with 4 stuffed
+bits. A frame with more stuffed bits, up to 260 on-air bits for a full
+payload, keeps its first 256 in the record, and the rest of the burst is
+not cancelled. The store has
 eight records per channel and round. A burst decoded when no record is
 free is still reported, is marked in the table as not cancelled, and is
-recorded when a later round decodes it again.
+recorded when a later round decodes it again. A burst that decodes again
+after its cancellation, because the cancellation left enough of it,
+matches its entry and is neither reported nor recorded again, so a burst
+in the table is cancelled at most once in a window.
 
 Canceller
 ~~~~~~~~~
 
 After a channel's round has been decoded, the canceller takes that
-channel's records one by one. It regenerates each burst from its on-air
-bits at the recorded timing and Doppler, and then measures the residual
-Doppler between the snapshot and the regeneration from the phase
-progression of correlations over segments of the burst. It corrects the
-regeneration by that residual, estimates one complex amplitude over the
-burst and subtracts the scaled regeneration from the snapshot with a
-read-subtract-write of each sample. The complex multiply is pipelined
-until placed slow-corner timing is within 5% of the period.
+channel's records one by one. It makes three passes over the span of each
+record, which covers the record's bits and 16 samples of pulse tails. Each
+pass regenerates the burst from its on-air bits and reads the span's
+samples from the snapshot in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Pass
+     - Cycles a sample
+     - Work
+   * - 1
+     - 8
+     - Correlation with the regeneration at the recorded start and Doppler,
+       in segments of 32 samples, for the residual Doppler and the timing
+       error
+   * - 2
+     - 6
+     - Correlation with the regeneration at the corrected start and
+       Doppler, and the regeneration's energy, for the complex amplitude
+   * - 3
+     - 4
+     - Model sample, the regeneration scaled by the amplitude, which the
+       snapshot subtracts in a read-subtract-write of each sample
+
+Between the first and the second pass the canceller computes the residual
+Doppler with two CORDIC runs, then the timing correction with one
+division, and then moves the start. Between the second and the third pass
+it computes the two parts of the amplitude with two more divisions. The
+complex multiply is pipelined until placed slow-corner timing is within 5%
+of the period.
+
+The regeneration keeps an 18-bit phase in units of 2^-18 cycle. For each
+sample it adds the frequency word and the sample's GMSK phase step. The
+frequency word is the record's hypothesis NCO word times four, plus the
+residual Doppler from the second pass on. The phase step comes from a
+table of the phase that one bit gains within one sample, indexed by the
+sample's distance from the bit's centre in 1/24 sample (125 units a bit),
+and a full bit gains a quarter cycle. The phase addresses a sine table of
+amplitude 511. The start is the record's start rounded to 1/24 sample, a
+whole sample and a fraction from 0 to 23, and the span begins 8 samples
+before it.
+
+The estimation passes use only the samples whose nearest bit is neither
+the first nor the last of the record and which are neither below
+``safe_index`` nor yet to be written. The subtraction pass writes every
+sample of the span that is neither below ``safe_index`` nor yet to be
+written.
 
 The residual correction is needed because one amplitude over a burst
 whose phase drifts cancels almost nothing. For a residual of 116 Hz over
@@ -333,6 +480,125 @@ whose phase drifts cancels almost nothing. For a residual of 116 Hz over
 only sinc^2(2.46) = 1.6% of the burst's power. After the correction a
 residual error of df leaves about (pi df T)^2 / 3 of the power, 1.3%
 (-19 dB) for 3 Hz over T = 21.2 ms.
+
+Residual Doppler
+^^^^^^^^^^^^^^^^
+
+The first pass multiplies each sample by the conjugate of the regeneration
+and adds the products over segments of 32 samples, counted from the span's
+first sample. A segment counts only if all 32 of its samples are used.
+The sum of each counted segment, its correlation, is shifted right
+together with the segment's timing sum until it fits 10 bits. The
+canceller multiplies each correlation by the conjugate of the counted
+correlation one segment earlier (the near lag, 32 samples) and of the one
+four segments earlier (the far lag, 128 samples), and adds each kind of
+product over the burst. A CORDIC gives the angle of each total to 2^-20
+cycle.
+
+The near angle is unambiguous for residuals within 50,000 / (2 x 32) =
+781.25 Hz. The far angle is four times finer but repeats every 390.6 Hz,
+so the near angle selects its turn. The residual is the far angle over
+128 samples, or the near angle over 32 samples when no pair of counted
+segments four apart exists, in units of 2^-18 cycle a sample (0.19 Hz).
+With no pair at all it is zero. It is held in a 13-bit signed register,
+so the estimator covers -781.25 Hz to +781.06 Hz. A residual beyond that
+range aliases to the other end, and the burst is not cancelled.
+
+The record keeps the hypothesis that first decoded the burst, not the
+nearest one, so the residual reaches 430 to 690 Hz when a burst decodes
+at a neighbouring Doppler hypothesis (design review, C2). The estimator's
+range covers this. The timing error is, however, estimated in the same
+pass, before the Doppler correction, and a large residual biases it. In
+the bit-exact model a noiseless burst of 228 bits at its recorded start
+leaves the following share of its power after cancellation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Residual
+     - Estimate
+     - Timing correction
+     - Power left
+   * - 200 Hz
+     - 200.1 Hz
+     - -3/24 sample
+     - 0.10%
+   * - 430 Hz
+     - 429.9 Hz
+     - -7/24 sample
+     - 0.47%
+   * - 600 Hz
+     - 600.1 Hz
+     - -12/24 sample
+     - 1.42%
+   * - 690 Hz
+     - 690.1 Hz
+     - -14/24 sample
+     - 1.91%
+   * - 800 Hz
+     - -762.6 Hz
+     - -18/24 sample
+     - 100%
+
+With the timing correction held at zero the same bursts up to 690 Hz
+leave less than 0.01%, so the power left comes from the biased timing
+correction. A burst recorded at a neighbouring hypothesis is thus
+cancelled only to about -17 dB. This is a limit of the design, which
+recording the nearest hypothesis would remove.
+
+Timing
+^^^^^^
+
+The timing state measures how far the burst lies from its recorded start.
+A burst that lies tau samples later than the regeneration turns each
+sample's product by the sample's phase step times tau, so within a
+segment the phase of the products follows the regeneration's
+instantaneous frequency. The first pass therefore also adds, over each
+segment, the product rounded to units of 512 and weighted by the sample's
+phase step divided by 64 (w), which gives the timing sum T. For each
+counted segment the canceller divides 2^15 Im(T conj(C)) by the squared
+magnitude of C, the segment's correlation, and adds the rounded quotients over the
+burst. It also adds 32 sum(w^2) - (sum w)^2 over the counted segments,
+the spread of the weights.
+
+The timing correction is 2^18 times the sum of quotients divided by the
+total spread, rounded, in units of 1/24 sample and with the sign of the
+sum. It is limited to 48 units either way, 2 samples or 0.38 bit, and its
+resolution is 1/24 sample, 0.008 bit. For small errors the correction is
+8 pi tau units against the exact 24 tau, so a single estimate is about 5%
+high. In the model an error of 31/24 sample gives a correction of 34/24.
+
+The correction moves the start in the opposite direction to its sign.
+The fraction less the correction is brought back into 0 to 23 one whole
+sample a cycle, and the whole part moves the span's first sample. The
+second and third passes regenerate the burst at the new start and at the
+corrected frequency word, so the amplitude estimate and the subtraction
+both use the timing and the Doppler corrections. The record in the store
+is not changed.
+
+In the bit-exact model a noiseless burst of 228 bits that lies 0.25 bit
+(31/24 sample) from its recorded start leaves 0.18% of its power after
+cancellation. One that lies 0.45 bit (56/24 sample) away, where the
+correction stops at 2 samples, leaves 0.86%. Without the timing state
+these errors would leave 9% and 31% (design review, C1).
+
+Amplitude and subtraction
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The second pass adds the products of the samples with the conjugate of the
+regeneration and the regeneration's energy, cos^2 + sin^2, over the used
+samples. Each part of the amplitude A is 2^10 times its product sum
+divided by the energy, rounded and limited to 17 bits and a sign. The
+divider returns zero for a zero divisor, so a record with no used sample
+gets a zero amplitude and the subtraction pass writes back its samples
+unchanged. The third pass forms each model sample as A times the
+regeneration, divided by 2^10 and rounded, with 18-bit parts. The snapshot
+subtracts it from the stored sample and saturates the difference to 16
+bits.
+
+Skipped samples and run time
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The canceller skips, in estimation and subtraction, every sample below
 ``safe_index``. Such a sample has been overwritten by the next window or
@@ -371,9 +637,16 @@ their channel waits for them.
 
 The two lower rows come from the scheduler's model with the canceller
 timing above, which the ``record_store`` testbench run confirms within 1%
-for a window with eight records in the first round of each channel. The
-worst case fits the slot of 3,066,667 cycles with 40,285 cycles to spare,
-so no window is skipped at the real input rate. It is, however, far above
+for a window with eight records in the first round of each channel.
+Windows close 1,333 or 1,334 samples apart, so the margin is taken against
+the shorter spacing of 1,333 x 2,300 = 3,065,900 cycles, and the worst case
+fits it with 39,518 cycles to spare. No window is then skipped at the real
+input rate. The worst case fits only because the late records lose the
+samples that lie below ``safe_index`` when their cancellation runs, which
+shortens their passes. With no sample skipped the same search takes
+3,076,016 to 3,100,592 cycles (design review, C8), beyond the spacing, and
+the next window would be skipped. The ``record_store`` run confirms the
+canceller's timing for one round only. The worst case is, however, far above
 the throughput goal of 2,100,000 cycles, which holds only while rounds
 carry few records, and the last rounds then lose about 763 samples of
 channel A and 850 of channel B instead of 167 and 205.
@@ -474,6 +747,12 @@ snapshot, unless FORCE_ROUNDS asks for every round. The other channel then
 runs its rounds alone, each after its own cancellation. The search of a
 window ends when both channels have ended. The cancellation after a
 channel's last round is not run.
+
+Only new messages count as progress. A burst that found no free record in
+one round is recorded when the next round decodes it again, but that
+round reports nothing new if it decodes nothing else new. The round then
+ends the channel's search, and the burst's record is never cancelled
+unless FORCE_ROUNDS is 1.
 
 Throughput
 ----------
@@ -907,3 +1186,15 @@ model's schedule of its first cancellation, counted from the closing sample
 that the run presented, and fails if SLOT_CYCLES departs from that
 schedule. Goals in the sign-off configuration keep the power window inside
 this interval.
+
+Eight decoded bursts in one round of one window do not occur in real
+traffic, so the ``record_store`` run builds them from streams of short
+frames. One transmission carries several HDLC frames with one-byte
+payloads, each separated from the next by a single flag, and every frame
+decodes as a burst of its own. Channel A carries a stream of nine frames
+at -3,300 Hz and one of two frames at +3,300 Hz, 6.6 kHz apart, and
+channel B a stream of nine at +3,300 Hz. The first round of each channel
+thus fills the record store, and the frames beyond eight are reported
+without a record. A single frame of channel A in the next slot checks that
+the late cancellation, which runs while the ring already holds samples of
+the next window, leaves that frame intact.

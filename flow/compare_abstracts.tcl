@@ -104,6 +104,14 @@ proc port_figures { port input_names } {
         foreach clock [all_clocks] {
             if { $direction eq "input" } {
                 set path_ends [find_timing_paths -from $port -to $clock -path_delay $delay -group_path_count 20]
+
+                # Paths under set_max_delay -ignore_clock_latency rank by a slack without the clock's insertion,
+                # which the figure takes off, so the worst twenty can miss the largest figure. Such a port is
+                # searched at every end.
+                if { [lsearch -exact [lmap path_end $path_ends { $path_end is_path_delay }] 1] >= 0 } {
+                    set path_ends [find_timing_paths -from $port -to $clock -path_delay $delay -group_path_count 1000000 \
+                        -endpoint_path_count 1]
+                }
             } else {
                 # scan_out passes scan_en through a gate, and that path hides the register's behind it
                 set path_ends [find_timing_paths -from $clock -to $port -path_delay $delay -group_path_count 20 \

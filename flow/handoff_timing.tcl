@@ -42,7 +42,16 @@ proc input_checks { } {
         foreach clock [all_clocks] {
             set clock_name [get_name $clock]
             foreach delay {max min} {
-                foreach path_end [find_timing_paths -from $port -to $clock -path_delay $delay -group_path_count 20] {
+                set path_ends [find_timing_paths -from $port -to $clock -path_delay $delay -group_path_count 20]
+
+                # write_timing_model takes the largest check over every end. Paths under set_max_delay
+                # -ignore_clock_latency rank by a slack without the clock's insertion, so the worst twenty can
+                # miss that end, and such a port is searched at every end.
+                if { [lsearch -exact [lmap path_end $path_ends { $path_end is_path_delay }] 1] >= 0 } {
+                    set path_ends [find_timing_paths -from $port -to $clock -path_delay $delay -group_path_count 1000000 \
+                        -endpoint_path_count 1]
+                }
+                foreach path_end $path_ends {
                     if { [$path_end is_output_delay] } {
                         continue
                     }

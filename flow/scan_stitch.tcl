@@ -137,12 +137,22 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
 puts "scan: $total registers in $chains chains, $lockups lockup latches"
 
 # port buffers, since the scan inputs had no load when the flow buffered the ports
+set buffer_master [$db findMaster sg13g2_buf_2]
 set core [$block getCoreArea]
 for { set chain 0 } { $chain < $chains } { incr chain } {
     set port [$block findBTerm "scan_in\[$chain\]"]
+    set net [$port getNet]
+    set loads [$net getITerms]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
     set box [$port getBBox]
-    set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / 1e3 }]
-    set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / 1e3 }]
-    insert_buffer -buffer_cell sg13g2_buf_2 -net [[$port getNet] getName] -location [list $x $y] \
-        -buffer_name scan_in_buffer_${chain}_ -net_name scan_in_buffered_${chain}_
+    $buffer setLocation [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth]) }] \
+        [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight]) }]
+    $buffer setPlacementStatus PLACED
 }

@@ -83,13 +83,21 @@ OWN_CHECKS += $(if $(wildcard $(FLOORPLAN_ODB)),check-utilisation)
 OWN_CHECKS += $(if $(wildcard $(TREE_ODB)),check-clock check-hold)
 OWN_CHECKS += $(if $(wildcard $(FINAL_ODB)),check-rc)
 
+# three checks at a time, each with its own log, shown in order once all have ended
+OWN_SKIP ?=
 check-own:
+	mkdir -p $(CHECKS)/own
+	rm -f $(CHECKS)/own/*.status
+	printf '%s\n' $(filter-out $(OWN_SKIP),$(OWN_CHECKS)) | xargs -P 3 -I {} sh -c \
+		'$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) {} > $(CHECKS)/own/{}.log 2>&1; echo $$? > $(CHECKS)/own/{}.status'
 	status=0; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(filter-out $(OWN_SKIP),$(OWN_CHECKS)); do \
 		echo "== $$check"; \
-		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { echo "CHECK FAIL $$check"; status=1; }; \
+		cat $(CHECKS)/own/$$check.log; \
+		[ "$$(cat $(CHECKS)/own/$$check.status 2>/dev/null)" = 0 ] || { echo "CHECK FAIL $$check"; status=1; }; \
 	done; \
 	echo "not built yet: $(filter-out $(OWN_CHECKS),check-scan check-reset check-mbist check-clock check-hold check-chains check-utilisation check-mbist-power check-rc check-abstracts)"; \
+	echo "left out: $(or $(OWN_SKIP),none)"; \
 	exit $$status
 
 # Each mode's Liberty abstract at slow and fast against the block's own timing on its netlist and SPEF.
