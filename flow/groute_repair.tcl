@@ -5,9 +5,11 @@
 source $::env(PROJECT_DIR)/flow/rebuffer_chains.tcl
 
 # Each round's incremental route lengthens some repaired nets again (run signoff-3: -0.32 ns after repair,
-# -1.79 ns after the reroute, one gate left driving 234 fF), so rounds repeat on the new guides while they gain.
+# -1.79 ns after the reroute, one gate left driving 234 fF), and the antenna diodes load them, so rounds
+# repeat on the new guides while they gain.
 set last_slack -1e30
-for {set round 1} {$round <= 3} {incr round} {
+set antennas_repaired 0
+for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -global_routing
   set slack [sta::worst_slack -max]
   set slew [sta::max_slew_violation_count]
@@ -35,10 +37,16 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_placement
   global_route -end_incremental
   check_placement -verbose
+
+  repair_antennas -iterations 5
+  set antennas_repaired 1
+  check_placement -verbose
 }
 
-repair_antennas -iterations 5
-check_placement -verbose
+if {!$antennas_repaired} {
+  repair_antennas -iterations 5
+  check_placement -verbose
+}
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 estimate_parasitics -global_routing

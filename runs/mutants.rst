@@ -1,8 +1,9 @@
 Surviving mutants
 =================
 
-Run signoff-3 caught 25 of the 30 drawn mutants, one short of the bar of 26. This record gives, for each
-survivor, why no bench run can show it at the block's ports. The arguments come from reading the RTL and
+Run signoff-3 caught 25 of the 30 drawn mutants, one short of the bar of 26, and so did the mutant check
+on commit ``d26c2ca``, after the write-back subtraction moved beside each bank (1,181 s at 5 jobs). This
+record gives, for each survivor, why no bench run shows it at the block's ports. The arguments come from reading the RTL and
 from the bit-exact model. A simulation with the mutated lanes beside the real ones was built to back the
 first three, but its compile did not end in 35 minutes, so those three rest on the reading alone.
 
@@ -47,9 +48,17 @@ Survivors
        in about one record in 5,000, and then by 1/24 sample, about 1% of the strong burst's amplitude.
        The model computed both quotients for every record of the eight cases and they were equal.
    * - 8
-     - one sample bit inverted in the write-back subtraction (run signoff-3)
+     - one sample bit inverted in the write-back subtraction (run signoff-3 only)
      - An error of 2 LSB in one part of the written-back samples, which no decoded message shows. The
-       subtraction has moved beside each bank since, so the draw of this expression changed.
+       subtraction has moved beside each bank since, so the draw of this expression changed, and the
+       new draw put mutant 4 in the same code.
+   * - 4
+     - one bit of the value that a saturated real part of the write-back takes (0x8000 or 0x7fff) is
+       inverted (commit ``d26c2ca``)
+     - The difference saturates only when a model sample and the stored sample of opposite signs together
+       exceed the 16-bit range. No bench case drives the snapshot near full scale under a strong burst.
+       A case with a full-scale burst and a cancellation that overshoots would reach it, but whether a
+       decoded message then changes was not shown.
 
 The bench cannot catch these, so the mutant check stays open. No mutant was removed by a change of the
 design or the draw.
