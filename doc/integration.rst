@@ -420,21 +420,22 @@ Take setup from the slow abstract and hold from the fast one.
 The abstracts carry the block's 5% on-chip variation on every arc, so the
 chip must not derate the block's instance again. ``write_timing_model``
 leaves the variation out of the setup and hold arcs of the inputs, and the
-hand-off build puts it back on each arc from the block's own timing. The
-abstracts of run signoff-2 were written before that, so their inputs ask
-too little of the chip in setup and in hold. The shortfall is 0.12 to
-0.16 ns at slow and 0.05 to 0.07 ns at fast on the sample and AXI inputs,
-and at most 0.51 ns at slow and 0.20 ns at fast (``scan_en`` in shift). A
-chip that uses those views must carry that margin on the block's inputs.
+hand-off build puts it back on each arc from the block's own timing.
 
 ``make check-abstracts`` compares every abstract at slow and fast with the
 block's own timing on its netlist and SPEF, port by port and clock by
-clock, and fails on a difference above 20 ps. Written again from run
-signoff-2's database, the abstracts agree within 3 ps everywhere except
-the setup of ``rst_n`` against ``clk`` in ``shift`` and ``capture`` at
-slow, which the abstract puts 0.15 ns above the block. That arc is on the
-safe side and is not used, since the tester holds ``rst_n`` high through
-the scan test.
+clock, and fails on a difference above 20 ps. A port under
+``set_max_delay -ignore_clock_latency``, such as a reset, ranks its paths
+by a slack that leaves the clock's insertion out, so both the comparison
+and the hand-off build search such a port at every register it reaches.
+
+The reset inputs' arcs are optimistic under the views' own constraints.
+``write_timing_model`` takes the block's clock insertion off each arc, and
+``-ignore_clock_latency`` never adds it back, so on run signoff-3's database, in ``shift`` at slow, the
+abstract shows about 2.1 ns more slack than the block for ``rst_n`` against
+``clk`` and for ``s_axi_aresetn`` against ``s_axi_aclk``, and about 0.4 ns
+more for the resets against ``jtag_tck``. The chip should time its reset
+drivers on the block's netlist and SPEF, or keep that margin on them.
 
 Test access
 -----------

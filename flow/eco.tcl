@@ -77,6 +77,11 @@ foreach net [$block getNets] {
     }
 }
 
+# Without an estimate, repair times the nets that it creates or changes on wire-load models, with no
+# wire (EST-0027). In run signoff-4 setup stood at +0.113 ns after repair on that footing and at -1.176 ns
+# once routed and extracted, worst through a new hold cell on a macro address. The placement estimate
+# with the correlated layer values times those nets, and the extraction read after it all others.
+estimate_parasitics -placement
 extract_corners routed
 report_eco "before repair"
 

@@ -203,3 +203,43 @@ and TopMetal1 over the bounding box of the block's shapes (which stops 9.9 um sh
 and nothing on TopMetal2. It carries no antenna areas. ``flow/handoff_extract.tcl`` is unchanged,
 since nothing that the chip's floorplan or router needs is missing. The pins lie inside the
 obstructions of their own layer, which the chip's router was not tried against.
+
+The reset ports, found again
+----------------------------
+
+The difference on ``rst_n`` in shift and capture came from the way the paths were picked. Both the comparison
+and the hand-off build kept the twenty worst paths by slack of each port and clock, and under
+``set_max_delay -ignore_clock_latency`` that slack leaves the clock's insertion out, so it does not rank the
+figure. Searched at every one of the 6,700 reset pins on run signoff-3's database:
+
+=========================================== ============ ============
+figure of ``rst_n`` setup against ``clk``   slow         fast
+=========================================== ============ ============
+largest of the twenty worst-slack paths     1.5690 ns    0.6135 ns
+largest over every end                      1.5929 ns    0.6823 ns
+abstract before the change                  1.6068 ns    0.6876 ns
+abstract after the change                   1.5929 ns    0.6823 ns
+=========================================== ============ ============
+
+Of the 37.8 ps at slow, 23.9 ps were the comparison's and 13.9 ps the abstract's, whose derate offset came from
+the twenty-path set; at fast 68.8 and 5.2 ps. Both scripts now search such a port at every end
+(commit ``ec933ce``). With the views written again from that database, one session per mode and corner, all
+ten comparisons pass; the largest difference left is 16.0 ps, ``scan_en`` through to ``scan_out`` in shift at
+slow. Raising that arc by 25 ps in a copy of the view made the check fail, as it should.
+
+The search also showed that the reset arcs are optimistic under the views' own constraints:
+``write_timing_model`` takes the block's clock insertion off the arc and ``-ignore_clock_latency`` never
+adds it back. Slack in shift at slow, block against a wrapper of the abstract:
+
+=================================== ========= ========== ===================
+port and clock                      block     abstract   abstract optimistic
+=================================== ========= ========== ===================
+``rst_n``, ``clk``                  36.321    38.407     2.09 ns
+``s_axi_aresetn``, ``s_axi_aclk``   36.570    38.665     2.10 ns
+``rst_n``, ``jtag_tck``             36.855    37.240     0.39 ns
+``jtag_trst_n``, ``jtag_tck``       23.004    23.386     0.38 ns
+=================================== ========= ========== ===================
+
+The figure comparison cannot see this, since both sides take the insertion off. The integration chapter
+tells the chip to time its reset drivers on the block's netlist and SPEF. Only shift at slow was measured.
+Other ports still rank twenty paths by slack, which suits them while no other exception varies by end.
