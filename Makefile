@@ -189,9 +189,9 @@ power-sources: final
 	python3 flow/power_sources.py $(OUT)/power_sources.log signoff/aisrx.toml
 
 # Every stage whose inputs changed (from a clean checkout, all of them), then the sign-off beside the
-# hand-off views and the project's own checks; the MBIST power check waits for the sign-off's power
-# report. Stages rerun by the content of their inputs, so a stage kept from an earlier run was built
-# from the same files.
+# hand-off views and the project's own checks; the wire estimate and MBIST power checks wait for the
+# sign-off's parasitics and power report. Stages rerun by the content of their inputs, so a stage kept
+# from an earlier run was built from the same files.
 SIGNOFF_OUT := build/signoff/aisrx-full
 # e.g. SIGNOFF_ARGS=--record to renew runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
@@ -200,9 +200,10 @@ signoff: power-sources
 	signoff run signoff/aisrx.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(OUT)/signoff.log 2>&1 & run=$$!; \
 	status=0; \
 	$(MAKE) handoff > $(OUT)/handoff.log 2>&1 || { echo "hand-off views failed, see $(OUT)/handoff.log"; status=1; }; \
-	$(MAKE) check-own OWN_SKIP=check-mbist-power || status=1; \
+	$(MAKE) check-own OWN_SKIP="check-mbist-power check-rc" || status=1; \
 	wait $$run || status=1; \
 	tail -40 $(OUT)/signoff.log; \
+	$(MAKE) check-rc || { echo "CHECK FAIL check-rc"; status=1; }; \
 	$(MAKE) check-mbist-power POWER_REPORT=$(SIGNOFF_OUT)/report.json || { echo "CHECK FAIL check-mbist-power"; status=1; }; \
 	exit $$status
 

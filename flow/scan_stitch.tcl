@@ -136,9 +136,15 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
 }
 puts "scan: $total registers in $chains chains, $lockups lockup latches"
 
-# port buffers, since the scan inputs had no load when the flow buffered the ports
+# port buffers, since the scan ports had no switching logic when the flow buffered the ports
 set buffer_master [$db findMaster sg13g2_buf_2]
 set core [$block getCoreArea]
+proc place_at_port { inst port core master } {
+    set box [$port getBBox]
+    $inst setLocation [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth]) }] \
+        [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+    $inst setPlacementStatus PLACED
+}
 for { set chain 0 } { $chain < $chains } { incr chain } {
     set port [$block findBTerm "scan_in\[$chain\]"]
     set net [$port getNet]
@@ -151,8 +157,16 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $buffered
-    set box [$port getBBox]
-    $buffer setLocation [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth]) }] \
-        [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight]) }]
-    $buffer setPlacementStatus PLACED
+    place_at_port $buffer $port $core $buffer_master
+
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set net [$port getNet]
+    set driver [$net getFirstOutput]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    set unbuffered [odb::dbNet_create $block "scan_out_unbuffered_$chain"]
+    $driver disconnect
+    $driver connect $unbuffered
+    [$buffer findITerm A] connect $unbuffered
+    [$buffer findITerm X] connect $net
+    place_at_port $buffer $port $core $buffer_master
 }

@@ -83,9 +83,10 @@ OWN_CHECKS += $(if $(wildcard $(FLOORPLAN_ODB)),check-utilisation)
 OWN_CHECKS += $(if $(wildcard $(TREE_ODB)),check-clock check-hold)
 OWN_CHECKS += $(if $(wildcard $(FINAL_ODB)),check-rc)
 
-# three checks at a time, each with its own log, shown in order once all have ended
+# three checks at a time, each with its own log, shown in order once all have ended; the files that
+# several checks build are built first, since two checks building one file at once broke it in run signoff-4
 OWN_SKIP ?=
-check-own:
+check-own: $(CHECKS)/cells.v $(SYNTH_NETLIST)
 	mkdir -p $(CHECKS)/own
 	rm -f $(CHECKS)/own/*.status
 	printf '%s\n' $(filter-out $(OWN_SKIP),$(OWN_CHECKS)) | xargs -P 3 -I {} sh -c \

@@ -112,7 +112,7 @@ reason = "the TAP reset is asynchronous by IEEE Std 1149.1; the TAP leaves Test-
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.ack", "u_mbist.bist_active", "u_mbist.done", "u_mbist.refused", "u_tap.mbist_request"]
+from = ["u_mbist.ack", "u_mbist.busy", "u_mbist.done", "u_mbist.refused", "u_tap.mbist_request"]
 reason = "the MBIST request and its status pass two-flop synchronizers between clk and jtag_tck"
 
 [[crossing]]
