@@ -331,8 +331,8 @@ module snapshot (
     // subtraction and saturation beside each bank
     // A write-back goes to the bank that was read, so each bank subtracts from its own capture register and the
     // read data never crosses between banks on the way back.
-    always_comb begin
-        for (int bank = 0; bank < 8; bank++) begin
+    for (genvar bank = 0; bank < 8; bank++) begin : g_subtract
+        always_comb begin
             difference_real[bank] = 19'($signed(bank_rdata[bank][31:16])) - 19'($signed(model_real[bank / 4]));
             difference_imaginary[bank] = 19'($signed(bank_rdata[bank][15:0])) - 19'($signed(model_imaginary[bank / 4]));
             if ((&difference_real[bank][18:15]) || !(|difference_real[bank][18:15])) begin
