@@ -6,7 +6,7 @@ Eigg-AISRX is delivered to the chip as one flat hard block, ``aisrx``, of
 power grid uses Metal5 and TopMetal1, and TopMetal2 above it belongs to
 the chip. The chip sees the block through the views that ``make handoff``
 writes from the final database. The figures in this chapter that come from
-a layout are those of run signoff-2 and will be renewed by the release run.
+a layout are those of run signoff-5, the run of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -160,9 +160,10 @@ is the limit that the block's sign-off applies. The block is flat, so this
 whole share belongs to the block and is measured from its six taps per
 rail to its cells. The drop in the chip's TopMetal2 grid, package and supply up to
 the taps adds to it and must be budgeted by the chip out of its own share.
-Full load is estimated at 40 mW, about 33 mA per rail, or 8 mA per tap
-if the six taps of a rail share the current evenly. Run signoff-2 gave no
-IR figure, because the workload failed on its final netlist.
+In run signoff-5 the full load takes 63.4 mW, about 53 mA per rail or 9 mA
+per tap if the six taps of a rail share the current evenly, and the block's
+static drop from its taps is 15.9 mV (1.33%) at full load, 19.9 mV (1.66%)
+when scaled to 1.25 times.
 
 Clocks
 ------
@@ -208,7 +209,9 @@ absorb the skew between the trees. The chip's clock generation must let
 the tester drive both pins in that way.
 
 The abstracts give each clock's insertion from its pin to the block's
-registers as a clock tree path. In run signoff-2 they are:
+registers as a clock tree path. In run signoff-5, on extracted parasitics
+with the 5% late derate, the earliest and latest arrivals at the registers
+and macro clock pins are:
 
 .. list-table::
    :header-rows: 1
@@ -220,28 +223,28 @@ registers as a clock tree path. In run signoff-2 they are:
      - Latest (ns)
    * - ``clk``
      - slow
-     - 1.995
-     - 3.089
+     - 2.099
+     - 2.804
    * - ``clk``
      - fast
-     - 0.856
-     - 1.455
+     - 0.905
+     - 1.256
    * - ``s_axi_aclk``
      - slow
-     - 2.211
-     - 2.295
+     - 2.361
+     - 2.384
    * - ``s_axi_aclk``
      - fast
-     - 0.929
-     - 0.969
+     - 0.994
+     - 1.005
    * - ``jtag_tck``
      - slow
-     - 0.419
-     - 0.483
+     - 0.711
+     - 0.764
    * - ``jtag_tck``
      - fast
-     - 0.193
-     - 0.224
+     - 0.288
+     - 0.314
 
 The chip balances its own registers that talk to the block against these
 insertions.

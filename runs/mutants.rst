@@ -53,12 +53,17 @@ Survivors
        subtraction has moved beside each bank since, so the draw of this expression changed, and the
        new draw put mutant 4 in the same code.
    * - 4
-     - one bit of the value that a saturated real part of the write-back takes (0x8000 or 0x7fff) is
-       inverted (commit ``d26c2ca``)
-     - The difference saturates only when a model sample and the stored sample of opposite signs together
-       exceed the 16-bit range. No bench case drives the snapshot near full scale under a strong burst.
-       A case with a full-scale burst and a cancellation that overshoots would reach it, but whether a
-       decoded message then changes was not shown.
+     - the sign bit of the value that a saturated real part of bank 7's write-back takes is inverted, so
+       it writes 0x0000 for 0x8000 and 0xffff for 0x7fff (commit ``d26c2ca``)
+     - No bench run saturates a write-back: the largest difference part in the eight cases is 9,235
+       against 32,768. A lone burst saturates only at 24,000 to 32,000 of snapshot amplitude, at the
+       span's edges where the model keeps a constant phase, over an uncancelled neighbouring frame or
+       on overdriven input. A search of the model over 2,184 such configurations (1,670 with 1 to 19
+       saturated parts in bank 7) changed no message, and in the first 750 neither LOST, the interrupt
+       nor the slot cycles: the mutant's value near zero lies closer to the ideal remainder than full
+       scale, and the other part and banks keep their spikes either way. On the mutated RTL a saturating
+       case gave the same four messages and passed, while the RTL's simulation-only write-back check
+       reported each of the 18 wrong words; the mutant check reads the netlist, which has no such check.
 
 The bench cannot catch these, so the mutant check stays open. No mutant was removed by a change of the
 design or the draw.

@@ -17,3 +17,11 @@ cts-4,5c7c405,clock tree,0.00,0.00,0.07,,,1001184,clk insertion 2.815 ns and ske
 groute-3,5c7c405,global route,-1.79,-98.86,-0.05,0,,,guides' estimate before repair -4.54 ns and 107 slew misses; repair_design 178 buffers and repair_timing to -0.32 ns; the incremental reroute after legalisation left -1.79 ns on a shared MBIST compare (u_dline.expect_stage to u_snap_b1.bist_fail)
 route-3,5c7c405,detailed route,-1.514,-16.55,-0.104,0,0,,0 router violations; antenna clean; figures extracted by sign-off (setup at slow and hold at fast)
 signoff-3,ee1a68b,signoff,-1.514,-16.55,-0.104,0,0,1001184,make signoff ECO=0 in a clone beside the locked limits; equiv rtl gatesim power ir clocks drc lvs pass; slack electrical and mutants miss; clk skew 0.735 ns at slow extracted
+place-4,d26c2ca,detailed placement,-0.06,-0.35,,,,,per-bank write-back subtraction; scan inputs buffered; frozen outline; 352 capture registers beside their macro pins; 6799 registers in 8 chains with 2 lockup latches
+cts-5,d26c2ca,clock tree,-0.06,-0.12,0.07,,,1014202,clk insertion 2.778 ns and skew 0.484 ns at slow on the estimate; AXI gap -0.044 ns slow and +0.047 ns fast with 17 delay buffers; 497 hold cells beside macro pins; hold cells 1.49%; 375 clock pins late on the stage's global route
+groute-4,d6a8ca8,global route,0.02,0.00,-0.08,0,,,guides' estimate -9.311 ns with 640 slew and 200 capacitance misses before repair; four rounds of repair with antenna repair inside each (-0.722 -0.311 -0.072 ns at their start); 0 misses after
+route-4,d6a8ca8,detailed route,-0.120,-0.29,-0.115,0,0,,0 router violations; figures extracted by the ECO stage (setup at slow and hold at fast)
+eco-4,d6a8ca8,eco,-1.176,-12.90,0.096,,0,,repair on wire-load models for its own nets; 214 hold cells; 441 nets routed again with 0 violations; trunk net clock_trunk_16868 left open
+signoff-4,d6a8ca8,signoff,-1.176,-12.9,,,,,stopped after 26 checks; crossings parasitics electrical slack lvs routing fail
+eco-5,10aa83a,eco,-0.204,-0.55,0.077,,0,,repair with the placement estimate for its own nets; 43 hold cells; 438 nets routed again with 0 violations; trunk net clock_trunk_16868 left open
+signoff-5,10aa83a,signoff,-0.204,-0.55,0.077,,,1033200,release 1.0; SIGNOFF FAIL 23 passed; crossings routing lvs parasitics slack electrical fail; mutants open; power 63.38 mW; IR 15.9 mV (1.33%)

@@ -263,6 +263,21 @@ foreach name {VDD VSS} {
 }
 
 # scan chains, traced from each scan_in through buffers and lockup latches to its scan_out gate
+proc drives_port { net } {
+    if { [$net getBTerms] != "" } {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if { [$iterm isInputSignal] && [string match sg13g2_buf_* $master] } {
+            if { [drives_port [[[$iterm getInst] findITerm X] getNet]] } {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 proc next_stage { net } {
     set found {}
     foreach iterm [$net getITerms] {
@@ -275,7 +290,7 @@ proc next_stage { net } {
         if { [string match sg13g2_buf_* $master] || [string match sg13g2_dly* $master] } {
             lappend found {*}[next_stage [[$inst findITerm X] getNet]]
         } elseif { $pin == "SCD" || ($pin == "D" && [string match sg13g2_dllrq* $master]) ||
-                   ($pin == "A" && $master == "sg13g2_and2_1" && [[[$inst findITerm X] getNet] getBTerms] != "") } {
+                   ($pin == "A" && $master == "sg13g2_and2_1" && [drives_port [[$inst findITerm X] getNet]]) } {
             lappend found $iterm
         }
     }

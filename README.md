@@ -10,40 +10,67 @@ BIST behind an IEEE 1149.1 TAP, and five timing modes (`func`, `shift`, `capture
 
 ![routed layout](runs/routed.png)
 
-The specification is in `doc/` (interface, specification, integration, production test, design review). The
-layout figures below come from `make signoff` run in a clone beside the locked limits (run signoff-3, flow stages
-built from commit `5c7c405`, sign-off at commit `ee1a68b`), and each row names the run that `runs/` records.
+The specification is in `doc/` (interface, specification, integration, production test, design review).
+
+**The block is not signed off.** Release 1.0 is commit `10aa83a` (tag `v1.0`). Its `make signoff`, run signoff-5,
+ends SIGNOFF FAIL; the misses are listed below and in `signoff/pending`, each with its best figure and cause.
+
+## Release 1.0
+
+Release 1.0 is the database of run signoff-5, made by `make signoff` in a clean clone of commit `10aa83a` beside the
+locked limits. The clone started from the stage results of run signoff-4, whose inputs through detailed routing
+are those of `10aa83a` (the stage stamps name their inputs' hashes), and built the ECO, the final database, the
+hand-off views, the sign-off and the project's own checks at `10aa83a`. `signoff run --release` was not run, since
+the verdict is FAIL. Commits after the release change only what the notes below name; none of them has been
+through a pass.
+
+Commits after release 1.0: port buffers on the scan outputs and the check of the floorplan that follows them;
+the crossing entry of `u_mbist.busy`; the own checks' shared files built before they run in parallel and the wire
+estimate check after the sign-off; the subtraction as a generate loop for Icarus; the run records of signoffs 4
+and 5, the ECO and the surviving mutants; this README and the integration chapter's figures.
+
+What the chip team receives (`make handoff`): the GDS, the LEF, the scan-inserted netlist, SPEF at slow, typical
+and fast, the SDC and a Liberty timing abstract of each of the five modes at each corner, and the tester
+description of the chains and the TAP. The integration chapter describes how to use them.
+
+What the chip team must still check at its level: flat timing across the block's boundary with propagated
+clocks, its registers that talk to the block balanced against the block's insertion, its reset drivers on the
+block's netlist and SPEF (the abstracts' reset arcs are optimistic, see the integration chapter), the drop of its
+own TopMetal2 grid up to the block's taps, and the rules of its own deck at the block's edge.
 
 ## Targets and results
 
+Every figure comes from run signoff-5 at commit `10aa83a` unless its row names another run.
+
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns), slow corner with OCV | setup -1.514 ns (96 endpoints, TNS -16.55 ns: the shared MBIST comparison and the snapshot's write-back subtraction); hold -0.104 ns at fast on the message FIFO's data inputs; extracted, without the ECO stage | run signoff-3, open |
-| cells | about 31,000 | 54,562 logic cells from flat synthesis without its buffers (6,790 registers), 66,020 placed; 1,009,700 um2 of standard cells at the end | run signoff-3 |
-| full-load slot | at most 2,100,000 cycles | 1,546,650 cycles; 3,026,382 cycles with eight of the largest records in every round (model, within the slot of 3,066,667) | bench `+test=workload`, specification |
-| MBIST | under 20,000 cycles, all twelve macros | 10,264 cycles (bench; 10,260 after the R15 change); on the final netlist every macro passes, and a stuck bit in snapshot B2 raises exactly its fail bit; MBIST power 50.3 mW within the 63.0 mW full load | bench `+test=mbist`, `make check-mbist`, `make check-mbist-power` in run signoff-3 |
-| outline | about 1.3:1 at 52% utilisation, die at most 3,450,000 um2 | die 2,132 x 1,656 um, 3.530 mm2 (fails): the outline was derived again from the pipelined netlist; 52% at the floorplan, 56.5% at the end. The frozen outline (die 2,108 x 1,637 um, 3.450 mm2, about 53.2%) is kept from the next pass on | run signoff-3, open |
-| clock insertion | at most 3.0 ns per domain with the 5% late derate | clk 2.818 ns at slow and 1.232 ns at fast, extracted | `make check-clock`, run signoff-3 |
-| clock skew | at most 0.6 ns per domain | clk 0.735 ns at slow (fails), 0.321 ns at fast; AXI 0.012 ns; TCK 0.058 ns | `make check-clock`, run signoff-3, open |
-| AXI tree against core | within 0.15 ns at the crossing registers | 0.007 ns early at slow, 0.014 ns early at fast, extracted | `make check-clock`, run signoff-3 |
-| hold buffers | under 8% of cell area | 1.58% | `make check-hold`, run signoff-3 |
-| scan | eight chains within 2% | 8 chains of 849 and 848 registers, 6,792 cells shifted through as the tester description lists them | `make check-scan`, run signoff-3 |
-| routing | no overflow, no violation | 0 overflow, 0 router violations | run signoff-3 |
-| wire estimate | median within about 10% of extraction | 0.992 on signal nets, 0.966 on clock nets | `make check-rc`, run signoff-3 |
-| coverage | 90% of lines and branches | 97.0% lines, 94.9% branches | run signoff-3 |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30 (fails), 18 of 20 | run signoff-3, open |
-| DRC and LVS | no marker, every pin matched | DRC passes (the kit's main rules; its extra rules left out, as at a release), LVS 12 of 12, antenna passes | run signoff-3 |
-| equivalence, gate simulation | final netlist equal to the RTL, every run on both netlists | pass | run signoff-3 |
-| electrical | Liberty's slew, capacitance, fanout | 3 slew misses on one net at slow; 15 scan inputs without a port buffer | run signoff-3, open |
-| power and IR | 24 mV (2%) at 1.25 x full load | 63.0 mW and 15.1 mV (1.26%) at full load with the six TopMetal1 taps per rail; 18.9 mV (1.58%) at 1.25 times, scaled from the static drop, which is linear in the current; the power window is held inside the workload's full-load interval by goals | run signoff-3 |
-| abstracts | each mode's view within 20 ps of the block | func, mbist, tap pass; shift and capture differ by 37.8 ps (slow) and 74.1 ps (fast) on rst_n | `make check-abstracts`, run signoff-3, open |
-| sign-off | SIGNOFF PASS in all five modes | SIGNOFF FAIL, 20 passed: mutants and the die-area goal miss, slack and electrical open; equiv, rtl, gatesim, power, ir, clocks and record passed their checks but failed on pending rows that they no longer needed, which are now taken out | run signoff-3 |
+| core clock | 115 MHz (8.695 ns), slow corner with OCV | setup -0.204 ns at slow in func, capture and tap (5 endpoints, TNS -0.55 ns: the trace unit into survivor memory 0's enable after the ECO's reroute), -0.056 ns in mbist; hold met in every mode at every corner (+0.077 ns); extracted | run signoff-5, open |
+| cells | about 31,000 | 54,562 logic cells from flat synthesis without its buffers at run signoff-3; 1,033,200 um2 of standard cells at the end | runs signoff-3 and signoff-5 |
+| full-load slot | at most 2,100,000 cycles | 1,546,650 cycles; 3,026,382 cycles with eight of the largest records in every round (model), which fits the slot of 3,066,667 cycles only because late records skip samples below the safe index (specification, Canceller) | bench `+test=workload`, specification |
+| MBIST | under 20,000 cycles, all twelve macros | 10,260 cycles (bench); on the final netlist 10,299 cycles through the TAP, every macro passes, and a stuck bit in snapshot B2 raises exactly its fail bit; MBIST power 50.53 mW within the 63.38 mW full load | bench `+test=mbist`, `make check-mbist` and `make check-mbist-power` on run signoff-5's database |
+| outline | about 1.3:1, die at most 3,450,000 um2 | die 2,107.68 x 1,636.74 um, 3,449,700 um2 (goal met), the outline of RTL freeze; 53.78% at the floorplan against the 52% it was sized for | run signoff-5; utilisation check open |
+| clock insertion | at most 3.0 ns per domain with the 5% late derate | clk 2.804 ns at slow and 1.256 ns at fast, extracted | `make check-clock`, run signoff-5 |
+| clock skew | at most 0.6 ns per domain | clk 0.705 ns at slow (fails), 0.351 ns at fast; AXI 0.023 ns; TCK 0.053 ns | `make check-clock`, run signoff-5, open |
+| AXI tree against core | within 0.15 ns at the crossing registers | 0.110 ns early at slow, 0.046 ns early at fast, extracted | `make check-clock`, run signoff-5 |
+| hold buffers | under 8% of cell area | 1.80% | `make check-hold`, run signoff-5 |
+| scan | eight chains within 2% | 8 chains of 850 and 849 registers, spread 0.12%; 6,801 cells shifted through as the tester description lists them | `make check-chains`, `make check-scan` on run signoff-5's database |
+| routing | no overflow, no violation | 0 overflow and 0 router violations, but the ECO left the clock trunk net `clock_trunk_16868` open | run signoff-5, open |
+| wire estimate | median within about 10% of extraction | 1.000 on signal nets, 0.964 on clock nets | `make check-rc`, run signoff-5 |
+| coverage | 90% of lines and branches | 97.0% lines, 94.9% branches | run signoff-5 |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30 (fails), 18 of 20 | run signoff-5, open |
+| DRC and LVS | no marker, every pin matched | DRC passes (the kit's main rules; its extra rules left out, as at a release); LVS 11 of 12, failing on the open trunk net; antenna passes | run signoff-5, LVS open |
+| equivalence, gate simulation | final netlist equal to the RTL, every run on both netlists | pass | run signoff-5 |
+| electrical | Liberty's slew, capacitance, fanout; a buffer at each port | slew, capacitance and fanout pass at every corner; the eight `scan_out` ports have no buffer | run signoff-5, open |
+| crossings | every crossing listed and of its scheme | `u_mbist.busy` to the TAP's busy synchronizer unlisted in shift, capture and tap | run signoff-5, open |
+| power and IR | 24 mV (2%) at 1.25 x full load | 63.38 mW and 15.9 mV (1.33%) at full load with the six TopMetal1 taps per rail; 19.9 mV (1.66%) at 1.25 times, scaled from the static drop, which is linear in the current; the power window is held inside the workload's full-load interval by goals | run signoff-5 |
+| abstracts | each mode's view within 20 ps of the block | all ten modes and corners pass, largest difference 12.5 ps (`scan_en` to `scan_out` in shift at slow) | `make check-abstracts`, run signoff-5 |
+| sign-off | SIGNOFF PASS in all five modes | SIGNOFF FAIL, 23 passed; crossings, routing, lvs, parasitics, slack and electrical fail; mutants open | run signoff-5 |
 
 ## RTL freeze
 
 The RTL was frozen at commit `8c8ec75`, which put the clock gates in. Its synthesized netlist gives the outline, at
 52% utilisation and 1.3:1: core 2,047.20 x 1,576.26 um and die 2,107.68 x 1,636.74 um, 3.450 mm2 (specification,
-Floorplan). Since then each change of the RTL has named its reason in its commit:
+Floorplan). The outline has been kept since. Each later change of the RTL names its reason in its commit:
 
 | commit | change | reason |
 |---|---|---|
@@ -51,47 +78,52 @@ Floorplan). Since then each change of the RTL has named its reason in its commit
 | `a21c0bf` | canceller and snapshot: pipelined read issue, registered arbitration and macro pins, write-back subtraction beside the banks | routed timing of run signoff-2 (-3.65 ns) |
 | `caee70d` | AXI and core crossing: timed reset of the crossing registers | review R15 (second plan review, case 6) |
 | `fc2181f` | snapshot: simulation-only check rewritten for Icarus | own reset check of run signoff-3 |
-
-The outline is unchanged. The change of `caee70d` came after run signoff-3 and has not been through layout.
+| `dfc2f40` | snapshot: subtraction beside each bank from its own capture register | routed timing of run signoff-3 (-0.57 ns, about 38 levels) |
+| `48fdf83` | snapshot: the per-bank subtraction written as a generate loop, its statements unchanged, proven equal | own reset check of run signoff-5: Icarus did not compile the loop's variable array index |
 
 ## Status
 
-Closed: RTL of every unit at full size with the pipelined canceller read issue; the bit-exact Python model and its
-generated cases; the self-checking testbench (twelve runs, all passing, coverage met); constraints for the five
-modes; the flow from synthesis to a routed GDS with the project's floorplan, macro, pin, grid, scan, capture
-register, reset-tree, clock-trunk, clock-gate, global-route repair, routing and ECO scripts; the hand-off views with
-a tester description generated from the final database; the integration and production test chapters. Run
-signoff-3 passed lock, design, size, structure, antenna, crossings, placement, grid, parasitics, corners, bench,
-routing, exceptions, constrained, sdc, coverage, lvs, drc, macros and faults, and equiv, rtl, gatesim, power, ir,
-clocks and record met their bars (each failed only on a pending row it no longer needed).
+Closed: RTL of every unit at full size; the bit-exact Python model and its generated cases; the self-checking
+testbench (twelve runs, all passing, coverage met); constraints for the five modes; the flow from synthesis to a
+routed GDS with the project's floorplan, macro, pin, grid, scan, capture register, reset-tree, clock-trunk,
+clock-gate, global-route repair, routing and ECO scripts, the ECO inside the pass; the hand-off views with a tester
+description generated from the final database; the integration and production test chapters; the specification
+text for the review findings C1 to C19. Run signoff-5 passed lock, design, size, structure, antenna, placement,
+equiv, bench, coverage, grid, corners, macros, exceptions, clocks, constrained, sdc, power, drc, gatesim, rtl, ir,
+goals and faults. Against run signoff-3, setup went from -1.514 to -0.204 ns, hold from -0.104 ns to met, the slew
+misses to none, and the die to its goal.
 
-Open, and listed in `signoff/pending` where sign-off sees them:
+Open, and listed in `signoff/pending`, each after attempts that `runs/` records (runs signoff-2 to signoff-5):
 
-- Setup misses by 1.514 ns at slow on the MBIST comparison that synthesis shares between the twelve collars, whose
-  net the incremental global route lengthened after the repair, and by 0.57 ns on the snapshot's write-back
-  subtraction (about 38 gate levels in one cycle). Hold misses by 0.104 ns at fast on the message FIFO's data
-  inputs. The ECO stage repairs these on extracted parasitics; on this run's database its change of 451 nets routed
-  with 0 violations in one router call and closed hold, but left setup at -1.671 ns, so the pass stands without it
-  (`make ECO=0`, runs/eco-3.rst).
-- Clock skew of clk is 0.735 ns at slow with extracted parasitics: tree nets that cross a macro row detour through
+- Setup misses by 0.204 ns at slow from the trace unit's `rec_wr_channel` into survivor memory 0's `A_MEN`: a
+  `sg13g2_nand4_1` drives 68 fF at 1.24 ns of slew after the ECO's reroute. The ECO repairs once and does not
+  repair setup again on its own new extraction. In mbist, -0.056 ns on one snapshot broadcast path.
+- The ECO leaves the clock trunk net `clock_trunk_16868` open (parasitics, routing and LVS fail on it): its copy
+  of the router's wire through extraction loses the wire's taper marks, and the router's repair of the change
+  rerouted this non-default-rule net and stopped 18.3 um short of its via while reporting no violation.
+- The eight `scan_out` ports have no port buffer. After release 1.0 the flow buffers them as it does the scan
+  inputs, shown through placement only.
+- The crossing of `u_mbist.busy` to the TAP's busy synchronizer is unlisted, because synthesis stopped merging it
+  into `u_mbist.bist_active`. After release 1.0 the entry names it, not yet judged by a run.
+- Mutants: 25 of 30 caught against 26. Survivors 0, 3, 4, 15 and 21 are argued unobservable at the ports in the
+  run record of the surviving mutants.
+- Clock skew of clk is 0.705 ns at slow with extracted parasitics: tree nets that cross a macro row detour through
   the channels between the macros, which the estimate does not see.
-- Mutants: 25 of 30 caught against 26. The new survivor inverts one sample bit of the write-back subtraction, an
-  error of 2 LSB that no decoded message shows.
-- The die grew to 3,530,100 um2 against the goal of 3,450,000, because the outline was derived again from the
-  pipelined netlist; the flow now keeps the outline frozen at RTL freeze, not yet through a pass.
-- Electrical: the three slew misses of the MBIST comparison, and 15 scan inputs reach their first chain register
-  without a port buffer.
-- The abstracts of shift and capture differ from the block on rst_n.
-- The design review of the changes since the plan (C1 to C19 in the design review) has two major findings that are
-  not yet answered: the canceller's timing estimate is not in the specification, and the residual Doppler range is
-  not specified; most of its minor findings are open in the text.
-- Review R15 is fixed in the RTL and the bench (`+test=reset_offsets`) after this pass, not yet through layout.
+- The floorplan is filled to 53.78% against the 52% that the frozen outline was sized for.
+- Design review: C1, C2 and the other findings now stated in the specification still lack their runs, and C12 and
+  C17 are not answered.
 
-Weaknesses found and left: the bench's check of a FIFO clear on a message's last word is tuned to the present timing
-from decode to FIFO push; the power window's goals rest on the model's schedule of the first cancellation, since the
-bench cannot see the canceller's writes; the bench takes about 60 s against the 40 s aim; the ECO stage has not
-yet run inside a pass; the safe index is checked one to two cycles before the macro read, so a write-back can land
-six cycles after its check, covered by the RTL assertion but by no directed run at the boundary.
+Own checks of release 1.0 that failed for reasons of their own: the scan and MBIST checks ran at once and broke
+their shared cell models, and pass when run again on the release database; the RTL reset run did not compile in
+Icarus. All three are mended after the release (the RTL change is proven equal to the release's).
+
+Weaknesses found and left: the bench's check of a FIFO clear on a message's last word is tuned to the present
+timing from decode to FIFO push; the power window's goals rest on the model's schedule of the first cancellation,
+since the bench cannot see the canceller's writes; the bench takes about 62 s against the 40 s aim; the safe index
+is checked one to two cycles before the macro read; full-scale bursts leave edge overshoot of 0.9 to 1.5 times their
+amplitude at the ends of the cancelled span; the abstracts' reset arcs are optimistic by up to 2.1 ns under their
+own constraints (integration chapter); the global-route estimate still reads signal capacitance at 0.80 of the
+extraction's median.
 
 The design is not signed off.
 
