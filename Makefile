@@ -28,7 +28,7 @@ PLACE_INPUTS := flow/place.mk flow/capture_registers.tcl flow/scan_stitch.tcl fl
 CTS_INPUTS := flow/cts.mk flow/clock_gates.tcl flow/rebuffer_chains.tcl flow/clock_trunk.tcl flow/cts_repair.tcl flow/clock_report.tcl flow/clock_fanout.tcl
 GROUTE_INPUTS := flow/route.mk flow/route_rules.tcl flow/groute_repair.tcl flow/rebuffer_chains.tcl
 ROUTE_INPUTS := flow/route.mk
-ECO_INPUTS := flow/eco.tcl flow/rebuffer_chains.tcl flow/clock_gates.tcl
+ECO_INPUTS := flow/eco.sh flow/eco_extract.tcl flow/eco.tcl flow/rebuffer_chains.tcl flow/clock_gates.tcl
 FINAL_INPUTS := flow/final.mk
 
 SYNTH_HASH := $(call hash,,$(SYNTH_INPUTS))
@@ -99,8 +99,7 @@ $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/groute.$(GROUTE_HASH)
 # repair on extracted parasitics, always from the database as the router left it
 $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 ifeq ($(ECO),1)
-	cp $(OUT)/routed.odb $(RESULTS)/5_4_eco_in.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ORFS='$(ORFS)' RESULTS=$(RESULTS) ROUTED=$(OUT)/routed.odb flow/eco.sh
 else
 	cp $(OUT)/routed.odb $(RESULTS)/5_route.odb
 endif

@@ -1,9 +1,10 @@
-# Repair on extracted parasitics, as an engineering change on the routed database.
+# One repair of the ECO loop (flow/eco.sh), as an engineering change on the routed database.
 #
-# The routed block is extracted with the platform's rules, the slow and fast corners take the rules'
-# capacitance spread, and slew, capacitance, fanout, setup, recovery and hold are repaired on those
-# parasitics. Only new and resized cells move; every net whose pins changed loses its wires and is
-# routed again, then antenna repair, fill and the supply connections follow.
+# The round's extraction (flow/eco_extract.tcl, a session of its own) gives the routed wires' parasitics
+# at the slow and fast corners; slew, capacitance, setup, recovery and hold are repaired on them. Only new
+# and resized cells move; every net whose pins or cells changed loses its wire and is routed again, every
+# other net keeps the router's wire, then antenna repair, fill and the supply connections follow. The
+# result, 5_4_eco_r<round+1>.odb, is extracted and judged by the loop's next round.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/rebuffer_chains.tcl
 source $::env(PROJECT_DIR)/flow/clock_gates.tcl
@@ -16,29 +17,14 @@ read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 
-proc extract_corners { label } {
-    define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/5_4_eco_$label
-    write_spef $spef.typ.spef
-    # slow and fast: the extraction rules' capacitance spread of 12%
-    foreach {corner unit} {slow 1.12 fast 0.88} {
-        set in [open $spef.typ.spef]
-        set out [open $spef.$corner.spef w]
-        set scaled 0
-        while { [gets $in line] >= 0 } {
-            if { !$scaled && $line eq "*C_UNIT 1 PF" } {
-                set line "*C_UNIT $unit PF"
-                set scaled 1
-            }
-            puts $out $line
+# the parasitics of the routed wires from the loop's extraction session (flow/eco_extract.tcl)
+proc read_extraction { } {
+    set prefix $::env(RESULTS_DIR)/5_4_eco_r$::env(ECO_ROUND)
+    foreach corner {slow fast} {
+        if { ![file exists $prefix.$corner.spef] } {
+            utl::error FLW 957 "no extraction $prefix.$corner.spef for this round"
         }
-        close $in
-        close $out
-        if { !$scaled } {
-            utl::error FLW 951 "no capacitance unit line in $spef.typ.spef"
-        }
-        read_spef -corner $corner $spef.$corner.spef
+        read_spef -corner $corner $prefix.$corner.spef
     }
 }
 
@@ -67,26 +53,17 @@ proc layout_state { block } {
     return [list $nets $cells]
 }
 
-# Extraction orders every wire from its driver into long paths, and the detailed router misreads such a
-# path: a point with its own extension (a wire that ends flush with a macro pin or a block pin) becomes
-# a diagonal (DRT-1010), and the first routing pass found over 100,000 violations. Each net keeps the
-# router's own wire in its global wire through extraction and repair, and gets it back before routing.
-foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-        [odb::dbWire_create $net 1] append [$net getWire]
-    }
-}
-
 # Without an estimate, repair times the nets that it creates or changes on wire-load models, with no
 # wire (EST-0027). In run signoff-4 setup stood at +0.113 ns after repair on that footing and at -1.176 ns
 # once routed and extracted, worst through a new hold cell on a macro address. The placement estimate
 # with the correlated layer values times those nets, and the extraction read after it all others.
-estimate_parasitics -placement
-extract_corners routed
-report_eco "before repair"
-
+# The estimate follows the start of the incremental global route: made before it, repair_timing stopped
+# with EST-0104 (inconsistent parasitics state) whenever repair_design had changed nothing.
 remove_fillers
 global_route -start_incremental
+estimate_parasitics -placement
+read_extraction
+report_eco "round $::env(ECO_ROUND) before repair"
 lassign [layout_state $block] nets_before cells_before
 
 # ECO_REPAIRS names the repairs to run, for a change restricted to hold or to design rules.
@@ -127,8 +104,8 @@ dict for {name state} $cells_after {
 }
 global_route -end_incremental
 
-# ECO_REROUTE = all routes every signal net again on its guides, in place of the changed nets alone.
-set reroute_all [expr { [info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all" }]
+# Only the nets whose pins or cells changed lose their wires; every other net keeps the router's wire
+# exactly as the router wrote it, since this session never extracted it.
 set removed [llength [lmap name [dict keys $cells_before] { expr { [dict exists $cells_after $name] ? [continue] : $name } }]]
 set rerouted {}
 set unguided 0
@@ -144,21 +121,16 @@ foreach net [$block getNets] {
         }
         set touched [dict exists $moved [[$iterm getInst] getName]]
     }
-    set again [expr { $touched || ($reroute_all && [$net getWire] != "NULL") }]
-    if { $again && [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    if { !$touched } {
+        continue
+    }
+    if { [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
         incr unguided
     }
     if { [$net getWire] != "NULL" } {
         odb::dbWire_destroy [$net getWire]
     }
-    if { $touched } {
-        lappend rerouted $net
-    } elseif { !$reroute_all && [$net getGlobalWire] != "NULL" } {
-        [odb::dbWire_create $net] append [$net getGlobalWire]
-    }
-    if { [$net getGlobalWire] != "NULL" } {
-        odb::dbWire_destroy [$net getGlobalWire]
-    }
+    lappend rerouted $net
 }
 puts "eco: [dict size $moved] cells new, resized or moved, $removed removed, [llength $rerouted] nets to route again"
 if { $unguided > 0 } {
@@ -172,11 +144,39 @@ if { [llength $rerouted] > $net_limit } {
     utl::error FLW 953 "the repair changed [llength $rerouted] nets, more than the limit of $net_limit for a change on the routed block"
 }
 
+# The trunk nets keep their wires through the change: in runs signoff-4 and signoff-5 the router took up
+# clock_trunk_16868, which no repair had touched, dropped its taper marks and left it 18.3 um short of its
+# via while reporting no violation. The router sees them as fixed wires; antenna repair cannot handle a
+# fixed wire (ANT-0016), so they are fixed only while the router runs.
+proc wire_code { wire } {
+    set code {}
+    for { set i 0 } { $i < [$wire length] } { incr i } {
+        lappend code [$wire getOpcode $i] [$wire getData $i]
+    }
+    return $code
+}
+
+set trunk_nets {}
+foreach net [$block getNets] {
+    if { [$net getNonDefaultRule] != "NULL" && [$net getWire] != "NULL" } {
+        dict set trunk_nets [$net getName] [list $net [wire_code [$net getWire]]]
+    }
+}
+
+proc route_change { } {
+    foreach {name entry} $::trunk_nets {
+        [lindex $entry 0] setWireType FIXED
+    }
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_r$::env(ECO_ROUND)_drc.rpt -verbose 1 -droute_end_iter 20
+    foreach {name entry} $::trunk_nets {
+        [lindex $entry 0] setWireType ROUTED
+    }
+}
+
 # The change is routed in one call of the router with all its passes. A second call in the same
 # session keeps the violations that the first call left, at the same places, even where both nets lose
 # their wires, so no call may stop early.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args -droute_end_iter 20
+route_change
 set violations [detailed_route_num_drvs]
 puts "eco: $violations routing violations"
 if { $violations > 0 } {
@@ -184,9 +184,9 @@ if { $violations > 0 } {
 }
 for { set round 1 } { $round <= 3 && [check_antennas] } { incr round } {
     repair_antennas
-    detailed_route {*}$route_args -droute_end_iter 20
+    route_change
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_r$::env(ECO_ROUND)_antennas.log
 set violations [detailed_route_num_drvs]
 if { $violations > 0 } {
     utl::error FLW 956 "the antenna repair left $violations routing violations"
@@ -194,13 +194,17 @@ if { $violations > 0 } {
 if { ![design_is_routed] } {
     utl::error FLW 952 "the change left nets unrouted"
 }
+foreach {name entry} $trunk_nets {
+    lassign $entry net code
+    if { [$net getWire] == "NULL" || [wire_code [$net getWire]] ne $code } {
+        utl::warn FLW 958 "the change routed the trunk net $name again"
+    }
+}
+puts "eco: [dict size $trunk_nets] trunk nets checked"
 
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 check_macro_clocks
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-
-extract_corners repaired
-report_eco "after repair"
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_r[expr { $::env(ECO_ROUND) + 1 }].odb
 puts "eco: [format %.1f [expr { ([clock seconds] - $start) / 60.0 }]] minutes"
