@@ -321,7 +321,15 @@ the interface chapter, written from the RTL and the bit-exact model.
      - Text: specification, Rounds and channel alternation. Only new
        messages count as progress, so such a record is not cancelled
        unless FORCE_ROUNDS is 1. The RTL is unchanged.
-     - Open: no run yet.
+     - ``+test=record_store`` runs the case late_record, in which eight
+       short frames take the eight records of round A1 and a ninth frame
+       gets none. Round A2 records the ninth frame and reports nothing
+       new, so channel A ends without cancelling it, and SLOT_CYCLES must
+       follow the model's schedule within 1%. The case
+       late_record_forced runs the same input with FORCE_ROUNDS 1, where
+       round A3 follows the ninth frame's cancellation. That cancellation
+       runs beside round B2 and does not show in SLOT_CYCLES, so the run
+       shows the extra round but not the ninth frame's record itself.
    * - C5
      - A poorly cancelled strong burst decodes again, counts as a duplicate
        and is never recorded again.
@@ -329,7 +337,15 @@ the interface chapter, written from the RTL and the bit-exact model.
      - Text: specification, Post-processor. A burst in the table is
        neither reported nor recorded again, so it is cancelled at most once
        in a window. The RTL is unchanged.
-     - Open: no run yet.
+     - ``+test=record_store``, cases late_record and late_record_forced.
+       Several of the eight short frames decode again in rounds A2 and A3
+       after their cancellation, and each must be reported once. In a copy
+       of the model that records them again, SLOT_CYCLES of
+       late_record_forced grows from 180,828 to 204,800 cycles, far beyond
+       the run's 1% tolerance. No single strong burst decodes again
+       in the bit-exact model: one of amplitude 16,000 to 30,000, recorded
+       369 to 429 Hz from its Doppler or up to half a symbol from its
+       timing, stays below decoding after one cancellation.
    * - C6
      - The wording of ``safe_index`` allows an implementation in which a
        channelizer output arriving one cycle after the canceller's
@@ -377,9 +393,13 @@ the interface chapter, written from the RTL and the bit-exact model.
        back is taken as lying in the future, and a reference may lie up to
        about 2^31 samples either way. The interface's table of concurrent
        events already gives a write at the close.
-     - ``+test=regs`` and ``+test=delays`` for references in range. Open:
-       no run yet for references in the past or 2^31 or more samples
-       back.
+     - ``+test=regs`` and ``+test=delays`` for references in range.
+       ``+test=regs`` writes a reference three slots back: those windows
+       raise no event and count in neither SKIPPED nor LOST_SAMPLES, and
+       the fourth closes with its last sample. A window that starts 2^31
+       samples back does not close within 24 samples. That shows only that
+       nothing closes, which a block stepping through the 1.6 million
+       slots in between would show as well.
    * - C10
      - A grid correction written near a close loses a slot (backward) or
        gives a false SKIPPED and LOST_SAMPLES (forward).
@@ -388,7 +408,10 @@ the interface chapter, written from the RTL and the bit-exact model.
        written within d samples of a close passes over a slot (backward)
        or gives a false SKIPPED and LOST_SAMPLES (forward), and software
        writes corrections away from a close.
-     - Open: no run yet.
+     - ``+test=regs``: a move back of 10 samples written 5 samples before a
+       close passes over that window, and a move forward of 10 samples
+       written 2 samples after a close closes the same slot again during
+       its search, which counts in SKIPPED and sets LOST_SAMPLES.
    * - C11
      - A SLOT_REF write while disabled or during MBIST, and SAMPLE_COUNT
        across MBIST, are not specified.
@@ -397,20 +420,49 @@ the interface chapter, written from the RTL and the bit-exact model.
        taken but its first window is passed over. A write during MBIST is
        undone at the end of the run. SAMPLE_COUNT holds through the run,
        and windows with indices from before it give undefined messages.
-     - Open: no run yet.
+     - ``+test=regs``: a reference written while disabled sets SLOT_VALID,
+       its first window is passed over after ENABLE, and the next one
+       closes a slot later. ``+test=mbist``: a SLOT_REF write during a run
+       sets SLOT_VALID, the end of the run clears it, and SAMPLE_COUNT
+       holds through the run. The messages of a window from before a run
+       are not checked.
    * - C12
      - WINDOW_PHASE resets to 165, the edge of its range, with no margin for
        the matched filter, the flags or drift.
      - minor
-     - Open. Review the range and reset value.
-     - Open.
+     - Text: specification, Window timing, and interface, Slot grid and
+       windows. In the bit-exact model a message decodes only if its end
+       flag ends at least 3.75 samples before the window's end, and its
+       start flag may begin up to 1.0 sample before the window's start, so
+       WINDOW_PHASE must lie from 169 to 267. Open: the reset value 165 is
+       4 samples short, and at it a message with four stuffed bits is
+       lost beyond a delay of 468.1 samples. The RTL is frozen, so
+       software writes WINDOW_PHASE before SLOT_REF. A phase of 218
+       leaves 49 samples either way for the slot reference's error, the
+       channelizer's delay of 11.1 channel samples and the sample clock's
+       drift. The RTL takes WINDOW_PHASE only when SLOT_REF is written,
+       while the interface said that a WINDOW_PHASE write applies from
+       the second window to close after it. The interface now gives the
+       RTL's rule.
+     - Open: the reset value. The range comes from the bit-exact model's
+       decoding at delays of 465.8 to 470.8 and 97.3 to 103.3 samples.
+       ``+test=delays`` runs the case window_edge at phase 169, where a
+       message with four stuffed bits from the horizon ends 4.2 samples
+       before the end of the window and decodes on channel A, and one that
+       ends 3.2 samples before it is lost on channel B, as in the model.
+       No run covers the upper end of the range. ``+test=regs`` checks
+       that a WINDOW_PHASE write moves no window until SLOT_REF is
+       written.
    * - C13
      - Bursts at the horizon reach about 3,735 Hz, beyond the grid's
        3,656 Hz.
      - note
      - Text: interface, Hypothesis grid. Such bursts lie up to 308 Hz from
        the outermost grid point. The reset grid is unchanged.
-     - Open: no run yet at 3,735 Hz.
+     - ``+test=off_grid`` runs the case horizon_doppler, one burst on each
+       channel at +3,735 and -3,735 Hz, searched at the two outermost
+       offsets only. Both decode, 33 dB above the input noise, as in the
+       bit-exact model. No run measures decoding near the noise there.
    * - C14
      - The differential metric's form, scaling, first strobe and expected
        decoding performance are not given.
@@ -435,14 +487,27 @@ the interface chapter, written from the RTL and the bit-exact model.
      - Text: specification, Post-processor, and interface, Search. The
        table holds 16 entries per channel and window. A further message is
        reported and recorded each time it decodes.
-     - Open: no run yet with more than 16 messages of one channel in a
-       window.
+     - ``+test=fifo_overflow`` runs the case duplicate_table_full, 24 short
+       frames on channel A in three streams 6.6 kHz apart. Round A1
+       reports 23 messages, seven of them after the table has filled.
+       Round A2 reports those seven again, one of them at two hypotheses,
+       and one frame of the middle stream for the first time, 32 messages
+       in the model's order.
    * - C17
      - The 2^32 wrap of SAMPLE_COUNT cannot be reached from the ports, and
        the first window after a reset runs with negative indices.
      - note
-     - Open.
-     - Open.
+     - Text: interface, Slot grid and windows. Windows and messages carry
+       on across the wrap, since the ring addresses follow the index
+       modulo 2,048 and every compare works modulo 2^32. For 2,047 samples
+       after the wrap the canceller's safe index is 0, and records that
+       lie before the wrap are then skipped in whole or in part. A window
+       that starts before index 0 is searched whole with LOST 0, its
+       messages are undefined, and the canceller writes none of its
+       indices below 0.
+     - ``+test=regs`` closes windows that start before index 0 and checks
+       LOST and SKIPPED. The wrap takes at least 2^32 x 256 cycles and has
+       no run.
    * - C18
      - Eight decoded bursts in one round of one window are physically
        implausible, so the specification should say how the confirming run

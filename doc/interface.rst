@@ -454,11 +454,11 @@ Configuration taken at window close
 
 SEARCH_CFG, DOPP_START, DOPP_STEP and CTRL.FORCE_ROUNDS are taken when a
 window closes and hold for its whole search. A write to them during a
-search applies from the next window. The position of each window is
-computed from SLOT_REF and WINDOW_PHASE when the previous window closes,
-or when SLOT_REF is written. A WINDOW_PHASE write alone therefore applies
-from the second window to close after it, and at once if SLOT_REF is
-written after it.
+search applies from the next window. WINDOW_PHASE is taken when SLOT_REF
+is written, and every window of the grid that this write starts keeps
+that phase. A WINDOW_PHASE write alone moves no window until SLOT_REF is
+written again, so software writes WINDOW_PHASE first (design review,
+C12).
 
 Slot grid and windows
 ---------------------
@@ -492,8 +492,31 @@ that starts 2^31 or more samples before SAMPLE_COUNT is therefore taken as
 lying in the future, and no window is searched until SAMPLE_COUNT reaches
 it, up to 2^31 samples (11.9 hours) later. A reference may thus lie up to
 about 2^31 samples before or after SAMPLE_COUNT, and software normally
-writes the start of the current or the next slot. A window that includes
-indices from before the core reset gives undefined messages.
+writes the start of the current or the next slot.
+
+A window that closes before SAMPLE_COUNT has reached 1,536 after a core
+reset starts before index 0, so its first indices lie just below 2^32. Such
+a window closes when its last sample is written, like any other. Every pass
+reads it whole, because the oldest sample that the ring still holds lies
+further back, and LOST stays 0. The ring words of the indices below 0 hold
+what was written before the core reset, or the memories' content at power-
+up, so the window's messages are undefined. The canceller takes those
+indices as lying below its safe index (see below) and writes none of them.
+
+SAMPLE_COUNT wraps from 2^32 - 1 to 0 after 2^32 channel samples, 23.9
+hours at 50 ksps. The ring addresses follow the index modulo 2,048, which
+divides 2^32, and the window close, the pass start and the time stamps all
+count modulo 2^32, so windows and messages carry on across the wrap. Only
+the canceller sees it. Its safe index is SAMPLE_COUNT - 2,047 once
+SAMPLE_COUNT has reached 2,047, and 0 below that, so for the 2,047 samples
+after the wrap it is 0 and the canceller takes every index whose low 16
+bits are 32,768 or more as lying below it. A record whose span lies before
+the wrap and whose cancellation runs in those samples is then skipped in
+whole or in part, and its burst stays in the snapshot, where it can hide a
+weaker burst from that window's later rounds. No sample is corrupted and
+no message is reported falsely. The wrap cannot be reached in a
+simulation, since it takes at least 2^32 x 256 cycles, and no testbench
+run covers it.
 
 A SLOT_REF write that moves the grid by d samples takes effect at once,
 so software writes it well away from a window close. Moved back and
@@ -518,9 +541,16 @@ undefined messages. A SLOT_REF write during the run sets SLOT_VALID, but
 the end of the run clears SLOT_VALID and stops the grid, so the write has
 no effect. Software writes SLOT_REF after the run has ended.
 
-The window must start between 165 and 267 samples after the slot start to
-hold every whole message from orbit, and WINDOW_PHASE resets to 165. The
-specification derives the range.
+WINDOW_PHASE must lie from 169 to 267 for the window to hold every
+message from orbit together with the samples around it that the lanes need
+to decode it. It resets to 165, which is 4 samples short, so at the reset
+value a message with four stuffed bits is lost when its delay exceeds
+468.1 samples (design review, C12). Software therefore writes WINDOW_PHASE
+before it writes SLOT_REF after every core reset. A phase of 218 leaves
+the largest margin, 49 samples either way, for the error of the slot
+reference. SLOT_REF names the channel sample that carries the slot start
+after the channelizer's delay, which is (i + 44.5) / 4 for a slot start at
+input sample i. The specification derives the range and the margins.
 
 A window that closes while the previous window is still being searched is
 not searched. It raises no WINDOW_DONE and leaves SEARCHING, LOST and

@@ -714,16 +714,48 @@ at bit 236, sample 1,229.2. From the payload's orbit the propagation delay
 is between 100 samples (2.0 ms) and 471.6 samples (9.43 ms, at the
 horizon).
 
-A window of 1,536 samples starting P samples after the slot start holds
-every whole message if it starts no later than the first sample of the
-earliest message and ends no earlier than the last sample of the latest:
+A window of 1,536 samples starting P samples after the slot start must hold
+the message and the few samples around it that the lane needs to decode it.
+The matched filter's ten taps and the differential metric take the last
+bits of the end flag from samples after them, and the flag search needs the
+level of one bit ahead of the start flag's six ones. In the bit-exact
+model, with the reset grid's two timing phases and a burst 33 dB above the
+input noise, a full-length message decodes only if its end flag ends at
+least 3.75 samples before the end of the window. Its start flag may begin
+up to 1.0 sample before the window's first sample. Both figures depend only
+on where the flags fall against the pass's first sample, so they hold for
+messages of every length. The window therefore holds every message from
+orbit if:
 
-* the earliest message (delay 100) starts at 266.7, so P <= 267
-* the latest message (delay 471.6) ends at 1,700.8, so
-  P + 1,535 >= 1,700 and P >= 165
+* the earliest message (delay 100) starts at 266.7, so P <= 267.7
+* the latest message (delay 471.6, four stuffed bits) ends at 1,700.8, so
+  P + 1,536 >= 1,704.6 and P >= 169
 
-WINDOW_PHASE may therefore take any value from 165 to 267, and it resets
-to 165. Both channels close together because the same slot grid applies to
+WINDOW_PHASE must therefore lie from 169 to 267. The ``delays`` testbench
+run confirms the lower end on the RTL with two such messages in a window at
+phase 169, one ending 4.2 samples before its end, which decodes, and one
+ending 3.2 samples before it, which is lost. WINDOW_PHASE resets to 165,
+which is 4 samples short (design review, C12). At the reset value a message
+with four stuffed bits is lost when its delay exceeds 468.1 samples, which
+is the last 21 km of slant range before the horizon, and messages with
+three or fewer stuffed bits decode at every delay from orbit. The RTL is
+frozen with this value, so software writes WINDOW_PHASE before it writes
+SLOT_REF after every core reset.
+
+Software places the grid, so the margin left in the range is its to use.
+Its slot reference is only as good as its own time reference. The
+channelizer's prototype filter delays the signal by 47.5 input samples, so
+channel sample n carries the input of sample 4 n - 44.5, and a slot start
+at input sample i belongs at channel sample (i + 44.5) / 4, 11.1 samples
+after i / 4. The grid counts samples of the payload's sample clock, so an
+error of e ppm in that clock moves the windows against UTC by 1.33 e x
+10^-3 samples a slot until SLOT_REF is written again. A phase of 218, the
+middle of the range, leaves 49 samples (0.98 ms) either way for the
+reference's error and the drift. Any other phase P leaves P - 169 samples
+for bursts that arrive late against the grid and 267 - P for bursts that
+arrive early.
+
+Both channels close together because the same slot grid applies to
 both (design review, R1). Successive windows overlap by 1,536 - 1,333.3 =
 202.7 samples, and no message lies whole in two windows.
 

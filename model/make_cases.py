@@ -4,6 +4,7 @@ import os
 import sys
 
 import ais
+import postproc
 import scheduler
 import waveform
 
@@ -92,6 +93,15 @@ OVERFLOW_FRAMES = 18
 # four Doppler offsets from -3.4 to +3.4 kHz, so two overlapping streams of
 # short frames 6.6 kHz apart decode in one pass, each at its own lanes
 STORE = Search(8, 1, 3, -4493, 2995, force=True)
+# the same four Doppler offsets over three rounds, with and without every round forced
+LATE = Search(8, 1, 3, -4493, 2995)
+LATE_FORCED = Search(8, 1, 3, -4493, 2995, force=True)
+# three Doppler offsets 6.6 kHz apart, -6,600.8, 0 and +6,600.8 Hz, two rounds
+TABLE = Search(6, 1, 2, -8651, 8651)
+# the reset grid's outermost offsets, -3,427.9 and +3,427.1 Hz, one round
+EDGES = Search(4, 1, 1, -4493, 8985)
+# one Doppler offset, 0 Hz, with the reset grid's two timing phases
+CENTRE = Search(2, 1, 1, 0, 599)
 
 # software moves SLOT_REF to the start of the current slot once a window has
 # closed, so the next window closes 376 channel samples later instead of a
@@ -106,7 +116,7 @@ def moved_reference(previous_close):
 
 class Case:
     def __init__(self, name, title, bursts, search, windows=1, noise=60.0, seed=1, threshold=8, moved=False,
-                 full_load=False, fast=False):
+                 full_load=False, fast=False, claim=None, phase=WINDOW_PHASE):
         self.name = name
         self.title = title
         self.bursts = bursts
@@ -118,6 +128,8 @@ class Case:
         self.moved = moved
         self.full_load = full_load
         self.fast = fast
+        self.claim = claim
+        self.phase = phase
 
     def references(self):
         # SLOT_REF and slot of each window
@@ -126,12 +138,12 @@ class Case:
         references = [(SLOT_REF, 0)]
         for _ in range(1, self.windows):
             reference, slot = references[-1]
-            close = reference + (slot * 4000) // 3 + WINDOW_PHASE + WINDOW_SAMPLES - 1
+            close = reference + (slot * 4000) // 3 + self.phase + WINDOW_SAMPLES - 1
             references.append((moved_reference(close), 0))
         return references
 
     def closes(self):
-        return [reference + (slot * 4000) // 3 + WINDOW_PHASE + WINDOW_SAMPLES - 1
+        return [reference + (slot * 4000) // 3 + self.phase + WINDOW_SAMPLES - 1
                 for reference, slot in self.references()]
 
     def segments(self):
@@ -160,7 +172,7 @@ class Case:
             ("SEARCH_CFG", self.search.register()),
             ("DOPP_START", self.search.start & 0xFFFF),
             ("DOPP_STEP", self.search.step & 0xFFFF),
-            ("WINDOW_PHASE", WINDOW_PHASE),
+            ("WINDOW_PHASE", self.phase),
             ("FIFO_THRESHOLD", self.threshold),
             ("IRQ_ENABLE", IRQ_ALL),
             ("CTRL", control),
@@ -178,6 +190,17 @@ def burst(channel, slot, delay, doppler, amplitude, phase, mmsi, latitude, longi
                                   heading=int(course) % 360, second=second)
     return waveform.Burst(channel, slot, delay, doppler=doppler, amplitude=amplitude, phase=phase,
                           message=message, name=name)
+
+
+def stuffed_burst(stuffed, channel, slot, delay, doppler, amplitude, phase, mmsi, latitude, longitude, speed, course,
+                  second, name):
+    # the first MMSI from mmsi on whose frame carries the given number of stuffed bits
+    while True:
+        item = burst(channel, slot, delay, doppler, amplitude, phase, mmsi, latitude, longitude, speed, course, second,
+                     name)
+        if item.frame()["stuffed_bits"] == stuffed:
+            return item
+        mmsi += 1
 
 
 def short_frames(channel, slot, delay, doppler, amplitude, phase, count, first, name):
@@ -282,7 +305,116 @@ def make_cases():
          short_frames(1, 0, 105.0, 3300.0, 4000.0, 2.3, 9, 20, "b"),
          short_frames(0, 1, 715.0, 1100.0, 4000.0, 2.0, 1, 70, "y")],
         STORE, windows=2, seed=5, fast=True))
+
+    # Channel A: eight short frames at -3.3 kHz take the round's eight records, and a ninth
+    # frame at +3.3 kHz, decoded in the second pass, is reported without one. Round A2 decodes
+    # it again and records it, and decodes some of the eight again after their cancellation,
+    # which counts them as duplicates. Without FORCE_ROUNDS round A2 reports nothing new and
+    # channel A ends there, so the ninth frame's record is never cancelled.
+    late = [short_frames(0, 0, 110.0, -3300.0, 4000.0, 0.3, 8, 140, "a"),
+            short_frames(0, 0, 600.0, 3300.0, 4000.0, 1.9, 1, 60, "ninth")]
+    cases.append(Case(
+        "late_record", "a frame without a record in round A1 is recorded in round A2, which reports nothing new",
+        late, LATE, seed=14, claim=claim_late_record))
+    cases.append(Case(
+        "late_record_forced", "the late_record frames with every round forced",
+        late, LATE_FORCED, seed=14, claim=claim_late_record_forced))
+
+    # three streams of eight short frames on channel A, 6.6 kHz apart, 24 messages in one window
+    cases.append(Case(
+        "duplicate_table_full", "24 short frames on channel A in one window, eight more than the duplicate table holds",
+        [short_frames(0, 0, 110.0, -6600.0, 4000.0, 0.3, 8, 100, "a_low"),
+         short_frames(0, 0, 115.0, 0.0, 4000.0, 2.1, 8, 160, "a_mid"),
+         short_frames(0, 0, 120.0, 6600.0, 4000.0, 1.3, 8, 120, "a_high")],
+        TABLE, seed=16, claim=claim_table_full))
+
+    # bursts from near the horizon, 308 Hz beyond the outermost grid points
+    cases.append(Case(
+        "horizon_doppler", "one burst on each channel 308 Hz beyond the outermost Doppler offset of the reset grid",
+        [burst(0, 0, 440.0, 3735.0, 3000.0, 1.1, 273451000, 69.0, 33.1, 11.0, 15.0, 12, "a_horizon"),
+         burst(1, 0, 430.0, -3735.0, 3000.0, 2.6, 273452000, 70.1, 31.2, 9.0, 200.0, 13, "b_horizon")],
+        EDGES, seed=9))
+
+    # Full-length messages with four stuffed bits in a window at phase 169, the lower end of the
+    # range: the one on channel A, at the horizon, ends 4.2 samples before the end of the window
+    # and decodes, and the one on channel B ends 3.2 samples before it and is lost.
+    cases.append(Case(
+        "window_edge", "messages with four stuffed bits ending 4.2 and 3.2 samples before the end of a window at phase 169",
+        [stuffed_burst(4, 0, 0, 471.6, 0.0, 3000.0, 0.4, 366100000, 38.1, -9.2, 10.0, 80.0, 21, "a_horizon"),
+         stuffed_burst(4, 1, 0, 472.6, 0.0, 3000.0, 1.4, 366200000, 38.3, -9.4, 12.0, 85.0, 22, "b_beyond")],
+        CENTRE, seed=17, phase=169, claim=claim_window_edge))
     return cases
+
+
+class Watch:
+    """Decodings that find their message in the duplicate table, with the round of their pass."""
+
+    def __init__(self):
+        self.hits = []
+        self.round = None
+
+    def __enter__(self):
+        self.find = postproc.DuplicateTable.find
+        self.schedule = scheduler.schedule
+        watch = self
+
+        def find(table, channel, fcs, stamp):
+            entry = watch.find(table, channel, fcs, stamp)
+            if entry is not None:
+                watch.hits.append((channel, watch.round, entry.recorded))
+            return entry
+
+        def schedule(start, lanes, config, run_pass, cancel_cycles, wr_count_at):
+            def watched(record):
+                watch.round = record.round
+                return run_pass(record)
+            return watch.schedule(start, lanes, config, watched, cancel_cycles, wr_count_at)
+
+        postproc.DuplicateTable.find = find
+        scheduler.schedule = schedule
+        return self
+
+    def __exit__(self, *arguments):
+        postproc.DuplicateTable.find = self.find
+        scheduler.schedule = self.schedule
+
+
+def reported(expectations, name):
+    return [round_index for (frame_name, _), round_index in zip(expectations["messages"], expectations["rounds"])
+            if frame_name == name]
+
+
+def claim_late_record(expectations, watch):
+    if reported(expectations, "ninth") != [0] or any(round_index > 0 for round_index in expectations["rounds"]):
+        raise RuntimeError("late_record: every message must be reported in round A1 alone")
+    if (0, 1, False) not in watch.hits or (0, 1, True) not in watch.hits:
+        raise RuntimeError("late_record: round A2 must record the ninth frame and decode a cancelled frame again")
+    return "the model records the ninth frame in round A2, which reports nothing new, and never cancels it"
+
+
+def claim_late_record_forced(expectations, watch):
+    if reported(expectations, "ninth") != [0] or any(round_index > 0 for round_index in expectations["rounds"]):
+        raise RuntimeError("late_record_forced: every message must be reported in round A1 alone")
+    again = sorted({round_index for channel, round_index, recorded in watch.hits if recorded and round_index > 0})
+    if (0, 1, False) not in watch.hits or again != [1, 2]:
+        raise RuntimeError("late_record_forced: round A2 must record the ninth frame, and cancelled frames must decode "
+                           "again in rounds A2 and A3")
+    return "the model cancels the ninth frame after round A2, and cancelled frames decode again in rounds {}".format(
+        " and ".join("A{}".format(round_index + 1) for round_index in again))
+
+
+def claim_window_edge(expectations, watch):
+    if [name for name, _ in expectations["messages"]] != ["a_horizon"]:
+        raise RuntimeError("window_edge: the message on channel A must decode and the one on channel B must not")
+    return "the model decodes the message on channel A alone"
+
+
+def claim_table_full(expectations, watch):
+    payloads = [tuple(words[2:]) for _, words in expectations["messages"]]
+    repeated = len(payloads) - len(set(payloads))
+    if len(set(payloads)) <= postproc.DUPLICATE_ENTRIES or repeated == 0:
+        raise RuntimeError("duplicate_table_full: no message is reported again after the table filled")
+    return "{} messages, {} of them reported again after the duplicate table filled".format(len(payloads), repeated)
 
 
 def message_words(channel, hypothesis, nco, time_stamp, air_bits):
@@ -439,6 +571,7 @@ def model_expectations(case, samples, lanes=LANES):
         "mask": [0xFFFFFFFF] * 8,
         "tolerance": [0] * 8,
         "notes": notes,
+        "rounds": [message["round"] for message in result.messages],
         "full_load": full_load_interval(case, schedules[-1]) if case.full_load else None,
         "window_cycles": [(index, window["slot_cycles"], int(window["slot_cycles"] * CYCLE_TOLERANCE))
                           for index, window in enumerate(searched[:-1])] if case.fast else [],
@@ -510,7 +643,10 @@ def main():
             continue
         samples = waveform.make_samples(case.bursts, SLOT_REF, case.sample_count(), case.noise, case.seed)
         if arguments.expect == "model":
-            expectations = model_expectations(case, samples, LANES)
+            with Watch() as watch:
+                expectations = model_expectations(case, samples, LANES)
+            if case.claim:
+                expectations["notes"].append(case.claim(expectations, watch))
         else:
             expectations = frame_expectations(case)
         write_case(case, os.path.join(arguments.output, case.name), samples, expectations, command)
