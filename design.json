@@ -90,7 +90,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 54,
+    "seconds": 83,
     "plusargs": [
       "+test=regs",
       "+test=single",
