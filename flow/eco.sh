@@ -9,9 +9,10 @@
 # smaller sum of the setup and hold shortfalls.
 #
 # Environment: ORFS (the flow's make command), RESULTS (its results folder), ROUTED (the routed database),
-# ECO_ROUNDS (repairs at most, 3 by default).
+# ECO_ROUNDS (repairs at most, 1 by default: a repair round takes about 25 minutes at 10 threads, and the
+# second round's gain is shown on its estimate only).
 set -euo pipefail
-rounds=${ECO_ROUNDS:-3}
+rounds=${ECO_ROUNDS:-1}
 : "${ORFS:?}" "${RESULTS:?}" "${ROUTED:?}"
 here=$(cd "$(dirname "$0")" && pwd)
 

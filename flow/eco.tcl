@@ -37,6 +37,99 @@ proc report_eco { label } {
     puts "eco $label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
 }
 
+# pins over their slew or capacitance limit, as the checker reports them
+proc limit_violators { check } {
+    sta::redirect_string_begin
+    report_check_types -$check -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin] } {
+            lappend pins $pin
+        }
+    }
+    set count [expr { $check eq "max_slew" ? [sta::max_slew_violation_count] : [sta::max_capacitance_violation_count] }]
+    if { [llength $pins] != $count } {
+        utl::error FLW 959 "read [llength $pins] of $count $check violators from the report"
+    }
+    return $pins
+}
+
+proc stronger_cell { cell } {
+    if { ![regexp {^(.+)_([0-9]+)$} [get_property $cell ref_name] -> base drive] } {
+        return ""
+    }
+    set next ""
+    foreach lib_cell [get_lib_cells */${base}_*] {
+        if { [regexp {_([0-9]+)$} [get_name $lib_cell] -> size] && $size > $drive && ![get_property $lib_cell dont_use]
+             && ($next eq "" || $size < $next_size) } {
+            set next [get_name $lib_cell]
+            set next_size $size
+        }
+    }
+    return $next
+}
+
+# a pin named as the reports print it, bus bits and escaped instance names included
+proc pin_by_name { name } {
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] != 1 } {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if { [llength $pin] != 1 } {
+        utl::error FLW 960 "no single pin named $name"
+    }
+    return $pin
+}
+
+proc driver_cell { pin } {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+        return ""
+    }
+    return [get_cells -of_objects $driver]
+}
+
+# repair_design leaves a macro input over its slew limit when the slew comes from the stage before
+# the pin's driver (in run signoff-6 a sg13g2_nor2b_1 with 20 fF fed at 1.11 ns of slew), so the driver
+# or else the stage before it with the slowest input takes the next drive, up to four times.
+proc mend_limit_misses { } {
+    for { set pass 1 } { $pass <= 4 } { incr pass } {
+        set cells {}
+        foreach name [limit_violators max_capacitance] {
+            set cell [get_cells -of_objects [pin_by_name $name]]
+            dict set cells [get_full_name $cell] $cell
+        }
+        foreach name [limit_violators max_slew] {
+            set cell [driver_cell [pin_by_name $name]]
+            if { $cell ne "" && [stronger_cell $cell] eq "" } {
+                set slowest ""
+                foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+                    if { $slowest eq "" || [get_property $input slew_max] > [get_property $slowest slew_max] } {
+                        set slowest $input
+                    }
+                }
+                set cell [driver_cell $slowest]
+            }
+            if { $cell ne "" } {
+                dict set cells [get_full_name $cell] $cell
+            }
+        }
+        set resized 0
+        foreach cell [dict values $cells] {
+            set stronger [stronger_cell $cell]
+            if { $stronger ne "" } {
+                replace_cell $cell $stronger
+                incr resized
+            }
+        }
+        puts "eco: pass $pass over the limits, [dict size $cells] cells, $resized sized up"
+        if { $resized == 0 } {
+            break
+        }
+    }
+}
+
 # pins of every net and the place of every cell, to find what the repair touched
 proc layout_state { block } {
     set nets {}
@@ -70,6 +163,7 @@ lassign [layout_state $block] nets_before cells_before
 set repairs [expr { [info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "design setup hold" }]
 if { "design" in $repairs } {
     repair_design
+    mend_limit_misses
 }
 if { "setup" in $repairs } {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
@@ -144,39 +238,35 @@ if { [llength $rerouted] > $net_limit } {
     utl::error FLW 953 "the repair changed [llength $rerouted] nets, more than the limit of $net_limit for a change on the routed block"
 }
 
-# The trunk nets keep their wires through the change: in runs signoff-4 and signoff-5 the router took up
-# clock_trunk_16868, which no repair had touched, dropped its taper marks and left it 18.3 um short of its
-# via while reporting no violation. The router sees them as fixed wires; antenna repair cannot handle a
-# fixed wire (ANT-0016), so they are fixed only while the router runs.
-proc wire_code { wire } {
-    set code {}
+# Trunk nets: the router rewrites every non-default-rule net when it routes the change, and has moved
+# some of them. In runs signoff-4 and signoff-5 it left clock_trunk_16868 18.3 um short of its via with
+# no violation reported, whether the net's wire had been copied or not, and also with the nets marked
+# as fixed. A trunk net whose shapes changed loses its wire and is routed again on its own, which gave
+# clock_trunk_16868 a whole route on run signoff-5's database.
+proc wire_shapes { wire } {
+    set shapes {}
     for { set i 0 } { $i < [$wire length] } { incr i } {
-        lappend code [$wire getOpcode $i] [$wire getData $i]
+        # paths, coordinates, vias and rectangles, without the rule and taper marks
+        set opcode [expr { [$wire getOpcode $i] & 0x1f }]
+        if { $opcode in {0 4 5 7 8 14} } {
+            lappend shapes $opcode:[$wire getData $i]
+        }
     }
-    return $code
+    return [lsort $shapes]
 }
 
 set trunk_nets {}
 foreach net [$block getNets] {
     if { [$net getNonDefaultRule] != "NULL" && [$net getWire] != "NULL" } {
-        dict set trunk_nets [$net getName] [list $net [wire_code [$net getWire]]]
-    }
-}
-
-proc route_change { } {
-    foreach {name entry} $::trunk_nets {
-        [lindex $entry 0] setWireType FIXED
-    }
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_r$::env(ECO_ROUND)_drc.rpt -verbose 1 -droute_end_iter 20
-    foreach {name entry} $::trunk_nets {
-        [lindex $entry 0] setWireType ROUTED
+        dict set trunk_nets [$net getName] [list $net [wire_shapes [$net getWire]]]
     }
 }
 
 # The change is routed in one call of the router with all its passes. A second call in the same
 # session keeps the violations that the first call left, at the same places, even where both nets lose
 # their wires, so no call may stop early.
-route_change
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_r$::env(ECO_ROUND)_drc.rpt -verbose 1 -droute_end_iter 20]
+detailed_route {*}$route_args
 set violations [detailed_route_num_drvs]
 puts "eco: $violations routing violations"
 if { $violations > 0 } {
@@ -184,23 +274,32 @@ if { $violations > 0 } {
 }
 for { set round 1 } { $round <= 3 && [check_antennas] } { incr round } {
     repair_antennas
-    route_change
+    detailed_route {*}$route_args
 }
+
+set moved_trunks {}
+dict for {name entry} $trunk_nets {
+    lassign $entry net shapes
+    if { [$net getWire] == "NULL" || [wire_shapes [$net getWire]] ne $shapes } {
+        if { [$net getWire] != "NULL" } {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend moved_trunks $name
+    }
+}
+puts "eco: [llength $moved_trunks] of [dict size $trunk_nets] trunk nets moved by the router: $moved_trunks"
+if { [llength $moved_trunks] > 0 } {
+    detailed_route {*}$route_args
+}
+
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_r$::env(ECO_ROUND)_antennas.log
 set violations [detailed_route_num_drvs]
 if { $violations > 0 } {
-    utl::error FLW 956 "the antenna repair left $violations routing violations"
+    utl::error FLW 956 "the antenna repair or the trunk nets left $violations routing violations"
 }
 if { ![design_is_routed] } {
     utl::error FLW 952 "the change left nets unrouted"
 }
-foreach {name entry} $trunk_nets {
-    lassign $entry net code
-    if { [$net getWire] == "NULL" || [wire_code [$net getWire]] ne $code } {
-        utl::warn FLW 958 "the change routed the trunk net $name again"
-    }
-}
-puts "eco: [dict size $trunk_nets] trunk nets checked"
 
 filler_placement $::env(FILL_CELLS)
 check_placement
