@@ -25,3 +25,7 @@ eco-4,d6a8ca8,eco,-1.176,-12.90,0.096,,0,,repair on wire-load models for its own
 signoff-4,d6a8ca8,signoff,-1.176,-12.9,,,,,stopped after 26 checks; crossings parasitics electrical slack lvs routing fail
 eco-5,10aa83a,eco,-0.204,-0.55,0.077,,0,,repair with the placement estimate for its own nets; 43 hold cells; 438 nets routed again with 0 violations; trunk net clock_trunk_16868 left open
 signoff-5,10aa83a,signoff,-0.204,-0.55,0.077,,,1033200,release 1.0; SIGNOFF FAIL 23 passed; crossings routing lvs parasitics slack electrical fail; mutants open; power 63.38 mW; IR 15.9 mV (1.33%)
+eco-trial-6,0049f05,eco,-0.162,-0.42,0.077,,0,,ECO in rounds on run signoff-5's routed database; one repair; clock_trunk_16868 open as before; the trunk nets marked fixed changed nothing; routed again on its own it got a whole route
+cts-trial-2,18a5df3,clock tree,,,,,,,a feed of its own for each clock gate on run signoff-6's placement: gates within 0.04 ns; skew 0.485 ns on the stage's estimate and 0.828 ns on its global route; AXI registers 0.185 ns early; not kept
+signoff-6-eco-1,0049f05,eco,-0.211,-0.21,0.025,,,,first ECO of run signoff-6; stopped in its second repair with DRT-0206 on two trunk nets left broken by the first; 5 slew and 1 capacitance misses at macro pins
+signoff-6,8a4990f,signoff,0.053,0.00,0.025,0,0,1031600,SIGNOFF FAIL 27 passed; slack fails only on its stale pending row (met in every mode); electrical 1 pin at 300.2 fF of 300; mutants open; power 64.03 mW; IR 15.9 mV (1.33%); clk skew 1.047 ns and insertion 3.084 ns at slow

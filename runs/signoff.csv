@@ -4,16 +4,16 @@ aisrx,bench_full_load_to_ns,4.49311e+06
 aisrx,bench_mbist_cycles,10260
 aisrx,bench_slot_cycles,1.54665e+06
 aisrx,bench_store_slot_cycles,202286
-aisrx,cell_area_um2,1.03319e+06
+aisrx,cell_area_um2,1.03157e+06
 aisrx,core_area_um2,3.22692e+06
 aisrx,die_area_um2,3.44972e+06
 aisrx,excepted_endpoints,28120
 aisrx,exceptions,22
-aisrx,hold_slack_ns,0.077213
+aisrx,hold_slack_ns,0.025159
 aisrx,max_delays_ns,91.085
 aisrx,period_ns,8.695
-aisrx,power_mw,63.3768
-aisrx,setup_slack_ns,-0.204366
-aisrx,synth_cells,118492
+aisrx,power_mw,64.0264
+aisrx,setup_slack_ns,0.052919
+aisrx,synth_cells,118838
 aisrx,timed_endpoints,112627
-aisrx,wire_length_um,3.95918e+06
+aisrx,wire_length_um,3.93958e+06
