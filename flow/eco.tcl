@@ -161,10 +161,8 @@ lassign [layout_state $block] nets_before cells_before
 
 # ECO_REPAIRS names the repairs to run, for a change restricted to hold or to design rules.
 set repairs [expr { [info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "design setup hold" }]
-# The margins cover the final stage: run signoff-6's sign-off read 300.2 fF against 300 fF on a net that
-# the ECO's own extraction had just under the limit.
 if { "design" in $repairs } {
-    repair_design -slew_margin 2 -cap_margin 2
+    repair_design
     mend_limit_misses
 }
 if { "setup" in $repairs } {

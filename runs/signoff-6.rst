@@ -114,6 +114,8 @@ load) pass. Two fail:
 After the run
 -------------
 
-The pending row of slack is taken out. The ECO's ``repair_design`` now repairs with a margin of 2% on slew and
-capacitance, which covers the 0.2 fF that the sign-off's extraction adds to the ECO's on ``_209756_/Y``; this
-has not been through a pass.
+The pending row of slack is taken out. A repair with a margin of 2% on slew and capacitance
+(``repair_design -slew_margin 2 -cap_margin 2``) was tried on this run's routed database at 14 threads: its first
+repair found the same 2 capacitance and 5 slew violations and changed the same 312 cells, so the margin did not
+reach ``_209756_/Y``, whose net the ECO's extraction reads at 0.30 pF before and after the repair. The trial was
+stopped during its reroute and the margin was not kept.

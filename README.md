@@ -46,8 +46,7 @@ parasitics pass), the scan-out port buffers and the renamed crossing. It is not 
 worse than release 1.0's (clk insertion 3.084 ns and skew 1.047 ns at slow, against 2.804 ns and 0.705 ns),
 since one lane's registers were placed across a macro row.
 
-Commits after run signoff-6: the pending row of slack taken out, and the ECO's repair with a 2% margin on slew
-and capacitance; neither has been through a pass.
+Commits after run signoff-6: the pending row of slack taken out, and the run records.
 
 ## Targets and results
 
@@ -108,7 +107,10 @@ setup and hold in every mode at every corner.
 Open, and listed in `signoff/pending`, each after attempts that `runs/` records (runs signoff-2 to signoff-6):
 
 - Electrical: one inverter output drives 300.2 fF against 300 fF at slow. The ECO's own extraction read the net
-  just under the limit. After the run the ECO repairs with a 2% margin, not yet through a pass.
+  at 0.30 pF, just under the limit, before and after its repair. A repair with a 2% margin on slew and
+  capacitance, tried on the same routed database after the run, made the same first repair (the same 2
+  capacitance and 5 slew violations found, the same 312 cells), so it was not kept; the net stays to be sized
+  by hand or by a margin in the ECO's own check.
 - The slack check failed on its pending row alone, which was kept from run signoff-5 because the run's figure was
   not known before it; the row is taken out.
 - Mutants: 25 of 30 caught against 26. Survivors 0, 3, 4, 15 and 21 are argued unobservable at the ports in the
