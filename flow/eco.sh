@@ -10,9 +10,12 @@
 #
 # Environment: ORFS (the flow's make command), RESULTS (its results folder), ROUTED (the routed database),
 # ECO_ROUNDS (repairs at most, 1 by default: a repair round takes about 25 minutes at 10 threads, and the
-# second round's gain is shown on its estimate only).
+# second round's gain is shown on its estimate only), ECO_CAP_MARGIN (percent of its capacitance limit
+# within which a driver is sized up as a miss, 3 by default: sign-off read a net 0.2 fF over its 300 fF limit
+# that this stage's extraction had put just under it).
 set -euo pipefail
 rounds=${ECO_ROUNDS:-1}
+export ECO_CAP_MARGIN=${ECO_CAP_MARGIN:-3}
 : "${ORFS:?}" "${RESULTS:?}" "${ROUTED:?}"
 here=$(cd "$(dirname "$0")" && pwd)
 

@@ -55,6 +55,39 @@ proc limit_violators { check } {
     return $pins
 }
 
+# Output pins whose load lies within margin_pct of their capacitance limit, worst first. The ECO's own
+# extraction reads a net a little lighter than sign-off's: in run signoff-6, _209756_/Y (sg13g2_inv_1) read
+# 0.30 pF here and 300.2 fF of 300 at sign-off, so pins this close to the limit are mended as misses.
+proc near_capacitance_pins { margin_pct } {
+    set count 50
+    while { 1 } {
+        sta::redirect_string_begin
+        report_check_types -max_capacitance -max_count $count -digits 5 -no_line_splits
+        set text [sta::redirect_string_end]
+        set rows 0
+        set pins {}
+        set last_near 0
+        foreach line [split $text "\n"] {
+            if { [regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> pin limit cap] } {
+                incr rows
+                set last_near [expr { $cap > $limit * (1.0 - $margin_pct / 100.0) }]
+                if { $last_near } {
+                    lappend pins $pin
+                }
+            } elseif { [regexp {\((VIOLATED|MET)\)} $line] } {
+                utl::error FLW 961 "unread line of the capacitance report: $line"
+            }
+        }
+        if { $rows == 0 } {
+            utl::error FLW 962 "the capacitance report lists no pin"
+        }
+        if { $rows < $count || !$last_near } {
+            return $pins
+        }
+        set count [expr { $count * 4 }]
+    }
+}
+
 proc stronger_cell { cell } {
     if { ![regexp {^(.+)_([0-9]+)$} [get_property $cell ref_name] -> base drive] } {
         return ""
@@ -92,11 +125,13 @@ proc driver_cell { pin } {
 
 # repair_design leaves a macro input over its slew limit when the slew comes from the stage before
 # the pin's driver (in run signoff-6 a sg13g2_nor2b_1 with 20 fF fed at 1.11 ns of slew), so the driver
-# or else the stage before it with the slowest input takes the next drive, up to four times.
+# or else the stage before it with the slowest input takes the next drive, up to four times. A driver
+# within ECO_CAP_MARGIN percent of its capacitance limit counts as a capacitance miss.
 proc mend_limit_misses { } {
     for { set pass 1 } { $pass <= 4 } { incr pass } {
         set cells {}
-        foreach name [limit_violators max_capacitance] {
+        set near [near_capacitance_pins $::env(ECO_CAP_MARGIN)]
+        foreach name [lsort -unique [concat [limit_violators max_capacitance] $near]] {
             set cell [get_cells -of_objects [pin_by_name $name]]
             dict set cells [get_full_name $cell] $cell
         }
