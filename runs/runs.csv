@@ -29,3 +29,6 @@ eco-trial-6,0049f05,eco,-0.162,-0.42,0.077,,0,,ECO in rounds on run signoff-5's 
 cts-trial-2,18a5df3,clock tree,,,,,,,a feed of its own for each clock gate on run signoff-6's placement: gates within 0.04 ns; skew 0.485 ns on the stage's estimate and 0.828 ns on its global route; AXI registers 0.185 ns early; not kept
 signoff-6-eco-1,0049f05,eco,-0.211,-0.21,0.025,,,,first ECO of run signoff-6; stopped in its second repair with DRT-0206 on two trunk nets left broken by the first; 5 slew and 1 capacitance misses at macro pins
 signoff-6,8a4990f,signoff,0.053,0.00,0.025,0,0,1031600,SIGNOFF FAIL 27 passed; slack fails only on its stale pending row (met in every mode); electrical 1 pin at 300.2 fF of 300; mutants open; power 64.03 mW; IR 15.9 mV (1.33%); clk skew 1.047 ns and insertion 3.084 ns at slow
+lanes-trial-1,d2656dc,clock tree,-0.27,-0.41,0.08,,,,region for all four lanes below the survivor and A2 row at a fill of 0.55: setup -0.84 ns after placement; A-bank write registers 1.41 ns late on the stage's global route; clk 4.463 ns / 2.156 ns at slow on a fresh global route; not taken further
+lanes-1,d2656dc,clock tree,-0.02,-0.02,0.07,,,1013803,region for lane 3 below the survivor and A2 row at a fill of 0.60: clk insertion 2.756 ns and skew 0.522 ns at slow; 3.234 ns / 0.946 ns on a fresh global route; lane 1 in the channel above the row
+lanes-1,d2656dc,global route,-1.22,-5.83,-0.19,0,,1028612,region for lane 3: repair stalled on bank B0's read-subtract-write across the B0 row; clk 2.945 ns / 0.720 ns at slow on the stage's database; utilisation 58.45%
