@@ -4,6 +4,7 @@ import os
 import sys
 
 import ais
+import canceller
 import postproc
 import scheduler
 import waveform
@@ -237,14 +238,20 @@ def make_cases():
         PHASES, windows=2, seed=3))
 
     # channel B's weaker burst decodes only when the stronger one is
-    # cancelled closely, so small faults in the canceller show
+    # cancelled closely, so small faults in the canceller show. The stronger
+    # burst's delay, phase and message put its timing quotient 4e-8 above a
+    # rounding edge (29.5 in 1/24 sample), so a spread sum one too large
+    # rounds the correction down by 1/24 sample, and the weaker burst then
+    # decodes first at hypothesis 8 instead of 6. A regenerated cosine one
+    # LSB high in one quadrant does the same.
     cases.append(Case(
         "collision", "two bursts 10 dB apart on channel A and 16 dB apart on channel B, the weaker one first",
         [burst(0, 0, 150.0, -650.0, 1265.0, 2.5, 232004321, 50.1234, -1.4321, 8.8, 190.2, 21, "weak_first"),
          burst(0, 0, 200.0, 300.0, 4000.0, 0.9, 636091234, -33.9249, 18.4241, 15.5, 270.0, 22, "strong_later"),
          burst(1, 0, 300.0, 500.0, 610.0, 1.7, 244123456, 45.1, 7.2, 11.1, 75.0, 23, "b_weak_first"),
-         burst(1, 0, 350.0, -400.0, 4000.0, 4.4, 538112233, 22.3, 114.2, 6.6, 320.0, 24, "b_strong_later")],
-        SHORT, seed=13))
+         burst(1, 0, 349.94544, -400.0, 4000.0, 5.0972, 538112233, 22.3, 114.335, 6.6, 320.0, 29,
+               "b_strong_later")],
+        SHORT, seed=13, claim=claim_collision))
 
     # the weak burst on channel B decodes at hypotheses 3 and 5 alone, so a
     # fault in the lane of hypothesis 3 shows as the wrong hypothesis index
@@ -347,16 +354,25 @@ def make_cases():
 
 
 class Watch:
-    """Decodings that find their message in the duplicate table, with the round of their pass."""
+    """Decodings that find their message in the duplicate table, with the round of their pass,
+    and the timing sums of the canceller's estimates."""
 
     def __init__(self):
         self.hits = []
         self.round = None
+        self.estimates = []
 
     def __enter__(self):
         self.find = postproc.DuplicateTable.find
         self.schedule = scheduler.schedule
+        self.cancel = canceller.cancel
         watch = self
+
+        def cancel(snapshot, record, safe_index, write_count=None, details=None):
+            state = {} if details is None else details
+            changes = watch.cancel(snapshot, record, safe_index, write_count, state)
+            watch.estimates.append((record.channel, state["timing_sum"], state["spread_sum"]))
+            return changes
 
         def find(table, channel, fcs, stamp):
             entry = watch.find(table, channel, fcs, stamp)
@@ -372,11 +388,13 @@ class Watch:
 
         postproc.DuplicateTable.find = find
         scheduler.schedule = schedule
+        canceller.cancel = cancel
         return self
 
     def __exit__(self, *arguments):
         postproc.DuplicateTable.find = self.find
         scheduler.schedule = self.schedule
+        canceller.cancel = self.cancel
 
 
 def reported(expectations, name):
@@ -401,6 +419,20 @@ def claim_late_record_forced(expectations, watch):
                            "again in rounds A2 and A3")
     return "the model cancels the ninth frame after round A2, and cancelled frames decode again in rounds {}".format(
         " and ".join("A{}".format(round_index + 1) for round_index in again))
+
+
+def claim_collision(expectations, watch):
+    # the timing correction is |timing sum| 2^18 / spread sum, rounded, in 1/24 sample
+    edges = []
+    for channel, timing_sum, spread_sum in watch.estimates:
+        dividend = abs(timing_sum) << canceller.TIMING_SHIFT
+        if canceller.divide(dividend, spread_sum) != canceller.divide(dividend, spread_sum + 1):
+            edges.append("AB"[channel])
+    weak = [words for name, words in expectations["messages"] if name == "b_weak_first"]
+    if edges != ["B"] or len(weak) != 1 or (weak[0][0] >> 24) & 0x7F != 6:
+        raise RuntimeError("collision: the stronger burst on channel B must lie at a rounding edge of its timing "
+                           "correction, and the weaker one must decode first at hypothesis 6")
+    return "the stronger burst on channel B lies at a rounding edge of its timing correction"
 
 
 def claim_window_edge(expectations, watch):

@@ -6,6 +6,8 @@ on commit ``d26c2ca``, after the write-back subtraction moved beside each bank (
 record gives, for each survivor, why no bench run shows it at the block's ports. The arguments come from reading the RTL and
 from the bit-exact model. A simulation with the mutated lanes beside the real ones was built to back the
 first three, but its compile did not end in 35 minutes, so those three rest on the reading alone.
+Mutant 0 is caught since the collision case was changed, as the last section describes, and the mutant
+check then caught 26 of 30 and 18 of 20 in control logic (2,024 s at 3 jobs), with survivors 3, 4, 15 and 21.
 
 The lanes always see the same timing
 ------------------------------------
@@ -43,10 +45,9 @@ Survivors
        the wrong load is overwritten before use.
    * - 0
      - the canceller's ``spread_sum`` starts at 1 instead of 0
-     - The sum is the divisor of the timing quotient once per record and lies between 1.29e8 and 6.5e8 in
-       every cancellation of the bench's eight cases. Dividing by S + 1 changes the rounded correction only
-       in about one record in 5,000, and then by 1/24 sample, about 1% of the strong burst's amplitude.
-       The model computed both quotients for every record of the eight cases and they were equal.
+     - Caught by ``+test=collision`` since the change below. Before it, the sum lay between 1.29e8 and
+       6.5e8 in every cancellation of the bench's eight cases, and the model computed both quotients for
+       every record of those cases and found them equal.
    * - 8
      - one sample bit inverted in the write-back subtraction (run signoff-3 only)
      - An error of 2 LSB in one part of the written-back samples, which no decoded message shows. The
@@ -65,5 +66,79 @@ Survivors
        case gave the same four messages and passed, while the RTL's simulation-only write-back check
        reported each of the 18 wrong words; the mutant check reads the netlist, which has no such check.
 
-The bench cannot catch these, so the mutant check stays open. No mutant was removed by a change of the
-design or the draw.
+The bench cannot catch the others. No mutant was removed by a change of the design or the draw.
+
+Mutant 0 in the collision case
+------------------------------
+
+The canceller's timing correction is the rounded quotient of the timing sum T, shifted left by 18, and the
+spread sum S, in 1/24 sample. The mutant divides by S + 1. The two rounded quotients differ only when
+abs(T) times 2^18 lies in [(k - 1/2) S, (k - 1/2)(S + 1)) for a whole k, a range k - 1/2 wide, while the
+dividend moves in steps of 2^18. A record with a correction near 30 therefore shows the mutant about once
+in 9,000, and then as 1/24 sample of timing in its cancellation.
+
+S depends only on the record's bits and start, not on the samples. The model computed it for 40,000
+variants of the message of channel B's stronger burst in the collision case (its longitude in steps of
+0.0001 degree and the second of its time stamp), at that burst's record start. 117 variants had such a
+range for k from 18 to 44, and 35 of them for k from 28 to 33, near the burst's own correction of 30. For
+each variant in turn, the burst's delay was moved until T came near the range, and its carrier phase
+was stepped by 0.0007 rad until T fell inside it. At each such phase the whole case was run in the model
+with and without the mutant.
+
+The first variant kept changed the weaker burst's hypothesis with mutant 0, but the mutant check with
+it still caught 25 of 30: mutant 0 was caught, and mutant 14 (bit 0 of the negated table value stuck
+at 1 in the regenerator's third-quadrant cosine, ``rtl/canceller_regenerator.sv`` line 242), which the
+case caught before, survived. The search was then run again with both mutants in the model. Of 11
+variants, 5 reached their ranges, at 11 phases. Mutant 0 changed a message at 2 of them and mutant 14
+at 1, the one kept.
+
+The stronger burst on channel B now has longitude 114.335, second 29, delay 349.94544 samples and phase
+5.0972 rad, and its amplitude, Doppler and the rest of the case are unchanged. Its record gives
+T = 67,478 and S = 599,625,519, a quotient of 29.50000004 that rounds to 30, and 29.49999999 with
+S + 1, which rounds to 29. With a correction of 30 the weaker burst on channel B decodes first at
+hypothesis 6 (NCO word 0) in round B2, and with 29 at hypothesis 8 (NCO word 0x0257), as the case
+decoded before the change. Mutant 14 gives the same hypothesis 8. Word 0 of the fourth message shows
+the difference. The case generator now fails unless the stronger burst on channel B lies at such a
+rounding edge and the weaker one decodes first at hypothesis 6, so a later change of the model or the
+case cannot lose the edge unnoticed. With the stronger burst as it was before the change, the generator
+stops with that error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - Simulation of ``+test=collision``
+     - Result
+     - Word 0 of message 3
+   * - model
+     - pass
+     - ``86a80000``
+   * - model, divisor S + 1 (mutant 0)
+     - message 3 differs
+     - ``88a80257``
+   * - model, third-quadrant cosine with bit 0 set (mutant 14)
+     - message 3 differs
+     - ``88a80257``
+   * - RTL, Verilator
+     - BENCH PASS
+     - ``86a80000``
+   * - RTL with ``spread_sum <= 32'd1`` at the pass start, Verilator
+     - BENCH FAIL
+     - ``88a80257``
+   * - the same mutated RTL, case as before the change
+     - BENCH PASS
+     - ``88a80257``
+   * - mutant check's netlist, mutants 0 and 14
+     - BENCH FAIL
+     - ``88a80257``
+   * - mutant check's netlist, mutants 24, 29, 95, 104 and 109
+     - BENCH FAIL
+     - other messages missing
+
+The failing line of the mutated RTL and of mutants 0 and 14 on the mutant check's netlist::
+
+    ERROR: 4745516000: expected message 3 (b_weak_first) not read: 86a80000 0000012d 205c2cb8 c007600f 04af0198 734e4077 a4750000 00000000
+
+The run keeps its 6,493 samples and 740,961 cycles, so the bench takes as long as before. Every other
+case generates unchanged and all twelve runs pass. Coverage was measured with the first variant, at
+97.08% of lines and 94.99% of branches as before, and not again with the one kept.

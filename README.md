@@ -67,7 +67,7 @@ Every figure comes from run signoff-6 (sign-off at commit `8a4990f`) unless its 
 | routing | no overflow, no violation | 0 overflow, 0 router violations, routing and LVS pass | run signoff-6 |
 | wire estimate | median within about 10% of extraction | 1.00 on signal nets, 0.98 on clock nets | `make check-rc`, run signoff-6 |
 | coverage | 90% of lines and branches | 97.07% lines, 94.99% branches | run signoff-6 |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30 (fails), 18 of 20 | run signoff-6, open |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30 (fails), 18 of 20; 26 of 30 with the collision case changed since | run signoff-6, record of the surviving mutants |
 | DRC and LVS | no marker, every pin matched | DRC passes (the kit's main rules; its extra rules left out, as at a release); LVS 12 of 12; antenna passes | run signoff-6 |
 | equivalence, gate simulation | final netlist equal to the RTL, every run on both netlists | pass | run signoff-6 |
 | electrical | Liberty's slew, capacitance, fanout; a buffer at each port | `_209756_/Y` drives 300.2 fF against 300 fF at slow (fails); slew and fanout pass; every port has its buffer | run signoff-6, open |
@@ -113,8 +113,9 @@ Open, and listed in `signoff/pending`, each after attempts that `runs/` records 
   by hand or by a margin in the ECO's own check.
 - The slack check failed on its pending row alone, which was kept from run signoff-5 because the run's figure was
   not known before it; the row is taken out.
-- Mutants: 25 of 30 caught against 26. Survivors 0, 3, 4, 15 and 21 are argued unobservable at the ports in the
-  run record of the surviving mutants.
+- Mutants: 25 of 30 caught against 26 in run signoff-6. The collision case has since been changed so that it
+  also catches mutant 0, and the mutant check then catches 26 of 30. Survivors 3, 4, 15 and 21 are argued
+  unobservable at the ports in the run record of the surviving mutants.
 - Clock: clk insertion 3.084 ns and skew 1.047 ns at slow. Lane 3's registers lie on both sides of a macro row in
   this placement and its tree crosses the row. In run signoff-5 the skew was 0.705 ns, from the channelizer's and
   canceller's gated trees. A feed of its own for each clock gate balanced the gates to 0.04 ns on the clock
