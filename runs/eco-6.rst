@@ -93,3 +93,17 @@ when it reads another number than the checker counts; fed a report with one extr
 slew or capacitance miss on the session's parasitics. The same commit takes the default to one repair round,
 since a round takes about 25 minutes at 10 threads. The pass then ran its ECO again from the routed database
 with commit ``c9b4510`` (run record of signoff-6).
+
+Capacitance margin
+------------------
+
+Run signoff-6's sign-off read ``_209756_/Y`` (a ``sg13g2_inv_1``) at 300.2 fF against 300 fF, while the ECO's
+extraction of the same net read 0.30 pF, just under the limit, so the ECO left it. A margin of 2% in
+``repair_design`` did not reach it, since that repair works on its own estimate of the wires. Commit
+``d2656dc`` counts a driver within ``ECO_CAP_MARGIN`` percent (3 by default) of its capacitance limit on the
+ECO's extraction as a capacitance miss, so the same sizing step takes it up. The pins are read from the
+checker's full report, which is read again with a larger row count while its last row is still within the
+margin. A report line that does not parse stops the stage with FLW-961 and an empty report with FLW-962; both
+were seen on a bad and on an empty report. On run signoff-6's slow extraction ``_209756_/Y`` is the only pin
+within 3% (the next is at 0.28 pF). In run signoff-7 the repair sized up 7 cells instead of 6,
+``_209756_`` became a ``sg13g2_inv_2``, and the sign-off's electrical check passed (run record of signoff-7).

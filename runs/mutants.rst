@@ -142,3 +142,7 @@ The failing line of the mutated RTL and of mutants 0 and 14 on the mutant check'
 The run keeps its 6,493 samples and 740,961 cycles, so the bench takes as long as before. Every other
 case generates unchanged and all twelve runs pass. Coverage was measured with the first variant, at
 97.08% of lines and 94.99% of branches as before, and not again with the one kept.
+
+In run signoff-7, with the case as kept, the mutant check caught 26 of 30 (86.7%) and 18 of 20 in control,
+and coverage was 97.07% of lines and 94.99% of branches (run record of signoff-7). Its survivors are 3, 4, 15
+and 21, and 90 and 94 in control.

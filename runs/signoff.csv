@@ -9,11 +9,11 @@ aisrx,core_area_um2,3.22692e+06
 aisrx,die_area_um2,3.44972e+06
 aisrx,excepted_endpoints,28120
 aisrx,exceptions,22
-aisrx,hold_slack_ns,0.025159
+aisrx,hold_slack_ns,0.025163
 aisrx,max_delays_ns,91.085
 aisrx,period_ns,8.695
-aisrx,power_mw,64.0264
-aisrx,setup_slack_ns,0.052919
+aisrx,power_mw,64.0268
+aisrx,setup_slack_ns,0.054126
 aisrx,synth_cells,118838
 aisrx,timed_endpoints,112627
-aisrx,wire_length_um,3.93958e+06
+aisrx,wire_length_um,3.93957e+06
