@@ -115,3 +115,14 @@ full load) pass. Two fail, with the same figures as in run signoff-6, so ``make 
   signoff-5 and a feed of its own for each clock gate (record of the clock skew), and a placement region for
   lane 3 (record of lane 3 held below the macro row), none of which met both limits on the global route.
 * utilisation: 53.82% at the floorplan against 52% +- 1, the outline being frozen by the die-area goal.
+
+Release
+-------
+
+After ``make signoff``, ``signoff run signoff/aisrx.toml -j 12 --release`` ran on the same build folder at
+``f9419cc`` and ended with the verdict below (``runs/release-1.1.log``). Its record check held the figures of
+``runs/signoff.csv`` that the pass had just written, 20 items. The database is release 1.1 (tag ``v1.1``).
+
+::
+
+    SIGNOFF PASS aisrx: 31 passed; not applicable: frozen, rebuilt, levels

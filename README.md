@@ -12,27 +12,30 @@ BIST behind an IEEE 1149.1 TAP, and five timing modes (`func`, `shift`, `capture
 
 The specification is in `doc/` (interface, specification, integration, production test, design review).
 
-**The block is signed off.** Run signoff-7, `make signoff` in a clean clone beside the locked limits with its
-sign-off at commit `f9419cc`, ends SIGNOFF PASS with 30 checks passed, in all five modes at the slow, typical and
-fast corners. Two of the project's own checks still fail, the clock check (clk insertion and skew at slow) and
-the utilisation check, so `make signoff` exits with an error. Both are listed below and in `signoff/pending`
-with their best figure and cause.
+**The block is signed off, as release 1.1.** Run signoff-7, `make signoff` in a clean clone beside the locked limits
+with its sign-off at commit `f9419cc`, ends SIGNOFF PASS with 30 checks passed, in all five modes at the slow,
+typical and fast corners. Two of the project's own checks still fail, the clock check (clk insertion and skew at
+slow) and the utilisation check, so `make signoff` exits with an error. Both are listed below and in
+`signoff/pending` with their best figure and cause.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the database of run signoff-5, made by `make signoff` in a clean clone of commit `10aa83a` beside the
-locked limits (tag `v1.0`). Its sign-off ended SIGNOFF FAIL, so `signoff run --release` was not run on it. It is
-kept for reference; run signoff-7 supersedes it.
+Release 1.1 (tag `v1.1`, commit `f9419cc`) is the database of run signoff-7. After its `make signoff`,
+`signoff run signoff/aisrx.toml --release` on the same build folder ended SIGNOFF PASS with 31 checks passed,
+the record check among them holding the run's figures to `runs/signoff.csv` (`runs/release-1.1.log`). The
+integration chapter's figures are those of this release. Release 1.0 (tag `v1.0`, run signoff-5) ended SIGNOFF
+FAIL and is replaced.
 
 What the chip team receives (`make handoff`): the GDS, the LEF, the scan-inserted netlist, SPEF at slow, typical
 and fast, the SDC and a Liberty timing abstract of each of the five modes at each corner, and the tester
-description of the chains and the TAP. The integration chapter describes how to use them, with the figures of
-release 1.0.
+description of the chains and the TAP. The integration chapter describes how to use them.
 
 What the chip team must still check at its level: flat timing across the block's boundary with propagated
-clocks, its registers that talk to the block balanced against the block's insertion, its reset drivers on the
-block's netlist and SPEF (the abstracts' reset arcs are optimistic, see the integration chapter), the drop of its
-own TopMetal2 grid up to the block's taps, and the rules of its own deck at the block's edge.
+clocks, its registers that talk to the block balanced against the block's insertion (clk reaches 3.084 ns at
+slow, above the 3.0 ns that the block aims for), its reset drivers on the block's netlist and SPEF (the
+abstracts' reset arcs are optimistic, see the integration chapter), the drop of its own TopMetal2 grid up to the
+block's taps, and the rules of its own deck at the block's edge. The kit's extra DRC rules were left out, as the
+sign-off does at a release of a design of over 10,000 cells.
 
 ## Run signoff-7
 
@@ -45,7 +48,7 @@ run signoff-6 it closes electrical (the ECO now also sizes up a driver within 3%
 the mutant bar (the collision case now catches the canceller's spread-sum mutant), and the slack check passes
 without a pending row. Its clock tree is the same as run signoff-6's, so the clock check still fails.
 
-Commits after run signoff-7: the run records, the README and the pending rows.
+Commits after run signoff-7: the run records, the README, the integration chapter's figures and the pending rows.
 
 ## Targets and results
 
