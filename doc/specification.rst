@@ -1060,31 +1060,62 @@ so the same core holds 1,716,625 um2 at 53.2% utilization.
 
 .. code-block:: text
 
-       north: clk, rst_n (west corner)   s_axi_*, irq
-       +-------------------------------------------------------------------+
-       | AXI slave, regs  | msg FIFO (pins S) | snapshot A0 | snapshot A1 |
-       | clock root       | post-processor    |   (R0, pins face the    |
-       |                  | survivor 0, 1     |    channel below)        |
-       | channelizer      | scheduler         |---- A channel logic -----|
-       | delay line       |                   | snapshot A2 | snapshot A3 |
-       | (west, mid)      | lanes 0..L-1 ---> | lanes and canceller      |
-       |                  |                   | snapshot B0 | snapshot B1 |
-       | MBIST sequencer  |                   |---- B channel logic -----|
-       | TAP              |                   | snapshot B2 | snapshot B3 |
-       +-------------------------------------------------------------------+
-       south: jtag_*, scan_*  (west half)
+       north: clk, rst_n, s_axi_*, irq (northwest corner, x < 150 um)
+       +------+-----------+---------+---------+-------------+-------------+
+       | AXI  | msg FIFO  | surv 0  | surv 1  | snapshot A0 | snapshot A1 |
+       | clk  |  (all pins face south)        |             |             |
+       | pins +-----------+---------+---------+- A channel: A banks only --+
+       |                                      | snapshot A2 | snapshot A3 |
+       | AXI slave, regs    post-processor    +-------------+-------------+
+       |                    scheduler                                     |
+       | sample             lanes 0 to 3        canceller, snapshot       |
+       | port   channelizer                     broadcast and arbiters    |
+       | (west)                               +-------------+-------------+
+       |                                      | snapshot B0 | snapshot B1 |
+       |          MBIST sequencer, TAP        +- B channel: B banks only --+
+       +-------------+                        | snapshot B2 | snapshot B3 |
+       | delay line  |                        |             |             |
+       +-------------+------------------------+-------------+-------------+
+       south: jtag_*, scan_* (between the delay line and the B banks)
 
-The four banks of a channel form a 2 x 2 block on the east side, about
-873 um wide with halos. Its two rows face each other across a logic channel
-of about 140 um that holds the capture registers, the BIST collars and the
-channel's read multiplexer, so each channel block is about 563 um high and
-the two fit the 1,520 um height with room for the lanes and canceller
-between them. The sample port sits on the west edge next to the
-channelizer and delay line, and the AXI slave sits in the northwest corner
-beside its pins and the clock entry.
+The macros stand against the north, east and south edges with their pins
+facing the logic (R0 in the north row, MX in the south row), so that the standard cells form one region, open from the
+west edge to the east edge between the two snapshot blocks, and no unit has
+to reach across a macro row. The arrangement follows the data flow:
+
+* Snapshot read data goes from eight banks to every lane. The banks of a
+  channel form a 2 x 2 block against the east edge, A in the north and B in
+  the south, and the lanes sit mid-die between the two blocks, about as far
+  from the A channel as from the B channel.
+* The canceller's read-subtract-write takes at most 4 cycles. Each bank's
+  capture registers, collar, input registers and the write-back
+  subtraction that reads only that bank sit in the channel between its
+  block's rows, beside the bank's pins, and the canceller sits at the west
+  mouth of the channels, between them.
+* The sample port is on the west edge and the delay line in the southwest
+  corner, facing north, so that the channelizer between them has no macro
+  row to cross and feeds both snapshot channels from the west.
+* AXI, the message FIFO and the interrupt are in the north. The FIFO is the
+  west end of the north macro row, beside the AXI corner, and the AXI and
+  clock pins take the corner west of the row.
+* The survivor buffers stand in the north row between the FIFO and the A
+  block, with the lanes below them that write them and the post-processor
+  below the FIFO that reads them.
+
+The channels are 141 um high. A soft placement blockage over each channel
+keeps the global placer out of it. After global placement a script finds,
+for each bank, its collar cells, the registers on its input pins and the
+logic whose every load lies in that set (its exclusive fan-in cone, which
+holds the write-back subtraction), and moves them into the channel beside
+the bank. The capture registers then take sites beside the read-data pins.
+Detailed placement legalizes the rest. Each bank's share is about 200 cells
+in a half-channel of 58,000 um2, so the channel stays well below the
+placement density. The figure's unit map from placement gives, for each
+unit and each macro row, its registers below and above the row, and every
+unit has them on one side.
 
 Macros are placed by script from the data flow, on the placement grid,
-with halos of at least 20 um and soft blockages over the channel mouths.
+with halos of at least 20 um and soft blockages over the channels.
 No standard-cell row beside a macro is shorter than a few cells. Pins are
 placed by script on the sides in the port budget table. Signals route on
 Metal1 to Metal5, and TopMetal2 belongs to the chip.
@@ -1116,14 +1147,26 @@ Clock structure
 ---------------
 
 The clock enters at the northwest corner, beside the payload's clock
-source, far from the centroid of the sinks in the east half. A buffered
-trunk on Metal4 and Metal5, with double width and double spacing, carries
-it to a root near the middle of the die in at most 1.0 ns at the slow
-corner. A tree with clusters of at most eight sinks (the Liberty fanout
-limit) covers the die from there in at most 1.8 ns. Insertion is thus at
-most 2.8 ns, or 2.94 ns with the 5% late derate, against the 3.0 ns limit,
-which is checked with the derate applied. Skew stays within 0.6 ns per
-domain over registers and macro clock pins.
+source. A buffered trunk of sg13g2_buf_16 stages about 500 um apart, on
+Metal4 and Metal5, runs from the pin down the corner below the north macro
+row and then straight to the root. The root sits at the centroid of the
+core clock's registers as global placement leaves them, not at the die's
+middle, so that the tree below it reaches its farthest cluster in the least
+time. The trunk takes at most 1.0 ns at the slow corner. A tree with
+clusters of at most eight sinks (the Liberty fanout limit) covers the die
+from the root in at most 1.8 ns. Insertion is thus at most 2.8 ns, or
+2.94 ns with the 5% late derate, against the 3.0 ns limit, which is checked
+with the derate applied. Skew stays within 0.6 ns per domain over
+registers and macro clock pins.
+
+The tree builder balances the tree on the placement estimate of its wires,
+which cannot see the detours that the router takes round the macros. A
+step after the tree therefore routes the clock nets globally, reads every
+clock pin's arrival at the slow and fast corners with the global route's
+parasitics, and corrects the branches that the route made late or early.
+It aims at 2.85 ns of insertion and 0.50 ns of skew for ``clk`` on the
+global route, which leaves room for the difference between the global
+route and extraction.
 
 Six sg13g2_slgcp clock gates, each behind the ``clock_gate`` wrapper, stop
 the clock of most of the datapath while it has no work. Each lane's gate is

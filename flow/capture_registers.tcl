@@ -1,5 +1,8 @@
 set block [ord::get_db_block]
 
+# bank cells first, so that the capture registers then take their sites beside the pins
+source $::env(PROJECT_DIR)/flow/channel_cells.tcl
+
 proc pin_center { iterm } {
     set box [$iterm getBBox]
     return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]

@@ -1,3 +1,5 @@
+source $::env(PROJECT_DIR)/flow/clock_domain.tcl
+
 # Clock nets route on Metal4 and Metal5, so the tree is built and balanced on their resistance, about a
 # quarter of the platform's estimate for clock wires.
 set_wire_rc -clock -layers {Metal4 Metal5}
@@ -9,21 +11,36 @@ set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
 set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2e3 }]
 set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2e3 }]
 
-# Trunk waypoints from the northwest clock pin to the root at the middle of the die. The trunk first runs
-# southeast through the west logic, clear of the survivor buffers, then east under them to the root.
-set root_x [expr { ([$die xMin] + [$die xMax]) / 2e3 }]
-set root_y [expr { ([$die yMin] + [$die yMax]) / 2e3 }]
-set survivor_left 1e9
-set survivor_bottom 1e9
+# The root sits at the centroid of the core clock's register pins as placed, and the trunk runs from
+# the northwest clock pin down the corner below the north macro row, then straight to the root.
+set sum_x 0.0
+set sum_y 0.0
+set sinks 0
 foreach inst [$block getInsts] {
-    if { [[$inst getMaster] isBlock] && [regexp {^u_surv[01][./]} [$inst getName]] } {
+    set iterm [$inst findITerm CLK]
+    if { $iterm eq "NULL" || [$inst findITerm D] eq "NULL" || [clock_domain $inst] ne "clk" } {
+        continue
+    }
+    set box [$inst getBBox]
+    set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2e3 }]
+    set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2e3 }]
+    incr sinks
+}
+set root_x [expr { $sum_x / $sinks }]
+set root_y [expr { $sum_y / $sinks }]
+puts "clock trunk: root at the centroid of $sinks clk registers, [format %.1f $root_x] [format %.1f $root_y]"
+set core [$block getCoreArea]
+set row_bottom [expr { [$core yMax] / 1e3 }]
+foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
         set box [$inst getBBox]
-        set survivor_left [expr { min($survivor_left, [$box xMin] / 1e3) }]
-        set survivor_bottom [expr { min($survivor_bottom, [$box yMin] / 1e3) }]
+        if { [$box yMax] / 1e3 > [$core yMax] / 1e3 - 40.0 } {
+            set row_bottom [expr { min($row_bottom, [$box yMin] / 1e3) }]
+        }
     }
 }
-set bend_x [expr { $survivor_left - 50.0 }]
-set bend_y [expr { min($survivor_bottom - 60.0, ($pin_y + $root_y) / 2) }]
+set bend_x [expr { $pin_x + 60.0 }]
+set bend_y [expr { $row_bottom - 60.0 }]
 set waypoints [list [list $pin_x [expr { $pin_y - 20.0 }]] [list $bend_x $bend_y] [list $root_x $root_y]]
 
 # trunk length along the waypoints, as the router runs it

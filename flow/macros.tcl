@@ -11,7 +11,6 @@ set ::row_height [expr { [$site getHeight] / 1e3 }]
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 set gap [expr { 2 * $halo }]
 set channel 140.0
-set sample_channel 60.0
 
 # macros by role
 set ::macros {}
@@ -73,25 +72,26 @@ place snap_b1 $east_column $b_top R0
 place snap_b2 $west_column $b_bottom MX
 place snap_b3 $east_column $b_bottom MX
 
-# message fifo and survivor buffers, north, facing the post-processor between them
-set fifo_x [column_down [expr { $west_column - $gap - [macro_width fifo_mem] }]]
-set fifo_y [row_down [expr { $::core_top - $halo - [macro_height fifo_mem] }]]
-place fifo_mem $fifo_x $fifo_y R0
-set survivor_y [row_down [expr { $fifo_y - $channel - [macro_height surv1] }]]
+# North row, west of the A banks: survivor buffers next to the lanes, then the message fifo
+# beside the AXI corner, all facing south to the post-processor below them. The row leaves the
+# northwest corner to the clock and AXI pins.
+set row_y [row_down [expr { $::core_top - $halo - [macro_height fifo_mem] }]]
 set survivor1_x [column_down [expr { $west_column - $gap - [macro_width surv1] }]]
-place surv1 $survivor1_x $survivor_y MX
-place surv0 [column_down [expr { $survivor1_x - $gap - [macro_width surv0] }]] $survivor_y MX
+place surv1 $survivor1_x $row_y R0
+set survivor0_x [column_down [expr { $survivor1_x - $gap - [macro_width surv0] }]]
+place surv0 $survivor0_x $row_y R0
+place fifo_mem [column_down [expr { $survivor0_x - $gap - [macro_width fifo_mem] }]] $row_y R0
 
-# delay line, west at mid-height, with room for the sample inputs beside the edge
-place dline [column_up [expr { $::core_left + $sample_channel }]] \
-    [row_down [expr { ($::core_bottom + $::core_top - [macro_height dline]) / 2 }]] R0
+# delay line in the southwest corner, facing north to the channelizer, so that no logic lies below it
+place dline [column_up [expr { $::core_left + $halo }]] [row_up [expr { $::core_bottom + $halo }]] MX
 
-# Soft blockages keep the placer out of the west mouth of each snapshot channel, where its routes enter.
+# Soft blockages over each snapshot channel keep the placer out of it, apart from the cells that serve
+# its banks alone, which flow/channel_cells.tcl moves there after global placement.
 proc soft_blockage { x1 y1 x2 y2 } {
     set blockage [odb::dbBlockage_create [ord::get_db_block] \
         [expr { round($x1 * 1e3) }] [expr { round($y1 * 1e3) }] [expr { round($x2 * 1e3) }] [expr { round($y2 * 1e3) }]]
     $blockage setSoft
 }
 foreach {bottom top} [list $a_bottom $a_top $b_bottom $b_top] {
-    soft_blockage [expr { $west_column - $gap }] [expr { $bottom + $bank_height }] $west_column $top
+    soft_blockage [expr { $west_column - $gap }] [expr { $bottom + $bank_height }] $::core_right $top
 }

@@ -49,16 +49,16 @@ proc place_side { side names from to } {
 # clock and reset at the northwest corner
 place_side north {clk rst_n} 40 50
 
-# axi4-lite and interrupt, north, west half
+# axi4-lite and interrupt, north, in the corner west of the macro row
 set axi_signals [lsearch -all -inline -not -regexp [ports {s_axi_*}] {^s_axi_(aclk|aresetn)$}]
-place_side north [concat {s_axi_aclk s_axi_aresetn} $axi_signals {irq}] 70 [expr { 0.45 * $::die_width }]
+place_side north [concat {s_axi_aclk s_axi_aresetn} $axi_signals {irq}] 58 [expr { 0.07 * $::die_width }]
 
 # sample input, west, mid-height
 set sample_span [expr { 0.42 * 8 * 32 }]
 place_side west [concat {smp_valid} [ports {smp_i*}] [ports {smp_q*}]] \
     [expr { ($::die_height - $sample_span) / 2 }] [expr { ($::die_height + $sample_span) / 2 }]
 
-# jtag and scan, south, west half
-place_side south [ports {jtag_*}] [expr { 0.05 * $::die_width }] [expr { 0.12 * $::die_width }]
+# jtag and scan, south, between the delay line and the B banks
+place_side south [ports {jtag_*}] [expr { 0.25 * $::die_width }] [expr { 0.29 * $::die_width }]
 place_side south [concat {scan_en scan_mode} [ports {scan_in*}] [ports {scan_out*}]] \
-    [expr { 0.16 * $::die_width }] [expr { 0.45 * $::die_width }]
+    [expr { 0.31 * $::die_width }] [expr { 0.52 * $::die_width }]

@@ -30,8 +30,15 @@ def main(boxes_path, image_path, scale=2.0):
     columns, rows = int(width / scale) + 1, int(height / scale) + 1
     image = numpy.zeros((rows, columns, 3), dtype=numpy.uint8)
     counts = {}
+    macros = []
+    registers = {}
     for unit, *box in lines[1:]:
-        x0, y0, x1, y1 = (float(value) / scale for value in box)
+        x0, y0, x1, y1 = (float(value) / scale for value in box[:4])
+        if unit == "macro":
+            macros.append(tuple(float(value) for value in box[:4]))
+        elif len(box) > 4 and box[4] == "1":
+            registers.setdefault(unit, []).append(((float(box[0]) + float(box[2])) / 2, (float(box[1]) + float(box[3])) / 2))
+        unit = "u_snapshot" if unit.startswith("u_snapshot.g_bank") else unit
         colour = COLOURS.get(unit, OTHER)
         counts[unit if unit in COLOURS else "other"] = counts.get(unit if unit in COLOURS else "other", 0) + 1
         image[rows - 1 - int(y1):rows - int(y0), int(x0):int(x1) + 1] = colour
@@ -47,6 +54,30 @@ def main(boxes_path, image_path, scale=2.0):
         png.write(chunk(b"IEND", b""))
     for unit, count in sorted(counts.items()):
         print(f"{unit:16s} {count:6d} cells  colour {COLOURS.get(unit, OTHER)}")
+    return side_table(macros, registers)
+
+
+def side_table(macros, registers):
+    """Registers of each unit below and above each macro row, within the row's width."""
+    rows = {}
+    for box in macros:
+        rows.setdefault((round(box[1], 2), round(box[3], 2)), []).append(box)
+    straddling = 0
+    for (bottom, top), boxes in sorted(rows.items(), reverse=True):
+        left = min(box[0] for box in boxes)
+        right = max(box[2] for box in boxes)
+        print(f"macro row y {bottom:.1f} to {top:.1f}, x {left:.1f} to {right:.1f}: registers below / above")
+        for unit, points in sorted(registers.items()):
+            inside = [y for x, y in points if left <= x <= right]
+            below = sum(1 for y in inside if y < bottom)
+            above = sum(1 for y in inside if y > top)
+            if below and above:
+                straddling += 1
+            if below or above:
+                mark = "  STRADDLES" if below and above else ""
+                print(f"  {unit:28s} {below:6d} {above:6d}{mark}")
+    print(f"units straddling a macro row: {straddling}")
+    return straddling
 
 
 if __name__ == "__main__":

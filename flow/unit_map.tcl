@@ -14,10 +14,10 @@ foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if { [$master isBlock] } {
         set unit macro
-    } elseif { [regexp {^(g_lane\[[0-9]+\]|u_[a-z0-9_]+)\.} $name -> unit] } {
+    } elseif { [regexp {^(g_lane\[[0-9]+\]|u_snapshot\.g_bank\[[0-9]+\]|u_[a-z0-9_]+)\.} $name -> unit] } {
     } else {
         set unit other
     }
-    puts $out "$unit [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] [expr { [$box xMax] / double($dbu) }] [expr { [$box yMax] / double($dbu) }]"
+    puts $out "$unit [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] [expr { [$box xMax] / double($dbu) }] [expr { [$box yMax] / double($dbu) }] [expr { [$inst findITerm CLK] != "NULL" && [$inst findITerm D] != "NULL" }]"
 }
 close $out

@@ -131,7 +131,7 @@ foreach channel {a b} {
         }
     }
 }
-foreach {role side} {fifo_mem south surv0 north surv1 north} {
+foreach {role side} {fifo_mem south surv0 south surv1 south} {
     if { [dict exists $roles $role] && [facing [dict get $roles $role]] != $side } {
         fail "$role pins face [facing [dict get $roles $role]], $side expected"
     }
@@ -149,9 +149,9 @@ foreach role {fifo_mem surv0 surv1} {
 }
 if { [dict exists $roles dline] } {
     set dline [dict get $roles dline]
-    set middle [expr { [center_y $dline] / $dbu - $core_bottom - $core_height / 2 }]
-    if { [[$dline getBBox] xMin] / $dbu > $core_left + $core_width / 4 || abs($middle) > $core_height / 8 } {
-        fail "delay line is not west at mid-height"
+    if { [[$dline getBBox] xMin] / $dbu > $core_left + $core_width / 4 || [center_y $dline] / $dbu > $core_bottom + $core_height / 4 ||
+         [facing $dline] != "north" } {
+        fail "delay line is not in the southwest corner facing north"
     }
 }
 
