@@ -68,10 +68,31 @@ check-hold:
 check-chains:
 	ODB=$(SCAN_ODB) $(CHECK_OPENROAD) scripts/check_chains.tcl
 
+# The outline is judged against the netlist of RTL freeze, whose area the committed figures hold; make
+# frozen-area writes them again from the flow's synthesis of the freeze commit's RTL in a variant of its own.
+FROZEN_COMMIT := 8c8ec75
+FROZEN_AREA ?= scripts/frozen_area.txt
+
+.PHONY: frozen-area
+frozen-area:
+	rm -rf build/frozen
+	mkdir -p build/frozen
+	git archive $(FROZEN_COMMIT) rtl | tar -x -C build/frozen
+	$(MAKE) synth FLOW_VARIANT=frozen RTL_FILES="$$(ls build/frozen/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')"
+	ODB=$(WORK)/results/ihp-sg13g2/aisrx/frozen/1_synth.odb COMMIT=$(FROZEN_COMMIT) FIGURES=$(FROZEN_AREA) \
+		$(CHECK_OPENROAD) scripts/frozen_area.tcl
+
+# the specification's outline, 52% at 1.3 to 1
+UTILISATION_TARGET_PCT ?= 52
+ASPECT_TARGET ?= 1.3
+UTILISATION_CHECK = FROZEN_AREA=$(FROZEN_AREA) TARGET_PCT=$(UTILISATION_TARGET_PCT) TARGET_ASPECT=$(ASPECT_TARGET) \
+	$(CHECK_OPENROAD) scripts/check_utilisation.tcl
+
 check-utilisation:
-	ODB=$(FLOORPLAN_ODB) STAGE=floorplan TARGET_PCT=$$(sed -n 's/^export FLOORPLAN_UTILIZATION *= *//p' flow/floorplan.mk | awk '{ print $$1 * 100 }') \
-		$(CHECK_OPENROAD) scripts/check_utilisation.tcl
-	ODB=$(LATEST_ODB) STAGE=latest $(CHECK_OPENROAD) scripts/check_utilisation.tcl
+	status=0; \
+	ODB=$(FLOORPLAN_ODB) STAGE=floorplan $(UTILISATION_CHECK) || status=1; \
+	ODB=$(LATEST_ODB) STAGE=latest $(UTILISATION_CHECK) || status=1; \
+	exit $$status
 
 check-mbist-power:
 	ODB=$(LATEST_ODB) TOP_RTL=rtl/aisrx.sv POWER_REPORT=$(POWER_REPORT) $(CHECK_OPENROAD) scripts/check_mbist_power.tcl
