@@ -425,20 +425,43 @@ chip must not derate the block's instance again. ``write_timing_model``
 leaves the variation out of the setup and hold arcs of the inputs, and the
 hand-off build puts it back on each arc from the block's own timing.
 
+The reset inputs are bound by ``set_max_delay -ignore_clock_latency`` from
+the pin to every register that they reach, and their setup arcs carry that
+bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Arcs against
+     - Bound from the pin
+   * - ``rst_n``
+     - ``clk``, and ``jtag_tck`` in ``shift`` and ``capture``
+     - one core period, 8.695 ns (40 ns in ``shift``)
+   * - ``s_axi_aresetn``
+     - ``s_axi_aclk``
+     - one AXI period, 17.39 ns (40 ns in ``shift``)
+   * - ``jtag_trst_n``
+     - rising and falling edge of ``jtag_tck``
+     - half a TCK period, 25 ns
+
+``write_timing_model`` refers every setup arc to the clock at the block's
+pin and takes the block's clock insertion off it, although the bound never
+counts that insertion. The hand-off build therefore puts the insertion back
+on each reset arc, at each clock edge, from the block's own timing with
+every register searched. Under the views' own constraints a reset arc gives
+the chip the block's own slack. A chip that times its reset drivers against
+a propagated clock without the bound finds the reset arcs pessimistic by
+the block's insertion, about 2.0 ns at ``clk`` and ``s_axi_aclk`` and
+0.4 ns at ``jtag_tck`` at slow. The resets have no hold arcs, since their
+removal is not a timed relation.
+
 ``make check-abstracts`` compares every abstract at slow and fast with the
 block's own timing on its netlist and SPEF, port by port and clock by
-clock, and fails on a difference above 20 ps. A port under
-``set_max_delay -ignore_clock_latency``, such as a reset, ranks its paths
-by a slack that leaves the clock's insertion out, so both the comparison
-and the hand-off build search such a port at every register it reaches.
-
-The reset inputs' arcs are optimistic under the views' own constraints.
-``write_timing_model`` takes the block's clock insertion off each arc, and
-``-ignore_clock_latency`` never adds it back, so on run signoff-3's database, in ``shift`` at slow, the
-abstract shows about 2.1 ns more slack than the block for ``rst_n`` against
-``clk`` and for ``s_axi_aresetn`` against ``s_axi_aclk``, and about 0.4 ns
-more for the resets against ``jtag_tck``. The chip should time its reset
-drivers on the block's netlist and SPEF, or keep that margin on them.
+clock, and fails on a difference above 20 ps. For a reset it compares the
+worst slack under the mode's own constraints at each clock edge, with every
+register that the reset reaches searched.
 
 Test access
 -----------

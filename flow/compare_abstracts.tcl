@@ -63,6 +63,12 @@ proc add_figures { figures_name direction input_names delay path_ends } {
         if { $direction eq "input" && [$path_end is_output_delay] } {
             set kind [expr { $delay eq "max" ? "through_max" : "through_min" }]
             set value $data
+        } elseif { $direction eq "input" && [$path_end is_path_delay] } {
+            # A reset is bound by set_max_delay -ignore_clock_latency, which no figure from the clock's edge
+            # describes, so its slack under the mode's own constraints is compared at each clock edge.
+            set edge [expr { [[$path_end target_clk_edge] transition] eq "^" ? "rising" : "falling" }]
+            set kind slack_$edge
+            set value [expr { [$path_end slack] * 1e9 }]
         } elseif { $direction eq "input" } {
             set margin [expr { [$path_end margin] * 1e9 }]
             set clock_delay [expr { [$path_end target_clk_delay] * 1e9 }]
@@ -83,9 +89,9 @@ proc add_figures { figures_name direction input_names delay path_ends } {
             set value [expr { $arrival - $edge }]
         }
 
-        # the binding figure: the largest setup, hold and latest delay, the smallest earliest delay
+        # the binding figure: the largest setup, hold and latest delay, the smallest earliest delay and slack
         set key "$kind [get_name $clock]"
-        set earliest [expr { $kind in {output_min through_min} }]
+        set earliest [expr { $kind in {output_min through_min slack_rising slack_falling} }]
         if { ![dict exists $figures $key] || $earliest != ($value > [dict get $figures $key]) } {
             dict set figures $key $value
         }
@@ -95,7 +101,7 @@ proc add_figures { figures_name direction input_names delay path_ends } {
 # Figures of one port and clock, in ns: setup and hold at an input from the worst paths into registers
 # of that clock, the latest and earliest clock-to-output at an output from its registers, and the
 # longest and shortest way through from an input to an output. Each counts from the clock's edge at
-# its pin.
+# its pin. A reset gives its worst slack against each clock instead of a setup figure.
 proc port_figures { port input_names } {
     set direction [get_property $port direction]
     set figures {}
@@ -105,12 +111,11 @@ proc port_figures { port input_names } {
             if { $direction eq "input" } {
                 set path_ends [find_timing_paths -from $port -to $clock -path_delay $delay -group_path_count 20]
 
-                # Paths under set_max_delay -ignore_clock_latency rank by a slack without the clock's insertion,
-                # which the figure takes off, so the worst twenty can miss the largest figure. Such a port is
-                # searched at every end.
+                # A reset is searched at every end, and the abstract's pin holds a check at each clock edge for
+                # each transition, so four paths are kept at an end.
                 if { [lsearch -exact [lmap path_end $path_ends { $path_end is_path_delay }] 1] >= 0 } {
                     set path_ends [find_timing_paths -from $port -to $clock -path_delay $delay -group_path_count 1000000 \
-                        -endpoint_path_count 1]
+                        -endpoint_path_count 4]
                 }
             } else {
                 # scan_out passes scan_en through a gate, and that path hides the register's behind it

@@ -27,7 +27,9 @@ write_timing_model -library_name aisrx_${mode}_$corner -cell_name aisrx $view
 
 # write_timing_model leaves the derates out of the setup and hold arcs of the inputs, though not out of
 # the clock-to-output arcs. Each input arc is therefore moved by what the derates add on the block itself.
-proc input_checks { } {
+# It also takes the clock's insertion off every arc, also off a reset's, whose set_max_delay
+# -ignore_clock_latency never counts it, so a reset arc is moved up by that insertion as well.
+proc input_checks { insertion_off_resets } {
     set clock_ports {}
     foreach clock [all_clocks] {
         lappend clock_ports {*}[get_full_name [get_property $clock sources]]
@@ -59,11 +61,28 @@ proc input_checks { } {
                     set data [expr { [$path_end data_arrival_time] * 1e9 - $start }]
                     set margin [expr { [$path_end margin] * 1e9 }]
                     set clock_delay [expr { [$path_end target_clk_delay] * 1e9 }]
+                    set edge [expr { [[$path_end target_clk_edge] transition] eq "^" ? "rising" : "falling" }]
+
+                    # A path delay from a port is a reset's bound, which every mode sets with -ignore_clock_latency.
+                    # Its required time plus margin is then the bound itself at every end, and a bound that counted
+                    # the insertion would differ from end to end.
+                    if { [$path_end is_path_delay] } {
+                        set bound [expr { ([$path_end data_required_time] + [$path_end margin]) * 1e9 }]
+                        if { ![info exists bounds($name,$clock_name)] } {
+                            set bounds($name,$clock_name) $bound
+                        } elseif { abs($bound - $bounds($name,$clock_name)) > 0.001 } {
+                            puts "Error: the path delay from $name to $clock_name counts the clock's insertion"
+                            exit 1
+                        }
+                        if { !$insertion_off_resets } {
+                            set clock_delay 0.0
+                        }
+                    }
                     if { $delay eq "max" } {
-                        set check setup
+                        set check setup_$edge
                         set value [expr { $data + $margin - $clock_delay }]
                     } else {
-                        set check hold
+                        set check hold_$edge
                         set value [expr { $margin + $clock_delay - $data }]
                     }
                     if { ![dict exists $checks $name $check $clock_name] || $value > [dict get $checks $name $check $clock_name] } {
@@ -75,9 +94,9 @@ proc input_checks { } {
     }
     return $checks
 }
-set derated [input_checks]
+set derated [input_checks 0]
 unset_timing_derate
-set plain [input_checks]
+set plain [input_checks 1]
 
 set lines {}
 set pin ""
@@ -87,7 +106,7 @@ foreach line [split [read [open $view]] \n] {
     if { [regexp {^\s*pin\("(.*)"\) \{} $line -> pin] } {
         set check ""
     } elseif { [regexp {related_pin : "(.*)";} $line -> clock] } {
-    } elseif { [regexp {timing_type : (setup|hold)_(rising|falling);} $line -> check] } {
+    } elseif { [regexp {timing_type : ((setup|hold)_(rising|falling));} $line -> check] } {
     } elseif { [regexp {timing_type :} $line] } {
         set check ""
     } elseif { $check ne "" && [dict exists $derated $pin $check $clock] && [dict exists $plain $pin $check $clock]

@@ -122,7 +122,8 @@ check-own: $(CHECKS)/cells.v $(SYNTH_NETLIST)
 	echo "left out: $(or $(OWN_SKIP),none)"; \
 	exit $$status
 
-# Each mode's Liberty abstract at slow and fast against the block's own timing on its netlist and SPEF.
+# Each mode's Liberty abstract at slow and fast against the block's own timing on its netlist and SPEF,
+# the resets by their slack under the mode's own constraints.
 ABSTRACT_VIEWS ?= $(VIEWS)
 ABSTRACT_LIMIT_PS ?= 20
 CHECK_STA := sta -no_splash -threads 2 -exit
@@ -142,7 +143,7 @@ check-abstracts:
 			MODE=$$mode CORNER=$$corner VIEWS=$(ABSTRACT_VIEWS) FIGURES=$$run.figures \
 				ABSTRACT=$(ABSTRACT_VIEWS)/aisrx_$${mode}_$$corner.lib LIMIT_PS=$(ABSTRACT_LIMIT_PS) \
 				$(CHECK_STA) flow/compare_abstracts.tcl > $$run.log 2>&1 || status=1; \
-			grep -E '^(FIGURE|PASS|FAIL|Error)' $$run.log || status=1; \
+			grep -E '^(FIGURE|MISS|PASS|FAIL|Error)' $$run.log || status=1; \
 			grep -q '^PASS' $$run.log || status=1; \
 		done; \
 	done; \
