@@ -19,19 +19,18 @@ if { [dict size $banks] != 8 } {
 
 # the cell's bank, or "" for a cell that also serves anything else
 proc owner { inst } {
-    global member
-    if { [info exists member($inst)] } {
-        return $member($inst)
+    if { [info exists ::member($inst)] } {
+        return $::member($inst)
     }
     return ""
 }
 
-array unset member
+array unset ::member
 set queue {}
 dict for {bank macro} $banks {
     foreach inst [$block getInsts] {
         if { ![[$inst getMaster] isBlock] && [regexp "^u_snap_${bank}\\." [$inst getName]] } {
-            set member($inst) $bank
+            set ::member($inst) $bank
             lappend queue $inst
         }
     }
@@ -43,7 +42,7 @@ dict for {bank macro} $banks {
         foreach driver [$net getITerms] {
             set inst [$driver getInst]
             if { [$driver isOutputSignal] && [$inst findITerm CLK] != "NULL" && ![[$inst getMaster] isBlock] } {
-                set member($inst) $bank
+                set ::member($inst) $bank
                 lappend queue $inst
             }
         }
@@ -60,11 +59,11 @@ for { set index 0 } { $index < [llength $queue] } { incr index } {
         }
         foreach driver [$net getITerms] {
             set candidate [$driver getInst]
-            if { ![$driver isOutputSignal] || [info exists member($candidate)] || [[$candidate getMaster] isBlock] ||
+            if { ![$driver isOutputSignal] || [info exists ::member($candidate)] || [[$candidate getMaster] isBlock] ||
                  [$net getBTermCount] > 0 } {
                 continue
             }
-            set bank $member($inst)
+            set bank $::member($inst)
             set exclusive 1
             foreach output [$candidate getITerms] {
                 if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
@@ -81,7 +80,7 @@ for { set index 0 } { $index < [llength $queue] } { incr index } {
                 }
             }
             if { $exclusive } {
-                set member($candidate) $bank
+                set ::member($candidate) $bank
                 lappend queue $candidate
             }
         }
@@ -101,7 +100,7 @@ dict for {bank macro} $banks {
         set channel_y [expr { [$box yMax] + 30000 }]
     }
     set cells {}
-    foreach {inst owner} [array get member] {
+    foreach {inst owner} [array get ::member] {
         if { $owner eq $bank } {
             lappend cells $inst
         }
@@ -137,7 +136,7 @@ dict for {bank macro} $banks {
     }
 }
 set registers 0
-foreach inst [array names member] {
+foreach inst [array names ::member] {
     if { [$inst findITerm CLK] != "NULL" } {
         incr registers
     }
