@@ -5,8 +5,10 @@ proc box_center { box } {
 }
 
 # Each snapshot bank faces its channel, and the channel keeps the cells that serve that bank alone:
-# its collar, the registers on its input pins and the logic that only they read, such as the
-# write-back subtraction. Soft blockages keep every other cell out during global placement.
+# its collar and the registers on its input pins. Soft blockages keep every other cell out during
+# global placement. The write-back subtraction stays where global placement puts it, at the mouth:
+# moved into the channel as the bank's exclusive fan-in cone, it took setup at placement from -0.05
+# to -3.65 ns, since its shared inputs then crossed the channel to every bank.
 set banks {}
 foreach macro [$block getInsts] {
     if { [[$macro getMaster] isBlock] && [regexp {^u_snap_([ab][0-3])[./]} [$macro getName] -> bank] } {
@@ -17,21 +19,11 @@ if { [dict size $banks] != 8 } {
     utl::error FLW 975 "expected 8 snapshot banks, found [dict size $banks]"
 }
 
-# the cell's bank, or "" for a cell that also serves anything else
-proc owner { inst } {
-    if { [info exists ::member($inst)] } {
-        return $::member($inst)
-    }
-    return ""
-}
-
 array unset ::member
-set queue {}
 dict for {bank macro} $banks {
     foreach inst [$block getInsts] {
         if { ![[$inst getMaster] isBlock] && [regexp "^u_snap_${bank}\\." [$inst getName]] } {
             set ::member($inst) $bank
-            lappend queue $inst
         }
     }
     foreach iterm [$macro getITerms] {
@@ -43,51 +35,12 @@ dict for {bank macro} $banks {
             set inst [$driver getInst]
             if { [$driver isOutputSignal] && [$inst findITerm CLK] != "NULL" && ![[$inst getMaster] isBlock] } {
                 set ::member($inst) $bank
-                lappend queue $inst
-            }
+                }
         }
     }
 }
 
-# exclusive fan-in: a cell joins a bank once every load of its outputs is in that bank
-for { set index 0 } { $index < [llength $queue] } { incr index } {
-    set inst [lindex $queue $index]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if { $net == "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK} } {
-            continue
-        }
-        foreach driver [$net getITerms] {
-            set candidate [$driver getInst]
-            if { ![$driver isOutputSignal] || [info exists ::member($candidate)] || [[$candidate getMaster] isBlock] ||
-                 [$net getBTermCount] > 0 } {
-                continue
-            }
-            set bank $::member($inst)
-            set exclusive 1
-            foreach output [$candidate getITerms] {
-                if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
-                    continue
-                }
-                if { [[$output getNet] getBTermCount] > 0 } {
-                    set exclusive 0
-                }
-                foreach load [[$output getNet] getITerms] {
-                    if { [$load isInputSignal] && [owner [$load getInst]] ne $bank &&
-                         [$load getInst] ne [dict get $banks $bank] } {
-                        set exclusive 0
-                    }
-                }
-            }
-            if { $exclusive } {
-                set ::member($candidate) $bank
-                lappend queue $candidate
-            }
-        }
-    }
-}
-
-# Each cell goes to the middle of its bank's channel, at the mean x of the bank pins and cells it
+# Each cell goes to the middle of its bank's channel, at the mean x of the bank pins that it
 # connects to, and detailed placement spreads them.
 set moved 0
 dict for {bank macro} $banks {
