@@ -4,25 +4,26 @@ proc box_center { box } {
     return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-# Each snapshot bank faces its channel, and the channel keeps the cells that serve that bank alone:
-# its collar and the registers on its input pins. Soft blockages keep every other cell out during
-# global placement. The write-back subtraction stays where global placement puts it, at the mouth:
-# moved into the channel as the bank's exclusive fan-in cone, it took setup at placement from -0.05
-# to -3.65 ns, since its shared inputs then crossed the channel to every bank.
+# Each macro's collar and the registers that serve it alone sit beside its pins: for a snapshot bank
+# that is inside its channel, which soft blockages keep free of every other cell during global
+# placement. The write-back subtraction stays where global placement puts it, at the channel's mouth:
+# moved into the channel as each bank's exclusive fan-in cone (4,338 cells), it took setup at
+# placement from -0.05 to -3.65 ns, since its shared inputs then crossed the channel to every bank.
 set banks {}
 foreach macro [$block getInsts] {
-    if { [[$macro getMaster] isBlock] && [regexp {^u_snap_([ab][0-3])[./]} [$macro getName] -> bank] } {
-        dict set banks $bank $macro
+    if { [[$macro getMaster] isBlock] && [regexp {^(u_[a-z0-9_]+)[./]} [$macro getName] -> prefix] } {
+        dict set banks $prefix $macro
     }
 }
-if { [dict size $banks] != 8 } {
-    utl::error FLW 975 "expected 8 snapshot banks, found [dict size $banks]"
+if { [dict size $banks] != 12 } {
+    utl::error FLW 975 "expected 12 macros, found [dict size $banks]"
 }
 
+# the collar by name, and the registers on the macro's input pins
 array unset ::member
 dict for {bank macro} $banks {
     foreach inst [$block getInsts] {
-        if { ![[$inst getMaster] isBlock] && [regexp "^u_snap_${bank}\\." [$inst getName]] } {
+        if { ![[$inst getMaster] isBlock] && [string first "$bank." [$inst getName]] == 0 } {
             set ::member($inst) $bank
         }
     }
@@ -35,18 +36,51 @@ dict for {bank macro} $banks {
             set inst [$driver getInst]
             if { [$driver isOutputSignal] && [$inst findITerm CLK] != "NULL" && ![[$inst getMaster] isBlock] } {
                 set ::member($inst) $bank
-                }
+            }
         }
     }
 }
 
-# Each cell goes to the middle of its bank's channel, at the mean x of the bank pins that it
-# connects to, and detailed placement spreads them.
+# then the registers whose every load is already the macro's, such as the enables into its collar
+foreach inst [array names ::member] {
+    set bank $::member($inst)
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net == "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getBTermCount] > 0 } {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            set candidate [$driver getInst]
+            if { ![$driver isOutputSignal] || [info exists ::member($candidate)] || [$candidate findITerm CLK] == "NULL" ||
+                 [[$candidate getMaster] isBlock] } {
+                continue
+            }
+            set exclusive 1
+            foreach output [$candidate getITerms] {
+                if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+                    continue
+                }
+                foreach load [[$output getNet] getITerms] {
+                    set other [$load getInst]
+                    if { [$load isInputSignal] && $other ne [dict get $banks $bank] &&
+                         !([info exists ::member($other)] && $::member($other) eq $bank) } {
+                        set exclusive 0
+                    }
+                }
+            }
+            if { $exclusive } {
+                set ::member($candidate) $bank
+            }
+        }
+    }
+}
+
+# Each cell goes 10 um past the halo on the side that the macro's pins face, at the mean x of the
+# macro pins that it connects to, and detailed placement spreads them.
 set moved 0
 dict for {bank macro} $banks {
     set box [$macro getBBox]
     set orient [$macro getOrient]
-    # 10 um past the 20 um halo
     if { $orient eq "R0" } {
         set channel_y [expr { [$box yMin] - 30000 }]
     } else {
@@ -94,4 +128,4 @@ foreach inst [array names ::member] {
         incr registers
     }
 }
-puts "channel cells: $moved cells in the snapshot channels, $registers of them registers"
+puts "macro cells: $moved cells beside their macros, $registers of them registers"
