@@ -527,3 +527,103 @@ the interface chapter, written from the RTL and the bit-exact model.
        window close rely on it.
      - RTL assertion in the scheduler that the write count steps by at most
        one a cycle. No assertion checks the spacing itself.
+
+Review of the floorplan with one logic region
+---------------------------------------------
+
+The floorplan with the macros against the north, east and south edges and
+the clock root at the sinks' centroid was reviewed from the requirements and
+the specification alone, by a reviewer who had no part in it. The review
+worked the channels, the trunk and the tree, shift hold between chain
+neighbours, the AXI alignment, the pin edges and the power grid through the
+plan with the kit's views and hand calculations, and ran no tool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The channel sizing was stated as about 200 cells a bank. A bank's
+       capture, input and collar registers, its write-data and address
+       multiplexers, its two 18-bit subtractions, its compare, hold cells
+       and buffers come to about 430 cells and 11,100 um2, and two banks
+       share each half of a channel, with 26 rows between the halos, so the
+       channel would be filled to 50 to 61% if all of it sat there.
+     - major
+     - Only the collar and the registers on the bank's input pins are moved
+       into the channel. The write-back subtraction and the multiplexers
+       stay at the channel's mouth, where global placement puts them. Moved
+       into the channel as each bank's exclusive fan-in cone (4,338 cells),
+       they took setup at placement to -3.65 ns. The specification states
+       the channel's cells and fill from the placed database.
+     - Run record of the floorplan with one logic region.
+   * - F2
+     - The orientation rule "pins facing the logic, R0 in the north row, MX
+       in the south row" turns the pins of A2, A3, B0 and B1 away from their
+       channels when read by half of the die.
+     - minor
+     - Text: specification, Floorplan, with a table of every macro row's
+       orientation. ``make check-floorplan`` checks each bank pair's
+       facing.
+     - ``make check-floorplan`` in CI.
+   * - F3
+     - The global-route targets of 2.85 ns insertion and 0.50 ns skew, if
+       read without the derate, become 2.99 ns and 0.59 ns with it and
+       leave 10 ps against the limits.
+     - minor
+     - Text: specification, Clock structure. Both targets are stated with
+       the 5% late derate, as the clock check measures them.
+     - Clock stage's log and the run record.
+   * - F4
+     - The channels open only to the west, since the macros block Metal4.
+       A branch that the tree builder draws across a bank row detours by up
+       to 1,230 um, about 0.3 to 0.4 ns.
+     - risk
+     - The balance step on the global route reads the detour and corrects
+       the branch.
+     - Clock stage's log and the run record.
+   * - F5
+     - Each channel's mouth takes about 280 wires on 335 Metal3 tracks, 128
+       of them the read data of four banks.
+     - risk
+     - None in the floorplan. The global route's congestion at the mouths
+       is read at the clock stage.
+     - Run record of the floorplan with one logic region.
+   * - F6
+     - With 0.6 ns of skew, a chain link between distant branches needs
+       about 0.24 ns of hold at slow and 0.13 ns at fast, one delay cell a
+       link, and links that turn round the east ends of the channels jump
+       about 1,000 um.
+     - risk
+     - Hold repair covers them within the 8% hold-cell budget, which the
+       hold check holds the design to.
+     - ``make check-hold`` and the sign-off's shift mode.
+   * - F7
+     - The AXI tree shares no path with the core tree, so the 5% derate
+       applies to each side in full and the crossing can see up to about
+       0.7 ns where the root delay is matched only to the core's mean.
+     - risk
+     - None. The crossing's registers are timed at sign-off in every mode,
+       and the clock check holds the AXI tree to the core's mean.
+     - ``make check-clock``, the sign-off's crossings and slack.
+   * - F8
+     - Of each macro's 32 VDD pins on Metal4, 28 span only the 38.8 um at
+       the pin edge, so a Metal5 VDD stripe must cross that band or they
+       stay unconnected.
+     - risk
+     - None in the plan. The sign-off's grid check and LVS read every macro
+       supply pin.
+     - The sign-off's grid and LVS.
+   * - F9
+     - One delay cell on a macro address pin gives 0.637 ns at slow against
+       the 0.63 to 0.71 ns that hold needs once the macro's clock slew
+       passes about 0.12 ns.
+     - risk
+     - Hold repair adds cells as needed, and the sign-off times every macro
+       pin.
+     - The sign-off's slack at the fast and slow corners.

@@ -1079,7 +1079,7 @@ so the same core holds 1,716,625 um2 at 53.2% utilization.
        south: jtag_*, scan_* (between the delay line and the B banks)
 
 The macros stand against the north, east and south edges with their pins
-facing the logic (R0 in the north row, MX in the south row), so that the standard cells form one region, open from the
+facing the logic, so that the standard cells form one region, open from the
 west edge to the east edge between the two snapshot blocks, and no unit has
 to reach across a macro row. The arrangement follows the data flow:
 
@@ -1102,17 +1102,46 @@ to reach across a macro row. The arrangement follows the data flow:
   block, with the lanes below them that write them and the post-processor
   below the FIFO that reads them.
 
-The channels are 141 um high. A soft placement blockage over each channel
-keeps the global placer out of it. After global placement a script finds,
-for each bank, its collar cells, the registers on its input pins and the
-logic whose every load lies in that set (its exclusive fan-in cone, which
-holds the write-back subtraction), and moves them into the channel beside
-the bank. The capture registers then take sites beside the read-data pins.
-Detailed placement legalizes the rest. Each bank's share is about 200 cells
-in a half-channel of 58,000 um2, so the channel stays well below the
-placement density. The figure's unit map from placement gives, for each
-unit and each macro row, its registers below and above the row, and every
-unit has them on one side.
+Every macro has its pins on its bottom edge, so its orientation sets the
+side they face:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Macros
+     - Orientation
+     - Pins face
+   * - North row: FIFO, survivor buffers 0 and 1, snapshot A0 and A1
+     - R0
+     - south, the logic and the A channel
+   * - Snapshot A2 and A3
+     - MX
+     - north, the A channel
+   * - Snapshot B0 and B1
+     - R0
+     - south, the B channel
+   * - Snapshot B2 and B3
+     - MX
+     - north, the B channel
+   * - Delay line, southwest corner
+     - MX
+     - north, the channelizer
+
+The channels are 141 um high, with 26 rows between the halos. A soft
+placement blockage over each channel keeps the global placer out of it.
+After global placement a script finds each bank's collar cells and the
+registers on its input pins and moves them into the channel beside the
+bank, and the capture registers then take sites beside the read-data pins.
+Detailed placement legalizes them. CHANNEL_FILL_PLACEHOLDER The write-back
+subtraction and the address and data multiplexers stay at the mouth of the
+channel, where global placement puts them. Moved into the channel as each
+bank's exclusive fan-in cone, they would fill it to about 60% and lengthen
+the paths from the canceller's shared model registers to every bank.
+
+The unit map from placement gives, for each unit and each macro row, its
+registers below and above the row within the row's width, and every unit
+has them on one side.
 
 Macros are placed by script from the data flow, on the placement grid,
 with halos of at least 20 um and soft blockages over the channels.
@@ -1165,8 +1194,9 @@ step after the tree therefore routes the clock nets globally, reads every
 clock pin's arrival at the slow and fast corners with the global route's
 parasitics, and corrects the branches that the route made late or early.
 It aims at 2.85 ns of insertion and 0.50 ns of skew for ``clk`` on the
-global route, which leaves room for the difference between the global
-route and extraction.
+global route, both with the 5% late derate as the clock check measures
+them, which leaves room for the difference between the global route and
+extraction.
 
 Six sg13g2_slgcp clock gates, each behind the ``clock_gate`` wrapper, stop
 the clock of most of the datapath while it has no work. Each lane's gate is
