@@ -440,6 +440,23 @@ abstract shows about 2.1 ns more slack than the block for ``rst_n`` against
 more for the resets against ``jtag_tck``. The chip should time its reset
 drivers on the block's netlist and SPEF, or keep that margin on them.
 
+Spare cells
+-----------
+
+The block carries groups of spare cells for a change in metal alone: four
+inverters, two NAND2, two NOR2, a MUX2, a buffer and a scan flip-flop with
+reset in each, with their tie cells, on a regular grid over the logic
+between the macros. Their inputs are tied and their outputs unconnected,
+so they draw only leakage. The spare flip-flops have their clock tied low
+and are neither on the clock tree nor on a scan chain. The netlist names
+every spare ``spare_N_*``, with N the group, and the tester description
+lists each group with its cells and place, generated from the final
+database. The specification's section on spare cells gives the mix and
+how a change of a reset value, a decode gate or an added register uses it.
+A chip that reads the block's netlist sees these cells unloaded by
+design, so the chip's own checks of unloaded outputs must pass over
+``spare_*``.
+
 Test access
 -----------
 

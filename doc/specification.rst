@@ -1143,6 +1143,103 @@ The AXI tree is small and sits in the northwest. Its root delay matches
 the core tree as stated under Clocks and resets. The TCK tree serves only
 the TAP in the southwest.
 
+Spare cells
+-----------
+
+Spare cells allow a change of logic in metal alone once the base layers
+are made. They stand in groups on a regular grid over the logic region,
+which is the rows less the macros with their halos and the placement
+blockages, found by query from the database. The hook that places the
+capture registers and stitches the chains after global placement places
+them last, so no chain takes them. Each group holds the cells below, side
+by side in one row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 16 44
+
+   * - Cell
+     - Count
+     - Area (um2)
+     - Inputs
+   * - sg13g2_inv_1
+     - 4
+     - 21.8
+     - tie-low
+   * - sg13g2_nand2_1
+     - 2
+     - 14.5
+     - tie-high
+   * - sg13g2_nor2_1
+     - 2
+     - 14.5
+     - tie-high
+   * - sg13g2_mux2_1
+     - 1
+     - 18.1
+     - tie-low
+   * - sg13g2_buf_2
+     - 1
+     - 9.1
+     - tie-low
+   * - sg13g2_sdfrbpq_1
+     - 1
+     - 63.5
+     - a tie-low of its own on D, SCD, SCE, CLK and RESET_B
+   * - sg13g2_tielo, sg13g2_tiehi
+     - 2, 1
+     - 21.8
+     -
+   * - Group
+     - 14
+     - 163.3
+     -
+
+Every output is left unconnected. No tie cell drives more than eight
+pins, the Liberty fanout limit. The combinational cells and their tie
+cells are dont_touch, so repair leaves them alone. The register and its
+tie cell are not, because the tree builder stops on a dont_touch
+register. Its clock pin is tied low, so the tree builder sees no sink
+there, and with SCE low and RESET_B low it holds 0 and is on no chain.
+
+The groups take 1% of the standard-cell area at global placement. With
+880,289 um2 of cells there, the target is 54 groups. The pitch of the
+square grid is searched until the number of grid points inside the logic
+region comes closest to the target, which gives 53 groups on a pitch of
+201 um, 8,655 um2 or 0.98%. The clock tree, repair and hold buffers add to
+the other cells later, so against release 1.1's 1,031,573 um2 the spares
+would come to about 0.83% of the cells at the end. Each group is
+legalized with the rest of the logic.
+
+The mix covers three changes, each of them within one or two
+neighbouring groups:
+
+* A register's reset value. A register with an asynchronous reset is an
+  sg13g2_sdfrbpq, which resets to 0, and a register that resets to 1 has
+  an inverter before D and after Q. A bit changes from 0 to 1 with two
+  spare inverters, one into D and one between Q and the bit's loads. The
+  next cell of the chain keeps its SCD on Q, so the chains and the tester
+  description keep their order. A bit changes from 1 to 0 by wiring its
+  two inverters out. A register with a synchronous reset holds its reset
+  value in its data logic, which is a gate change.
+* A gate in a decode. NAND2 and NOR2 with the inverters give any AND or
+  OR term of two inputs in either polarity. The MUX2 with the group's tie
+  cells gives any function of two inputs, an exclusive OR with one
+  inverter.
+* An added register. The spare register takes D from the new logic, or
+  from the MUX2 as a hold multiplexer (A0 from Q, S the enable), CLK from
+  a clock-tree leaf net near the group with fewer than eight loads,
+  RESET_B from the domain's reset tree and SCE from ``scan_en``. Its SCD
+  and Q are spliced between two neighbouring cells of a chain, so the
+  block stays full scan. That chain is then one cell longer, still within
+  2% of the others, and the tester description is written again from the
+  database. The buffer drives a long new net or isolates the new load.
+
+The flow's constraint check counts a register whose clock pin a tie cell
+holds as a spare and not as an unclocked register. The chain checks leave
+spare registers out of the registers that must be on a chain, and fail on
+a spare found on one.
+
 Test
 ----
 

@@ -137,6 +137,14 @@ other tree's clock may still arrive. The latches are listed in the
 description in chain order, flagged as lockup latches and not counted in
 the length.
 
+The spare registers (``spare_N_register``, sg13g2_sdfrbpq) are on no
+chain. A tie cell holds their clock, SCE and RESET_B low, so they keep 0
+in every mode and are not part of any pattern. The description lists them
+under ``spares``, generated from the same database, and the hand-off
+build stops if a chain passes through one. A metal change that makes one
+of them a functional register splices it into a chain, and the
+description written afterwards gives the new order.
+
 Every clock gate (sg13g2_slgcp) has ``scan_en`` on its SCE pin, so every
 gated register shifts as if ungated, and in capture the functional enable
 decides. The clock domain of a cell is the clock port that reaches its
@@ -186,6 +194,11 @@ hand-off netlist.
    * - ``chains[n].cells[i].inverted``
      - True if the cell holds the inverse of the bit applied at
        ``scan_in``.
+   * - ``spares[g].group``, ``register``, ``x``, ``y``
+     - Spare group g, its register and that register's place in um from
+       the block's origin.
+   * - ``spares[g].cells``
+     - The cells of the group that are still unused, and its tie cells.
    * - ``tap``
      - Instruction length and codes, data registers with their fields,
        the IDCODE value and the macro behind each MBIST fail bit.

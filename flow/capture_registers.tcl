@@ -136,3 +136,6 @@ puts [format "capture: %d registers beside their macro pins, longest pin distanc
 
 # chains are ordered by location, so they are stitched once the capture registers sit at their macros
 source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# spare cells come after the stitching, so that no chain takes them
+source $::env(PROJECT_DIR)/flow/spare_cells.tcl

@@ -33,7 +33,24 @@ proc clock_domain { inst } {
     return ""
 }
 
-# Registers that take part in scan: every flip-flop outside the tck domain.
+# A spare register (flow/spare_cells.tcl) is named spare_* and a tie cell holds its clock pin.
+proc is_spare { inst } {
+    if { ![string match spare_* [$inst getName]] || [$inst findITerm CLK] == "NULL" } {
+        return 0
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if { $net == "NULL" } {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] } {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Registers that take part in scan: every flip-flop outside the tck domain, spares aside.
 proc scan_registers { block } {
     set registers {}
     foreach inst [$block getInsts] {
@@ -41,7 +58,7 @@ proc scan_registers { block } {
         if { ![regexp {^sg13g2_s?dfrbpq?_[0-9]+$} $master] } {
             continue
         }
-        if { [clock_domain $inst] == "jtag_tck" } {
+        if { [clock_domain $inst] == "jtag_tck" || [is_spare $inst] } {
             continue
         }
         lappend registers $inst

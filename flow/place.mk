@@ -3,7 +3,11 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 # capture registers move beside their macro pins, then the chains are stitched (flow/scan_stitch.tcl)
+# and the spare cells are placed (flow/spare_cells.tcl)
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/capture_registers.tcl
+# The placement stage no longer sees the floorplan's variables, so the spare cells take the macro halo
+# under a name of their own, for macros whose halo is not in the database.
+export SPARE_MACRO_HALO = $(MACRO_PLACE_HALO)
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/reset_tree.tcl
 # Long broadcast nets (collar registers shared by all collars, the snapshot fetch index, capture
 # register outputs) missed their slew and capacitance limits once extracted, so design repair aims

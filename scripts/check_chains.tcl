@@ -96,11 +96,20 @@ foreach members $chains {
     incr index
 }
 
-# every register outside the tck domain is on a chain
+# every register outside the tck domain is on a chain, and no spare is
 set unchained 0
+set spares 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if { [regexp {^sg13g2_s?dfrbpq?_} $master] && [clock_domain $inst] != "jtag_tck" && ![dict exists $on_chain [$inst getName]] } {
+    if { ![regexp {^sg13g2_s?dfrbpq?_} $master] || [clock_domain $inst] == "jtag_tck" } {
+        continue
+    }
+    if { [is_spare $inst] } {
+        incr spares
+        if { [dict exists $on_chain [$inst getName]] } {
+            fail "spare register [$inst getName] is on a chain"
+        }
+    } elseif { ![dict exists $on_chain [$inst getName]] } {
         incr unchained
     }
 }
@@ -113,6 +122,7 @@ puts "FIGURE chain_spread_pct [format %.2f $spread]"
 puts "FIGURE chain_domain_changes $changes"
 puts "FIGURE chain_lockup_latches $lockups"
 puts "FIGURE unchained_registers $unchained"
+puts "FIGURE spare_registers $spares"
 if { $spread > 2.0 } {
     fail "longest chain $longest is [format %.2f $spread]% over the shortest $shortest, the limit is 2%"
 }

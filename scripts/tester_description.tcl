@@ -119,6 +119,51 @@ foreach members $chains {
 }
 puts $out "  \],"
 
+# Spare groups with their tie cells and the cells that are still unused, with every output open.
+# A spare register is held by a tie cell in reset with its clock and scan enable low; on a chain it
+# would shift as a cell that the chain list leaves out.
+proc unused { inst } {
+    if { [string match sg13g2_tie* [[$inst getMaster] getName]] } {
+        return 1
+    }
+    foreach iterm [$inst getITerms] {
+        if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+            return 0
+        }
+    }
+    return [expr { [$inst findITerm CLK] == "NULL" || [is_spare $inst] }]
+}
+foreach members $chains {
+    foreach entry $members {
+        if { [is_spare [lindex $entry 0]] } {
+            puts "FAIL spare register [netlist_name [lindex $entry 0]] is on a chain"
+            exit 1
+        }
+    }
+}
+set groups [dict create]
+foreach inst [$block getInsts] {
+    if { [regexp {^spare_([0-9]+)_} [$inst getName] -> group] && [unused $inst] } {
+        dict lappend groups $group $inst
+    }
+}
+set dbu [expr { double([$block getDbUnitsPerMicron]) }]
+set spare_lines {}
+foreach group [lsort -integer [dict keys $groups]] {
+    set cells [dict get $groups $group]
+    set register [$block findInst "spare_${group}_register"]
+    set anchor [expr { [lsearch -exact $cells $register] >= 0 ? $register : [lindex $cells 0] }]
+    lassign [$anchor getLocation] x y
+    set names [lmap inst $cells { quoted [netlist_name $inst] }]
+    lappend spare_lines [format "    \{\"group\": %d, \"register\": %s, \"x\": %.2f, \"y\": %.2f, \"cells\": \[%s\]\}" \
+        $group [expr { $anchor == $register ? [quoted [netlist_name $register]] : "null" }] [expr { $x / $dbu }] [expr { $y / $dbu }] \
+        [join [lsort $names] ", "]]
+}
+puts $out "  \"spares\": \["
+puts $out [join $spare_lines ",\n"]
+puts $out "  \],"
+puts "FIGURE tester_spare_groups [dict size $groups]"
+
 # test access port
 set fail_bits {}
 set bit 4

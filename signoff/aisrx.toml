@@ -75,6 +75,10 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches, transparent while the launching clock is low, where a scan chain passes between the core and AXI domains"
 
+# The spare cells (spare_*, placed by flow/spare_cells.tcl) need no entry. Their inputs are tied and
+# their outputs open, so structure finds no unread input, undriven net or constant output on them,
+# and equiv leaves out registers that drive nothing. An [[allow]] name that matches no finding fails.
+
 # AXI4-Lite responses are always OKAY and registers are whole words
 [[allow]]
 what = "constant_output"

@@ -48,7 +48,9 @@ run signoff-6 it closes electrical (the ECO now also sizes up a driver within 3%
 the mutant bar (the collision case now catches the canceller's spread-sum mutant), and the slack check passes
 without a pending row. Its clock tree is the same as run signoff-6's, so the clock check still fails.
 
-Commits after run signoff-7: the run records, the README, the integration chapter's figures and the pending rows.
+Commits after run signoff-7: the run records, the README, the integration chapter's figures and the pending rows,
+and the spare cells for metal-only changes (specification, Spare cells), which change the placement stage and which
+no full pass has built yet (run record of the spare cells).
 
 ## Targets and results
 
