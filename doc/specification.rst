@@ -1200,7 +1200,8 @@ pins, the Liberty fanout limit. The combinational cells and their tie
 cells are dont_touch, so repair leaves them alone. The register and its
 tie cell are not, because the tree builder stops on a dont_touch
 register. Its clock pin is tied low, so the tree builder sees no sink
-there, and with SCE low and RESET_B low it holds 0 and is on no chain.
+there. It is stitched into no chain, and with SCE and RESET_B low it
+holds 0.
 
 The groups take 1% of the standard-cell area at global placement. With
 880,289 um2 of cells there, the target is 54 groups. The pitch of the
@@ -1215,17 +1216,18 @@ The mix covers three changes, each of them within one or two
 neighbouring groups:
 
 * A register's reset value. A register with an asynchronous reset is an
-  sg13g2_sdfrbpq, which resets to 0, and a register that resets to 1 has
-  an inverter before D and after Q. A bit changes from 0 to 1 with two
-  spare inverters, one into D and one between Q and the bit's loads. The
-  next cell of the chain keeps its SCD on Q, so the chains and the tester
-  description keep their order. A bit changes from 1 to 0 by wiring its
-  two inverters out. A register with a synchronous reset holds its reset
-  value in its data logic, which is a gate change.
+  sg13g2_sdfrbpq, which resets to 0. A register that resets to 1 is such
+  a flop holding the inverted bit, with the inversions absorbed into the
+  logic around it. Either value changes with two spare inverters, one
+  into D and one between Q and the bit's loads, so that the flop holds
+  the inverted bit. The next cell of the chain keeps its SCD on Q, so the
+  chains and the tester description keep their order. A register with a
+  synchronous reset holds its reset value in its data logic, which is a
+  gate change.
 * A gate in a decode. NAND2 and NOR2 with the inverters give any AND or
   OR term of two inputs in either polarity. The MUX2 with the group's tie
-  cells gives any function of two inputs, an exclusive OR with one
-  inverter.
+  cells gives AND and OR of two inputs, also with one of them inverted,
+  and an exclusive OR with one inverter.
 * An added register. The spare register takes D from the new logic, or
   from the MUX2 as a hold multiplexer (A0 from Q, S the enable), CLK from
   a clock-tree leaf net near the group with fewer than eight loads,

@@ -33,3 +33,4 @@ lanes-trial-1,d2656dc,clock tree,-0.27,-0.41,0.08,,,,region for all four lanes b
 lanes-1,d2656dc,clock tree,-0.02,-0.02,0.07,,,1013803,region for lane 3 below the survivor and A2 row at a fill of 0.60: clk insertion 2.756 ns and skew 0.522 ns at slow; 3.234 ns / 0.946 ns on a fresh global route; lane 1 in the channel above the row
 lanes-1,d2656dc,global route,-1.22,-5.83,-0.19,0,,1028612,region for lane 3: repair stalled on bank B0's read-subtract-write across the B0 row; clk 2.945 ns / 0.720 ns at slow on the stage's database; utilisation 58.45%
 signoff-7,f9419cc,signoff,0.054,0.00,0.025,0,0,1031573,SIGNOFF PASS 30 passed in all five modes at slow typical and fast; electrical passes (_209756_ sized up by the ECO capacitance margin); mutants 26 of 30 and control 18 of 20; power 64.03 mW; IR 15.9 mV (1.33%); own checks: clk insertion 3.084 ns and skew 1.047 ns at slow and utilisation 53.82% fail
+spares-1,6d40a84,clock tree,-0.04,-0.04,0.08,,,1021892,53 spare groups (8655 um2 at global placement) after the scan stitching on run signoff-7's floorplan; the same 6717 clk sinks and 6465 reset pins; clk insertion 2.895 ns and skew 0.528 ns at slow on the estimate; hold cells 1.33%; not routed
