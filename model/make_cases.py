@@ -103,6 +103,12 @@ TABLE = Search(6, 1, 2, -8651, 8651)
 EDGES = Search(4, 1, 1, -4493, 8985)
 # one Doppler offset, 0 Hz, with the reset grid's two timing phases
 CENTRE = Search(2, 1, 1, 0, 599)
+# four Doppler offsets, -457, 0, +457 and +914 Hz, one timing phase, two rounds
+TIMING = Search(4, 0, 2, -599, 599)
+# two Doppler offsets, 0 and +457 Hz, with the reset grid's two timing phases, two rounds
+RESIDUAL = Search(4, 1, 2, 0, 599)
+# one Doppler offset, 0 Hz, with the reset grid's two timing phases, one round
+THRESHOLD = Search(2, 1, 1, 0, 599)
 
 # software moves SLOT_REF to the start of the current slot once a window has
 # closed, so the next window closes 376 channel samples later instead of a
@@ -350,7 +356,74 @@ def make_cases():
         [stuffed_burst(4, 0, 0, 471.6, 0.0, 3000.0, 0.4, 366100000, 38.1, -9.2, 10.0, 80.0, 21, "a_horizon"),
          stuffed_burst(4, 1, 0, 472.6, 0.0, 3000.0, 1.4, 366200000, 38.3, -9.4, 12.0, 85.0, 22, "b_beyond")],
         CENTRE, seed=17, phase=169, claim=claim_window_edge))
+
+    # Strong bursts off the only timing phase, so the canceller's timing correction must move the
+    # regeneration, each over a burst 15 dB weaker and 457 Hz away that decodes only after the
+    # stronger one has been cancelled: 0.25 symbol late on channel A and 0.40 symbol early on
+    # channel B.
+    cases.append(Case(
+        "timing_offset", "strong bursts 0.25 and 0.40 symbol off the timing grid, each over a burst 15 dB weaker",
+        [burst(0, 0, 252.31, 457.0, WEAK, 2.2, 235010101, 51.5, 1.1, 7.0, 40.0, 31, "a_weak"),
+         burst(0, 0, 300.49, 0.0, STRONG, 0.6, 235020202, 51.6, 1.2, 8.0, 50.0, 32, "a_strong_late"),
+         burst(1, 0, 262.73, -457.0, WEAK, 3.1, 235050505, 51.9, 1.5, 11.0, 80.0, 35, "b_weak"),
+         burst(1, 0, 302.312, 0.0, STRONG, 1.0, 235060606, 52.0, 1.6, 12.0, 90.0, 36, "b_strong_early")],
+        TIMING, seed=21, claim=claim_timing_offset))
+
+    # The same over a strong burst 0.45 symbol early: the lane does not decode it over the weaker
+    # burst, so neither is reported. The testbench does not run this case.
+    cases.append(Case(
+        "timing_limit", "a strong burst 0.45 symbol off the timing grid over a burst 15 dB weaker",
+        [burst(1, 0, 262.73, -457.0, WEAK, 4.1, 235030303, 51.7, 1.3, 9.0, 60.0, 33, "b_weak"),
+         burst(1, 0, 302.052, 0.0, STRONG, 1.0, 235040404, 51.8, 1.4, 10.0, 70.0, 34, "b_strong_early")],
+        TIMING, seed=21, claim=claim_timing_limit))
+
+    # Strong bursts +200 Hz from the grid on channel A and +228 Hz on channel B, each recorded at
+    # the 0 Hz hypothesis, so the canceller must estimate the residual Doppler. A burst 15 dB
+    # weaker lies beneath each and decodes only after the stronger one has been cancelled.
+    cases.append(Case(
+        "doppler_residual", "strong bursts +200 and +228 Hz from the grid, each over a burst 15 dB weaker",
+        [burst(0, 0, 252.31, 457.0, WEAK, 0.4, 235110101, 52.5, 2.1, 7.0, 40.0, 41, "a_weak"),
+         burst(0, 0, 304.396, 200.0, STRONG, 1.6, 235120202, 52.6, 2.2, 8.0, 50.0, 42, "a_strong_200"),
+         burst(1, 0, 262.73, 457.0, WEAK, 2.9, 235130303, 52.7, 2.3, 9.0, 60.0, 43, "b_weak"),
+         burst(1, 0, 304.396, 228.0, STRONG, 3.5, 235140404, 52.8, 2.4, 10.0, 70.0, 44, "b_strong_228")],
+        RESIDUAL, seed=22, claim=claim_doppler_residual))
+
+    # A frame of 168 payload bits that are all ones carries 33 stuffed bits, 257 on-air bits from
+    # the first training bit to the end flag, and its record keeps the first 256. A burst 15 dB
+    # weaker beneath it decodes only after it has been cancelled. Channel B carries a strong
+    # burst on the grid at 0 Hz over a burst 15 dB weaker.
+    cases.append(Case(
+        "long_frame", "a frame of 257 on-air bits over a burst 15 dB weaker, and a pair at 0 Hz",
+        [burst(0, 0, 252.31, 457.0, WEAK, 1.7, 235210101, 53.5, 3.1, 7.0, 40.0, 51, "a_weak"),
+         waveform.Burst(0, 0, 304.396, doppler=0.0, amplitude=STRONG, phase=0.9, payloads=[[1] * ais.MAX_DATA_BITS],
+                        name="a_long"),
+         burst(1, 0, 262.73, 457.0, WEAK, 5.0, 235150505, 52.9, 2.5, 11.0, 80.0, 45, "b_weak"),
+         burst(1, 0, 304.396, 0.0, STRONG, 0.2, 235160606, 53.0, 2.6, 12.0, 90.0, 46, "b_strong_0")],
+        RESIDUAL, seed=23, claim=claim_long_frame))
+
+    # Two bursts at 10 dB Eb/N0 on the grid, where the model loses one message in five: the
+    # one on channel A decodes and the one on channel B does not.
+    cases.append(Case(
+        "near_threshold", "one burst on each channel at 10 dB Eb/N0, on the grid",
+        [burst(0, 0, 304.396, 0.0, eb_n0_amplitude(10.0), 0.8, 235310101, 54.5, 4.1, 7.0, 40.0, 52, "a_decoded"),
+         burst(1, 0, 330.438, 0.0, eb_n0_amplitude(10.0), 2.7, 235320202, 54.6, 4.2, 8.0, 50.0, 53, "b_lost")],
+        THRESHOLD, seed=NEAR_THRESHOLD_SEED, claim=claim_near_threshold))
     return cases
+
+
+NEAR_THRESHOLD_SEED = 30
+STRONG = 4000.0
+NOISE = 60.0
+BIT_RATE = 9600
+
+
+def eb_n0_amplitude(eb_n0_db, noise=NOISE):
+    # Eb/N0 at the input: burst power A^2 over the bit rate against 2 sigma^2 over the sample rate
+    ratio = 10.0 ** (eb_n0_db / 10.0)
+    return noise * math.sqrt(ratio * 2.0 * BIT_RATE / waveform.INPUT_RATE)
+
+# 15 dB below the strong bursts
+WEAK = round(STRONG * 10.0 ** (-15.0 / 20.0))
 
 
 class Watch:
@@ -361,6 +434,7 @@ class Watch:
         self.hits = []
         self.round = None
         self.estimates = []
+        self.corrections = []
 
     def __enter__(self):
         self.find = postproc.DuplicateTable.find
@@ -372,6 +446,8 @@ class Watch:
             state = {} if details is None else details
             changes = watch.cancel(snapshot, record, safe_index, write_count, state)
             watch.estimates.append((record.channel, state["timing_sum"], state["spread_sum"]))
+            watch.corrections.append((record.channel, len(record.bits), state["correction"], state["offset"],
+                                      state["energy"]))
             return changes
 
         def find(table, channel, fcs, stamp):
@@ -439,6 +515,56 @@ def claim_window_edge(expectations, watch):
     if [name for name, _ in expectations["messages"]] != ["a_horizon"]:
         raise RuntimeError("window_edge: the message on channel A must decode and the one on channel B must not")
     return "the model decodes the message on channel A alone"
+
+
+def rounds_of(expectations):
+    return {name: round_index for (name, _), round_index in zip(expectations["messages"], expectations["rounds"])}
+
+
+def claim_pairs(expectations, case_name, strong, weak):
+    rounds = rounds_of(expectations)
+    if any(rounds.get(name) != 0 for name in strong) or any(rounds.get(name) != 1 for name in weak):
+        raise RuntimeError("{}: every strong burst must decode in its channel's first round and every weaker one "
+                           "in the second, after the cancellation".format(case_name))
+
+
+def claim_timing_offset(expectations, watch):
+    claim_pairs(expectations, "timing_offset", ["a_strong_late", "b_strong_early"], ["a_weak", "b_weak"])
+    corrections = [(channel, correction) for channel, _, correction, _, _ in watch.corrections]
+    if (len(corrections) != 2 or corrections[0][0] != 0 or not -36 <= corrections[0][1] <= -28
+            or corrections[1][0] != 1 or not 40 <= corrections[1][1] <= 47):
+        raise RuntimeError("timing_offset: the corrections must be about -31/24 sample on channel A and +44/24 on "
+                           "channel B")
+    return "timing corrections {:+d}/24 sample on channel A and {:+d}/24 on channel B".format(
+        corrections[0][1], corrections[1][1])
+
+
+def claim_timing_limit(expectations, watch):
+    if expectations["messages"] or watch.corrections:
+        raise RuntimeError("timing_limit: neither burst may decode")
+    return "neither burst decodes"
+
+
+def claim_doppler_residual(expectations, watch):
+    claim_pairs(expectations, "doppler_residual", ["a_strong_200", "b_strong_228"], ["a_weak", "b_weak"])
+    hertz = 2.0 ** -18 * waveform.CHANNEL_RATE
+    offsets = [offset * hertz for _, _, _, offset, _ in watch.corrections]
+    if len(offsets) != 2 or abs(offsets[0] - 200.0) > 3.0 or abs(offsets[1] - 228.0) > 3.0:
+        raise RuntimeError("doppler_residual: the residual estimates must be near +200 and +228 Hz")
+    return "residual Doppler estimates " + " and ".join("{:+.1f} Hz".format(value) for value in offsets)
+
+
+def claim_long_frame(expectations, watch):
+    claim_pairs(expectations, "long_frame", ["a_long", "b_strong_0"], ["a_weak", "b_weak"])
+    if sorted(bits for channel, bits, _, _, _ in watch.corrections if channel == 0) != [canceller.MAX_BITS]:
+        raise RuntimeError("long_frame: the long frame's record must keep 256 on-air bits")
+    return "the long frame's record keeps {} on-air bits".format(canceller.MAX_BITS)
+
+
+def claim_near_threshold(expectations, watch):
+    if [name for name, _ in expectations["messages"]] != ["a_decoded"]:
+        raise RuntimeError("near_threshold: the burst on channel A must decode and the one on channel B must not")
+    return "the model decodes the burst on channel A alone"
 
 
 def claim_table_full(expectations, watch):
