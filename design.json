@@ -90,7 +90,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 83,
+    "seconds": 88,
     "plusargs": [
       "+test=regs",
       "+test=single",

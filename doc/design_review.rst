@@ -246,8 +246,8 @@ testbench run.
        the other channel's round of 98,304 cycles, and the next round of
        their channel waits.
      - found in verification
-     - None in the RTL. The specification gives the worst case, 3,026,382
-       cycles from close to window done with eight records of 256 bits in
+     - None in the RTL. The specification gives the worst case, 3,024,917
+       to 3,029,317 cycles from close to window done with eight records of 256 bits in
        every round of both channels, within the slot of 3,066,667 cycles
        but far above the throughput goal of 2,100,000 cycles.
      - ``+test=record_store`` holds SLOT_CYCLES of a window whose first
@@ -289,8 +289,14 @@ the interface chapter, written from the RTL and the bit-exact model.
        sample, moves the start of the second and third passes. In the
        bit-exact model a noiseless burst 0.25 and 0.45 symbol off keeps
        0.18% and 0.86% of its power.
-     - Open: no run yet places a strong burst 0.25 and 0.45 symbol off the
-       timing grid with a burst 15 dB weaker beneath it.
+     - ``+test=collision`` runs the case timing_offset, searched with one
+       timing phase. A strong burst 0.25 symbol late on channel A gets a
+       correction of -32/24 sample and one 0.40 symbol early on channel B
+       +42/24, and the burst 15 dB weaker beneath each decodes in the
+       second round, as in the bit-exact model. A strong burst 0.45 symbol
+       off does not decode over the weaker burst in the model (case
+       timing_limit, a model run), so that pair never reaches the
+       canceller and has no testbench run.
    * - C2
      - The record keeps the first hypothesis that decoded, not the
        nearest, so the residual Doppler can reach 430 to 690 Hz. The
@@ -304,8 +310,12 @@ the interface chapter, written from the RTL and the bit-exact model.
        correction, is biased at large residuals, and a noiseless burst
        690 Hz off keeps 1.9% of its power in the model. The text states
        this as a limit.
-     - Open: no run yet with bursts at +200, 0 and +228 Hz, each with a
-       weaker burst beneath it.
+     - ``+test=collision`` runs the case doppler_residual: strong bursts
+       +200 and +228 Hz from the 0 Hz hypothesis at which both are
+       recorded, residual estimates of +200.3 and +228.1 Hz, and the burst
+       15 dB weaker beneath each decodes in the second round.
+       ``+test=single`` runs the case long_frame, whose channel B carries
+       the pair at 0 Hz. No run has a residual of 430 to 690 Hz.
    * - C3
      - Half a grid step is given as 457 Hz. Half of the 457 Hz step is
        228.5 Hz.
@@ -378,11 +388,20 @@ the interface chapter, written from the RTL and the bit-exact model.
        The margin should be taken against the 1,333-sample slot.
      - minor
      - Text: specification, Canceller, and interface, Slot grid and
-       windows. The worst case relies on the skip, and its margin is
-       39,518 cycles against the 1,333-sample spacing of 3,065,900
-       cycles.
-     - ``+test=record_store`` confirms the canceller's timing for one round
-       only. Open: no run of the worst case.
+       windows. The worst case fits because the passes of the last rounds
+       skip the samples that the ring has overwritten. The canceller's
+       skipped samples do not shorten it, since each takes its slot. The
+       margin is taken against the 1,333-sample spacing of 3,065,900
+       cycles. A search that outlasts the spacing leaves the next window
+       unsearched, counted in SKIPPED with LOST_SAMPLES set.
+     - ``model/worst_slot.py`` runs the worst case in the model: 3,024,917
+       to 3,029,317 cycles, a margin of 36,583 to 40,983 cycles, and with
+       no sample skipped 3,079,688 to 3,084,088 cycles, 13,788 to 18,188
+       beyond the spacing, where its sequence of windows skips every
+       second one. The interrupted search of ``+test=collision`` shows a
+       window that closes during a search counted in SKIPPED on the RTL.
+       ``+test=record_store`` confirms the canceller's timing for one round
+       only, and no RTL run reaches the worst case.
    * - C9
      - SLOT_REF in the past is allowed in one place and must be the current
        or a later slot in another, and the outcome for old references, for
@@ -469,9 +488,14 @@ the interface chapter, written from the RTL and the bit-exact model.
      - minor
      - Text: specification, Lanes. The timing start, the first strobe,
        the fixed-point format of every step and the metric's form are
-       given. No bit error rate against Eb/N0 is specified.
-     - ``+test=off_grid`` and ``+test=single`` decode on the model's
-       metrics. Open: no measured decoding performance.
+       given. The message error rate against Eb/N0 is specified from the
+       bit-exact model, on the grid and at the worst offset from it.
+     - ``model/error_rate.py`` measures 100 messages a point: 87%, 20%, 3%
+       and 0% message errors at 8, 10, 12 and 14 dB Eb/N0 on the grid, and
+       99%, 76%, 11% and 4% in the worst case. ``+test=off_grid`` runs the
+       case near_threshold, two bursts at 10 dB, of which the one on
+       channel A decodes and the one on channel B does not, as in the
+       model.
    * - C15
      - A record with no usable sample (an amplitude estimate over zero
        energy) and frames of more than 256 on-air bits are not specified.
@@ -479,7 +503,14 @@ the interface chapter, written from the RTL and the bit-exact model.
      - Text: specification, Canceller and Post-processor. A zero energy
        gives a zero amplitude and the samples are written back unchanged.
        A record keeps the first 256 on-air bits of a longer frame.
-     - Open: no run yet.
+     - ``+test=single`` runs the case long_frame, a frame of 257 on-air
+       bits whose record keeps 256, with a burst 15 dB weaker beneath it
+       that decodes in the second round. Open: no run of a record over zero
+       energy. The model reaches one only at the shortest input spacing,
+       with a record whose training the pass had cut, and there it takes
+       one safe index for a round's whole cancellation while the RTL
+       checks each sample as it reads it, so the two can differ in the
+       samples used, and no port shows the outcome.
    * - C16
      - The size of the duplicate table and its behaviour when full are not
        given.

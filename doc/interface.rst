@@ -556,11 +556,11 @@ A window that closes while the previous window is still being searched is
 not searched. It raises no WINDOW_DONE and leaves SEARCHING, LOST and
 SLOT_CYCLES unchanged, SKIPPED counts it and LOST_SAMPLES is set. At the
 real input rate with four lanes this cannot happen, because a full search
-takes at most 3,026,382 cycles with eight of the largest records in every
+takes at most 3,029,317 cycles with eight of the largest records in every
 round of both channels, and the closest window closes are 1,333 samples
-or 3,065,900 cycles apart. That worst case holds because the late
-cancellations leave alone the samples that the ring has already
-overwritten.
+or 3,065,900 cycles apart. That worst case holds because the passes of
+the last rounds skip the window samples that the ring has already
+overwritten, which LOST reports. The specification derives it.
 
 Hypothesis grid
 ---------------
@@ -686,7 +686,7 @@ round decodes it.
 SLOT_CYCLES is loaded at the window-done event with the number of ``clk``
 cycles from the window's close. With four lanes and every round forced, a
 window's search at the workload's load takes at most 2,100,000 cycles, and
-one with eight of the largest records in every round takes up to 3,026,382
+one with eight of the largest records in every round takes up to 3,029,317
 cycles.
 
 Clearing ENABLE during a search starts no further pass or cancellation.

@@ -373,9 +373,55 @@ product, so eight branch metrics come from four table entries. The metric
 is thus a correlation with the expected rotation, and it falls with the
 residual Doppler's rotation of 8.6 to 17 degrees a symbol described
 above. The spread of the path metrics stays below 448, so the sign of a
-10-bit difference orders them. No bit error rate against Eb/N0 is
-specified. The interface chapter gives the one figure measured in the
-lane model, a tenfold rise at 10 dB Eb/N0 for a residual of 460 Hz.
+10-bit difference orders them.
+
+The message error rate is specified from the bit-exact model
+(``model/error_rate.py``, which generated the table). Eb/N0 is taken at the
+sample port, as the burst's power over the bit rate against the noise
+density, 2 sigma^2 over the input rate. Each point sends 100 position
+reports (168 data bits) through the channelizer, the lanes and the
+post-processor, 50 windows with one burst on each channel. A message
+counts as an error unless the block reports it. On the grid, the burst lies
+on a Doppler hypothesis and a timing phase, and the search runs that
+offset with both timing phases. In the worst case, the burst lies 228.5 Hz
+and 0.25 symbol from each of its four nearest hypotheses (two Doppler
+offsets 457 Hz apart, each with both timing phases), which is the farthest
+that a burst within the reset grid's span can lie.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Eb/N0
+     - Amplitude (noise sigma 60)
+     - Message error rate, on the grid
+     - Message error rate, worst case
+   * - 6 dB
+     - 37.1
+     - 100%
+     - 100%
+   * - 8 dB
+     - 46.7
+     - 87%
+     - 99%
+   * - 10 dB
+     - 58.8
+     - 20%
+     - 76%
+   * - 12 dB
+     - 74.0
+     - 3%
+     - 11%
+   * - 14 dB
+     - 93.2
+     - 0%
+     - 4%
+
+The threshold, a message error rate of 10%, thus lies near 11 dB Eb/N0 on
+the grid and near 12 dB in the worst case, which costs about 1 dB. The
+``off_grid`` testbench run checks one case near the threshold on the RTL
+(design review, C14). Two bursts at 10 dB lie on the grid, and the one on
+channel A decodes while the one on channel B does not, as in the model.
 
 The add-compare-select loop completes in one cycle and uses modulo path
 metrics, so no normalization sits in the loop. Every symbol the lane
@@ -412,7 +458,11 @@ position in samples with a fraction, and the hypothesis. A record holds at
 most 256 on-air bits, 28 more than a full-length message with 4 stuffed
 bits. A frame with more stuffed bits, up to 260 on-air bits for a full
 payload, keeps its first 256 in the record, and the rest of the burst is
-not cancelled. The store has
+not cancelled. The ``single`` testbench run checks this with a frame whose
+168 payload bits are all ones, which carries 33 stuffed bits and so 257
+on-air bits. The frame is reported, its record keeps 256 bits, and a burst
+15 dB weaker beneath it decodes in the next round (design review, C15).
+The store has
 eight records per channel and round. A burst decoded when no record is
 free is still reported, is marked in the table as not cancelled, and is
 recorded when a later round decodes it again. A burst that decodes again
@@ -547,6 +597,13 @@ correction. A burst recorded at a neighbouring hypothesis is thus
 cancelled only to about -17 dB. This is a limit of the design, which
 recording the nearest hypothesis would remove.
 
+The ``collision`` testbench run checks the estimate on the RTL with two
+strong bursts, one 200 Hz and one 228 Hz above the 0 Hz hypothesis at which
+both are recorded. The canceller estimates +200.3 Hz and +228.1 Hz, and a
+burst 15 dB weaker beneath each, which the first round does not decode,
+decodes in the second. The ``single`` run does the same with a strong burst
+on the 0 Hz hypothesis (design review, C2).
+
 Timing
 ^^^^^^
 
@@ -582,6 +639,19 @@ In the bit-exact model a noiseless burst of 228 bits that lies 0.25 bit
 cancellation. One that lies 0.45 bit (56/24 sample) away, where the
 correction stops at 2 samples, leaves 0.86%. Without the timing state
 these errors would leave 9% and 31% (design review, C1).
+
+The ``collision`` testbench run checks the correction on the RTL with a
+search of one timing phase. A strong burst 0.25 symbol later than that
+phase gets a correction of -32/24 sample, and one 0.40 symbol earlier gets
++42/24. A burst 15 dB weaker lies beneath each, and it decodes only in the
+second round, after the strong burst has been cancelled. A strong burst
+0.45 symbol from the only timing phase is not decoded over a burst 15 dB
+weaker, so neither burst of that pair is reported and the canceller never
+sees it. The model shows this in the case ``timing_limit``, which the
+testbench does not run. With the reset grid's two timing phases a burst
+lies at most 0.25 symbol from the nearer one, but the record keeps the
+first hypothesis that decodes, which can be the farther phase when no
+weaker burst lies beneath.
 
 Amplitude and subtraction
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -628,28 +698,43 @@ their channel waits for them.
      - 50.4%
    * - eight of 228 bits (full-length messages) in every round of both
        channels
-     - 2,757,342 cycles
-     - 89.9%
+     - 2,722,905 to 2,727,305 cycles
+     - 88.9%
    * - eight of 256 bits (the largest record) in every round of both
        channels
-     - 3,026,382 cycles
-     - 98.7%
+     - 3,024,917 to 3,029,317 cycles
+     - 98.8%
 
 The two lower rows come from the scheduler's model with the canceller
-timing above, which the ``record_store`` testbench run confirms within 1%
-for a window with eight records in the first round of each channel.
-Windows close 1,333 or 1,334 samples apart, so the margin is taken against
-the shorter spacing of 1,333 x 2,300 = 3,065,900 cycles, and the worst case
-fits it with 39,518 cycles to spare. No window is then skipped at the real
-input rate. The worst case fits only because the late records lose the
-samples that lie below ``safe_index`` when their cancellation runs, which
-shortens their passes. With no sample skipped the same search takes
-3,076,016 to 3,100,592 cycles (design review, C8), beyond the spacing, and
-the next window would be skipped. The ``record_store`` run confirms the
-canceller's timing for one round only. The worst case is, however, far above
-the throughput goal of 2,100,000 cycles, which holds only while rounds
-carry few records, and the last rounds then lose about 763 samples of
-channel A and 850 of channel B instead of 167 and 205.
+timing above (``model/worst_slot.py``, which generated them), with the
+input samples at phases 0 to 2,200 cycles after the close in steps of 100
+and each round's messages decoded in its first or its last pass. The ``record_store``
+testbench run confirms the canceller timing within 1% for a window with
+eight records in the first round of each channel. Windows close 1,333 or
+1,334 samples apart, so the margin is taken against the shorter spacing of
+1,333 x 2,300 = 3,065,900 cycles, and the worst case fits it with 36,583
+to 40,983 cycles to spare. No window is then skipped at the real input
+rate.
+
+The worst case fits because the passes of the last rounds start at the
+oldest sample that the ring still holds, so they read up to 764 fewer
+samples of channel A and up to 851 fewer of channel B and end sooner. The samples that the
+canceller skips below ``safe_index`` do not shorten it, because every
+sample of a span takes its slot of 8, 6 and 4 cycles whether it is used or
+skipped. With no sample skipped, every pass reading the whole window, the
+same search would take 3,079,688 to 3,084,088 cycles, 13,788 to 18,188
+cycles beyond the spacing (design review, C8). The block cannot run that
+case at the real rate, since the ring's losses come with the time that the
+search takes. If a search does outlast the spacing, the next window closes
+during it and is not searched. That window raises no WINDOW_DONE, SKIPPED
+counts it and LOST_SAMPLES is set, and the window after it is searched as
+usual. The script shows this sequence for searches of 3,084,088 cycles,
+where every second window is skipped, and the ``collision`` testbench run
+shows it on the RTL for a window that closes during a long search. The
+worst case is, however, far above the throughput goal of 2,100,000 cycles,
+which holds only while rounds carry few records, and the last rounds then
+lose about 764 samples of channel A and 851 of channel B instead of 167
+and 205.
 
 Scheduler
 ~~~~~~~~~

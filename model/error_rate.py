@@ -38,7 +38,7 @@ def trial(arguments):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--points", type=float, nargs="+", default=[4.0, 6.0, 8.0, 10.0, 12.0, 14.0])
+    parser.add_argument("--points", type=float, nargs="+", default=[6.0, 8.0, 10.0, 12.0, 14.0])
     parser.add_argument("--trials", type=int, default=50)
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()

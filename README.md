@@ -58,7 +58,7 @@ Every figure comes from run signoff-7 (sign-off at commit `f9419cc`) unless its 
 |---|---|---|---|
 | core clock | 115 MHz (8.695 ns), slow corner with OCV | setup met in every mode, +0.054 ns at slow; hold met, +0.025 ns at fast; extracted | run signoff-7 |
 | cells | about 31,000 | 54,562 logic cells from flat synthesis without its buffers at run signoff-3; 1,031,573 um2 of standard cells at the end | runs signoff-3 and signoff-7 |
-| full-load slot | at most 2,100,000 cycles | 1,546,650 cycles; 3,026,382 cycles with eight of the largest records in every round (model), which fits the slot of 3,066,667 cycles only because late records skip samples below the safe index (specification, Canceller) | bench `+test=workload`, specification |
+| full-load slot | at most 2,100,000 cycles | 1,546,650 cycles; at most 3,029,317 cycles with eight of the largest records in every round (model), which fits the closest window spacing of 3,065,900 cycles because the last rounds' passes skip the samples that the ring has overwritten, and 3,084,088 cycles with no sample skipped (specification, Canceller) | bench `+test=workload`, specification |
 | MBIST | under 20,000 cycles, all twelve macros | 10,260 cycles (bench); on the final netlist 10,299 cycles through the TAP, every macro passes, and a stuck bit in snapshot B2 raises exactly its fail bit; MBIST power 51.04 mW within the 64.03 mW full load | bench `+test=mbist`, `make check-mbist` and `make check-mbist-power`, run signoff-7 |
 | outline | about 1.3:1, die at most 3,450,000 um2 | die 2,107.68 x 1,636.74 um, 3,449,724 um2 (goal met), the outline of RTL freeze; 53.82% at the floorplan against the 52% it was sized for | run signoff-7; utilisation check open |
 | clock insertion | at most 3.0 ns per domain with the 5% late derate | clk 3.084 ns at slow (fails) and 1.365 ns at fast, extracted; 2.804 ns at slow in run signoff-5 | `make check-clock`, run signoff-7, open |
@@ -101,7 +101,8 @@ testbench (twelve runs, all passing, coverage met); constraints for the five mod
 routed GDS with the project's floorplan, macro, pin, grid, scan, capture register, reset-tree, clock-trunk,
 clock-gate, global-route repair, routing and ECO scripts, the ECO inside the pass; the hand-off views with a tester
 description generated from the final database; the integration and production test chapters; the specification
-text for the review findings C1 to C19, with bench steps for C4, C5, C9 to C13 and C16. Run signoff-7 passed every
+text for the review findings C1 to C19, with bench steps for C1, C2, C4, C5 and C9 to C16, and the worst-case slot (C8)
+and the message error rate against Eb/N0 (C14) from model scripts. Run signoff-7 passed every
 check of the sign-off (lock, design, size, structure, equiv, grid, crossings, antenna, placement, parasitics,
 electrical, slack, corners, bench, macros, exceptions, clocks, constrained, sdc, coverage, routing, lvs, power, drc,
 rtl, ir, gatesim, mutants, goals and faults), with setup and hold met in every mode at every corner.
@@ -119,9 +120,11 @@ Open, and listed in `signoff/pending`, each after the attempts that `runs/` reco
   for, by the pipelining after freeze and the per-bank write-back subtraction.
 - The reset value of WINDOW_PHASE, 165, is 4 samples below the range in which messages at the window's edges
   decode (169 to 267, design review C12); the RTL is frozen and software writes the register.
-- Design review: C1, C2, C8, C14 and C15 still lack their runs.
+- Design review: no run covers a record over zero energy (C15), a residual Doppler of 430 to 690 Hz (C2) or the
+  worst-case slot on the RTL (C8).
 
-Weaknesses found and left: the bench takes 81 s against the 40 s aim, which slows the gate simulation and the
+Weaknesses found and left: the bench took 81 s in run signoff-7 against the 40 s aim, and the review cases added since
+(C1, C2, C14 and C15, about 3 s each) bring it to 88 s, which slows the gate simulation and the
 mutants; the bench's check of a FIFO clear on a message's last word is tuned to the present timing from decode to
 FIFO push; the power window's goals rest on the model's schedule of the first cancellation, since the bench cannot
 see the canceller's writes; the safe index is checked one to two cycles before the macro read; full-scale bursts
@@ -129,8 +132,8 @@ leave edge overshoot of 0.9 to 1.5 times their amplitude at the ends of the canc
 arcs are optimistic by up to 2.1 ns under their own constraints (integration chapter); the extraction reads signal
 capacitance at 0.81 of the global-route estimate (median); the ECO's second repair round is shown on its
 estimate only and the pass uses one round; the router takes up trunk nets in every ECO and the flow routes them
-again on their own; C9's check of a reference 2^31 samples back only shows that nothing closes; three of the
-review's cases do not hold SLOT_CYCLES to the model within 1%; the collision case catches mutant 0 only because its
+again on their own; C9's check of a reference 2^31 samples back only shows that nothing closes; six of the
+review's cases do not hold SLOT_CYCLES to the model within 1% (up to 2.4%); the collision case catches mutant 0 only because its
 stronger burst's timing quotient lies 4e-8 above a rounding edge, so a change of the canceller's estimation or of
 that case can lose it (the generator then stops); mutants 3, 4, 15 and 21 survive and are argued unobservable at
 the ports (record of the surviving mutants); the ECO's capacitance margin of 3% rests on one net, which the ECO's
@@ -154,5 +157,7 @@ kit installed at `$PDK_ROOT`.
 | `make unit-map-placed` | a placement picture with each unit's registers in a colour of its own |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
 | `python3 model/receiver.py tests/cases/*` | runs the model on every case |
+| `python3 model/worst_slot.py` | the worst-case slot in the model, with and without the samples that the ring loses |
+| `python3 model/error_rate.py` | the message error rate against Eb/N0 in the model (four processes) |
 
 `build/` holds every result and is not committed.
