@@ -247,9 +247,10 @@ testbench run.
        their channel waits.
      - found in verification
      - None in the RTL. The specification gives the worst case, 3,024,917
-       to 3,029,317 cycles from close to window done with eight records of 256 bits in
-       every round of both channels, within the slot of 3,066,667 cycles
-       but far above the throughput goal of 2,100,000 cycles.
+       to 3,029,317 cycles from close to window done with eight records of
+       256 bits in every round of both channels, within the slot of
+       3,066,667 cycles but far above the throughput goal of 2,100,000
+       cycles.
      - ``+test=record_store`` holds SLOT_CYCLES of a window whose first
        round on each channel leaves eight records to the model's schedule
        within 1%, and prints ``FIGURE store_slot_cycles``.
@@ -506,11 +507,12 @@ the interface chapter, written from the RTL and the bit-exact model.
      - ``+test=single`` runs the case long_frame, a frame of 257 on-air
        bits whose record keeps 256, with a burst 15 dB weaker beneath it
        that decodes in the second round. Open: no run of a record over zero
-       energy. The model reaches one only at the shortest input spacing,
-       with a record whose training the pass had cut, and there it takes
-       one safe index for a round's whole cancellation while the RTL
-       checks each sample as it reads it, so the two can differ in the
-       samples used, and no port shows the outcome.
+       energy. It needs a record whose interior the ring overwrites
+       between its decoding and its cancellation, which takes the shortest
+       input spacing and a record whose training the pass has already cut.
+       The model takes one safe index for a round's whole cancellation,
+       while the RTL checks each sample as it reads it, so at that edge
+       the two can use different samples, and no port shows the outcome.
    * - C16
      - The size of the duplicate table and its behaviour when full are not
        given.
