@@ -1215,10 +1215,12 @@ side they face:
 
 The channels are 141 um high, with 26 rows between the halos. A soft
 placement blockage over each channel keeps the global placer out of it.
-After global placement a script finds each bank's collar cells and the
-registers on its input pins and moves them into the channel beside the
-bank, and the capture registers then take sites beside the read-data pins.
-Detailed placement legalizes them. CHANNEL_FILL_PLACEHOLDER The write-back
+After global placement a script finds each macro's collar cells, the
+registers on its input pins and the registers whose every load is already
+the macro's (the enables into its collar), and moves them beside the
+macro's pins, which for a snapshot bank is inside its channel. The capture
+registers then take sites beside the read-data pins, and detailed
+placement legalizes the rest. CHANNEL_FILL_PLACEHOLDER The write-back
 subtraction and the address and data multiplexers stay at the mouth of the
 channel, where global placement puts them. Moved into the channel as each
 bank's exclusive fan-in cone, they would fill it to about 60% and lengthen
