@@ -25,7 +25,7 @@ SYNTH_INPUTS := $(RTL_FILES) flow/config.mk flow/synth.mk
 FLOORPLAN_INPUTS := $(CONSTRAINTS) flow/strict_sdc.tcl flow/floorplan.mk flow/outline.tcl flow/scan_replace.tcl flow/pins.tcl flow/tracks.tcl \
 	flow/fastroute.tcl flow/wire_rc.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl flow/clock_domain.tcl
 PLACE_INPUTS := flow/place.mk flow/capture_registers.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/place_repair.tcl flow/rebuffer_chains.tcl
-CTS_INPUTS := flow/cts.mk flow/clock_gates.tcl flow/rebuffer_chains.tcl flow/clock_trunk.tcl flow/cts_repair.tcl flow/clock_report.tcl flow/clock_fanout.tcl
+CTS_INPUTS := flow/cts.mk flow/clock_gates.tcl flow/rebuffer_chains.tcl flow/clock_trunk.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/clock_report.tcl flow/clock_fanout.tcl
 GROUTE_INPUTS := flow/route.mk flow/route_rules.tcl flow/groute_repair.tcl flow/rebuffer_chains.tcl
 ROUTE_INPUTS := flow/route.mk
 ECO_INPUTS := flow/eco.sh flow/eco_extract.tcl flow/eco.tcl flow/rebuffer_chains.tcl flow/clock_gates.tcl

@@ -229,6 +229,9 @@ while { $count > 0 && $delays < 60 } {
 puts "clock tree: $delays buffers at the s_axi_aclk root"
 detailed_placement
 
+# balance on the global route, ahead of the repairs, so that hold is repaired on the balanced tree
+source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+
 # port delays follow the built tree: read the constraints again, then repair
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
@@ -286,50 +289,13 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# A tree net that crosses a macro row is routed round to a channel, since the macros block Metal4 and
-# Metal5 runs horizontally. Extracted, the branch to the message FIFO had 4.6 times its estimated
-# capacitance, and the macro saw its clock 0.7 ns later than estimated, which no margin covers. A global
-# route finds such clock pins: each one that the route makes later than its clock's median pin by more
-# than the hold margin is listed, for the repair on extracted parasitics after routing.
-set estimated {}
-foreach clock {clk s_axi_aclk jtag_tck} {
-    dict set estimated $clock [clock_sink_arrivals $clock]
-}
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -congestion_iterations 30
+# the repaired tree on a fresh global route, beside the estimate that repair saw
+set estimate [clock_figures]
+route_clock_nets
 estimate_parasitics -global_routing
+report_clock_balance "after repair" $estimate [clock_figures]
+report_worst_slack -max
 report_worst_slack -min
-
-set late_pins {}
-foreach clock {clk s_axi_aclk jtag_tck} {
-    set routed [clock_sink_arrivals $clock]
-    set excess {}
-    foreach corner {slow fast} {
-        set lateness {}
-        dict for {pin time} [dict get $routed $corner] {
-            dict set lateness $pin [expr { $time - [dict get $estimated $clock $corner $pin] }]
-        }
-        set sorted [lsort -real [dict values $lateness]]
-        set median [lindex $sorted [expr { [llength $sorted] / 2 }]]
-        dict for {pin late} $lateness {
-            set previous [expr { [dict exists $excess $pin] ? [dict get $excess $pin] : 0 }]
-            dict set excess $pin [expr { max($previous, $late - $median) }]
-        }
-    }
-    dict for {pin late} $excess {
-        if { $late > $::env(HOLD_SLACK_MARGIN) } {
-            lappend late_pins [list $late $pin]
-        }
-    }
-}
-puts "clock tree: [llength $late_pins] clock pins later on the global route than their clock's median by more than the hold margin"
-foreach entry [lrange [lsort -real -decreasing -index 0 $late_pins] 0 19] {
-    puts [format "clock tree: %s %.3f ns late on the global route" [lindex $entry 1] [lindex $entry 0]]
-}
 
 estimate_parasitics -placement
 report_hold_cells
