@@ -1139,6 +1139,21 @@ tree of its own, and the gate's clock pin then moves to the level of the
 core tree at which its registers' mean arrival comes closest to the
 ungated registers' mean at both corners.
 
+The tree is built and balanced on the placement estimate, which does not
+see the detours that clock nets make round the macros. The clock stage
+therefore routes the whole design globally, with the clock nets on Metal4
+and Metal5, and reads every clock pin at both corners on the routed nets.
+Each register that arrives outside a window at the slow corner moves,
+together with the highest tree buffer above it whose registers all fit
+into the window, to a tree net nearby that belongs to the same clock gate
+or to the ungated tree, has room under the fanout limit and brings the
+branch into the window. A late leaf buffer with no such net is sized up.
+The aims are 2.85 ns of insertion and 0.50 ns of skew, which leave room
+for the difference between the global route and extraction, and the window
+lies 0.03 ns inside them. The rounds go on while
+they gain, and the AXI root's delay then follows the core tree's mean on
+the route. Hold is repaired after this step, on the balanced tree.
+
 The AXI tree is small and sits in the northwest. Its root delay matches
 the core tree as stated under Clocks and resets. The TCK tree serves only
 the TAP in the southwest.

@@ -33,3 +33,4 @@ lanes-trial-1,d2656dc,clock tree,-0.27,-0.41,0.08,,,,region for all four lanes b
 lanes-1,d2656dc,clock tree,-0.02,-0.02,0.07,,,1013803,region for lane 3 below the survivor and A2 row at a fill of 0.60: clk insertion 2.756 ns and skew 0.522 ns at slow; 3.234 ns / 0.946 ns on a fresh global route; lane 1 in the channel above the row
 lanes-1,d2656dc,global route,-1.22,-5.83,-0.19,0,,1028612,region for lane 3: repair stalled on bank B0's read-subtract-write across the B0 row; clk 2.945 ns / 0.720 ns at slow on the stage's database; utilisation 58.45%
 signoff-7,f9419cc,signoff,0.054,0.00,0.025,0,0,1031573,SIGNOFF PASS 30 passed in all five modes at slow typical and fast; electrical passes (_209756_ sized up by the ECO capacitance margin); mutants 26 of 30 and control 18 of 20; power 64.03 mW; IR 15.9 mV (1.33%); own checks: clk insertion 3.084 ns and skew 1.047 ns at slow and utilisation 53.82% fail
+cts-3,f7da843,clock tree,0.00,0.00,0.07,,,1013890,tree balanced on a global route before repair (release 1.1 placement): clk 3.560 ns / 1.242 ns at slow on the step's route before and 3.158 ns / 0.777 ns after; 3.445 ns / 1.063 ns on a fresh route after repair; estimate 2.904 ns / 0.628 ns; 832 hold cells
