@@ -4,9 +4,10 @@ Clock tree balanced on the global route
 The clock stage builds and balances the tree on the placement estimate, on which release 1.1 read clk at
 2.982 ns insertion and 0.722 ns skew at slow. The stage's own global route read the same tree at 3.585 and
 1.268 ns, and sign-off's extraction at 3.084 and 1.047 ns. The estimate does not see the detours that clock
-nets make round the macros, so the branches that cross a macro row (lane 3's gated tree, the leaves of the
-message FIFO and of the survivor and snapshot capture registers) arrive up to 0.64 ns later than the
-estimate says. This run adds a step that balances the tree on a global route and judges it at the clock
+nets make round the macros. On the release's clock-tree database, lane 3's gated tree, whose nets cross
+the row of the survivor memories and banks A2 and A3, reached its registers up to 0.64 ns later on the route
+than on the estimate, and single leaf nets and macro clock buffers of the ungated tree beside the macro rows
+added up to 0.36 ns. This run adds a step that balances the tree on a global route and judges it at the clock
 stage. It ran on release 1.1's placement, copied from the release's build folder with its stamps, so only
 the clock stage and the global route stage ran again, at four threads.
 
@@ -15,12 +16,13 @@ Change
 
 ``flow/clock_balance.tcl`` is sourced by ``flow/cts_repair.tcl`` once the macro buffers, the sink moves, the
 clock gates' levels and the AXI root's delay chain are in place, and before the constraints are read again
-and setup and hold are repaired. Hold repair thus sees the balanced tree, and the chain neighbours on
-distant branches get their hold buffers on it. The file is listed in ``CTS_INPUTS``.
+and setup and hold are repaired. Hold repair, which still runs on the placement estimate, thus works on
+the balanced tree, and the chain neighbours on distant branches get their hold buffers against it. The file is listed in ``CTS_INPUTS``.
 
 The step routes the whole design globally with the layers and adjustments of the global route stage (signal
 nets on Metal2 to Metal5, clock nets on Metal4 and Metal5, 0.65, 0.5, 0.15 and 0.15). Routing all nets, not
 only the clock nets, keeps the congestion in the macro channels that pushes clock nets into detours. The
+full route took 145 s at four threads, and each round's incremental route and reading about a minute. The
 clock arrivals come from ``estimate_parasitics -global_routing`` with the per-layer values of
 ``flow/wire_rc.tcl``, so every clock net's parasitics are those of its own route. In each round every clk
 sink outside a window of 2.38 to 2.82 ns at slow moves, together with the highest tree buffer above it whose
