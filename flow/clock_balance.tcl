@@ -415,7 +415,7 @@ set excess [balance_excess $figures]
 set start $excess
 set best $excess
 set idle 0
-set rounds 8
+set rounds 12
 for { set round 1 } { $round <= $rounds } { incr round } {
     read_trees
     global_route -start_incremental
