@@ -1216,8 +1216,8 @@ side they face:
 The channels are 141 um high, with 26 rows between the halos. A soft
 placement blockage over each channel keeps the global placer out of it.
 After global placement a script finds each macro's collar cells, the
-registers on its input pins and the registers that feed its collar and no
-other macro's (the enables into the collar), and moves them beside the
+registers on its input pins and the registers whose every load is already
+the macro's (the enables into its collar), and moves them beside the
 macro's pins, which for a snapshot bank is inside its channel. The capture
 registers then take sites beside the read-data pins, and detailed
 placement legalizes the rest. After the clock stage each channel holds

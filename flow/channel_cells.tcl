@@ -41,8 +41,7 @@ dict for {bank macro} $banks {
     }
 }
 
-# then the registers that feed the macro's collar or pins and no other macro's, such as the enables
-# into its collar, which also feed the read pipeline outside
+# then the registers whose every load is already the macro's, such as the enables into its collar
 foreach inst [array names ::member] {
     set bank $::member($inst)
     foreach iterm [$inst getITerms] {
@@ -56,22 +55,20 @@ foreach inst [array names ::member] {
                  [[$candidate getMaster] isBlock] } {
                 continue
             }
-            set own 1
+            set exclusive 1
             foreach output [$candidate getITerms] {
                 if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
                     continue
                 }
                 foreach load [[$output getNet] getITerms] {
                     set other [$load getInst]
-                    if { [info exists ::member($other)] && $::member($other) ne $bank } {
-                        set own 0
-                    }
-                    if { [[$other getMaster] isBlock] && $other ne [dict get $banks $bank] } {
-                        set own 0
+                    if { [$load isInputSignal] && $other ne [dict get $banks $bank] &&
+                         !([info exists ::member($other)] && $::member($other) eq $bank) } {
+                        set exclusive 0
                     }
                 }
             }
-            if { $own } {
+            if { $exclusive } {
                 set ::member($candidate) $bank
             }
         }
