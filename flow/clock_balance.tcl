@@ -296,9 +296,11 @@ proc balance_round { round } {
         }
     }
 
+    set ::round_changes {}
     foreach move $moves {
         lassign $move pin net
         set iterm [sta::sta_to_db_pin [dict get $::tree_pins $pin pin]]
+        lappend ::round_changes [list pin $iterm [$iterm getNet]]
         $iterm disconnect
         $iterm connect [sta::sta_to_db_net [get_nets $net]]
     }
@@ -307,6 +309,7 @@ proc balance_round { round } {
     foreach driver [dict keys $sized] {
         set inst [sta::sta_to_db_inst [get_cells $driver]]
         if { [[$inst getMaster] getName] eq "sg13g2_buf_8" } {
+            lappend ::round_changes [list master $inst [$inst getMaster]]
             $inst swapMaster $strong
             incr upsized
         }
@@ -408,9 +411,26 @@ estimate_parasitics -global_routing
 set figures [clock_figures]
 report_clock_balance "before" $estimate $figures
 
-# Rounds go on while they gain. Rerouting a round's nets moves the routes of other clock nets too, by
-# some 0.04 ns of clock arrival, so a round that loses is followed by another, and the rounds end after two
-# without a new best. The tree diverges when it ends worse than it began by more than that noise.
+# the last round's moves and sizes taken back
+proc undo_round { } {
+    global_route -start_incremental
+    foreach change [lreverse $::round_changes] {
+        lassign $change kind object old
+        if { $kind eq "pin" } {
+            $object disconnect
+            $object connect $old
+        } else {
+            $object swapMaster $old
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+}
+
+# Rounds go on while they gain. Rerouting a round's nets moves the routes of other clock nets too, so a
+# round can lose: it is then taken back and the rounds end, with the tree of the best round. On the
+# first trial of the present floorplan the second round lost 0.14 ns that the first had gained, and the
+# third did not win it back.
 set excess [balance_excess $figures]
 set start $excess
 set best $excess
@@ -435,7 +455,15 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     if { $excess < $best - 0.005 } {
         set best $excess
         set idle 0
-    } elseif { [incr idle] == 2 } {
+    } else {
+        incr idle
+        undo_round
+        estimate_parasitics -global_routing
+        set figures [clock_figures]
+        set excess [balance_excess $figures]
+        lassign [dict get $figures clk slow] insertion skew
+        puts [format "clock balance, round %d taken back: clk insertion %.3f and skew %.3f ns at slow on the route, %.3f ns over the aims" \
+            $round $insertion $skew $excess]
         break
     }
 }
