@@ -1277,16 +1277,6 @@ from the root in at most 1.8 ns. Insertion is thus at most 2.8 ns, or
 with the derate applied. Skew stays within 0.6 ns per domain over
 registers and macro clock pins.
 
-The tree builder balances the tree on the placement estimate of its wires,
-which cannot see the detours that the router takes round the macros. A
-step after the tree therefore routes the clock nets globally, reads every
-clock pin's arrival at the slow and fast corners with the global route's
-parasitics, and corrects the branches that the route made late or early.
-It aims at 2.85 ns of insertion and 0.50 ns of skew for ``clk`` on the
-global route, both with the 5% late derate as the clock check measures
-them, which leaves room for the difference between the global route and
-extraction.
-
 Six sg13g2_slgcp clock gates, each behind the ``clock_gate`` wrapper, stop
 the clock of most of the datapath while it has no work. Each lane's gate is
 open from the start of a pass until its last symbol decision has left,
@@ -1310,10 +1300,14 @@ together with the highest tree buffer above it whose registers all fit
 into the window, to a tree net nearby that belongs to the same clock gate
 or to the ungated tree, has room under the fanout limit and brings the
 branch into the window. A late leaf buffer with no such net is sized up.
-The aims are 2.85 ns of insertion and 0.50 ns of skew, which leave room
+The aims are 2.85 ns of insertion and 0.50 ns of skew for ``clk``, both
+with the 5% late derate as the clock check measures them, which leave room
 for the difference between the global route and extraction, and the window
-lies 0.03 ns inside them. The rounds go on while
-they gain, and the AXI root's delay then follows the core tree's mean on
+lies 0.03 ns inside them. The rounds go on while they gain. Rerouting a
+round's nets also moves other clock nets, so a round can lose, and such a
+round is taken back and ends the step with the best tree. The step stops
+with an error when the tree ends worse than it began or still gains after
+twelve rounds. The AXI root's delay then follows the core tree's mean on
 the route. Hold is repaired after this step, on the balanced tree.
 
 The AXI tree is small and sits in the northwest. Its root delay matches
