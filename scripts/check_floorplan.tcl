@@ -187,6 +187,23 @@ proc side_of { bterm } {
     set distances [list [list north [expr { $die_height - $y }]] [list south $y] [list west $x] [list east [expr { $die_width - $x }]]]
     return [list [lindex [lsort -real -index 1 $distances] 0 0] $x $y]
 }
+# AXI pins west of the north macro row, JTAG and scan pins between the delay line and the B block
+set north_row_left $die_width
+set south_gap_left 0.0
+set south_gap_right $die_width
+foreach inst $macros {
+    set box [$inst getBBox]
+    if { [$box yMax] / $dbu > $core_bottom + $core_height - 2 * $halo - 1 } {
+        set north_row_left [expr { min($north_row_left, [$box xMin] / $dbu) }]
+    }
+    if { [$box yMin] / $dbu < $core_bottom + 2 * $halo + 1 } {
+        if { [dict exists $roles dline] && $inst eq [dict get $roles dline] } {
+            set south_gap_left [expr { [$box xMax] / $dbu }]
+        } else {
+            set south_gap_right [expr { min($south_gap_right, [$box xMin] / $dbu) }]
+        }
+    }
+}
 set pin_failures 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -221,9 +238,9 @@ foreach bterm [$block getBTerms] {
     lassign [side_of $bterm] side x y
     switch -glob $name {
         clk - rst_n { set expected north; set inside [expr { $x < 0.1 * $die_width }] }
-        s_axi_* - irq { set expected north; set inside [expr { $x < 0.5 * $die_width }] }
+        s_axi_* - irq { set expected north; set inside [expr { $x < $north_row_left }] }
         smp_* { set expected west; set inside [expr { abs($y - $die_height / 2) < $die_height / 6 }] }
-        jtag_* - scan_* { set expected south; set inside [expr { $x < 0.5 * $die_width }] }
+        jtag_* - scan_* { set expected south; set inside [expr { $x > $south_gap_left && $x < $south_gap_right }] }
         default { set expected none; set inside 0 }
     }
     if { $side != $expected || !$inside } {
