@@ -1050,17 +1050,17 @@ Port budgets
      - west, mid-height
      - input 3.5 ns
    * - AXI4-Lite
-     - north, west half
+     - north, west of the macro row
      - 9.5 ns both ways
    * - ``irq``
-     - north, west half
+     - north, west of the macro row
      - output 4.3 ns
    * - JTAG
-     - south, west half
+     - south, east of the delay line
      - 25 ns both ways. ``jtag_tdo`` is timed from the falling edge of
        TCK.
    * - scan
-     - south, west half
+     - south, east of the delay line
      - 16 ns both ways. In shift mode every functional port is held to
        16 ns.
 
