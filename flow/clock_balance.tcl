@@ -92,7 +92,7 @@ proc walk_tree { net domain clock } {
         }
         dict set ::tree_pins $pin_name drives [get_full_name $next]
         dict set ::tree_pins $pin_name output [late_arrival $output $clock]
-        walk_tree $next [expr { $ref eq "sg13g2_slgcp_1" ? [get_full_name $cell] : $domain }] $clock
+        walk_tree $next [expr { $ref eq "sg13g2_slgcp_1" || [string match channel_clock_feed_* [get_full_name $cell]] ? [get_full_name $cell] : $domain }] $clock
     }
     dict set ::tree_nets $name [dict create driver $driver_cell domain $domain loads $loads clock $clock]
 }

@@ -104,7 +104,7 @@ proc gated_clock_nets { } {
 proc sta_gate_cells { } {
     set gates {}
     foreach cell [get_cells *] {
-        if { [get_property $cell ref_name] eq "sg13g2_slgcp_1" } {
+        if { [get_property $cell ref_name] eq "sg13g2_slgcp_1" || [string match channel_clock_feed_* [get_full_name $cell]] } {
             lappend gates $cell
         }
     }
@@ -186,7 +186,10 @@ proc balance_clock_gates { } {
         foreach corner {slow fast} {
             dict set gaps $corner [expr { [mean_of $arrivals $sinks $corner] - [mean_of $arrivals $free $corner] }]
         }
-        set clock_pin [get_pins -of_objects $gate -filter "direction == input && lib_pin_name == CLK"]
+        set clock_pin [get_pins -quiet -of_objects $gate -filter "direction == input && lib_pin_name == CLK"]
+        if { [llength $clock_pin] == 0 } {
+            set clock_pin [get_pins -of_objects $gate -filter "direction == input && lib_pin_name == A"]
+        }
         set at_gate [clock_pin_arrival $clock_pin]
         # candidate nets from the gate's own up to the tree's root, short of the trunk
         set candidates {}

@@ -111,12 +111,56 @@ foreach iterm [$net getITerms] {
 }
 puts "clock trunk: [llength $::macro_clock_pins] macro clock pins wait for the register tree"
 
+set ::channel_feed_nets {}
+
+# Each snapshot channel's registers hang on a feed of their own at the channel's west mouth, so that
+# their tree is built inside the channel. Hung on the core tree, the channel registers were the latest
+# on the global route (bank A3's 0.5 ns after the die's mean), since every branch into a channel detours
+# to its mouth. The feed is balanced like a clock gate after the tree is built.
+set feeds 0
+foreach blockage [$block getBlockages] {
+    if { ![$blockage isSoft] } {
+        continue
+    }
+    set box [$blockage getBBox]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" } {
+            continue
+        }
+        set inst_box [[$iterm getInst] getBBox]
+        set x [expr { ([$inst_box xMin] + [$inst_box xMax]) / 2 }]
+        set y [expr { ([$inst_box yMin] + [$inst_box yMax]) / 2 }]
+        if { $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax] } {
+            lappend sinks $iterm
+        }
+    }
+    if { [llength $sinks] == 0 } {
+        continue
+    }
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] channel_clock_feed_$feeds]
+    set feed_net [odb::dbNet_create $block channel_clock_$feeds]
+    $feed_net setSigType CLOCK
+    [$feed findITerm A] connect $net
+    [$feed findITerm X] connect $feed_net
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $feed_net
+    }
+    $feed setLocation [expr { [$box xMin] + 5000 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    $feed setPlacementStatus PLACED
+    lappend ::channel_feed_nets [$feed_net getName]
+    puts "clock trunk: channel feed $feeds with [llength $sinks] registers at its mouth"
+    incr feeds
+}
+global_connect
+
 # The tree is built below the trunk's root, below each clock gate and on the other two clocks. With
 # the nets listed, the tree builder leaves the trunk alone, and it skips a net whose driver is one of
 # its own buffers, so the tree takes sg13g2_buf_8. A gated net gets a tree only if it is listed.
 # Liberty's fanout limit of 8 binds the leaves, so every clustering flag is repeated here.
 source $::env(PROJECT_DIR)/flow/clock_gates.tcl
-set tree_nets [list $root_net {*}[gated_clock_nets] s_axi_aclk jtag_tck]
+set tree_nets [list $root_net {*}[gated_clock_nets] {*}$::channel_feed_nets s_axi_aclk jtag_tck]
 puts "clock trunk: trees on [llength $tree_nets] nets, [llength [gated_clock_nets]] of them behind clock gates"
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list sg13g2_buf_8 \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
