@@ -617,9 +617,11 @@ plan with the kit's views and hand calculations, and ran no tool.
        A branch that the tree builder draws across a bank row detours by up
        to 1,230 um, about 0.3 to 0.4 ns.
      - risk
-     - The balance step on the global route reads the detour and corrects
-       the branch.
-     - Clock stage's log and the run record.
+     - Each channel's registers hang on a feed of their own at the
+       channel's mouth, with their tree built inside the channel, as the
+       review proposed. On the clock stage's global route the channel
+       registers had been up to 0.5 ns after the die's mean without it.
+     - Clock stage's log, record of the channel feeds.
    * - F5
      - Each channel's mouth takes about 280 wires on 335 Metal3 tracks, 128
        of them the read data of four banks.

@@ -1310,6 +1310,14 @@ with an error when the tree ends worse than it began or still gains after
 twelve rounds. The AXI root's delay then follows the core tree's mean on
 the route. Hold is repaired after this step, on the balanced tree.
 
+Each snapshot channel's registers (about 300, the banks' capture,
+input and collar registers) hang on a feed of their own, an sg13g2_buf_16
+at the channel's west mouth, and the tree builder builds their tree below
+it inside the channel. Hung on the core tree, they were the latest sinks on
+the global route, up to 0.5 ns after the die's mean for bank A3, since a
+branch cannot enter a channel across its banks and detours to the mouth.
+The feed is balanced against the ungated registers like a clock gate.
+
 The AXI tree is small and sits in the northwest. Its root delay matches
 the core tree as stated under Clocks and resets. The TCK tree serves only
 the TAP in the southwest.
