@@ -46,7 +46,8 @@ the feed's own tree::
 Result
 ------
 
-Trial on run signoff-8's placement, clock stage at five threads. clk at slow with the 5% late derate, insertion /
+The left column is run signoff-8's first clock stage at ten threads, the right one a trial on its placement at
+five threads. clk at slow with the 5% late derate, insertion /
 skew:
 
 .. list-table::
@@ -57,10 +58,10 @@ skew:
      - Channel registers on the core tree
      - Channel feeds
    * - Clock stage's estimate
-     - 2.722 / 0.535 ns before the balance step, 2.825 / 0.595 after
+     - 2.742 / 0.570 ns before the balance step, 2.825 / 0.595 after
      - 2.605 / 0.562 ns
    * - Stage's route before the balance step
-     - 3.439 / 1.187 ns
+     - 3.220 / 0.985 ns
      - 2.892 / 0.744 ns
    * - Stage's route after the balance step
      - 2.885 / 0.527 ns
