@@ -35,3 +35,8 @@ lanes-1,d2656dc,global route,-1.22,-5.83,-0.19,0,,1028612,region for lane 3: rep
 signoff-7,f9419cc,signoff,0.054,0.00,0.025,0,0,1031573,SIGNOFF PASS 30 passed in all five modes at slow typical and fast; electrical passes (_209756_ sized up by the ECO capacitance margin); mutants 26 of 30 and control 18 of 20; power 64.03 mW; IR 15.9 mV (1.33%); own checks: clk insertion 3.084 ns and skew 1.047 ns at slow and utilisation 53.82% fail
 spares-1,6d40a84,clock tree,-0.04,-0.04,0.08,,,1021892,53 spare groups (8655 um2 at global placement) after the scan stitching on run signoff-7's floorplan; the same 6717 clk sinks and 6465 reset pins; clk insertion 2.895 ns and skew 0.528 ns at slow on the estimate; hold cells 1.33%; not routed
 cts-3,f7da843,clock tree,0.00,0.00,0.07,,,1013890,tree balanced on a global route before repair (release 1.1 placement): clk 3.560 ns / 1.242 ns at slow on the step's route before and 3.158 ns / 0.777 ns after; 3.445 ns / 1.063 ns on a fresh route after repair; estimate 2.904 ns / 0.628 ns; 832 hold cells
+floorplan-1-trial-1,15a5e99,detailed placement,-0.05,-0.34,,,,,macros against the north and east edges with soft blockages over the snapshot channels and each bank's collar and input registers in its channel; 16 units straddle the delay line at mid-height
+floorplan-1-trial-2,e54675f,detailed placement,-3.65,,,,,,as trial 1 with each bank's exclusive fan-in cone (4338 cells) moved into its channel; stopped after 70 repair steps
+floorplan-1-trial-3,e54675f,global route,-0.35,-1.28,-0.18,0,,,as trial 1 with the delay line in the southwest corner; placement -0.07 ns; release 1.1's clock stage: clk 2.740 ns / 0.558 ns at slow on the estimate; 5483059 um of global route
+floorplan-1-trial-4,049b78f,clock tree,-0.05,-0.08,0.10,,,,as trial 3 with every macro's collar and input registers beside it and the spare cells; placement -0.06 ns; clk on the stage's route 3.439 ns / 1.187 ns before the balance step
+cts-4-trial,990393b,clock tree,0.00,0.00,0.09,,,,a clock feed at each snapshot channel's mouth on run signoff-8's placement: clk 2.605 ns / 0.562 ns at slow on the estimate and 2.906 ns / 0.763 ns on the fresh route after repair (3.349 ns / 0.963 ns without the feeds)
