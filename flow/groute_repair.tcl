@@ -30,13 +30,12 @@ for {set round 1} {$round <= 4} {incr round} {
   detailed_placement
   global_route -end_incremental
 
-  # Repair and the removal of its buffer chains run inside the incremental route, as in the ECO, so that
-  # the router knows every net that repair creates. Outside it, run signoff-8 crashed in the router's
-  # removeNet (signal 11) when the chains' nets were merged.
-  global_route -start_incremental
+  # Repair's buffer chains stay here and the ECO takes them out. In run signoff-8 remove_buffers crashed
+  # the router here (signal 11 in its removeNet as the chains' nets were merged), outside the incremental
+  # route and inside it alike.
   estimate_parasitics -global_routing
   repair_timing_helper -setup
-  remove_rebuffer_chains
+  global_route -start_incremental
   detailed_placement
   global_route -end_incremental
   check_placement -verbose
