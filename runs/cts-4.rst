@@ -2,8 +2,8 @@ Channel feeds
 =============
 
 With the macros against the edges (record of the floorplan with one logic region) no unit straddles a macro row,
-and the clock stage's balance step on the global route (record of the clock tree balanced on the global route) works on the route. Yet run
-signoff-8's first clock stage still read clk at 3.349 ns insertion and 0.963 ns skew at slow on the stage's
+and the clock stage's balance step works on the global route (record of the clock tree balanced on the global
+route). Yet run signoff-8's first clock stage still read clk at 3.349 ns insertion and 0.963 ns skew at slow on the stage's
 fresh global route after repair, against 2.825 ns and 0.595 ns on its estimate. This record finds the late sinks
 and gives the snapshot channels a clock feed of their own, the fix that the review of the floorplan proposed
 (design review F4). It is the third attempt of this release on the clock miss, after the floorplan and the balance
