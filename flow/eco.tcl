@@ -201,8 +201,9 @@ if { "design" in $repairs } {
     mend_limit_misses
 }
 if { "setup" in $repairs } {
+    # The buffer chains of earlier repairs stay: routed since the global route, their removal here left
+    # merged nets without a route to their pins in run signoff-8 (GRT-0703 at the next step).
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-    remove_rebuffer_chains
 }
 if { "hold" in $repairs } {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
