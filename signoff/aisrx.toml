@@ -23,8 +23,8 @@ workload = "test=workload"
 from_ns = 4455000
 to_ns = 4490000
 # the six TopMetal1 supply pins of each rail, written from the final database by 'make power-sources'
-sources.VDD = [["TopMetal1", 1750.14, 74.32], ["TopMetal1", 1750.14, 1573.42], ["TopMetal1", 1069.74, 35.89], ["TopMetal1", 1069.74, 1573.42], ["TopMetal1", 389.34, 35.89], ["TopMetal1", 389.34, 1604.63]]
-sources.VSS = [["TopMetal1", 1712.34, 64.32], ["TopMetal1", 1712.34, 1583.42], ["TopMetal1", 1031.94, 32.11], ["TopMetal1", 1031.94, 1583.42], ["TopMetal1", 351.54, 32.11], ["TopMetal1", 351.54, 1600.85]]
+sources.VDD = [["TopMetal1", 1750.14, 74.32], ["TopMetal1", 1750.14, 1573.42], ["TopMetal1", 1069.74, 35.89], ["TopMetal1", 1069.74, 1573.42], ["TopMetal1", 389.34, 74.32], ["TopMetal1", 389.34, 1573.42]]
+sources.VSS = [["TopMetal1", 1712.34, 64.32], ["TopMetal1", 1712.34, 1583.42], ["TopMetal1", 1031.94, 32.11], ["TopMetal1", 1031.94, 1583.42], ["TopMetal1", 351.54, 64.32], ["TopMetal1", 351.54, 1583.42]]
 
 # the power window inside the workload's full load, as the workload prints it
 [[goal]]
