@@ -114,9 +114,11 @@ dict for {bank macro} $banks {
         } else {
             set x [expr { $sum / $count }]
         }
-        # a few rows apart, so that legalization has room
+        # A few rows and sites apart, so that no two cells share a location: the reset tree is built before
+        # legalization, and in run signoff-8 it left six such collar registers without a reset.
         set offset [expr { ($step % 5) * 7560 * ($orient eq "R0" ? -1 : 1) }]
-        $inst setLocation [expr { max([$box xMin], min([$box xMax] - 10000, $x)) }] [expr { $channel_y + $offset }]
+        set shift [expr { ($step / 5) * 4800 }]
+        $inst setLocation [expr { max([$box xMin], min([$box xMax] - 10000, $x + $shift)) }] [expr { $channel_y + $offset }]
         $inst setPlacementStatus PLACED
         incr step
         incr moved

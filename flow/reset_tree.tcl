@@ -24,3 +24,15 @@ clock_tree_synthesis -clk_nets [join $reset_nets " "] -buf_list sg13g2_buf_8 -si
     -apply_ndr none -dont_use_dummy_load
 # the clocks stay ideal until their own trees are built
 unset_propagated_clock [all_clocks]
+
+# every reset pin must still have its net
+set open_resets {}
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm RESET_B]
+    if { $iterm != "NULL" && [$iterm getNet] == "NULL" } {
+        lappend open_resets [$inst getName]
+    }
+}
+if { [llength $open_resets] > 0 } {
+    utl::error FLW 962 "reset tree left [llength $open_resets] reset pins open: [join [lrange $open_resets 0 9] {, }]"
+}

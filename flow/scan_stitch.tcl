@@ -58,6 +58,14 @@ if { [llength $axi_registers] } {
         }
         incr index
     }
+    # A lockup latch joins the two domains, and a synchronizer's first stage must feed nothing but its
+    # second: in run signoff-8 the latch after the core reset's first stage failed the crossing check.
+    while { $nearest > 0 && [string match {*stage1$*} [[lindex $core_registers [expr { $nearest - 1 }]] getName]] } {
+        incr nearest -1
+    }
+    if { [llength $axi_registers] > 1 && [string match {*stage1$*} [[lindex $axi_registers end] getName]] } {
+        set axi_registers [lreplace $axi_registers end-1 end [lindex $axi_registers end] [lindex $axi_registers end-1]]
+    }
     set sequence [linsert $core_registers $nearest {*}$axi_registers]
 }
 
