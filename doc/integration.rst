@@ -6,7 +6,10 @@ Eigg-AISRX is delivered to the chip as one flat hard block, ``aisrx``, of
 power grid uses Metal5 and TopMetal1, and TopMetal2 above it belongs to
 the chip. The chip sees the block through the views that ``make handoff``
 writes from the final database. The figures in this chapter that come from
-a layout are those of run signoff-7, the run of release 1.1.
+a layout are those of run signoff-7, the run of release 1.1. The spare cells
+and the reset arcs of the timing abstracts are described as the present
+flow writes them. Release 1.1's database has no spare cells, and its reset
+arcs are optimistic by up to 2.1 ns under the views' own constraints.
 
 .. list-table::
    :header-rows: 1

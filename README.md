@@ -12,49 +12,71 @@ BIST behind an IEEE 1149.1 TAP, and five timing modes (`func`, `shift`, `capture
 
 The specification is in `doc/` (interface, specification, integration, production test, design review).
 
-**The block is signed off, as release 1.1.** Run signoff-7, `make signoff` in a clean clone beside the locked limits
-with its sign-off at commit `f9419cc`, ends SIGNOFF PASS with 30 checks passed, in all five modes at the slow,
-typical and fast corners. Two of the project's own checks still fail, the clock check (clk insertion and skew at
-slow) and the utilisation check, so `make signoff` exits with an error. Both are listed below and in
-`signoff/pending` with their best figure and cause.
+**The block is signed off as release 1.1.** Run signoff-7, `make signoff` in a clean clone beside the locked
+limits with its sign-off at commit `f9419cc`, ended SIGNOFF PASS with 30 checks passed, in all five modes at the
+slow, typical and fast corners (tag `v1.1`). The layout above is run signoff-8's, the candidate for release 1.2,
+which ended SIGNOFF FAIL on two faults that its own placement stage made, and is not released. Both are fixed in
+the flow after the run, shown at placement, and not yet built in full. Release 1.2 is therefore open.
 
 ## Release 1.1
 
 Release 1.1 (tag `v1.1`, commit `f9419cc`) is the database of run signoff-7. After its `make signoff`,
 `signoff run signoff/aisrx.toml --release` on the same build folder ended SIGNOFF PASS with 31 checks passed,
-the record check among them holding the run's figures to `runs/signoff.csv` (`runs/release-1.1.log`). The
-integration chapter's figures are those of this release. Release 1.0 (tag `v1.0`, run signoff-5) ended SIGNOFF
-FAIL and is replaced.
+the record check among them holding the run's figures to `runs/signoff.csv` (`runs/release-1.1.log`). It stays
+buildable from its tag. Release 1.0 (tag `v1.0`, run signoff-5) ended SIGNOFF FAIL and is replaced.
 
 What the chip team receives (`make handoff`): the GDS, the LEF, the scan-inserted netlist, SPEF at slow, typical
 and fast, the SDC and a Liberty timing abstract of each of the five modes at each corner, and the tester
-description of the chains and the TAP. The integration chapter describes how to use them.
+description of the chains and the TAP. The integration chapter describes how to use them. It describes the flow
+at this commit, whose views differ from release 1.1's in two points: the reset arcs now carry the block's own
+bound, where release 1.1's are optimistic by up to 2.1 ns under their own constraints (record of the reset arcs
+of the timing abstracts), and the spare cells are new.
 
-What the chip team must still check at its level: flat timing across the block's boundary with propagated
-clocks, its registers that talk to the block balanced against the block's insertion (clk reaches 3.084 ns at
-slow, above the 3.0 ns that the block aims for), its reset drivers on the block's netlist and SPEF (the
-abstracts' reset arcs are optimistic, see the integration chapter), the drop of its own TopMetal2 grid up to the
-block's taps, and the rules of its own deck at the block's edge. The kit's extra DRC rules were left out, as the
-sign-off does at a release of a design of over 10,000 cells.
+What the chip team must still check at its level, with release 1.1: flat timing across the block's boundary with
+propagated clocks, its registers that talk to the block balanced against the block's insertion (clk reaches
+3.084 ns at slow, above the 3.0 ns that the block aims for), its reset drivers on the block's netlist and SPEF, the
+drop of its own TopMetal2 grid up to the block's taps, and the rules of its own deck at the block's edge. The kit's
+extra DRC rules were left out, as the sign-off does at a release of a design of over 10,000 cells.
 
-## Run signoff-7
+## Run signoff-8, the candidate for release 1.2
 
-Run signoff-7 is the seventh full pass, made in a clean clone beside the locked limits with an empty build
-folder. Synthesis through the final database ran at `d2656dc` (`make final NUM_CORES=10`), and `make signoff
-NUM_CORES=14 SIGNOFF_ARGS=--record` at `f9419cc` made the hand-off views, the sign-off and the own checks. The
-commits in between change the pending rows, the collision case and its generator, and no input of a flow stage
-(run record of signoff-7). Through the ECO's first extraction the pass repeats run signoff-6 exactly. Against
-run signoff-6 it closes electrical (the ECO now also sizes up a driver within 3% of its capacitance limit) and
-the mutant bar (the collision case now catches the canceller's spread-sum mutant), and the slack check passes
-without a pending row. Its clock tree is the same as run signoff-6's, so the clock check still fails.
+Run signoff-8 is the eighth full pass, in a clean clone beside the locked limits with an empty build folder
+(run record of signoff-8). Its flow ran at `2b31c3b` (`make final`, synthesis through placement at ten threads,
+the clock stage onward at fourteen) and `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` at the same commit.
+Against release 1.1 it brings:
 
-Commits after run signoff-7: the run records, the README, the integration chapter's figures and the pending rows,
-and the spare cells for metal-only changes (specification, Spare cells), which change the placement stage and which
-no full pass has built yet (run record of the spare cells).
+- the floorplan with one logic region: the macros stand against the north, east and south edges with their pins
+  facing the logic, soft blockages keep each snapshot channel for its banks' own cells, which a script moves
+  there after global placement, and no unit reaches across a macro row except the eight bank arbiters' enables
+  (specification, Floorplan; record of the floorplan with one logic region; design review F1 to F9);
+- the clock root at the centroid of the clk registers, a balance step on the global route after the tree (record
+  of the clock tree balanced on the global route), and a feed of its own for each snapshot channel, whose
+  registers had been the latest on the global route (record of the channel feeds);
+- 53 spare-cell groups for metal-only changes (specification, Spare cells; record of the spare cells);
+- reset arcs in the abstracts that carry the block's own bound, compared by `make check-abstracts`;
+- the utilisation check as the requirements state it (record of the utilisation against the netlist of RTL
+  freeze);
+- runs of the review cases C1, C2, C8, C14 and C15 on the bench or in the model.
+
+Its clock is the best of any run: clk 2.751 ns insertion (within 3.0 ns) and 0.803 ns skew at slow, extracted,
+against 3.084 ns and 1.047 ns in release 1.1. Setup and hold are met in every mode, and 16 of the sign-off's
+checks so far pass, slack, corners, electrical, clocks and bench among them. It fails two checks, and two of the
+project's own through the first of them:
+
+- structure: six collar registers (`u_dline.compare_stage[1]` and five more) have no reset. The placement hook put
+  them at one location each with another cell before the reset tree was built, and the tree builder left them
+  out. `make check-scan` and `make check-mbist` fail through the same registers, whose unknown state reaches a
+  chain and the fail bits.
+- crossings: the scan stitch put a lockup latch behind the core reset's first synchronizer stage.
+
+The flow after the run places those cells apart, stops at the reset tree on any open reset pin, and keeps lockup
+latches off a synchronizer's first stage (commit `55f45a0`). On a placement of that commit no reset pin is open
+and no lockup latch follows a first stage. The full pass with it has not run.
 
 ## Targets and results
 
-Every figure comes from run signoff-7 (sign-off at commit `f9419cc`) unless its row names another run.
+Every figure comes from run signoff-7 (sign-off at commit `f9419cc`), the run of release 1.1, unless its row names
+another run. Run signoff-8 is at commit `2b31c3b`.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -62,10 +84,10 @@ Every figure comes from run signoff-7 (sign-off at commit `f9419cc`) unless its 
 | cells | about 31,000 | 54,562 logic cells from flat synthesis without its buffers at run signoff-3; 1,031,573 um2 of standard cells at the end | runs signoff-3 and signoff-7 |
 | full-load slot | at most 2,100,000 cycles | 1,546,650 cycles; at most 3,029,317 cycles with eight of the largest records in every round (model), which fits the closest window spacing of 3,065,900 cycles because the last rounds' passes skip the samples that the ring has overwritten, and 3,084,088 cycles with no sample skipped (specification, Canceller) | bench `+test=workload`, specification |
 | MBIST | under 20,000 cycles, all twelve macros | 10,260 cycles (bench); on the final netlist 10,299 cycles through the TAP, every macro passes, and a stuck bit in snapshot B2 raises exactly its fail bit; MBIST power 51.04 mW within the 64.03 mW full load | bench `+test=mbist`, `make check-mbist` and `make check-mbist-power`, run signoff-7 |
-| outline | about 1.3:1, die at most 3,450,000 um2 | die 2,107.68 x 1,636.74 um, 3,449,724 um2 (goal met), the outline of RTL freeze; 53.82% at the floorplan against the 52% it was sized for | run signoff-7; utilisation check open |
-| clock insertion | at most 3.0 ns per domain with the 5% late derate | clk 3.084 ns at slow (fails) and 1.365 ns at fast, extracted; 2.804 ns at slow in run signoff-5 | `make check-clock`, run signoff-7, open |
-| clock skew | at most 0.6 ns per domain | clk 1.047 ns at slow (fails), 0.497 ns at fast; AXI 0.016 ns; TCK 0.057 ns | `make check-clock`, run signoff-7, open |
-| AXI tree against core | within 0.15 ns at the crossing registers | 0.030 ns early at slow, extracted | `make check-clock`, run signoff-7 |
+| outline | about 1.3:1, sized for 52% at RTL freeze, die at most 3,450,000 um2 | core 2,047.20 x 1,576.26 um, 1.2988:1, filled to 51.94% by the frozen netlist (commit `8c8ec75`); die 3,449,724 um2 (goal met); present fill 53.82% at the floorplan, grown by the pipelining after freeze and the per-bank write-back subtraction, and 59.07% at the end of run signoff-8 with its 53 spare groups | `make check-utilisation`, runs signoff-7 and signoff-8 |
+| clock insertion | at most 3.0 ns per domain with the 5% late derate | clk 2.751 ns at slow and 1.143 ns at fast, extracted, in run signoff-8 (passes); 3.084 ns at slow in run signoff-7 (fails) | `make check-clock`, runs signoff-8 and signoff-7 |
+| clock skew | at most 0.6 ns per domain | clk 0.803 ns at slow (fails) and 0.312 ns at fast in run signoff-8, 1.047 ns at slow in run signoff-7; AXI 0.030 ns, TCK 0.051 ns | `make check-clock`, runs signoff-8 and signoff-7, open |
+| AXI tree against core | within 0.15 ns at the crossing registers | 0.131 ns late at slow in run signoff-8, 0.030 ns early in run signoff-7, extracted | `make check-clock`, runs signoff-8 and signoff-7 |
 | hold buffers | under 8% of cell area | 1.76% | `make check-hold`, run signoff-7 |
 | scan | eight chains within 2% | 8 chains of 850 and 849 registers, spread 0.12%; 6,801 cells shifted through as the tester description lists them | `make check-chains`, `make check-scan`, run signoff-7 |
 | routing | no overflow, no violation | 0 overflow, 0 router violations, routing and LVS pass | run signoff-7 |
@@ -109,29 +131,36 @@ check of the sign-off (lock, design, size, structure, equiv, grid, crossings, an
 electrical, slack, corners, bench, macros, exceptions, clocks, constrained, sdc, coverage, routing, lvs, power, drc,
 rtl, ir, gatesim, mutants, goals and faults), with setup and hold met in every mode at every corner.
 
-Open, and listed in `signoff/pending`, each after the attempts that `runs/` records:
+Open:
 
-- Clock (own check): clk insertion 3.084 ns and skew 1.047 ns at slow with extracted parasitics, against 3.0 ns
-  and 0.6 ns; fast passes. Lane 3's registers lie on both sides of a macro row and its tree crosses the row.
-  Three attempts missed on the global route: the balance step of run signoff-5 (0.705 ns, from the channelizer's
-  and canceller's gated trees), a feed of its own for each clock gate (0.83 ns left, and the AXI alignment moved
-  out of its limit), and a placement region for lane 3 (0.946 ns, with lane 1 and bank B0's subtraction then
-  crossing a row and setup at -1.22 ns on the global route). None is in the flow (records of the clock skew and of
-  lane 3 held below the macro row).
-- Utilisation (own check): the floorplan is filled to 53.82% against the 52% that the frozen outline was sized
-  for, by the pipelining after freeze and the per-bank write-back subtraction.
+- Release 1.2. Run signoff-8 failed structure and crossings, and with them the own scan and MBIST checks, through
+  two faults of its placement stage that the flow now avoids (see above). The next full pass must show them gone.
+  The abstracts' reset-arc fix, the spare cells and the new floorplan are in the flow but not in a signed-off
+  database.
+- Clock skew (own check, in `signoff/pending`): clk 0.803 ns at slow in run signoff-8 against 0.6 ns; insertion
+  (2.751 ns), the fast corner and the AXI alignment pass there. Six attempts are on record. Release 1.1's three
+  (the balance step of run signoff-5, a feed for each clock gate, a region for lane 3) kept the old floorplan.
+  This release's three are in run signoff-8: the floorplan with one logic region (lane 3 no longer straddles a
+  row), the balance step on the global route, whose gains a fresh route does not keep (3.220 / 0.985 ns before it,
+  2.835 / 0.729 ns after it with the feeds, 2.906 / 0.763 ns on a fresh route after repair), and the channel feeds
+  (0.44 ns of insertion and 0.20 ns of skew off the fresh route). Which sinks set the remaining skew was not traced.
+  On the first clock stage's route the lanes, the canceller and the channelizer alone spread from 2.39 to 2.85 ns
+  at slow (record of the channel feeds).
+- Each bank's arbiter keeps its memory, read and write enables outside its channel, so eight units straddle a
+  bank row by three registers (record of the floorplan with one logic region).
 - The reset value of WINDOW_PHASE, 165, is 4 samples below the range in which messages at the window's edges
   decode (169 to 267, design review C12); the RTL is frozen and software writes the register.
 - Design review: no run covers a record over zero energy (C15), a residual Doppler of 430 to 690 Hz (C2) or the
   worst-case slot on the RTL (C8).
+- The release run (`signoff run --release`) was not made for run signoff-8, since its verdict does not allow it.
 
 Weaknesses found and left: the bench took 81 s in run signoff-7 against the 40 s aim, and the review cases added since
 (C1, C2, C14 and C15, about 3 s each) bring it to 88 s, which slows the gate simulation and the
 mutants; the bench's check of a FIFO clear on a message's last word is tuned to the present timing from decode to
 FIFO push; the power window's goals rest on the model's schedule of the first cancellation, since the bench cannot
-see the canceller's writes; the safe index is checked one to two cycles before the macro read; full-scale bursts
-leave edge overshoot of 0.9 to 1.5 times their amplitude at the ends of the cancelled span; the abstracts' reset
-arcs are optimistic by up to 2.1 ns under their own constraints (integration chapter); the extraction reads signal
+see the canceller's writes; the global route stage and the ECO leave setup repair's buffer chains in place, since
+remove_buffers crashed the router and broke the incremental route in run signoff-8; the safe index is checked one to two cycles before the macro read; full-scale bursts
+leave edge overshoot of 0.9 to 1.5 times their amplitude at the ends of the cancelled span; the extraction reads signal
 capacitance at 0.81 of the global-route estimate (median); the ECO's second repair round is shown on its
 estimate only and the pass uses one round; the router takes up trunk nets in every ECO and the flow routes them
 again on their own; C9's check of a reference 2^31 samples back only shows that nothing closes; six of the
@@ -141,7 +170,8 @@ that case can lose it (the generator then stops); mutants 3, 4, 15 and 21 surviv
 the ports (record of the surviving mutants); the ECO's capacitance margin of 3% rests on one net, which the ECO's
 extraction read 0.2 fF lighter than the sign-off's.
 
-The design is signed off by run signoff-7 (SIGNOFF PASS), with the own checks of clock and utilisation open.
+The design is signed off by run signoff-7 (SIGNOFF PASS, release 1.1), with the own clock check open. Run
+signoff-8 (SIGNOFF FAIL) is not released.
 
 ## Building
 
