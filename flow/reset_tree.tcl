@@ -25,7 +25,53 @@ clock_tree_synthesis -clk_nets [join $reset_nets " "] -buf_list sg13g2_buf_8 -si
 # the clocks stay ideal until their own trees are built
 unset_propagated_clock [all_clocks]
 
-# every reset pin must still have its net
+# The tree builder leaves some reset pins without a net (6 in run signoff-8, 25 once the macro cells were
+# spread apart). Each joins the nearest leaf net of the tree that has room under the fanout limit of 8.
+set leaves {}
+foreach net [$block getNets] {
+    # only the tree's own buffers, since the clock trees come later
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] } {
+        continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if { [[$iterm getMTerm] getName] eq "RESET_B" } {
+            incr loads
+        }
+    }
+    if { $loads > 0 && $loads < 8 && [$net getITermCount] - 1 == $loads } {
+        lappend leaves $net
+    }
+}
+set joined 0
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm RESET_B]
+    if { $iterm == "NULL" || [$iterm getNet] != "NULL" || [string match spare_* [$inst getName]] } {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 1e15
+    foreach net $leaves {
+        if { [$net getITermCount] > 8 } {
+            continue
+        }
+        lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
+        set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+        if { $distance < $best_distance } {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if { $best ne "" } {
+        $iterm connect $best
+        incr joined
+    }
+}
+puts "reset tree: $joined open reset pins joined to the nearest leaf net"
+
+# every reset pin must now have its net
 set open_resets {}
 foreach inst [$block getInsts] {
     set iterm [$inst findITerm RESET_B]
