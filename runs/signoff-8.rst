@@ -150,4 +150,41 @@ taken back, so its figures are those of the tree as built with the channel feeds
 Sign-off
 --------
 
-SIGNOFF_PLACEHOLDER
+``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` at ``2b31c3b`` made the hand-off views, the sign-off and the
+project's own checks. The tool's lines are in ``runs/signoff-8.log``. The verdict::
+
+    VERDICT_PLACEHOLDER
+
+Three checks fail through two faults of the placement stage:
+
+- structure and equiv. Six collar registers have no net on their reset pin::
+
+      fail undriven: 6 undriven nets and pins not listed under [[allow]] what = "undriven": u_dline.compare_stage[1]$_DFF_PN0_.RESET_B, ...
+      fail resets: 6 of 6867 registers' resets and sets differ from the synthesised netlist: u_dline.compare_stage[1], ...
+
+  The pins are open from the reset tree on. The tree builder builds it on the reset net ahead of the placement
+  stage's design repair, and it reconnected every other reset pin and left these six without a net.
+  They are collar registers that the placement hook had moved beside their macros. ``make check-scan`` and
+  ``make check-mbist`` fail through them, since their unknown state reaches chain 0 and the MBIST fail bits::
+
+      FAIL clk alone: chain 0 cell u_dline.compare_stage[1]$_DFF_PN0_, described in clk, reads x, 1 expected
+      FAIL fail bits 0xxxx, 0x000 expected
+
+- crossings. The scan stitch inserts the AXI registers into the core registers' sequence next to the core
+  register nearest to them, behind a lockup latch, and in this floorplan that register was the core reset's first
+  synchronizer stage::
+
+      fail reset/rst_n: rst_n to u_core_reset.stage1: stage 1 of 2 (u_core_reset.stage1) must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_0, u_core_reset.stage2
+
+Fixes, after the run. ``flow/reset_tree.tcl`` joins every reset pin that the tree builder leaves open to the
+nearest leaf net of the reset tree with room under the fanout limit, and stops with FLW-0962 if any stays open.
+The stop was seen once, on a placement at ``55f45a0`` before the join was added (25 pins). ``flow/scan_stitch.tcl``
+moves the AXI registers' place in the sequence until no lockup latch follows a synchronizer's first stage. On a
+placement of ``34cdae9`` at five threads, 20 open pins were joined, none stayed open, and the core reset's lockup
+latch follows ``u_core_reset.hold1``. No full pass has run with these fixes.
+
+The project's own checks: utilisation, chains, hold and the four-state reset pass; clock fails on skew at slow
+(above); scan and MBIST fail through the open resets; abstracts pass in all ten modes and corners, the reset ports among them. The release run was not
+made, since the verdict does not allow it. ``--record`` wrote a ``runs/signoff.csv`` in the clone, which is not
+kept, so the committed record stays that of release 1.1.
+

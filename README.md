@@ -59,19 +59,20 @@ Against release 1.1 it brings:
 - runs of the review cases C1, C2, C8, C14 and C15 on the bench or in the model.
 
 Its clock is the best of any run: clk 2.751 ns insertion (within 3.0 ns) and 0.803 ns skew at slow, extracted,
-against 3.084 ns and 1.047 ns in release 1.1. Setup and hold are met in every mode, and 16 of the sign-off's
-checks so far pass, slack, corners, electrical, clocks and bench among them. It fails two checks, and two of the
-project's own through the first of them:
+against 3.084 ns and 1.047 ns in release 1.1. Setup (+0.053 ns) and hold (+0.081 ns) are met in every mode at
+every corner, with slack, corners, electrical, clocks, bench, routing, LVS, DRC and power passing. It fails three
+checks through two faults, and two of the project's own checks through the first:
 
-- structure: six collar registers (`u_dline.compare_stage[1]` and five more) have no reset. The placement hook put
-  them at one location each with another cell before the reset tree was built, and the tree builder left them
-  out. `make check-scan` and `make check-mbist` fail through the same registers, whose unknown state reaches a
-  chain and the fail bits.
+- structure and equiv: six collar registers (`u_dline.compare_stage[1]` and five more) have no reset, so their
+  resets and next states differ from the synthesized netlist. The reset tree is built by the tree builder before
+  legalization, and it left their reset pins without a net. `make check-scan` and `make check-mbist` fail through
+  the same registers, whose unknown state reaches a chain and the fail bits.
 - crossings: the scan stitch put a lockup latch behind the core reset's first synchronizer stage.
 
-The flow after the run places those cells apart, stops at the reset tree on any open reset pin, and keeps lockup
-latches off a synchronizer's first stage (commit `55f45a0`). On a placement of that commit no reset pin is open
-and no lockup latch follows a first stage. The full pass with it has not run.
+The flow after the run (commits `55f45a0` and `34cdae9`) joins every reset pin that the tree builder leaves open
+to the nearest leaf net of the reset tree and stops if any stays open, and keeps lockup latches off a
+synchronizer's first stage. On a placement of that commit 20 open pins were joined, none stayed open, and the core
+reset's lockup latch follows `u_core_reset.hold1`. The full pass with it has not run.
 
 ## Targets and results
 
@@ -99,9 +100,9 @@ another run. Run signoff-8 is at commit `2b31c3b`.
 | electrical | Liberty's slew, capacitance, fanout; a buffer at each port | slew, capacitance and fanout pass at every corner (`_209756_/Y`, 300.2 fF against 300 fF in run signoff-6, is sized up by the ECO); every port has its buffer | run signoff-7 |
 | crossings | every crossing listed and of its scheme | pass | run signoff-7 |
 | power and IR | 24 mV (2%) at 1.25 x full load | 64.03 mW and 15.9 mV (1.33%) at full load with the six TopMetal1 taps per rail; 19.9 mV (1.66%) at 1.25 times, scaled from the static drop, which is linear in the current; the power window is held inside the workload's full-load interval by goals | run signoff-7 |
-| abstracts | each mode's view within 20 ps of the block | all ten modes and corners pass, largest difference 10.1 ps (`scan_out[3]` in shift at slow) | `make check-abstracts`, run signoff-7 |
+| abstracts | each mode's view within 20 ps of the block, no arc optimistic | all ten modes and corners pass in run signoff-8, reset ports included (release 1.1's views fail on their reset arcs, by up to 2,071.9 ps) | `make check-abstracts`, run signoff-8, record of the reset arcs of the timing abstracts |
 | bench | all runs under 40 s together | 12 runs pass in 81 s (fails the aim) | run signoff-7 |
-| sign-off | SIGNOFF PASS in all five modes | SIGNOFF PASS, 30 passed | run signoff-7 |
+| sign-off | SIGNOFF PASS in all five modes | SIGNOFF PASS, 30 passed (release 1.1); run signoff-8 SIGNOFF FAIL on structure, equiv and crossings | runs signoff-7 and signoff-8 |
 
 ## RTL freeze
 
