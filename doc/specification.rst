@@ -1385,11 +1385,11 @@ holds 0.
 The groups take 1% of the standard-cell area at global placement. With
 880,289 um2 of cells there, the target is 54 groups. The pitch of the
 square grid is searched until the number of grid points inside the logic
-region comes closest to the target, which gives 53 groups on a pitch of
-201 um, 8,655 um2 or 0.98%. The clock tree, repair and hold buffers add to
-the other cells later, so against release 1.1's 1,031,573 um2 the spares
-would come to about 0.83% of the cells at the end. Each group is
-legalized with the rest of the logic.
+region comes closest to the target. On the present floorplan that gives
+56 groups on a pitch of 180.5 um, 9,145 um2 or 1.04% (run signoff-8). The
+clock tree, repair and hold buffers add to the other cells later, so at the
+end of run signoff-8 the spares are 0.87% of its 1,048,680 um2 of cells.
+Each group is legalized with the rest of the logic.
 
 The mix covers three changes, each of them within one or two
 neighbouring groups:

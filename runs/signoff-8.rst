@@ -54,7 +54,7 @@ Flow
      - -0.05 ns
      - -0.25 ns
      -
-     - estimate; 7 minutes of repair; 1,468 macro cells beside their macros, 53 spare groups
+     - estimate; 7 minutes of repair; 1,468 macro cells beside their macros, 56 spare groups
    * - clock tree
      - 0.00 ns
      - 0.00 ns
@@ -155,7 +155,7 @@ project's own checks. The tool's lines are in ``runs/signoff-8.log``. The verdic
 
     VERDICT_PLACEHOLDER
 
-Three checks fail through two faults of the placement stage:
+Four checks fail through two faults of the placement stage:
 
 - structure and equiv. Six collar registers have no net on their reset pin::
 
@@ -169,6 +169,10 @@ Three checks fail through two faults of the placement stage:
 
       FAIL clk alone: chain 0 cell u_dline.compare_stage[1]$_DFF_PN0_, described in clk, reads x, 1 expected
       FAIL fail bits 0xxxx, 0x000 expected
+
+- gatesim. The MBIST runs on the final netlist read MBIST_STATUS 03f1 for 0001, through the same open resets::
+
+      fail final/test=mbist: fails from seed1: BENCH FAIL, after: ERROR: 99332000: first run: MBIST_STATUS 03f1, expected 0001
 
 - crossings. The scan stitch inserts the AXI registers into the core registers' sequence next to the core
   register nearest to them, behind a lockup latch, and in this floorplan that register was the core reset's first

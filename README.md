@@ -52,7 +52,7 @@ Against release 1.1 it brings:
 - the clock root at the centroid of the clk registers, a balance step on the global route after the tree (record
   of the clock tree balanced on the global route), and a feed of its own for each snapshot channel, whose
   registers had been the latest on the global route (record of the channel feeds);
-- 53 spare-cell groups for metal-only changes (specification, Spare cells; record of the spare cells);
+- 56 spare-cell groups for metal-only changes (specification, Spare cells; record of the spare cells);
 - reset arcs in the abstracts that carry the block's own bound, compared by `make check-abstracts`;
 - the utilisation check as the requirements state it (record of the utilisation against the netlist of RTL
   freeze);
@@ -60,10 +60,10 @@ Against release 1.1 it brings:
 
 Its clock is the best of any run: clk 2.751 ns insertion (within 3.0 ns) and 0.803 ns skew at slow, extracted,
 against 3.084 ns and 1.047 ns in release 1.1. Setup (+0.053 ns) and hold (+0.081 ns) are met in every mode at
-every corner, with slack, corners, electrical, clocks, bench, routing, LVS, DRC and power passing. It fails three
+every corner, with slack, corners, electrical, clocks, bench, routing, LVS, DRC and power passing. It fails four
 checks through two faults, and two of the project's own checks through the first:
 
-- structure and equiv: six collar registers (`u_dline.compare_stage[1]` and five more) have no reset, so their
+- structure, equiv and gatesim: six collar registers (`u_dline.compare_stage[1]` and five more) have no reset, so their
   resets and next states differ from the synthesized netlist. The reset tree is built by the tree builder before
   legalization, and it left their reset pins without a net. `make check-scan` and `make check-mbist` fail through
   the same registers, whose unknown state reaches a chain and the fail bits.
@@ -85,7 +85,7 @@ another run. Run signoff-8 is at commit `2b31c3b`.
 | cells | about 31,000 | 54,562 logic cells from flat synthesis without its buffers at run signoff-3; 1,031,573 um2 of standard cells at the end | runs signoff-3 and signoff-7 |
 | full-load slot | at most 2,100,000 cycles | 1,546,650 cycles; at most 3,029,317 cycles with eight of the largest records in every round (model), which fits the closest window spacing of 3,065,900 cycles because the last rounds' passes skip the samples that the ring has overwritten, and 3,084,088 cycles with no sample skipped (specification, Canceller) | bench `+test=workload`, specification |
 | MBIST | under 20,000 cycles, all twelve macros | 10,260 cycles (bench); on the final netlist 10,299 cycles through the TAP, every macro passes, and a stuck bit in snapshot B2 raises exactly its fail bit; MBIST power 51.04 mW within the 64.03 mW full load | bench `+test=mbist`, `make check-mbist` and `make check-mbist-power`, run signoff-7 |
-| outline | about 1.3:1, sized for 52% at RTL freeze, die at most 3,450,000 um2 | core 2,047.20 x 1,576.26 um, 1.2988:1, filled to 51.94% by the frozen netlist (commit `8c8ec75`); die 3,449,724 um2 (goal met); present fill 53.82% at the floorplan, grown by the pipelining after freeze and the per-bank write-back subtraction, and 59.07% at the end of run signoff-8 with its 53 spare groups | `make check-utilisation`, runs signoff-7 and signoff-8 |
+| outline | about 1.3:1, sized for 52% at RTL freeze, die at most 3,450,000 um2 | core 2,047.20 x 1,576.26 um, 1.2988:1, filled to 51.94% by the frozen netlist (commit `8c8ec75`); die 3,449,724 um2 (goal met); present fill 53.82% at the floorplan, grown by the pipelining after freeze and the per-bank write-back subtraction, and 59.07% at the end of run signoff-8 with its 56 spare groups | `make check-utilisation`, runs signoff-7 and signoff-8 |
 | clock insertion | at most 3.0 ns per domain with the 5% late derate | clk 2.751 ns at slow and 1.143 ns at fast, extracted, in run signoff-8 (passes); 3.084 ns at slow in run signoff-7 (fails) | `make check-clock`, runs signoff-8 and signoff-7 |
 | clock skew | at most 0.6 ns per domain | clk 0.803 ns at slow (fails) and 0.312 ns at fast in run signoff-8, 1.047 ns at slow in run signoff-7; AXI 0.030 ns, TCK 0.051 ns | `make check-clock`, runs signoff-8 and signoff-7, open |
 | AXI tree against core | within 0.15 ns at the crossing registers | 0.131 ns late at slow in run signoff-8, 0.030 ns early in run signoff-7, extracted | `make check-clock`, runs signoff-8 and signoff-7 |
@@ -102,7 +102,7 @@ another run. Run signoff-8 is at commit `2b31c3b`.
 | power and IR | 24 mV (2%) at 1.25 x full load | 64.03 mW and 15.9 mV (1.33%) at full load with the six TopMetal1 taps per rail; 19.9 mV (1.66%) at 1.25 times, scaled from the static drop, which is linear in the current; the power window is held inside the workload's full-load interval by goals | run signoff-7 |
 | abstracts | each mode's view within 20 ps of the block, no arc optimistic | all ten modes and corners pass in run signoff-8, reset ports included (release 1.1's views fail on their reset arcs, by up to 2,071.9 ps) | `make check-abstracts`, run signoff-8, record of the reset arcs of the timing abstracts |
 | bench | all runs under 40 s together | 12 runs pass in 81 s (fails the aim) | run signoff-7 |
-| sign-off | SIGNOFF PASS in all five modes | SIGNOFF PASS, 30 passed (release 1.1); run signoff-8 SIGNOFF FAIL on structure, equiv and crossings | runs signoff-7 and signoff-8 |
+| sign-off | SIGNOFF PASS in all five modes | SIGNOFF PASS, 30 passed (release 1.1); run signoff-8 SIGNOFF FAIL on structure, equiv, gatesim and crossings | runs signoff-7 and signoff-8 |
 
 ## RTL freeze
 
