@@ -63,15 +63,15 @@ against 3.084 ns and 1.047 ns in release 1.1. Setup (+0.053 ns) and hold (+0.081
 every corner, with slack, corners, electrical, clocks, bench, routing, LVS, DRC and power passing. It fails four
 checks through two faults, and two of the project's own checks through the first:
 
-- structure, equiv and gatesim: six collar registers (`u_dline.compare_stage[1]` and five more) have no reset, so their
-  resets and next states differ from the synthesized netlist. The reset tree is built by the tree builder before
+- structure, equiv and gatesim: six collar registers (`u_dline.compare_stage[1]` and five more) have no reset,
+  so their resets and next states differ from the synthesized netlist. The reset tree is built by the tree builder before
   legalization, and it left their reset pins without a net. `make check-scan` and `make check-mbist` fail through
-  the same registers, whose unknown state reaches a chain and the fail bits.
+  the same registers, whose unknown state reaches a chain and the MBIST fail bits.
 - crossings: the scan stitch put a lockup latch behind the core reset's first synchronizer stage.
 
 The flow after the run (commits `55f45a0` and `34cdae9`) joins every reset pin that the tree builder leaves open
 to the nearest leaf net of the reset tree and stops if any stays open, and keeps lockup latches off a
-synchronizer's first stage. On a placement of that commit 20 open pins were joined, none stayed open, and the core
+synchronizer's first stage. On a placement of `34cdae9` 20 open pins were joined, none stayed open, and the core
 reset's lockup latch follows `u_core_reset.hold1`. The full pass with it has not run.
 
 ## Targets and results
