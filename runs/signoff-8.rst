@@ -155,7 +155,7 @@ project's own checks. The tool's lines are in ``runs/signoff-8.log``. The verdic
 
     VERDICT_PLACEHOLDER
 
-Four checks fail through two faults of the placement stage:
+Five checks fail. Four are traced to two faults of the placement stage:
 
 - structure and equiv. Six collar registers have no net on their reset pin::
 
@@ -179,6 +179,15 @@ Four checks fail through two faults of the placement stage:
   synchronizer stage::
 
       fail reset/rst_n: rst_n to u_core_reset.stage1: stage 1 of 2 (u_core_reset.stage1) must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_0, u_core_reset.stage2
+
+The fifth, rtl, compares the final netlist with the RTL and reads 5 registers' resets, 474 registers' next states
+(most of them in the channelizer's accumulators), 533 macro inputs and ``s_axi_wready`` as different::
+
+    fail resets: 5 of 6979 registers' resets and sets differ from the RTL: u_fifo_mem.compare_stage[2], u_snap_a0.compare_stage[2], u_dline.compare_stage, u_dline.expect_stage, u_surv1.compare_stage
+    fail registers: 474 of 7029 registers' next states differ from the RTL: u_channelizer.g_accumulator[0].u_accumulator.carry, ...
+
+Its reset differences are the open resets above. The next-state and macro-input differences were not traced; the
+equivalence with the synthesized netlist (equiv) found only the six registers, and in run signoff-7 rtl passed.
 
 Fixes, after the run. ``flow/reset_tree.tcl`` joins every reset pin that the tree builder leaves open to the
 nearest leaf net of the reset tree with room under the fanout limit, and stops with FLW-0962 if any stays open.

@@ -60,14 +60,18 @@ Against release 1.1 it brings:
 
 Its clock is the best of any run: clk 2.751 ns insertion (within 3.0 ns) and 0.803 ns skew at slow, extracted,
 against 3.084 ns and 1.047 ns in release 1.1. Setup (+0.053 ns) and hold (+0.081 ns) are met in every mode at
-every corner, with slack, corners, electrical, clocks, bench, routing, LVS, DRC and power passing. It fails four
-checks through two faults, and two of the project's own checks through the first:
+every corner, with slack, corners, electrical, clocks, bench, routing, LVS, DRC, power and mutants passing. It
+fails five checks. Four fail through two faults, and two of the project's own checks through the first:
 
 - structure, equiv and gatesim: six collar registers (`u_dline.compare_stage[1]` and five more) have no reset,
   so their resets and next states differ from the synthesized netlist. The reset tree is built by the tree builder before
   legalization, and it left their reset pins without a net. `make check-scan` and `make check-mbist` fail through
   the same registers, whose unknown state reaches a chain and the MBIST fail bits.
 - crossings: the scan stitch put a lockup latch behind the core reset's first synchronizer stage.
+
+The fifth, rtl (the final netlist against the RTL), reads the same open resets and also 474 registers' next
+states and 533 macro inputs as different, which were not traced. Equivalence with the synthesized netlist found
+only the six registers.
 
 The flow after the run (commits `55f45a0` and `34cdae9`) joins every reset pin that the tree builder leaves open
 to the nearest leaf net of the reset tree and stops if any stays open, and keeps lockup latches off a
@@ -102,7 +106,7 @@ another run. Run signoff-8 is at commit `2b31c3b`.
 | power and IR | 24 mV (2%) at 1.25 x full load | 64.03 mW and 15.9 mV (1.33%) at full load with the six TopMetal1 taps per rail; 19.9 mV (1.66%) at 1.25 times, scaled from the static drop, which is linear in the current; the power window is held inside the workload's full-load interval by goals | run signoff-7 |
 | abstracts | each mode's view within 20 ps of the block, no arc optimistic | all ten modes and corners pass in run signoff-8, reset ports included (release 1.1's views fail on their reset arcs, by up to 2,071.9 ps) | `make check-abstracts`, run signoff-8, record of the reset arcs of the timing abstracts |
 | bench | all runs under 40 s together | 12 runs pass in 81 s (fails the aim) | run signoff-7 |
-| sign-off | SIGNOFF PASS in all five modes | SIGNOFF PASS, 30 passed (release 1.1); run signoff-8 SIGNOFF FAIL on structure, equiv, gatesim and crossings | runs signoff-7 and signoff-8 |
+| sign-off | SIGNOFF PASS in all five modes | SIGNOFF PASS, 30 passed (release 1.1); run signoff-8 SIGNOFF FAIL on structure, equiv, gatesim, crossings and rtl | runs signoff-7 and signoff-8 |
 
 ## RTL freeze
 
