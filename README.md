@@ -138,9 +138,10 @@ rtl, ir, gatesim, mutants, goals and faults), with setup and hold met in every m
 
 Open:
 
-- Release 1.2. Run signoff-8 failed structure and crossings, and with them the own scan and MBIST checks, through
-  two faults of its placement stage that the flow now avoids (see above). The next full pass must show them gone.
-  The abstracts' reset-arc fix, the spare cells and the new floorplan are in the flow but not in a signed-off
+- Release 1.2. Run signoff-8 failed structure, equiv, gatesim, crossings and rtl, and the own scan and MBIST
+  checks. All but rtl are traced to two faults of its placement stage, which the flow now avoids (see above);
+  rtl's next-state differences were not traced, so the fixes may not cure it. The next full pass must show them
+  gone. The abstracts' reset-arc fix, the spare cells and the new floorplan are in the flow but in no signed-off
   database.
 - Clock skew (own check, in `signoff/pending`): clk 0.803 ns at slow in run signoff-8 against 0.6 ns; insertion
   (2.751 ns), the fast corner and the AXI alignment pass there. Six attempts are on record. Release 1.1's three
