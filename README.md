@@ -15,8 +15,9 @@ The specification is in `doc/` (interface, specification, integration, productio
 **The block is signed off as release 1.1.** Run signoff-7, `make signoff` in a clean clone beside the locked
 limits with its sign-off at commit `f9419cc`, ended SIGNOFF PASS with 30 checks passed, in all five modes at the
 slow, typical and fast corners (tag `v1.1`). The layout above is run signoff-8's, the candidate for release 1.2,
-which ended SIGNOFF FAIL on two faults that its own placement stage made, and is not released. Both are fixed in
-the flow after the run, shown at placement, and not yet built in full. Release 1.2 is therefore open.
+which ended SIGNOFF FAIL, and is not released. Four of its five failing checks come from two faults that its
+own placement stage made. Both are fixed in the flow after the run and shown gone at placement, and the full pass
+with the fixes has not run. Release 1.2 is therefore open.
 
 ## Release 1.1
 
@@ -64,8 +65,8 @@ every corner, with slack, corners, electrical, clocks, bench, routing, LVS, DRC,
 fails five checks. Four fail through two faults, and two of the project's own checks through the first:
 
 - structure, equiv and gatesim: six collar registers (`u_dline.compare_stage[1]` and five more) have no reset,
-  so their resets and next states differ from the synthesized netlist. The reset tree is built by the tree builder before
-  legalization, and it left their reset pins without a net. `make check-scan` and `make check-mbist` fail through
+  so their resets and next states differ from the synthesized netlist. The tree builder, which builds the reset
+  tree before legalization, left their reset pins without a net. `make check-scan` and `make check-mbist` fail through
   the same registers, whose unknown state reaches a chain and the MBIST fail bits.
 - crossings: the scan stitch put a lockup latch behind the core reset's first synchronizer stage.
 
