@@ -153,7 +153,7 @@ Sign-off
 ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` at ``2b31c3b`` made the hand-off views, the sign-off and the
 project's own checks. The tool's lines are in ``runs/signoff-8.log``. The verdict::
 
-    VERDICT_PLACEHOLDER
+    SIGNOFF FAIL aisrx (not signed off): 25 passed; failed: gatesim, equiv, rtl, structure, crossings; not applicable: frozen, rebuilt, levels, record
 
 Five checks fail. Four are traced to two faults of the placement stage:
 
@@ -195,6 +195,9 @@ The stop was seen once, on a placement at ``55f45a0`` before the join was added 
 moves the AXI registers' place in the sequence until no lockup latch follows a synchronizer's first stage. On a
 placement of ``34cdae9`` at five threads, 20 open pins were joined, none stayed open, and the core reset's lockup
 latch follows ``u_core_reset.hold1``. No full pass has run with these fixes.
+
+Passed: lock, design, size, placement, antenna, grid, parasitics, electrical, slack, corners, bench, exceptions,
+clocks, constrained, sdc, macros, routing, lvs, coverage, drc, power, ir, mutants, goals and faults.
 
 The project's own checks: utilisation, chains, hold and the four-state reset pass; clock fails on skew at slow
 (above); scan and MBIST fail through the open resets; abstracts pass in all ten modes and corners, the reset ports among them. The release run was not

@@ -61,8 +61,9 @@ Against release 1.1 it brings:
 
 Its clock is the best of any run: clk 2.751 ns insertion (within 3.0 ns) and 0.803 ns skew at slow, extracted,
 against 3.084 ns and 1.047 ns in release 1.1. Setup (+0.053 ns) and hold (+0.081 ns) are met in every mode at
-every corner, with slack, corners, electrical, clocks, bench, routing, LVS, DRC, power and mutants passing. It
-fails five checks. Four fail through two faults, and two of the project's own checks through the first:
+every corner. The sign-off ends SIGNOFF FAIL with 25 checks passed, slack, corners, electrical, clocks, bench,
+routing, LVS, DRC, power, IR and mutants among them, and five failed. Four fail through two faults, and two of the
+project's own checks through the first:
 
 - structure, equiv and gatesim: six collar registers (`u_dline.compare_stage[1]` and five more) have no reset,
   so their resets and next states differ from the synthesized netlist. The tree builder, which builds the reset
