@@ -1318,6 +1318,31 @@ the global route, up to 0.5 ns after the die's mean for bank A3, since a
 branch cannot enter a channel across its banks and detours to the mouth.
 The feed is balanced against the ungated registers like a clock gate.
 
+The routed tree still differs from the global route. Run signoff-8's
+extracted tree read 0.803 ns of skew at slow. Its earliest sinks were the
+channelizer accumulators' gated tree (1.95 to 2.13 ns) and its latest were
+lane 2's (2.64 to 2.75 ns), while the rest lay between 2.07 and 2.58 ns.
+The ECO stage therefore trims the skew on its own extraction of the routed
+database before it repairs anything. It measures each ``clk`` sink's late
+arrival at slow as the clock check does, and it keeps the latest sink as
+it is. Every sink that arrives more than 0.50 ns before the latest one
+gets one sg13g2_buf_1 per round, placed in front of a single input. That
+input is the highest tree cell above the sink whose sinks are all within
+0.05 ns of that bound and all stay 0.02 ns clear of the latest sink, or
+else the sink's own clock pin. A round that does not make the skew
+smaller is taken back, and at most ten rounds run. On run signoff-8's
+routed database, three rounds brought 22 buffers (nine in front of tree
+cells, the accumulators' clock gate among them, and thirteen in front of
+single clock pins). On the stage's estimate, the skew went from 0.801 to
+0.489 ns and the latest sink stayed at 2.730 ns. Once the change was
+routed, the stage's next extraction read 0.509 ns of skew and 2.727 ns of
+insertion, with setup at +0.087 ns and hold at +0.031 ns (record of the
+clock skew trim). The repairs that follow in the same session mend the
+hold and setup that the delays move: the delays left 100 hold misses,
+which 21 hold buffers mended. The
+round counts as clean only with the skew within 0.55 ns on the next
+extraction.
+
 The AXI tree is small and sits in the northwest. Its root delay matches
 the core tree as stated under Clocks and resets. The TCK tree serves only
 the TAP in the southwest.

@@ -8,14 +8,20 @@
 # extraction, and the best round becomes 5_route.odb: fewer slew and capacitance misses first, then the
 # smaller sum of the setup and hold shortfalls.
 #
+# A round is clean only with the clk skew at slow within ECO_SKEW_LIMIT (0.55 ns by default, under the
+# specification's 0.6 ns), since each repair session first trims the skew to ECO_SKEW_AIM (0.50 ns by
+# default) on the round's extraction (flow/clock_trim.tcl).
+#
 # Environment: ORFS (the flow's make command), RESULTS (its results folder), ROUTED (the routed database),
-# ECO_ROUNDS (repairs at most, 1 by default: a repair round takes about 25 minutes at 10 threads, and the
-# second round's gain is shown on its estimate only), ECO_CAP_MARGIN (percent of its capacitance limit
+# ECO_ROUNDS (repairs at most, 2 by default: a repair round takes about 25 minutes at 14 threads, and a
+# second runs only when the first, which also moves the clock, is not clean), ECO_CAP_MARGIN (percent of its capacitance limit
 # within which a driver is sized up as a miss, 3 by default: sign-off read a net 0.2 fF over its 300 fF limit
 # that this stage's extraction had put just under it).
 set -euo pipefail
-rounds=${ECO_ROUNDS:-1}
+rounds=${ECO_ROUNDS:-2}
 export ECO_CAP_MARGIN=${ECO_CAP_MARGIN:-3}
+export ECO_SKEW_AIM=${ECO_SKEW_AIM:-0.50}
+skew_limit=${ECO_SKEW_LIMIT:-0.55}
 : "${ORFS:?}" "${RESULTS:?}" "${ROUTED:?}"
 here=$(cd "$(dirname "$0")" && pwd)
 
@@ -47,7 +53,8 @@ while :; do
     hold=$(figure "$figures" hold)
     slew=$(figure "$figures" slew)
     cap=$(figure "$figures" cap)
-    echo "eco.sh: round $round: setup $setup ns, hold $hold ns, $slew slew and $cap capacitance misses"
+    skew=$(figure "$figures" skew)
+    echo "eco.sh: round $round: setup $setup ns, hold $hold ns, $slew slew and $cap capacitance misses, clk skew $skew ns"
 
     # misses first, then the setup and hold shortfalls
     this=$(awk -v s="$setup" -v h="$hold" -v n=$((slew + cap)) \
@@ -56,7 +63,7 @@ while :; do
         best=$round
         best_score=$this
     fi
-    if [[ $this == "0 0.0000" ]]; then
+    if [[ $this == "0 0.0000" ]] && awk -v s="$skew" -v l="$skew_limit" 'BEGIN { exit !(s <= l) }'; then
         echo "eco.sh: round $round is clean"
         break
     fi

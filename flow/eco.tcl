@@ -8,6 +8,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/rebuffer_chains.tcl
 source $::env(PROJECT_DIR)/flow/clock_gates.tcl
+source $::env(PROJECT_DIR)/flow/clock_trim.tcl
 load_design 5_4_eco_in.odb 5_route.sdc
 set start [clock seconds]
 
@@ -195,7 +196,12 @@ report_eco "round $::env(ECO_ROUND) before repair"
 lassign [layout_state $block] nets_before cells_before
 
 # ECO_REPAIRS names the repairs to run, for a change restricted to hold or to design rules.
-set repairs [expr { [info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "design setup hold" }]
+set repairs [expr { [info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "clock design setup hold" }]
+# The clock skew trim comes first, so that the repairs see the clock that is routed: its delays move the
+# delayed branches' hold and setup, and the repairs after it mend what it moves (flow/clock_trim.tcl).
+if { "clock" in $repairs } {
+    trim_clock_skew clk $::env(ECO_SKEW_AIM) 0.02 0.12 10
+}
 if { "design" in $repairs } {
     repair_design
     mend_limit_misses

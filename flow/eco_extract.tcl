@@ -41,7 +41,10 @@ set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 # the fanout count of this version crashes on the routed block, so only slew and capacitance are counted
 set slew [sta::max_slew_violation_count]
 set cap [sta::max_capacitance_violation_count]
+source $::env(PROJECT_DIR)/flow/clock_trim.tcl
+lassign [trim_figures clk] insertion skew
 set label "eco round $::env(ECO_ROUND)"
+puts "$label: clk insertion [format %.3f $insertion] ns, skew [format %.3f $skew] ns at slow"
 puts "$label: setup [format %.3f $setup] ns, tns [format %.2f $setup_tns] ns"
 puts "$label: hold [format %.3f $hold] ns, tns [format %.2f $hold_tns] ns"
 puts "$label: $slew slew and $cap capacitance misses"
@@ -55,4 +58,5 @@ puts $out "hold [format %.4f $hold]"
 puts $out "hold_tns [format %.3f $hold_tns]"
 puts $out "slew $slew"
 puts $out "cap $cap"
+puts $out "skew [format %.4f $skew]"
 close $out
