@@ -41,3 +41,4 @@ floorplan-1-trial-3,e54675f,global route,-0.35,-1.28,-0.18,0,,,as trial 1 with t
 floorplan-1-trial-4,049b78f,clock tree,-0.05,-0.08,0.10,,,,as trial 3 with every macro's collar and input registers beside it and the spare cells; placement -0.06 ns; clk on the stage's route 3.439 ns / 1.187 ns before the balance step
 cts-4-trial,990393b,clock tree,0.00,0.00,0.09,,,,a clock feed at each snapshot channel's mouth on run signoff-8's placement: clk 2.605 ns / 0.562 ns at slow on the estimate and 2.906 ns / 0.763 ns on the fresh route after repair (3.349 ns / 0.963 ns without the feeds)
 signoff-8,2b31c3b,signoff,0.053,0.00,0.081,0,0,1048680,SIGNOFF FAIL: structure and equiv (six collar registers without a reset from the reset tree) and crossings (a lockup latch behind the core reset's first stage) and gatesim (MBIST runs through the same registers); clk 2.751 ns insertion (passes) and 0.803 ns skew (fails) at slow extracted; floorplan with one logic region, channel feeds, 56 spare groups
+trim-1-trial,913ee91,ECO,0.087,0.00,0.031,,0,,clock skew trim on run signoff-8's routed database: clk skew 0.801 to 0.509 ns and insertion 2.730 to 2.727 ns at slow on the ECO stage's extraction; 22 trim buffers and 21 hold buffers; 293 nets routed again with no violation
