@@ -188,6 +188,11 @@ The fifth, rtl, compares the final netlist with the RTL and reads 5 registers' r
 
 Its reset differences are the open resets above. The next-state and macro-input differences were not traced; the
 equivalence with the synthesized netlist (equiv) found only the six registers, and in run signoff-7 rtl passed.
+Its notes name 252 registers of the RTL and 28 of the final netlist without a partner, among them the collar
+registers of every macro. After the run, ``signoff run --only rtl,equiv,structure`` on the placed database of
+``34cdae9`` (the reset fix in, no other flow change since) passed all three checks, rtl with 7,099 of 7,099
+registers' next states and 1,742 of 1,742 macro inputs equal to the RTL. The differences thus followed from the
+open resets.
 
 Fixes, after the run. ``flow/reset_tree.tcl`` joins every reset pin that the tree builder leaves open to the
 nearest leaf net of the reset tree with room under the fanout limit, and stops with FLW-0962 if any stays open.
