@@ -128,7 +128,35 @@ proc driver_cell { pin } {
 # the pin's driver (in run signoff-6 a sg13g2_nor2b_1 with 20 fF fed at 1.11 ns of slew), so the driver
 # or else the stage before it with the slowest input takes the next drive, up to four times. A driver
 # within ECO_CAP_MARGIN percent of its capacitance limit counts as a capacitance miss.
+#
+# It also leaves a long routed net over the limit when its driver has no stronger size: in run signoff-10
+# a sg13g2_o21ai_1 drove 0.17 pF of wire, about 550 um to a bank arbiter's register in its channel, at
+# 2.57 ns of slew against 2.51, with its own inputs at 0.17 ns or less, which the placement estimate that
+# repair_design times new and changed nets on does not show. Where every input of the driver is under
+# half its output's slew, the slew comes from the net itself, and a buffer beside the driver takes the
+# net's wire; otherwise the stage before takes the next drive as above.
+set ::eco_net_buffer sg13g2_buf_4
+proc buffer_long_net { cell } {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    if { [llength $output] != 1 } {
+        return 0
+    }
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        if { [get_property $input slew_max] > 0.5 * [get_property $output slew_max] } {
+            return 0
+        }
+    }
+    set net [get_nets -of_objects $output]
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    insert_buffer -buffer_cell $::eco_net_buffer -net [get_full_name $net] \
+        -location [list [expr { $x / 1e3 }] [expr { $y / 1e3 }]] -buffer_name eco_net_buffer_ -net_name eco_net_buffer_
+    puts "eco: buffer on [get_full_name $net], driven by [get_full_name $cell] ([get_property $cell ref_name])"
+    return 1
+}
+
 proc mend_limit_misses { } {
+    set buffered {}
+    set judged {}
     for { set pass 1 } { $pass <= 4 } { incr pass } {
         set cells {}
         set near [near_capacitance_pins $::env(ECO_CAP_MARGIN)]
@@ -136,9 +164,30 @@ proc mend_limit_misses { } {
             set cell [get_cells -of_objects [pin_by_name $name]]
             dict set cells [get_full_name $cell] $cell
         }
+        # the drivers of the pins over the slew limit, all found before any buffer goes in
+        set drivers {}
         foreach name [limit_violators max_slew] {
             set cell [driver_cell [pin_by_name $name]]
-            if { $cell ne "" && [stronger_cell $cell] eq "" } {
+            if { $cell ne "" } {
+                dict set drivers [get_full_name $cell] $cell
+            }
+        }
+        set buffers 0
+        dict for {driver_name cell} $drivers {
+            # A buffered driver's net keeps the extraction's wire in this session and reads the same slew
+            # until the next round extracts the route again, which judges it.
+            if { $driver_name in $buffered } {
+                continue
+            }
+            if { [stronger_cell $cell] eq "" } {
+                if { $driver_name ni $judged } {
+                    lappend judged $driver_name
+                    if { [buffer_long_net $cell] } {
+                        lappend buffered $driver_name
+                        incr buffers
+                        continue
+                    }
+                }
                 set slowest ""
                 foreach input [get_pins -of_objects $cell -filter "direction == input"] {
                     if { $slowest eq "" || [get_property $input slew_max] > [get_property $slowest slew_max] } {
@@ -159,8 +208,8 @@ proc mend_limit_misses { } {
                 incr resized
             }
         }
-        puts "eco: pass $pass over the limits, [dict size $cells] cells, $resized sized up"
-        if { $resized == 0 } {
+        puts "eco: pass $pass over the limits, [dict size $cells] cells, $resized sized up, $buffers nets buffered"
+        if { $resized == 0 && $buffers == 0 } {
             break
         }
     }
