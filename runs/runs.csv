@@ -44,3 +44,4 @@ signoff-8,2b31c3b,signoff,0.053,0.00,0.081,0,0,1048680,SIGNOFF FAIL: structure a
 trim-1-trial,913ee91,ECO,0.087,0.00,0.031,,0,,clock skew trim on run signoff-8's routed database: clk skew 0.801 to 0.509 ns and insertion 2.730 to 2.727 ns at slow on the ECO stage's extraction; 22 trim buffers and 21 hold buffers; 293 nets routed again with no violation
 signoff-9,7a7319e,signoff,0.006,0.00,0.049,0,0,1049632,SIGNOFF PASS with 30 passed (release 1.2 candidate); clk 2.812 ns insertion and 0.494 ns skew at slow and 1.169 / 0.207 ns at fast extracted after the clock skew trim (33 buffers); every own check passes; flow at 913ee91
 signoff-10,fc7c9ff,signoff,0.050,0.00,0.088,0,0,1048290,SIGNOFF FAIL with 29 passed: electrical (one sg13g2_o21ai_1 on 0.17 pF to bank 1's arbiter register at 2.573 ns of slew against 2.507 at slow; the ECO stage could not size it up); clk 2.808 ns / 0.503 ns at slow and 1.171 / 0.199 ns at fast extracted; every own check run passes; rebuilt in one go on a replacement machine
+signoff-11,1fd78cc,signoff,0.050,0.00,0.098,0,0,1048315,SIGNOFF PASS with 30 passed (release 1.2); run signoff-10's routed database with the ECO stage's buffer for long nets whose driver has no larger size; clk 2.808 ns / 0.503 ns at slow and 1.171 / 0.199 ns at fast extracted; every own check passes

@@ -169,3 +169,10 @@ Figures of the sign-off:
 Setup passes by 6 ps, the thinnest margin of any signed-off run; the ECO stage's own extraction read the same
 +0.006 ns. The path runs from snapshot A2's read register to bank 2's arbiter in the south channel, across the
 logic region.
+
+Afterwards
+----------
+
+The build folder of this run was lost with its machine while ``signoff run --release`` was running on it, before
+that run ended, so this database was never released. Release 1.2 is run signoff-11 (records of runs signoff-10
+and signoff-11).

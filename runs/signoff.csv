@@ -4,16 +4,16 @@ aisrx,bench_full_load_to_ns,4.49311e+06
 aisrx,bench_mbist_cycles,10260
 aisrx,bench_slot_cycles,1.54665e+06
 aisrx,bench_store_slot_cycles,202286
-aisrx,cell_area_um2,1.04963e+06
+aisrx,cell_area_um2,1.04831e+06
 aisrx,core_area_um2,3.22692e+06
 aisrx,die_area_um2,3.44972e+06
 aisrx,excepted_endpoints,28120
 aisrx,exceptions,22
-aisrx,hold_slack_ns,0.049463
+aisrx,hold_slack_ns,0.098062
 aisrx,max_delays_ns,91.085
 aisrx,period_ns,8.695
-aisrx,power_mw,62.2748
-aisrx,setup_slack_ns,0.006064
+aisrx,power_mw,62.1808
+aisrx,setup_slack_ns,0.049998
 aisrx,synth_cells,118838
 aisrx,timed_endpoints,112627
-aisrx,wire_length_um,4.19369e+06
+aisrx,wire_length_um,4.17353e+06
