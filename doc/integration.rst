@@ -6,10 +6,7 @@ Eigg-AISRX is delivered to the chip as one flat hard block, ``aisrx``, of
 power grid uses Metal5 and TopMetal1, and TopMetal2 above it belongs to
 the chip. The chip sees the block through the views that ``make handoff``
 writes from the final database. The figures in this chapter that come from
-a layout are those of run signoff-7, the run of release 1.1. The spare cells
-and the reset arcs of the timing abstracts are described as the present
-flow writes them. Release 1.1's database has no spare cells, and its reset
-arcs are optimistic by up to 2.1 ns under the views' own constraints.
+a layout are those of run signoff-11, the run of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -163,9 +160,9 @@ is the limit that the block's sign-off applies. The block is flat, so this
 whole share belongs to the block and is measured from its six taps per
 rail to its cells. The drop in the chip's TopMetal2 grid, package and supply up to
 the taps adds to it and must be budgeted by the chip out of its own share.
-In run signoff-7 the full load takes 64.0 mW, about 53 mA per rail or 9 mA
+In run signoff-11 the full load takes 62.2 mW, about 52 mA per rail or 9 mA
 per tap if the six taps of a rail share the current evenly, and the block's
-static drop from its taps is 15.9 mV (1.33%) at full load, 19.9 mV (1.66%)
+static drop from its taps is 13.8 mV (1.15%) at full load, 17.3 mV (1.44%)
 when scaled to 1.25 times.
 
 Clocks
@@ -212,7 +209,7 @@ absorb the skew between the trees. The chip's clock generation must let
 the tester drive both pins in that way.
 
 The abstracts give each clock's insertion from its pin to the block's
-registers as a clock tree path. In run signoff-7, on extracted parasitics
+registers as a clock tree path. In run signoff-11, on extracted parasitics
 with the 5% late derate, the earliest and latest arrivals at the registers
 and macro clock pins are:
 
@@ -226,28 +223,28 @@ and macro clock pins are:
      - Latest (ns)
    * - ``clk``
      - slow
-     - 2.037
-     - 3.084
+     - 2.305
+     - 2.808
    * - ``clk``
      - fast
-     - 0.868
-     - 1.365
+     - 0.972
+     - 1.171
    * - ``s_axi_aclk``
      - slow
-     - 2.340
-     - 2.356
+     - 2.385
+     - 2.411
    * - ``s_axi_aclk``
      - fast
-     - 0.985
-     - 0.994
+     - 1.007
+     - 1.021
    * - ``jtag_tck``
      - slow
-     - 0.593
-     - 0.650
+     - 0.616
+     - 0.665
    * - ``jtag_tck``
      - fast
-     - 0.239
-     - 0.266
+     - 0.246
+     - 0.271
 
 The chip balances its own registers that talk to the block against these
 insertions.

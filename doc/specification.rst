@@ -1339,7 +1339,10 @@ routed, the stage's next extraction read 0.509 ns of skew and 2.727 ns of
 insertion, with setup at +0.087 ns and hold at +0.031 ns (record of the
 clock skew trim). The repairs that follow in the same session mend the
 hold and setup that the delays move: the delays left 100 hold misses,
-which 21 hold buffers mended. The
+which 21 hold buffers mended. In run signoff-11 the trim put 72 buffers
+in three rounds in the stage's first repair and one in its second, and the
+sign-off's extraction read ``clk`` at 2.808 ns of insertion and 0.503 ns of
+skew at slow, and 1.171 and 0.199 ns at fast. The
 round counts as clean only with the skew within 0.55 ns on the next
 extraction.
 

@@ -12,103 +12,108 @@ BIST behind an IEEE 1149.1 TAP, and five timing modes (`func`, `shift`, `capture
 
 The specification is in `doc/` (interface, specification, integration, production test, design review).
 
-**The block is signed off as release 1.1.** Run signoff-7, `make signoff` in a clean clone beside the locked
-limits with its sign-off at commit `f9419cc`, ended SIGNOFF PASS with 30 checks passed, in all five modes at the
-slow, typical and fast corners (tag `v1.1`). The layout above is run signoff-8's, the candidate for release 1.2,
-which ended SIGNOFF FAIL, and is not released. Four of its five failing checks come from two faults that its
-own placement stage made. Both are fixed in the flow after the run and shown gone at placement, and the full pass
-with the fixes has not run. Release 1.2 is therefore open.
+**The block is signed off as release 1.2.** Run signoff-11, `make final` and `make signoff` in a clean clone
+beside the locked limits at commit `1fd78cc` (the stages up to routing kept from run signoff-10, whose inputs are
+unchanged), ended SIGNOFF PASS with 30 checks passed, in all five modes at the
+slow, typical and fast corners, every one of the project's own checks passed, the clock check among them, and
+the release run on the same build ended SIGNOFF PASS (tag `v1.2`). The layout above is run signoff-11's.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 (tag `v1.1`, commit `f9419cc`) is the database of run signoff-7. After its `make signoff`,
+Release 1.2 (tag `v1.2`) is the database of run signoff-11 (run record of signoff-11). After its `make signoff`,
 `signoff run signoff/aisrx.toml --release` on the same build folder ended SIGNOFF PASS with 31 checks passed,
-the record check among them holding the run's figures to `runs/signoff.csv` (`runs/release-1.1.log`). It stays
-buildable from its tag. Release 1.0 (tag `v1.0`, run signoff-5) ended SIGNOFF FAIL and is replaced.
-
-What the chip team receives (`make handoff`): the GDS, the LEF, the scan-inserted netlist, SPEF at slow, typical
-and fast, the SDC and a Liberty timing abstract of each of the five modes at each corner, and the tester
-description of the chains and the TAP. The integration chapter describes how to use them. It describes the flow
-at this commit, whose views differ from release 1.1's in two points: the reset arcs now carry the block's own
-bound, where release 1.1's are optimistic by up to 2.1 ns under their own constraints (record of the reset arcs
-of the timing abstracts), and the spare cells are new.
-
-What the chip team must still check at its level, with release 1.1: flat timing across the block's boundary with
-propagated clocks, its registers that talk to the block balanced against the block's insertion (clk reaches
-3.084 ns at slow, above the 3.0 ns that the block aims for), its reset drivers on the block's netlist and SPEF, the
-drop of its own TopMetal2 grid up to the block's taps, and the rules of its own deck at the block's edge. The kit's
-extra DRC rules were left out, as the sign-off does at a release of a design of over 10,000 cells.
-
-## Run signoff-8, the candidate for release 1.2
-
-Run signoff-8 is the eighth full pass, in a clean clone beside the locked limits with an empty build folder
-(run record of signoff-8). Its flow ran at `2b31c3b` (`make final`, synthesis through placement at ten threads,
-the clock stage onward at fourteen) and `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` at the same commit.
-Against release 1.1 it brings:
+the record check among them holding the run's figures to `runs/signoff.csv` (`runs/release-1.2.log`). Against
+release 1.1 it brings:
 
 - the floorplan with one logic region: the macros stand against the north, east and south edges with their pins
   facing the logic, soft blockages keep each snapshot channel for its banks' own cells, which a script moves
   there after global placement, and no unit reaches across a macro row except the eight bank arbiters' enables
   (specification, Floorplan; record of the floorplan with one logic region; design review F1 to F9);
 - the clock root at the centroid of the clk registers, a balance step on the global route after the tree (record
-  of the clock tree balanced on the global route), and a feed of its own for each snapshot channel, whose
-  registers had been the latest on the global route (record of the channel feeds);
+  of the clock tree balanced on the global route), a feed of its own for each snapshot channel (record of the
+  channel feeds), and a trim of the skew on the routed and extracted clock in the ECO stage (record of the clock
+  skew trim);
 - 56 spare-cell groups for metal-only changes (specification, Spare cells; record of the spare cells);
-- reset arcs in the abstracts that carry the block's own bound, compared by `make check-abstracts`;
+- reset arcs in the abstracts that carry the block's own bound, compared by `make check-abstracts` (record of the
+  reset arcs of the timing abstracts);
 - the utilisation check as the requirements state it (record of the utilisation against the netlist of RTL
   freeze);
 - runs of the review cases C1, C2, C8, C14 and C15 on the bench or in the model.
 
-Its clock is the best of any run: clk 2.751 ns insertion (within 3.0 ns) and 0.803 ns skew at slow, extracted,
-against 3.084 ns and 1.047 ns in release 1.1. Setup (+0.053 ns) and hold (+0.081 ns) are met in every mode at
-every corner. The sign-off ends SIGNOFF FAIL with 25 checks passed, slack, corners, electrical, clocks, bench,
-routing, LVS, DRC, power, IR and mutants among them, and five failed. Four fail through two faults, and two of the
-project's own checks through the first:
+The clock now meets the specification: clk reaches its registers and macro clock pins within 2.305 to 2.808 ns at
+slow (0.503 ns of skew) and 0.972 to 1.171 ns at fast, extracted with the late derate, against 3.084 ns and
+1.047 ns at slow in release 1.1. Setup is met by +0.050 ns at slow and hold by +0.098 ns at fast.
 
-- structure, equiv and gatesim: six collar registers (`u_dline.compare_stage[1]` and five more) have no reset,
-  so their resets and next states differ from the synthesized netlist. The tree builder, which builds the reset
-  tree before legalization, left their reset pins without a net. `make check-scan` and `make check-mbist` fail through
-  the same registers, whose unknown state reaches a chain and the MBIST fail bits.
-- crossings: the scan stitch put a lockup latch behind the core reset's first synchronizer stage.
+What the chip team receives (`make handoff`): the GDS, the LEF, the scan-inserted netlist, SPEF at slow, typical
+and fast, the SDC and a Liberty timing abstract of each of the five modes at each corner, and the tester
+description of the chains, the TAP and the spare cells. The integration chapter describes how to use them.
 
-The fifth, rtl (the final netlist against the RTL), reads the same open resets and also 474 registers' next
-states and 533 macro inputs as different, which were not traced. Equivalence with the synthesized netlist found
-only the six registers.
+What the chip team must still check at its level: flat timing across the block's boundary with propagated clocks,
+its registers that talk to the block balanced against the block's insertion, its reset drivers on the block's
+netlist and SPEF, the drop of its own TopMetal2 grid up to the block's taps, and the rules of its own deck at the
+block's edge. The kit's extra DRC rules were left out, as the sign-off does at a release of a design of over
+10,000 cells.
 
-The flow after the run (commits `55f45a0` and `34cdae9`) joins every reset pin that the tree builder leaves open
-to the nearest leaf net of the reset tree and stops if any stays open, and keeps lockup latches off a
-synchronizer's first stage. On a placement of `34cdae9` 20 open pins were joined, none stayed open, and the core
-reset's lockup latch follows `u_core_reset.hold1`. The full pass with it has not run.
+Release 1.1 (tag `v1.1`, commit `f9419cc`, run signoff-7) stays buildable from its tag. Its views have no spare
+cells, their reset arcs are optimistic by up to 2.1 ns under their own constraints, and its clk misses the skew
+limit (1.047 ns). Release 1.0 (tag `v1.0`, run signoff-5) ended SIGNOFF FAIL and is replaced.
+
+## Runs signoff-8 to signoff-11
+
+Run signoff-8, the first pass of this floorplan, ended SIGNOFF FAIL with 25 checks passed (run record of
+signoff-8). Its placement stage made two faults: the reset tree left six collar registers without a reset net
+(structure, equiv, gatesim and rtl failed, and the own scan and MBIST checks), and the scan stitch put a lockup
+latch behind the core reset's first synchronizer stage (crossings). The flow now joins every reset pin that the tree
+builder leaves open to the nearest leaf net of the reset tree and stops if any stays open, and keeps lockup latches
+off a synchronizer's first stage (commits `55f45a0` and `34cdae9`). Its clock missed the skew limit by 0.203 ns.
+The sinks behind it were traced afterwards: the channelizer accumulators' gated tree arrived 0.25 ns early and lane
+2's 0.15 ns late (record of the clock skew trim).
+
+Run signoff-9 is the same flow with these fixes and with the clock skew trim in the ECO stage, which delays the
+early branches on the stage's own extraction before the repairs (commit `913ee91`). It ended SIGNOFF PASS with
+30 checks passed and every own check passing, setup +0.006 ns (run record of signoff-9), but its build folder
+was lost with its machine before its release run had ended, so it was never released.
+
+Run signoff-10 made the same pass again in one go on a replacement machine, from a clean clone at `fc7c9ff`. Its
+figures differ from run signoff-9's from placement on, so runs repeat at a fixed thread count only on the same
+machine. It ended SIGNOFF FAIL with 29 checks passed: electrical failed on one net, a sg13g2_o21ai_1 (the
+library's only size) driving 0.17 pF of wire to bank 1's arbiter in its channel at 2.573 ns of slew against
+2.507 ns at slow. The ECO stage read the miss in every round but could only size up drivers, and it ended
+without an error since the loop keeps its best round (run record of signoff-10). The ECO stage now puts a buffer
+beside such a driver (commit `1fd78cc`).
+
+Run signoff-11 is run signoff-10's routed database with that ECO stage. The buffer removed both slew misses in
+the first round, and the second round mended the last hold endpoints. It is release 1.2.
 
 ## Targets and results
 
-Every figure comes from run signoff-7 (sign-off at commit `f9419cc`), the run of release 1.1, unless its row names
-another run. Run signoff-8 is at commit `2b31c3b`.
+Every figure comes from run signoff-11 (flow and sign-off at commit `1fd78cc`), the run of release 1.2, unless
+its row names another run.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns), slow corner with OCV | setup met in every mode, +0.054 ns at slow; hold met, +0.025 ns at fast; extracted | run signoff-7 |
-| cells | about 31,000 | 54,562 logic cells from flat synthesis without its buffers at run signoff-3; 1,031,573 um2 of standard cells at the end | runs signoff-3 and signoff-7 |
+| core clock | 115 MHz (8.695 ns), slow corner with OCV | setup met in every mode, +0.050 ns at slow; hold met, +0.098 ns at fast; extracted | run signoff-11 |
+| cells | about 31,000 | 54,562 logic cells from flat synthesis without its buffers at run signoff-3; 1,048,315 um2 of standard cells at the end | runs signoff-3 and signoff-11 |
 | full-load slot | at most 2,100,000 cycles | 1,546,650 cycles; at most 3,029,317 cycles with eight of the largest records in every round (model), which fits the closest window spacing of 3,065,900 cycles because the last rounds' passes skip the samples that the ring has overwritten, and 3,084,088 cycles with no sample skipped (specification, Canceller) | bench `+test=workload`, specification |
-| MBIST | under 20,000 cycles, all twelve macros | 10,260 cycles (bench); on the final netlist 10,299 cycles through the TAP, every macro passes, and a stuck bit in snapshot B2 raises exactly its fail bit; MBIST power 51.04 mW within the 64.03 mW full load | bench `+test=mbist`, `make check-mbist` and `make check-mbist-power`, run signoff-7 |
-| outline | about 1.3:1, sized for 52% at RTL freeze, die at most 3,450,000 um2 | core 2,047.20 x 1,576.26 um, 1.2988:1, filled to 51.94% by the frozen netlist (commit `8c8ec75`); die 3,449,724 um2 (goal met); present fill 53.82% at the floorplan, grown by the pipelining after freeze and the per-bank write-back subtraction, and 59.07% at the end of run signoff-8 with its 56 spare groups | `make check-utilisation`, runs signoff-7 and signoff-8 |
-| clock insertion | at most 3.0 ns per domain with the 5% late derate | clk 2.751 ns at slow and 1.143 ns at fast, extracted, in run signoff-8 (passes); 3.084 ns at slow in run signoff-7 (fails) | `make check-clock`, runs signoff-8 and signoff-7 |
-| clock skew | at most 0.6 ns per domain | clk 0.803 ns at slow (fails) and 0.312 ns at fast in run signoff-8, 1.047 ns at slow in run signoff-7; AXI 0.030 ns, TCK 0.051 ns | `make check-clock`, runs signoff-8 and signoff-7, open |
-| AXI tree against core | within 0.15 ns at the crossing registers | 0.131 ns late at slow in run signoff-8, 0.030 ns early in run signoff-7, extracted | `make check-clock`, runs signoff-8 and signoff-7 |
-| hold buffers | under 8% of cell area | 1.76% | `make check-hold`, run signoff-7 |
-| scan | eight chains within 2% | 8 chains of 850 and 849 registers, spread 0.12%; 6,801 cells shifted through as the tester description lists them | `make check-chains`, `make check-scan`, run signoff-7 |
-| routing | no overflow, no violation | 0 overflow, 0 router violations, routing and LVS pass | run signoff-7 |
-| wire estimate | median within about 10% of extraction | 1.00 on signal nets, 0.98 on clock nets at placement | `make check-rc`, run signoff-7 |
-| coverage | 90% of lines and branches | 97.07% lines, 94.99% branches | run signoff-7 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20; the collision case catches the canceller's spread-sum mutant since run signoff-6 (25 of 30) | run signoff-7, record of the surviving mutants |
-| DRC and LVS | no marker, every pin matched | DRC passes (the kit's main rules; its extra rules left out, as at a release); LVS 12 of 12; antenna passes | run signoff-7 |
-| equivalence, gate simulation | final netlist equal to the RTL, every run on both netlists | pass | run signoff-7 |
-| electrical | Liberty's slew, capacitance, fanout; a buffer at each port | slew, capacitance and fanout pass at every corner (`_209756_/Y`, 300.2 fF against 300 fF in run signoff-6, is sized up by the ECO); every port has its buffer | run signoff-7 |
-| crossings | every crossing listed and of its scheme | pass | run signoff-7 |
-| power and IR | 24 mV (2%) at 1.25 x full load | 64.03 mW and 15.9 mV (1.33%) at full load with the six TopMetal1 taps per rail; 19.9 mV (1.66%) at 1.25 times, scaled from the static drop, which is linear in the current; the power window is held inside the workload's full-load interval by goals | run signoff-7 |
-| abstracts | each mode's view within 20 ps of the block, no arc optimistic | all ten modes and corners pass in run signoff-8, reset ports included (release 1.1's views fail on their reset arcs, by up to 2,071.9 ps) | `make check-abstracts`, run signoff-8, record of the reset arcs of the timing abstracts |
-| bench | all runs under 40 s together | 12 runs pass in 81 s (fails the aim) | run signoff-7 |
-| sign-off | SIGNOFF PASS in all five modes | SIGNOFF PASS, 30 passed (release 1.1); run signoff-8 SIGNOFF FAIL on structure, equiv, gatesim, crossings and rtl | runs signoff-7 and signoff-8 |
+| MBIST | under 20,000 cycles, all twelve macros | 10,260 cycles (bench); on the final netlist 10,299 cycles through the TAP, every macro passes, and a stuck bit in snapshot B2 raises exactly its fail bit; MBIST power 49.29 mW within the 62.18 mW full load | bench `+test=mbist`, `make check-mbist` and `make check-mbist-power` |
+| outline | about 1.3:1, sized for 52% at RTL freeze, die at most 3,450,000 um2 | core 2,047.20 x 1,576.26 um, 1.2988:1, filled to 51.94% by the frozen netlist (commit `8c8ec75`); die 3,449,724 um2 (goal met); present fill 53.82% at the floorplan, grown by the pipelining after freeze and the per-bank write-back subtraction, and 59.06% at the end with the tree, the repairs and the 56 spare groups | `make check-utilisation` |
+| clock insertion | at most 3.0 ns per domain with the 5% late derate | clk 2.808 ns at slow and 1.171 ns at fast, AXI 2.411 ns, TCK 0.665 ns at slow, extracted (3.084 ns at slow in run signoff-7) | `make check-clock` |
+| clock skew | at most 0.6 ns per domain | clk 0.503 ns at slow and 0.199 ns at fast, AXI 0.026 ns, TCK 0.049 ns at slow, extracted (1.047 ns in run signoff-7, 0.803 ns in run signoff-8) | `make check-clock` |
+| AXI tree against core | within 0.15 ns at the crossing registers | 0.021 ns late at slow and 0.013 ns late at fast, extracted | `make check-clock` |
+| hold buffers | under 8% of cell area | 1.29% | `make check-hold` |
+| scan | eight chains within 2% | 8 chains of 850 and 849 registers, spread 0.12%, 56 spare registers on none; 6,801 cells shifted through as the tester description lists them | `make check-chains`, `make check-scan` |
+| routing | no overflow, no violation | 0 overflow, 0 router violations, routing and LVS pass | run signoff-11 |
+| wire estimate | median within about 10% of extraction | 1.00 on signal nets, 0.98 on clock nets at placement | `make check-rc` |
+| coverage | 90% of lines and branches | 97.07% lines, 94.99% branches | run signoff-11 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | run signoff-11, record of the surviving mutants |
+| DRC and LVS | no marker, every pin matched | DRC passes (the kit's main rules; its extra rules left out, as at a release); LVS 12 of 12; antenna passes | run signoff-11 |
+| equivalence, gate simulation | final netlist equal to the RTL, every run on both netlists | pass | run signoff-11 |
+| electrical | Liberty's slew, capacitance, fanout; a buffer at each port | slew, capacitance and fanout pass at every corner; every port has its buffer (run signoff-10 failed on one net, mended in the ECO stage) | runs signoff-10 and signoff-11 |
+| crossings | every crossing listed and of its scheme | pass | run signoff-11 |
+| power and IR | 24 mV (2%) at 1.25 x full load | 62.18 mW and 13.8 mV (1.15%) at full load with the six TopMetal1 taps per rail; 17.3 mV (1.44%) at 1.25 times, scaled from the static drop, which is linear in the current; the power window is held inside the workload's full-load interval by goals | run signoff-11 |
+| abstracts | each mode's view within 20 ps of the block, no arc optimistic | all ten modes and corners pass, reset ports included (release 1.1's views fail on their reset arcs, by up to 2,071.9 ps) | `make check-abstracts`, record of the reset arcs of the timing abstracts |
+| bench | all runs under 40 s together | 12 runs pass in 100 s (fails the aim; 68 s in run signoff-10) | run signoff-11 |
+| sign-off | SIGNOFF PASS in all five modes | SIGNOFF PASS, 30 passed, and the release run SIGNOFF PASS, 31 passed (release 1.2) | run signoff-11 |
 
 ## RTL freeze
 
@@ -133,44 +138,38 @@ routed GDS with the project's floorplan, macro, pin, grid, scan, capture registe
 clock-gate, global-route repair, routing and ECO scripts, the ECO inside the pass; the hand-off views with a tester
 description generated from the final database; the integration and production test chapters; the specification
 text for the review findings C1 to C19, with bench steps for C1, C2, C4, C5 and C9 to C16, and the worst-case slot (C8)
-and the message error rate against Eb/N0 (C14) from model scripts. Run signoff-7 passed every
+and the message error rate against Eb/N0 (C14) from model scripts. Run signoff-11 (release 1.2) passed every
 check of the sign-off (lock, design, size, structure, equiv, grid, crossings, antenna, placement, parasitics,
 electrical, slack, corners, bench, macros, exceptions, clocks, constrained, sdc, coverage, routing, lvs, power, drc,
-rtl, ir, gatesim, mutants, goals and faults), with setup and hold met in every mode at every corner.
+rtl, ir, gatesim, mutants, goals and faults), with setup and hold met in every mode at every corner, and every own
+check: scan shift, four-state reset, MBIST through the TAP, chains, clock (insertion, skew and AXI alignment at slow
+and fast), hold, utilisation, MBIST power, the wire estimate and the abstracts. Nothing stands in `signoff/pending`.
 
 Open:
 
-- Release 1.2. Run signoff-8 failed structure, equiv, gatesim, crossings and rtl, and the own scan and MBIST
-  checks. All but rtl are traced to two faults of its placement stage, which the flow now avoids (see above);
-  rtl's next-state differences were not traced, so the fixes may not cure it. The next full pass must show them
-  gone. The abstracts' reset-arc fix, the spare cells and the new floorplan are in the flow but in no signed-off
-  database.
-- Clock skew (own check, in `signoff/pending`): clk 0.803 ns at slow in run signoff-8 against 0.6 ns; insertion
-  (2.751 ns), the fast corner and the AXI alignment pass there. Six attempts are on record. Release 1.1's three
-  (the balance step of run signoff-5, a feed for each clock gate, a region for lane 3) kept the old floorplan.
-  This release's three are in run signoff-8: the floorplan with one logic region (lane 3 no longer straddles a
-  row), the balance step on the global route, whose gains a fresh route does not keep (3.220 / 0.985 ns before it,
-  2.835 / 0.729 ns after it with the feeds, 2.906 / 0.763 ns on a fresh route after repair), and the channel feeds
-  (0.44 ns of insertion and 0.20 ns of skew off the fresh route). Which sinks set the remaining skew was not traced.
-  On the first clock stage's route the lanes, the canceller and the channelizer alone spread from 2.39 to 2.85 ns
-  at slow (record of the channel feeds).
+- Setup passes by 50 ps at slow (the snapshot's model register to bank 7's arbiter), and hold by 98 ps at fast;
+  run signoff-9 passed setup by 6 ps on the same flow, so the margin depends on the machine's run and is thin.
+- The ECO stage ends without an error when no round is clean and keeps its best round, as in run signoff-10;
+  only the sign-off then shows the miss.
 - Each bank's arbiter keeps its memory, read and write enables outside its channel, so eight units straddle a
   bank row by three registers (record of the floorplan with one logic region).
 - The reset value of WINDOW_PHASE, 165, is 4 samples below the range in which messages at the window's edges
   decode (169 to 267, design review C12); the RTL is frozen and software writes the register.
 - Design review: no run covers a record over zero energy (C15), a residual Doppler of 430 to 690 Hz (C2) or the
-  worst-case slot on the RTL (C8).
-- The release run (`signoff run --release`) was not made for run signoff-8, since its verdict does not allow it.
+  worst-case slot on the RTL (C8; the model runs it).
 
-Weaknesses found and left: the bench took 81 s in run signoff-7 against the 40 s aim, and the review cases added since
-(C1, C2, C14 and C15, about 3 s each) bring it to 88 s, which slows the gate simulation and the
+Weaknesses found and left: the bench takes 68 to 100 s against the 40 s aim (runs signoff-10 and signoff-11), which slows the gate simulation and the
 mutants; the bench's check of a FIFO clear on a message's last word is tuned to the present timing from decode to
 FIFO push; the power window's goals rest on the model's schedule of the first cancellation, since the bench cannot
 see the canceller's writes; the global route stage and the ECO leave setup repair's buffer chains in place, since
-remove_buffers crashed the router and broke the incremental route in run signoff-8; the safe index is checked one to two cycles before the macro read; full-scale bursts
+remove_buffers crashed the router and broke the incremental route in run signoff-8; the clock stage's balance step
+lost on the route in runs signoff-8 and signoff-9 and was taken back, and in run signoff-10 met its aim on its own
+route but not after the stage's repair, so the skew is met by the ECO stage's trim alone, whose delays move hold
+(147 endpoints mended in run signoff-11); runs repeat at a fixed thread count only on the same machine (run
+signoff-10 against run signoff-9); the safe index is checked one to two cycles before the macro read; full-scale bursts
 leave edge overshoot of 0.9 to 1.5 times their amplitude at the ends of the cancelled span; the extraction reads signal
-capacitance at 0.81 of the global-route estimate (median); the ECO's second repair round is shown on its
-estimate only and the pass uses one round; the router takes up trunk nets in every ECO and the flow routes them
+capacitance at 0.81 of the global-route estimate (median); the ECO's second repair round runs only when the
+first is not clean (it ran for the first time in run signoff-10); the router takes up trunk nets in every ECO and the flow routes them
 again on their own; C9's check of a reference 2^31 samples back only shows that nothing closes; six of the
 review's cases do not hold SLOT_CYCLES to the model within 1% (up to 2.4%); the collision case catches mutant 0 only because its
 stronger burst's timing quotient lies 4e-8 above a rounding edge, so a change of the canceller's estimation or of
@@ -178,8 +177,7 @@ that case can lose it (the generator then stops); mutants 3, 4, 15 and 21 surviv
 the ports (record of the surviving mutants); the ECO's capacitance margin of 3% rests on one net, which the ECO's
 extraction read 0.2 fF lighter than the sign-off's.
 
-The design is signed off by run signoff-7 (SIGNOFF PASS, release 1.1), with the own clock check open. Run
-signoff-8 (SIGNOFF FAIL) is not released.
+The design is signed off by run signoff-11 (SIGNOFF PASS, release 1.2, tag `v1.2`), with every own check passing.
 
 ## Building
 
@@ -190,7 +188,7 @@ kit installed at `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, then the flow's constraint checks, `signoff run --early` on the placed database and the floorplan check |
-| `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final` | the flow by stage; a stage reruns only when the content of its inputs changes; `eco` repairs the routed database on extracted parasitics in rounds, each extracted in a session of its own (`ECO_ROUNDS`, two by default, the second only when the first is not clean), each repair first trimming the clk skew (`ECO_SKEW_AIM`, 0.50 ns) |
+| `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final` | the flow by stage; a stage reruns only when the content of its inputs changes; `eco` repairs the routed database on extracted parasitics in rounds, each extracted in a session of its own (`ECO_ROUNDS`, two by default, the second only when the first is not clean), each repair first trimming the clk skew (`ECO_SKEW_AIM`, 0.50 ns) and buffering a long net over the slew limit whose driver has no larger size |
 | `make handoff` | GDS, LEF, Liberty timing views for every mode and corner, the scan-inserted netlist, SPEF, SDC and the tester description of the chains and the TAP |
 | `make signoff` | builds every stage whose inputs changed (from a clean checkout, all of them) to GDS and the hand-off views, then runs the whole sign-off and the project's own checks |
 | `make check-own` | the project's own checks: scan shift, four-state reset, MBIST through the TAP, chains, clock, hold, utilisation, MBIST power, the wire estimate against the extraction, and the abstracts against the block |
