@@ -207,3 +207,37 @@ signoff: power-sources
 	exit $$status
 
 include scripts/checks.mk
+
+# Design-review runs on a bench of their own, outside CI. Each target runs its row's cases from
+# tests/review, which model/review_cases.py generates, on a bench that also reads the canceller's
+# figures inside the block.
+REVIEW := build/review
+REVIEW_BENCH := $(REVIEW)/obj/review_tb
+SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_, \
+	core_behavioral_bm_bist.v 512x32_c2_bm_bist.v 512x16_c2_bm_bist.v 256x32_c2_bm_bist.v)
+REVIEW_CASES_c2 := residual_neighbour
+REVIEW_CASES_c8 := longest_slot
+REVIEW_CASES_c15 := zero_energy safe_index_edge
+
+.PHONY: review review-c2 review-c8 review-c15
+review: review-c2 review-c8 review-c15
+
+$(REVIEW_BENCH): $(RTL_FILES) tb/aisrx_port_checker.sv tests/review_tb.sv tests/review_cells.sv
+	mkdir -p $(REVIEW)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+		-DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique --top-module review_tb \
+		--Mdir $(REVIEW)/obj -o review_tb --build-jobs 4 \
+		$(SRAM_MODELS) tests/review_cells.sv $(RTL_FILES) tb/aisrx_port_checker.sv tests/review_tb.sv \
+		> $(REVIEW)/build.log 2>&1 || { tail -20 $(REVIEW)/build.log; exit 1; }
+
+# every case runs, and the target fails if any of them fails
+review-c2 review-c8 review-c15: review-%: $(REVIEW_BENCH)
+	status=0; \
+	for name in $(REVIEW_CASES_$*); do \
+		log=$(REVIEW)/$$name.log; \
+		$(REVIEW_BENCH) +case=tests/review/$$name > $$log 2>&1; \
+		code=$$?; \
+		grep -E '^(case|message|record|cancellation|  |LOST|SLOT_CYCLES|FIGURE|NOTE|ERROR|run|BENCH)|%Error' $$log; \
+		[ $$code = 0 ] && grep -q '^BENCH PASS' $$log && ! grep -qE '^(ERROR|BENCH FAIL)|%Error' $$log || status=1; \
+	done; \
+	exit $$status
