@@ -1,3 +1,4 @@
+import argparse
 import sys
 
 import canceller
@@ -11,8 +12,13 @@ RECORDS = 8
 MESSAGES = 8
 FULL_LENGTH_BITS = 228
 
+# cycles of a record by its bits where they were measured on the RTL, in place of the estimate
+MEASURED = {}
+
 
 def record_cycles(bits):
+    if bits in MEASURED:
+        return MEASURED[bits]
     # every sample of the span takes its slot in each of the three passes, used or skipped
     span = bits * 125 // 24 + receiver.CANCEL_SPAN_MARGIN
     return receiver.CANCEL_CYCLES_PER_SAMPLE * span + receiver.CANCEL_RECORD_OVERHEAD
@@ -77,6 +83,13 @@ def windows(slot_cycles, count=4):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--largest-record", type=int, metavar="CYCLES",
+                        help="cycles of a record of 256 bits, as measured on the RTL")
+    arguments = parser.parse_args()
+    if arguments.largest_record:
+        MEASURED[canceller.MAX_BITS] = arguments.largest_record
+
     for bits in (FULL_LENGTH_BITS, canceller.MAX_BITS):
         print("records of {} bits: {:,} cycles each, {:,} cycles for a round of eight".format(
             bits, record_cycles(bits), round_cancel_cycles(bits)))
