@@ -11,7 +11,12 @@ listed as S1 to S5 with the way the design handles them. S7 was found by
 the testbench.
 
 Test runs are named by their testbench argument. Assertions run in every
-testbench run.
+testbench run. Runs named by a make target (``make review-c2`` and the like)
+use the review bench, outside CI. It runs the cases of ``tests/review``
+through the ports like the testbench, and it also reads the canceller's
+estimates, write-backs and cycles of each record inside the block and holds
+them to the bit-exact model's. The run record of the review cases has their
+logs and figures.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +321,15 @@ the interface chapter, written from the RTL and the bit-exact model.
        recorded, residual estimates of +200.3 and +228.1 Hz, and the burst
        15 dB weaker beneath each decodes in the second round.
        ``+test=single`` runs the case long_frame, whose channel B carries
-       the pair at 0 Hz. No run has a residual of 430 to 690 Hz.
+       the pair at 0 Hz. ``make review-c2`` runs the case
+       residual_neighbour, strong bursts 450 Hz (channel A) and 600 Hz
+       (channel B) above the 0 Hz hypothesis, which decodes them ahead of
+       the +457 Hz one, so both records keep 0 Hz. The RTL estimates
+       +449.8 and +600.8 Hz with timing corrections of -3/24 and -5/24
+       sample, and its energies, amplitudes and 1,189 and 1,184 write-backs
+       equal the model's. The burst 15 dB weaker beneath each decodes in
+       the second round, and the four messages equal the model's. Passed.
+       No run has a residual above 600 Hz.
    * - C3
      - Half a grid step is given as 457 Hz. Half of the 457 Hz step is
        228.5 Hz.
@@ -402,7 +415,19 @@ the interface chapter, written from the RTL and the bit-exact model.
        second one. The interrupted search of ``+test=collision`` shows a
        window that closes during a search counted in SKIPPED on the RTL.
        ``+test=record_store`` confirms the canceller's timing for one round
-       only, and no RTL run reaches the worst case.
+       only. ``make review-c8`` runs the case longest_slot, the reset
+       search with every round forced at the real input rate and two
+       records of 256 bits on each channel. SLOT_CYCLES is 1,546,440
+       against the model's 1,546,442, the window-done interrupt comes
+       1,546,650 cycles after the closing sample, and LOST is 167 and 205
+       as in the model. A record of 256 bits takes 25,722 to 25,739 cycles
+       on the RTL against the model's 25,703. With 25,739 cycles
+       ``model/worst_slot.py --largest-record 25739`` gives 3,028,835 to
+       3,033,235 cycles for the worst case, a margin of 32,665 to 37,065
+       cycles. Passed. No RTL run reaches the worst case, which needs eight
+       new records of 256 bits in every round of both channels. Each
+       channel's two records take about 51,500 cycles, less than the other
+       channel's round, so the slot of this case is that of the workload.
    * - C9
      - SLOT_REF in the past is allowed in one place and must be the current
        or a later slot in another, and the outcome for old references, for
@@ -506,13 +531,24 @@ the interface chapter, written from the RTL and the bit-exact model.
        A record keeps the first 256 on-air bits of a longer frame.
      - ``+test=single`` runs the case long_frame, a frame of 257 on-air
        bits whose record keeps 256, with a burst 15 dB weaker beneath it
-       that decodes in the second round. Open: no run of a record over zero
-       energy. It needs a record whose interior the ring overwrites
-       between its decoding and its cancellation, which takes the shortest
-       input spacing and a record whose training the pass has already cut.
-       The model takes one safe index for a round's whole cancellation,
-       while the RTL checks each sample as it reads it, so at that edge
-       the two can use different samples, and no port shows the outcome.
+       that decodes in the second round. ``make review-c15`` runs two
+       cases at the shortest input spacing. In zero_energy a short frame
+       15 dB below a strong burst decodes only in round A2, whose pass
+       starts inside its training, and the ring overwrites it up to its
+       last bit before its cancellation. With the safe index at 510 and
+       its last interior sample at 504, the RTL gives energy 0, amplitude
+       0 and six write-backs, all unchanged, as the model does, and the
+       messages, LOST and SLOT_CYCLES (446,401 against 446,406) equal the
+       model's. Passed. In safe_index_edge the cancellation of round A1's
+       eight records starts at write count 1,928 and ends after 2,047. The
+       model takes the round's final safe index, 91, for every record,
+       while the RTL's is still 0 at the first one. That record writes
+       back 326 samples on the RTL and 235 in the model (energy 80,417,762
+       against 58,744,840). Each later record of the round and the record of round
+       A2 then differ as well, while the messages, LOST and SLOT_CYCLES
+       still equal the model's. Failed, a listed miss: the model is not
+       bit-exact for a round during whose cancellation the safe index
+       rises past a record's first samples. No port shows it.
    * - C16
      - The size of the duplicate table and its behaviour when full are not
        given.

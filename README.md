@@ -155,8 +155,10 @@ Open:
   bank row by three registers (record of the floorplan with one logic region).
 - The reset value of WINDOW_PHASE, 165, is 4 samples below the range in which messages at the window's edges
   decode (169 to 267, design review C12); the RTL is frozen and software writes the register.
-- Design review: no run covers a record over zero energy (C15), a residual Doppler of 430 to 690 Hz (C2) or the
-  worst-case slot on the RTL (C8; the model runs it).
+- Design review: the review runs cover residuals of 450 and 600 Hz (C2), a record over zero energy (C15) and the
+  longest slot that decodable input gives (C8), but no run reaches the worst-case slot on the RTL. Where the safe
+  index rises during a round's cancellation, the model's canceller estimates differ from the RTL's, which no port
+  shows (C15, a listed miss of `make review-c15`).
 
 Weaknesses found and left: the bench takes 68 to 100 s against the 40 s aim (runs signoff-10 and signoff-11), which slows the gate simulation and the
 mutants; the bench's check of a FIFO clear on a message's last word is tuned to the present timing from decode to
@@ -196,6 +198,8 @@ kit installed at `$PDK_ROOT`.
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
 | `python3 model/receiver.py tests/cases/*` | runs the model on every case |
 | `python3 model/worst_slot.py` | the worst-case slot in the model, with and without the samples that the ring loses |
+| `python3 model/review_cases.py` | regenerates `tests/review/` from the model |
+| `make review-c2`, `make review-c8`, `make review-c15` | the design review's runs of the cases in `tests/review/` on the review bench, outside CI (`make review` runs all three) |
 | `python3 model/error_rate.py` | the message error rate against Eb/N0 in the model (four processes) |
 
 `build/` holds every result and is not committed.
