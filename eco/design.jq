@@ -1,0 +1,3 @@
+.files |= map($copy + "/" + .)
+| .bench.files |= map($copy + "/" + .)
+| .model = $copy + "/" + .model
