@@ -88,13 +88,14 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "build/eco/src/tests/cases"
     ],
     "seconds": 88,
     "plusargs": [
       "+test=regs",
       "+test=single",
-      "+test=delays",
+      "+test=delays +window_reset +cases=build/eco/src/tests/cases",
       "+test=collision",
       "+test=off_grid",
       "+test=fifo_overflow",
