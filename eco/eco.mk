@@ -12,7 +12,7 @@ FAULT_HASH := $(call hash,,$(FAULT_INPUTS))
 PATCHED_RUN := +test=delays
 PATCHED_PLUSARGS := +window_reset +cases=$(PATCHED)/tests/cases
 
-.PHONY: eco-src eco-faults eco-design
+.PHONY: eco-src eco-faults eco-design window-c12-frozen
 eco-src: $(PATCHED_STAMPS)/src.$(PATCHED_HASH)
 eco-faults: $(PATCHED_STAMPS)/faults.$(FAULT_HASH)
 
@@ -42,3 +42,21 @@ eco-design:
 	jq --arg copy $(PATCHED) --arg run '$(PATCHED_RUN)' --arg more '$(PATCHED_PLUSARGS)' -f eco/design.jq design.json > eco/design.json.partial
 	grep -qF -- '$(PATCHED_RUN) $(PATCHED_PLUSARGS)' eco/design.json.partial
 	mv eco/design.json.partial eco/design.json
+
+# The window edge case of the reset phase on the frozen RTL, with the patched bench. At the old
+# reset value the window ends too early for both messages, so the run must fail.
+C12_FROZEN := build/eco/c12-frozen
+window-c12-frozen: eco-src
+	rm -rf $(C12_FROZEN)
+	mkdir -p $(C12_FROZEN)
+	jq --arg copy $(PATCHED) \
+		'.bench.files |= map($$copy + "/" + .) | .bench.data = [$$copy + "/tests/cases"] | .bench.plusargs = ["+test=window_edge_reset +cases=" + $$copy + "/tests/cases"]' \
+		design.json > $(C12_FROZEN)/design.json
+	sed 's,^design = .*,design = "$(C12_FROZEN)/design.json",' signoff/aisrx.toml > $(C12_FROZEN)/c12_frozen.toml
+	signoff run $(C12_FROZEN)/c12_frozen.toml --only bench --out $(C12_FROZEN)/signoff > $(C12_FROZEN)/signoff.log 2>&1; \
+		status=$$?; \
+		tail -3 $(C12_FROZEN)/signoff.log; \
+		cp $(C12_FROZEN)/signoff/bench/run.*.log $(C12_FROZEN)/run.log; \
+		grep -E '^(ERROR|BENCH|case|LOST|SLOT_CYCLES)' $(C12_FROZEN)/run.log; \
+		test $$status -eq 1 && grep -q 'expected message 0 (a_471) not read' $(C12_FROZEN)/run.log \
+			&& grep -q 'expected message 1 (b_470) not read' $(C12_FROZEN)/run.log
