@@ -89,7 +89,9 @@ Coverage is 97.07% of lines and 94.99% of branches, and the mutant check caught 
 in control logic, the same figures as run signoff-11. The survivors are 3, 4, 15 and 21 of the whole
 draw, which the record of surviving mutants explains, and 90 and 94 in control logic. The six fault
 patches, aimed at the copy by ``make eco-faults``, each fail their bench run on it (faults, 6 of 6 items,
-632 s). The frozen configuration's bench still passes, 17 of 17 items, with release 1.2's figures.
+632 s). Planted in ``tests/faults`` instead, with ``make eco-src`` as their build step so that the copy
+is made again from the faulted sources, they pass as well (6 of 6, 745 s). The frozen configuration's
+bench still passes, 17 of 17 items, with release 1.2's figures.
 
 The same case on the frozen RTL
 -------------------------------
@@ -121,5 +123,6 @@ RTL, both first accesses read 0xa5 as well:
 Not run
 -------
 
-Gate simulation and every layout, logic and timing check of the ECO's configuration were not run here. ``window_edge`` still reports SLOT_CYCLES 25,707 against the model's 26,343 as a note, as in
+Gate simulation and every layout, logic and timing check of the ECO's configuration were not run here.
+``window_edge`` still reports SLOT_CYCLES 25,707 against the model's 26,343 as a note, as in
 release 1.2. The specification and the interface chapter still give 165 as the reset value.
