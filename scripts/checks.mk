@@ -1,4 +1,4 @@
-CHECKS := build/checks
+CHECKS := build/checks$(patsubst build/aisrx%,%,$(OUT))
 CHECK_OPENROAD := openroad -no_splash -threads 4 -exit
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
@@ -6,7 +6,8 @@ KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdce
 FINAL_ODB := $(OUT)/final.odb
 ROUTE_ODB := $(RESULTS)/5_route.odb
 CTS_ODB := $(RESULTS)/4_cts.odb
-FLOORPLAN_ODB := $(RESULTS)/2_floorplan.odb
+# the metal-only change keeps the base's floorplan
+FLOORPLAN_ODB := $(if $(filter window-eco,$(FLOW_VARIANT)),$(BASE_RESULTS),$(RESULTS))/2_floorplan.odb
 TREE_ODB ?= $(firstword $(wildcard $(FINAL_ODB) $(ROUTE_ODB) $(CTS_ODB)) $(CTS_ODB))
 SCAN_ODB ?= $(firstword $(wildcard $(FINAL_ODB) $(ROUTE_ODB) $(CTS_ODB)) $(PLACED))
 LATEST_ODB ?= $(firstword $(wildcard $(FINAL_ODB) $(ROUTE_ODB) $(CTS_ODB)) $(PLACED))

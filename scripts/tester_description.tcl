@@ -142,26 +142,39 @@ foreach members $chains {
     }
 }
 set groups [dict create]
+set used [dict create]
 foreach inst [$block getInsts] {
-    if { [regexp {^spare_([0-9]+)_} [$inst getName] -> group] && [unused $inst] } {
-        dict lappend groups $group $inst
+    if { [regexp {^spare_([0-9]+)_} [$inst getName] -> group] } {
+        if { [unused $inst] } {
+            dict lappend groups $group $inst
+        } else {
+            dict lappend used $group $inst
+        }
     }
 }
 set dbu [expr { double([$block getDbUnitsPerMicron]) }]
 set spare_lines {}
-foreach group [lsort -integer [dict keys $groups]] {
-    set cells [dict get $groups $group]
+set whole 0
+foreach group [lsort -integer [lsort -unique [concat [dict keys $groups] [dict keys $used]]]] {
+    set cells [expr { [dict exists $groups $group] ? [dict get $groups $group] : {} }]
+    set taken [expr { [dict exists $used $group] ? [dict get $used $group] : {} }]
+    if { [llength $taken] == 0 } {
+        incr whole
+    }
     set register [$block findInst "spare_${group}_register"]
-    set anchor [expr { [lsearch -exact $cells $register] >= 0 ? $register : [lindex $cells 0] }]
+    set anchor [expr { [lsearch -exact $cells $register] >= 0 ? $register : [lindex [concat $cells $taken] 0] }]
     lassign [$anchor getLocation] x y
     set names [lmap inst $cells { quoted [netlist_name $inst] }]
-    lappend spare_lines [format "    \{\"group\": %d, \"register\": %s, \"x\": %.2f, \"y\": %.2f, \"cells\": \[%s\]\}" \
+    set taken_names [lmap inst $taken { quoted [netlist_name $inst] }]
+    lappend spare_lines [format "    \{\"group\": %d, \"register\": %s, \"x\": %.2f, \"y\": %.2f, \"cells\": \[%s\], \"used\": \[%s\]\}" \
         $group [expr { $anchor == $register ? [quoted [netlist_name $register]] : "null" }] [expr { $x / $dbu }] [expr { $y / $dbu }] \
-        [join [lsort $names] ", "]]
+        [join [lsort $names] ", "] [join [lsort $taken_names] ", "]]
 }
 puts $out "  \"spares\": \["
 puts $out [join $spare_lines ",\n"]
 puts $out "  \],"
+puts "FIGURE tester_spare_cells_used [llength [concat {*}[dict values $used]]]"
+puts "FIGURE tester_spare_groups_untouched $whole"
 puts "FIGURE tester_spare_groups [dict size $groups]"
 
 # test access port
