@@ -283,8 +283,9 @@ whose ``s_axi_wstrb`` bit is high.
    * - 0x01C
      - WINDOW_PHASE
      - RW
-     - 165
+     - 218
      - Bits 10:0, window start after the slot start, in channel samples.
+       Release 1.2 resets it to 165.
    * - 0x020
      - SEARCH_CFG
      - RW
@@ -543,14 +544,15 @@ no effect. Software writes SLOT_REF after the run has ended.
 
 WINDOW_PHASE must lie from 169 to 267 for the window to hold every
 message from orbit together with the samples around it that the lanes need
-to decode it. It resets to 165, which is 4 samples short, so at the reset
-value a message with four stuffed bits is lost when its delay exceeds
-468.1 samples (design review, C12). Software therefore writes WINDOW_PHASE
-before it writes SLOT_REF after every core reset. A phase of 218 leaves
-the largest margin, 49 samples either way, for the error of the slot
-reference. SLOT_REF names the channel sample that carries the slot start
-after the channelizer's delay, which is (i + 44.5) / 4 for a slot start at
-input sample i. The specification derives the range and the margins.
+to decode it. It resets to 218, the middle of the range, which leaves the
+largest margin, 49 samples either way, for the error of the slot reference
+(design review, C12). After a core reset software can therefore place the
+grid without writing WINDOW_PHASE. In release 1.2 the reset value lies 4
+samples below the range, and a message with four stuffed bits is lost
+there beyond a delay of 468.1 samples. SLOT_REF names the channel sample
+that carries the slot start after the channelizer's delay, which is
+(i + 44.5) / 4 for a slot start at input sample i. The specification
+derives the range and the margins.
 
 A window that closes while the previous window is still being searched is
 not searched. It raises no WINDOW_DONE and leaves SEARCHING, LOST and

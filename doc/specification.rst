@@ -819,13 +819,13 @@ orbit if:
 WINDOW_PHASE must therefore lie from 169 to 267. The ``delays`` testbench
 run confirms the lower end on the RTL with two such messages in a window at
 phase 169, one ending 4.2 samples before its end, which decodes, and one
-ending 3.2 samples before it, which is lost. WINDOW_PHASE resets to 165,
-which is 4 samples short (design review, C12). At the reset value a message
-with four stuffed bits is lost when its delay exceeds 468.1 samples, which
-is the last 21 km of slant range before the horizon, and messages with
-three or fewer stuffed bits decode at every delay from orbit. The RTL is
-frozen with this value, so software writes WINDOW_PHASE before it writes
-SLOT_REF after every core reset.
+ending 3.2 samples before it, which is lost. WINDOW_PHASE resets to 218,
+the middle of the range, so a grid placed after a core reset holds every
+message from orbit without a WINDOW_PHASE write (design review, C12). The
+``window_reset`` testbench run decodes two messages with four stuffed bits
+at delays of 470 and 471 samples at the reset phase. Release 1.2 resets
+WINDOW_PHASE to 165, 4 samples below the range, at which a message with
+four stuffed bits is lost beyond a delay of 468.1 samples.
 
 Software places the grid, so the margin left in the range is its to use.
 Its slot reference is only as good as its own time reference. The
@@ -834,11 +834,10 @@ channel sample n carries the input of sample 4 n - 44.5, and a slot start
 at input sample i belongs at channel sample (i + 44.5) / 4, 11.1 samples
 after i / 4. The grid counts samples of the payload's sample clock, so an
 error of e ppm in that clock moves the windows against UTC by 1.33 e x
-10^-3 samples a slot until SLOT_REF is written again. A phase of 218, the
-middle of the range, leaves 49 samples (0.98 ms) either way for the
-reference's error and the drift. Any other phase P leaves P - 169 samples
-for bursts that arrive late against the grid and 267 - P for bursts that
-arrive early.
+10^-3 samples a slot until SLOT_REF is written again. The reset phase of
+218 leaves 49 samples (0.98 ms) either way for the reference's error and
+the drift. Any other phase P leaves P - 169 samples for bursts that arrive
+late against the grid and 267 - P for bursts that arrive early.
 
 Both channels close together because the same slot grid applies to
 both (design review, R1). Successive windows overlap by 1,536 - 1,333.3 =
