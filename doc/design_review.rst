@@ -479,17 +479,26 @@ the interface chapter, written from the RTL and the bit-exact model.
        windows. In the bit-exact model a message decodes only if its end
        flag ends at least 3.75 samples before the window's end, and its
        start flag may begin up to 1.0 sample before the window's start, so
-       WINDOW_PHASE must lie from 169 to 267. Open: the reset value 165 is
-       4 samples short, and at it a message with four stuffed bits is
-       lost beyond a delay of 468.1 samples. The RTL is frozen, so
-       software writes WINDOW_PHASE before SLOT_REF. A phase of 218
-       leaves 49 samples either way for the slot reference's error, the
-       channelizer's delay of 11.1 channel samples and the sample clock's
-       drift. The RTL takes WINDOW_PHASE only when SLOT_REF is written,
-       while the interface said that a WINDOW_PHASE write applies from
-       the second window to close after it. The interface now gives the
-       RTL's rule.
-     - Open: the reset value. The range comes from the bit-exact model's
+       WINDOW_PHASE must lie from 169 to 267. Release 1.3 resets it to
+       218, which leaves 49 samples either way for the slot reference's
+       error, the channelizer's delay of 11.1 channel samples and the
+       sample clock's drift. The change is made in metal alone on the base
+       layers of release 1.2, with spare cells, and the RTL of release 1.2
+       stays frozen with 165. The RTL takes WINDOW_PHASE only when
+       SLOT_REF is written, while the interface said that a WINDOW_PHASE
+       write applies from the second window to close after it. The
+       interface now gives the RTL's rule.
+     - Closed in release 1.3. ``+test=window_reset`` on the patched RTL
+       reads WINDOW_PHASE as 218 in the first access after the core reset
+       ends and after a core reset alone in mid-traffic, and prints
+       ``FIGURE window_phase_reset 218``. It then runs the case
+       window_edge_reset, in which two messages with four stuffed bits at
+       delays of 470 and 471 samples decode at the reset phase with no
+       WINDOW_PHASE write after the core reset. ``make window-c12-frozen``
+       runs the same case on the frozen RTL and fails, as it must, with
+       IRQ_STATUS 00000001 against 00000003 and 0 messages of 2. The
+       sign-off configuration aisrx-window-eco checks the changed database
+       in run signoff-12. The range comes from the bit-exact model's
        decoding at delays of 465.8 to 470.8 and 97.3 to 103.3 samples.
        ``+test=delays`` runs the case window_edge at phase 169, where a
        message with four stuffed bits from the horizon ends 4.2 samples
@@ -698,3 +707,219 @@ plan with the kit's views and hand calculations, and ran no tool.
      - Hold repair adds cells as needed, and the sign-off times every macro
        pin.
      - The sign-off's slack at the fast and slow corners.
+
+Review of the window-phase ECO
+------------------------------
+
+Release 1.3 changes the reset value of WINDOW_PHASE from 165 to 218 in
+metal alone on the base layers of release 1.2 (C12). The register has a
+synchronous reset, so each of the seven bits that change takes a spare
+gate between its data logic and its D pin, with the timed core reset on
+its other input. The ECO script (``eco/window_phase.sh``) makes the change
+on release 1.2's final database. Before the layout work, an independent
+review of the plan read the requirements, the ECO plan, the specification,
+the interface and production test chapters, this chapter, the RTL and the
+synthesized netlist of release 1.2. It opened neither the scripts nor the
+placed or routed database, so the placed reset tree, the positions of the
+spare groups, the routing density and the slack of single paths were left
+to the ECO script. Its findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - 165 is 0x0A5 and 218 is 0x0DA. Bits 0, 2 and 5 go from 1 to 0,
+       bits 1, 3, 4 and 6 from 0 to 1, bit 7 stays 1 and bits 8 to 10
+       stay 0. The synthesized register names agree, and no other part of
+       the RTL uses the reset value.
+     - note
+     - None. The change touches bits 0 to 6.
+     - ``+test=window_reset`` reads 218. Equivalence in run signoff-12.
+   * - E2
+     - Each gate form gives the reset value in reset and the old data
+       otherwise, in every write case (low strobe set, only the second
+       strobe set, no strobe). A MUX2 with A0 tied low and a NAND2 followed
+       by an inverter both give the AND of data and reset, and a NAND2 of
+       the inverted data and the reset gives the OR of the data and the
+       inverted reset. Each D net of the seven flops has the flop's D pin
+       as its only load.
+     - note
+     - None.
+     - Equivalence with the synthesis of the patched RTL in run
+       signoff-12.
+   * - E3
+     - The plan described the register unit's reset as a register output
+       that releases two cycles after the rest of the core. It is the
+       timed core reset, ``scan_mode ? rst_n : (stage2 | hold2)``, which
+       asserts two edges after the synchronizer output and releases with
+       it. In shift and capture the reset inputs of the new gates are
+       therefore reached from the ``rst_n`` pin.
+     - minor
+     - The plan and the specification describe the reset so. The paths
+       from ``rst_n`` to the new gates are timed in shift and capture with
+       the other reset paths.
+     - Timing in every mode in run signoff-12.
+   * - E4
+     - The seven bits cannot change at the release edge, because the
+       first access comes a cycle after it, and a reset lasts at least two
+       cycles. The path from ``stage2`` or ``hold2`` through the reset
+       tree and the new gate to D must still meet setup at slow, and its
+       slack was not known.
+     - note
+     - The ECO script reports the timing and slack of the rewired nets on
+       its own extraction (``eco/window_phase_timing.tcl``).
+     - The ECO script's report. Setup at slow in run signoff-12.
+   * - E5
+     - Seven new pins on one leaf of the reset tree, with wires to groups
+       up to hundreds of micrometres away, load the other reset paths of
+       the register unit on that leaf and can exceed the fanout limit of
+       8.
+     - minor
+     - One spare inverter or buffer, driven from one leaf, drives the
+       seven gates, so the leaf gains one load and stays within 8.
+     - Fanout, slew and capacitance in run signoff-12.
+   * - E6
+     - The new reset path has one cell between the leaf and D, where the
+       synthesized reset path has 4 to 8, so its hold slack at fast is
+       smaller, and whether it covers the clock skew was not known. The
+       data paths only gain delay.
+     - minor
+     - The local reset driver of E5 adds a cell on the reset path. The
+       ECO script reports the rewired nets at fast on its own extraction.
+     - The ECO script's report. Hold at fast in run signoff-12.
+   * - E7
+     - In capture both resets are held high, so the reset inputs of the
+       new gates never toggle under scan, as the reset branch of the
+       original data logic never did. Shift and the chains are unchanged,
+       and no spare register joins a chain.
+     - note
+     - None. Scan patterns do not test the new reset inputs, and the
+       testbench covers them.
+     - ``+test=window_reset``. ``make check-scan`` on the views of the
+       changed database.
+   * - E8
+     - Synthesis puts the reset value into the register name, so the
+       seven flops of the changed database carry release 1.2's values,
+       while the synthesis of the patched RTL names them by the new ones.
+       A match by name would leave them unmatched. The changed database
+       also has scan connections that the reference lacks.
+     - minor
+     - The instance names are kept, because a rename is a netlist change
+       that the frozen compare counts as a cell removed and a cell added.
+       In the hand-off netlist the names of the seven flops therefore
+       state release 1.2's reset values.
+     - Equivalence against the synthesis of the patched RTL in run
+       signoff-12.
+   * - E9
+     - With every other net held and Metal4 and above unchanged, Metal2 is
+       the only vertical routing layer left. The register unit and the AXI
+       slave in the northwest carry dense Metal2 and Metal3 wiring, and the
+       grid's via stacks pass through both layers. The plan had no way to
+       finish if the router could not clear a violation.
+     - major
+     - When the router cannot clear a violation against a held neighbour
+       that is wired only on Metal1 to Metal3, the ECO script releases that
+       neighbour, routes it again and counts it as rerouted. Metal4 stays
+       held, as the ECO's sign-off configuration requires, so the review's
+       fallback onto Metal4 is not used and only Metal1 to Metal3, Via1 and
+       Via2 change.
+     - DRC, LVS and the frozen compare in run signoff-12.
+   * - E10
+     - Every bit runs from its driver to a spare group and back to its
+       flop, so a bit in the third group from the register unit can gain
+       about 700 um of wire. Two groups would suffice.
+     - minor
+     - Not taken. The ECO script finds the free groups by query and uses
+       three groups next to the register unit. Slew, capacitance and
+       timing of the longer wires are checked on the changed database.
+     - The ECO script's report. Run signoff-12.
+   * - E11
+     - The long nets are driven by x1 cells (the old data by a buf_1, the
+       new D nets by a NAND2, MUX2 or inverter), and the plan gave no
+       transition estimate.
+     - minor
+     - No length limit is set. Every touched net is held to the slew and
+       capacitance limits on the changed database.
+     - Slew and capacitance in run signoff-12.
+   * - E12
+     - Metal2 that reaches a gate before the net's Metal3 joins it to its
+       driver can collect charge, and there are no spare diodes.
+     - note
+     - None. A net that fails is routed again with its long run on Metal3.
+     - Antenna check in run signoff-12.
+   * - E13
+     - A tie cell can be left without a load once its spares are used,
+       and the plan's count of new nets left out the net between a NAND2
+       and its inverter.
+     - minor
+     - A tie cell without a load draws only leakage, so it is allowed, and
+       no tie cell drives more than eight pins. The rerouted nets are
+       counted from those that the ECO script touches, released neighbours
+       included.
+     - The frozen compare in run signoff-12.
+   * - E14
+     - The tester description lists each group's unused cells and names
+       its database, and both change. The plan named neither it nor the
+       hand-off netlist.
+     - minor
+     - The hand-off build writes the tester description and the netlist
+       again from the changed database. Each group lists its used cells
+       beside those still unused, and a group left whole lists none as
+       used. The chains are unchanged.
+     - ``make check-scan`` on the views of the changed database.
+   * - E15
+     - A criterion of "decodes with no register write" cannot hold, since
+       ENABLE is 0 after a core reset, no window opens until SLOT_REF is
+       written, and every generated case writes WINDOW_PHASE. At phase 165
+       a message with four stuffed bits decodes up to a delay of 468.1
+       samples, at 218 up to 521, and the horizon lies at 471.6.
+     - minor
+     - The criterion is no WINDOW_PHASE write after a core reset. The case
+       window_edge_reset places its messages at delays of 470 and 471
+       samples.
+     - ``+test=window_reset``, and ``make window-c12-frozen``, which fails
+       on the frozen RTL.
+   * - E16
+     - The testbench's register mirror and the model's defaults held 165,
+       so the testbench on the changed RTL would fail, and the interface,
+       the specification and C12 stated 165.
+     - minor
+     - The patch in ``eco/`` changes every 165 of the testbench and the
+       model with the RTL, on a copy that ``make eco-src`` builds. The
+       documents give 218.
+     - ``+test=window_reset`` on the patched RTL.
+   * - E17
+     - After a core reset WINDOW_PHASE reads 218. Software that keeps the
+       reset phase sees its windows and WINDOW_DONE 53 samples (1.06 ms)
+       later against its slot grid, with 49 samples of margin either way.
+       ID and IDCODE do not change, so only a read of WINDOW_PHASE before
+       its first write tells the releases apart.
+     - note
+     - Text: integration chapter, Release 1.3.
+     - ``+test=window_reset``.
+   * - E18
+     - Paths that the plan took as unrelated are not. The other loads of
+       the reset leaf gain wire, the neighbours of every new wire gain
+       coupling, and the seven D endpoints gain one or two cells and a
+       detour from the AXI request registers.
+     - minor
+     - The ECO script reports the timing and slack of the rewired nets on
+       its own extraction, and the sign-off times every path on the
+       changed database.
+     - The ECO script's report. Setup and hold in run signoff-12.
+   * - E19
+     - The documents did not show whether release 1.2 is signed off,
+       whether the LEF changes, where the free spare groups lie or how the
+       reset tree is placed.
+     - note
+     - Release 1.2 is signed off in run signoff-11. The LEF obstructs
+       Metal1 to TopMetal1 over the whole block and no pin moves, so it
+       does not change. The ECO script finds the groups and the reset tree
+       by query in release 1.2's final database.
+     - The frozen compare in run signoff-12.
