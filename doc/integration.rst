@@ -480,6 +480,38 @@ A chip that reads the block's netlist sees these cells unloaded by
 design, so the chip's own checks of unloaded outputs must pass over
 ``spare_*``.
 
+Release 1.3
+-----------
+
+Release 1.3 changes only the reset value of WINDOW_PHASE, from 165 to 218,
+the middle of the range in which messages at the window's edges decode
+(specification, Window timing). The change is made in metal alone on the
+base layers of release 1.2 with spare cells (specification, Spare cells).
+No cell is added, removed, resized or moved, only Metal1 to Metal3, Via1
+and Via2 change, and Metal4, Metal5 and TopMetal1 are those of release 1.2.
+The RTL of release 1.3 is that of release 1.2 with the new reset value,
+and its synthesis is the equivalence reference of the changed database.
+The sign-off configuration ``aisrx-window-eco`` holds the changed database
+to the limits of release 1.2 and keeps release 1.2's ports, pins, outline,
+placement, base layers and clock tree.
+
+ID and the TAP IDCODE are the same in both releases. Software tells them
+apart by reading WINDOW_PHASE after a core reset and before its first write
+to it, which returns 165 on release 1.2 and 218 on release 1.3. Software
+that writes WINDOW_PHASE before SLOT_REF after every core reset, as the
+documents of release 1.2 advise, works on both. Software that keeps the reset phase sees its
+windows and WINDOW_DONE 53 channel samples (1.06 ms) later against its slot
+grid on release 1.3 than on release 1.2.
+
+The hand-off build writes the GDS, the netlist, the SPEF of each corner,
+the Liberty abstracts and the SDC again from the changed database. The LEF
+is unchanged, because no pin moves and its obstructions cover Metal1 to
+TopMetal1 over the whole block. The spare cells that the change uses keep
+their ``spare_N_*`` names. The tester description lists them under
+``used`` in their group, beside the cells still unused, and a group left
+whole has no used cells. The chains, their order and the TAP are as in
+release 1.2.
+
 Test access
 -----------
 
