@@ -1443,6 +1443,21 @@ neighbouring groups:
   2% of the others, and the tester description is written again from the
   database. The buffer drives a long new net or isolates the new load.
 
+Release 1.3 uses spare cells for the first time, to change the reset value
+of WINDOW_PHASE from 165 to 218 (design review, C12). The register has a
+synchronous reset, so each of the seven bits that change takes a spare
+gate between its data logic and its D pin. Bits 0, 2 and 5, which now
+reset to 0, each take a MUX2, with the reset on S, the old data on A1 and
+A0 left on its tie-low, or a NAND2 followed by an inverter. Bits 1, 3, 4
+and 6, which now reset to 1, each take an inverter on the old data and a
+NAND2 with the reset. The reset is the timed core reset
+(``scan_mode ? rst_n : (stage2 | hold2)``), taken from one leaf of its
+buffer tree through one spare inverter or buffer that drives the seven
+gates, so the leaf gains one load and stays within the fanout limit. The
+cells come from three groups next to the register unit. No cell is added,
+removed, resized or moved, and the new nets are routed on Metal1 to
+Metal3.
+
 The flow's constraint check counts a register whose clock pin a tie cell
 holds as a spare and not as an unclocked register. The chain checks leave
 spare registers out of the registers that must be on a chain, and fail on

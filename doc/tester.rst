@@ -199,6 +199,9 @@ hand-off netlist.
        the block's origin.
    * - ``spares[g].cells``
      - The cells of the group that are still unused, and its tie cells.
+   * - ``spares[g].used``
+     - The cells of the group that a metal change has put to use, empty
+       in a group left whole.
    * - ``tap``
      - Instruction length and codes, data registers with their fields,
        the IDCODE value and the macro behind each MBIST fail bit.
