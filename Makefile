@@ -183,6 +183,12 @@ picture: place
 picture-%:
 	ODB=$(OUT)/$*.odb IMAGE=$(CURDIR)/$(WORK)/$(FLOW_VARIANT)-$*.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
+# the changed database with its used spares and rewired nets highlighted, whole and around them
+picture-window-eco:
+	ODB=build/aisrx-window-eco/final.odb USED=build/aisrx-window-eco/eco/used.txt NETS=build/aisrx-window-eco/eco/rerouted.txt \
+		IMAGE=$(CURDIR)/$(WORK)/window-eco-final.png ZOOM_IMAGE=$(CURDIR)/$(WORK)/window-eco-spares.png \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/picture.tcl
+
 # placement picture coloured by unit (registers keep their unit's name), for example unit-map-placed
 unit-map-%:
 	ODB=$(OUT)/$*.odb BOXES=$(WORK)/$(FLOW_VARIANT)-$*-units.txt $(OPENROAD) flow/unit_map.tcl > /dev/null

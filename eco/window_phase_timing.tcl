@@ -50,7 +50,7 @@ foreach name $nets {
         if { $path eq "" } {
             continue
         }
-        set slack [sta::time_sta_ui [get_property $path slack]]
+        set slack [get_property $path slack]
         puts [format "window phase: %-32s %s %s %.3f ns to %s" $name $kind $corner $slack [get_full_name [get_property $path endpoint]]]
         if { $kind eq "max" } {
             set worst_setup [expr { min($worst_setup, $slack) }]

@@ -33,9 +33,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# At most three nets a changed bit (old data, inner, new D), the reset leaf and the local reset net,
-# and the two tie nets of each of up to three spare groups: 7 x 3 + 2 + 3 x 2 = 29, and up to five held
-# neighbours that the router releases where it cannot clear them.
+# At most three nets a changed bit (the flop's net, the new data net and an inner net), the reset leaf
+# and the local reset net, and the two tie nets of each of up to four spare groups: 7 x 3 + 2 + 4 x 2 = 31,
+# and up to three held neighbours that the router releases where it cannot clear them.
 [[goal]]
 figure = "nets_rerouted"
 max = 34
