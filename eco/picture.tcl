@@ -8,14 +8,23 @@ set file [open $::env(NETS)]
 set nets [split [string trim [read $file]] \n]
 close $file
 
-# box around the cells on the rewired nets
+# box around the used spares and the cells that they drive
 set x_min 1e12
 set y_min 1e12
 set x_max -1e12
 set y_max -1e12
-foreach name $nets {
-    foreach iterm [[$block findNet $name] getITerms] {
-        set bbox [[$iterm getInst] getBBox]
+foreach name $used {
+    set inst [$block findInst $name]
+    set cells [list $inst]
+    foreach iterm [$inst getITerms] {
+        if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+            foreach load [[$iterm getNet] getITerms] {
+                lappend cells [$load getInst]
+            }
+        }
+    }
+    foreach cell $cells {
+        set bbox [$cell getBBox]
         set x_min [expr { min($x_min, [$bbox xMin]) }]
         set y_min [expr { min($y_min, [$bbox yMin]) }]
         set x_max [expr { max($x_max, [$bbox xMax]) }]
@@ -46,7 +55,6 @@ gui::show {
     gui::set_display_controls "Layers/Metal1" visible true
     gui::set_display_controls "Layers/Metal2" visible true
     gui::set_display_controls "Layers/Metal3" visible true
-    gui::zoom_to [expr { double($x_min - $margin) / $dbu }] [expr { double($y_min - $margin) / $dbu }] \
-        [expr { double($x_max + $margin) / $dbu }] [expr { double($y_max + $margin) / $dbu }]
-    save_image -resolution 0.25 $::env(ZOOM_IMAGE)
+    save_image -resolution 0.4 -area [list [expr { double($x_min - $margin) / $dbu }] [expr { double($y_min - $margin) / $dbu }] \
+        [expr { double($x_max + $margin) / $dbu }] [expr { double($y_max + $margin) / $dbu }]] $::env(ZOOM_IMAGE)
 } false
