@@ -30,7 +30,7 @@ for attempt in 1 2 3; do
         log=$work/route_${attempt}_$run.log
         EDIT_DEF=$work/edit.def TOUCHED=$work/touched.txt PATCHES=$work/patches.txt ROUTE_DRC=$work/route_drc.rpt \
             RELEASED=$work/released.txt RELEASABLE=$work/releasable.txt USED_SPARES=$work/used.txt \
-            BLOCKED_SPARES=$work/blocked.txt ROUTED_DEF=$work/scratch.def \
+            BLOCKED_SPARES=$work/blocked.txt ROUTED_DEF=$work/scratch.def GUIDES=$work/guides.txt \
             $openroad eco/window_phase_route.tcl > "$log" 2>&1 || { tail -20 "$log"; exit 1; }
         violations=$(grep -c 'violation type' "$work/route_drc.rpt" || true)
         echo "attempt $attempt, route run $run: $(grep -c . "$work/released.txt" || true) neighbours released, $violations violations"
@@ -62,9 +62,9 @@ fi
 # wires back into the database
 cat "$work/touched.txt" "$work/released.txt" | grep . > "$work/rerouted.txt"
 python3 eco/def_wires.py "$work/scratch.def" "$work/rerouted.txt" "$work/wires.txt"
-EDIT_ODB=$work/edit.odb WIRES=$work/wires.txt ECO_ODB=$RESULTS/6_1_fill.odb \
+EDIT_ODB=$work/edit.odb WIRES=$work/wires.txt GUIDES=$work/guides.txt ECO_ODB=$RESULTS/6_1_fill.odb \
     $openroad eco/window_phase_splice.tcl > "$work/splice.log" 2>&1 || { tail -20 "$work/splice.log"; exit 1; }
-grep -E '^wires' "$work/splice.log"
+grep -E '^(wires|guides)' "$work/splice.log"
 
 for sdc in 5_route.sdc 6_1_fill.sdc; do
     cp "$BASE_RESULTS/6_final.sdc" "$RESULTS/$sdc"

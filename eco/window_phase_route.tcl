@@ -91,6 +91,7 @@ foreach layer [$tech getLayers] {
 }
 set allowed [lrange $allowed 0 [lsearch $allowed [lindex [split $::env(ROUTING_LAYERS) -] 1]]]
 global_route -verbose
+write_guides $::env(GUIDES)
 detailed_route -output_drc $::env(ROUTE_DRC) -verbose 1 {*}[expr { [info exists ::env(ROUTE_ARGS)] ? $::env(ROUTE_ARGS) : "" }]
 
 # held neighbours in violations: those wired only on the routing layers can be released in the next run

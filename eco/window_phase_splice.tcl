@@ -54,4 +54,45 @@ while { [gets $file line] >= 0 } {
 }
 close $file
 puts "wires copied: $count"
+
+# the rerouted nets take the scratch session's global route as their guides, so that the database can be
+# estimated and changed again like the flow's own
+set file [open $::env(GUIDES)]
+set guides [dict create]
+set name ""
+while { [gets $file line] >= 0 } {
+    set line [string trim $line]
+    if { $line eq "(" || $line eq "" } {
+        continue
+    } elseif { $line eq ")" } {
+        set name ""
+    } elseif { $name eq "" } {
+        set name $line
+    } else {
+        dict lappend guides $name $line
+    }
+}
+close $file
+set count 0
+foreach name [dict keys $guides] {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+        utl::error FLW 1134 "no net $name for its guides"
+    }
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    foreach box [dict get $guides $name] {
+        lassign $box x1 y1 x2 y2 layer
+        set layer [$tech findLayer $layer]
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+    }
+    incr count
+}
+puts "guides replaced: $count nets"
+foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" && [llength [$net getGuides]] == 0 } {
+        utl::error FLW 1135 "[$net getName] is routed but has no guides"
+    }
+}
 write_db $::env(ECO_ODB)
