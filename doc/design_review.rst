@@ -828,7 +828,9 @@ to the ECO script. Its findings follow.
        neighbour, routes it again and counts it as rerouted. Metal4 stays
        held, as the ECO's sign-off configuration requires, so the review's
        fallback onto Metal4 is not used and only Metal1 to Metal3, Via1 and
-       Via2 change.
+       Via2 change. A spare cell whose pin the router cannot reach is left
+       out of the next attempt. Run signoff-12 released one neighbour and
+       left out one MUX2.
      - DRC, LVS and the frozen compare in run signoff-12.
    * - E10
      - Every bit runs from its driver to a spare group and back to its
@@ -836,8 +838,10 @@ to the ECO script. Its findings follow.
        about 700 um of wire. Two groups would suffice.
      - minor
      - Not taken. The ECO script finds the free groups by query and uses
-       three groups next to the register unit. Slew, capacitance and
-       timing of the longer wires are checked on the changed database.
+       four groups next to the register unit, the fourth because one MUX2
+       could not be reached by the router. Slew, capacitance and timing of
+       the longer wires are checked on the changed database, where the
+       rewired paths keep 3.657 ns of setup and 0.187 ns of hold.
      - The ECO script's report. Run signoff-12.
    * - E11
      - The long nets are driven by x1 cells (the old data by a buf_1, the

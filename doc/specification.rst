@@ -1454,9 +1454,10 @@ NAND2 with the reset. The reset is the timed core reset
 (``scan_mode ? rst_n : (stage2 | hold2)``), taken from one leaf of its
 buffer tree through one spare inverter or buffer that drives the seven
 gates, so the leaf gains one load and stays within the fanout limit. The
-cells come from three groups next to the register unit. No cell is added,
-removed, resized or moved, and the new nets are routed on Metal1 to
-Metal3.
+13 cells come from groups 38, 48, 49 and 50 next to the register unit, and
+52 groups are left whole. No cell is added, removed, resized or moved,
+and the new nets are routed on Metal1 to Metal3 (run record of
+signoff-12).
 
 The flow's constraint check counts a register whose clock pin a tie cell
 holds as a spare and not as an unclocked register. The chain checks leave

@@ -45,3 +45,5 @@ trim-1-trial,913ee91,ECO,0.087,0.00,0.031,,0,,clock skew trim on run signoff-8's
 signoff-9,7a7319e,signoff,0.006,0.00,0.049,0,0,1049632,SIGNOFF PASS with 30 passed (release 1.2 candidate); clk 2.812 ns insertion and 0.494 ns skew at slow and 1.169 / 0.207 ns at fast extracted after the clock skew trim (33 buffers); every own check passes; flow at 913ee91
 signoff-10,fc7c9ff,signoff,0.050,0.00,0.088,0,0,1048290,SIGNOFF FAIL with 29 passed: electrical (one sg13g2_o21ai_1 on 0.17 pF to bank 1's arbiter register at 2.573 ns of slew against 2.507 at slow; the ECO stage could not size it up); clk 2.808 ns / 0.503 ns at slow and 1.171 / 0.199 ns at fast extracted; every own check run passes; rebuilt in one go on a replacement machine
 signoff-11,1fd78cc,signoff,0.050,0.00,0.098,0,0,1048315,SIGNOFF PASS with 30 passed (release 1.2); run signoff-10's routed database with the ECO stage's buffer for long nets whose driver has no larger size; clk 2.808 ns / 0.503 ns at slow and 1.171 / 0.199 ns at fast extracted; every own check passes
+rebuild-1.2,1664a8d,signoff,0.084,0.00,0.062,0,0,1048589,SIGNOFF PASS with 31 passed (record 20 of 20 against run signoff-11); release 1.2's base built again from a clean clone on this machine after the old one was lost; clk 2.742 ns / 0.512 ns at slow and 1.202 / 0.256 ns at fast extracted; every own check passes; the base of release 1.3
+signoff-12,ec7e7b8,signoff,0.084,0.00,0.062,0,0,1048589,SIGNOFF PASS under both configurations (release 1.3): aisrx 30 passed and aisrx-window-eco 31 passed; the WINDOW_PHASE reset value 165 to 218 on 13 spare cells in four groups, 28 nets rerouted on Metal1 to Metal3 with every other net held, 0 cells added removed resized or moved, Metal4 and above unchanged; every own check passes on both after the guides fix

@@ -121,3 +121,139 @@ TopMetal1 changed.
 Timing on the stage's own extraction: setup +0.084 ns and hold +0.010 ns over the block, as on the base, with
 0 slew and 0 capacitance misses. The worst paths through the rewired nets have +3.657 ns of setup at slow and
 +0.187 ns of hold at fast, so no hold or slew repair was needed.
+
+Sign-off
+--------
+
+Both configurations ran side by side with seven threads each (``build/signoff-base.log`` and
+``build/signoff-window-eco.log`` in the build folder; the sign-off's own logs are ``runs/signoff-12-base.log``
+and ``runs/signoff-12-window-eco.log``)::
+
+    SIGNOFF PASS aisrx: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS aisrx-window-eco: 31 passed; not applicable: rebuilt, levels, record
+
+Every own check passed on the base. On the changed database every own check passed but the wire estimate,
+``make check-rc``, which stopped before it compared anything::
+
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+The 13 nets that the change created had wires but no global-route guides, since the wires were copied from
+the scratch session and its guides were not. A database in that state also stops the flow's own ECO stage, which
+needs guides on every net it routes again. The ECO stage now writes the scratch session's guides and gives them
+to every rerouted net, and stops if a routed net is left without guides (commit ``ec7e7b8``). The guides change
+no wire or cell, but they change the database, so the stage and the ``aisrx-window-eco`` configuration were run
+again on the same build folder, with the clone fast-forwarded to ``ec7e7b8``:
+``make final FLOW_VARIANT=window-eco NUM_CORES=8`` and ``make signoff-one FLOW_VARIANT=window-eco NUM_CORES=8
+SIGNOFF_ARGS=--record``.
+
+The second pass of the ECO stage repeated the first exactly: the same attempts, the same released neighbour and
+left-out MUX2, 29 nets copied, and 28 nets given the scratch session's guides (the released neighbour keeps its
+own, since the router only mended its wire).
+
+Frozen figures
+--------------
+
+Each figure counts a difference from the start database, so each is 0 on the base itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Goal
+     - Changed database
+   * - cells_added
+     - at most 0
+     - 0
+   * - cells_removed
+     - at most 0
+     - 0
+   * - cells_resized
+     - at most 0
+     - 0
+   * - cells_moved
+     - at most 0
+     - 0
+   * - nets_rerouted
+     - at most 34
+     - 28
+   * - bench_window_phase_reset
+     - 218
+     - 218
+
+The bound on rerouted nets follows from what the change can touch: at most three nets for each of the seven
+bits (the flop's net, the new data net and an inner net), the reset leaf and the local reset net, and the two tie
+nets of each of up to four spare groups, 31 in all, and up to three held neighbours that the router releases. The
+sign-off counts 28 of the 29 nets that the stage routed again; which one it leaves out was not traced.
+
+The keep items all pass with 0 changes: ports, pins, pin order, outline, placement, base layers (fill
+included), the clock tree, and the layers Metal4, Metal5 and TopMetal1. ``make check-lef`` shows the hand-off's
+LEF equal to one written the same way from the base (it fails on a copy of the base's LEF with the block's size
+changed, which was tried once). The tester description lists 13 used spare cells in groups 38, 48, 49 and 50 and
+52 groups left whole.
+
+Figures against the base
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Base (``aisrx``)
+     - Changed (``aisrx-window-eco``)
+   * - Setup slack, slow
+     - +0.084 ns
+     - +0.084 ns
+   * - Hold slack, fast
+     - +0.062 ns
+     - +0.062 ns
+   * - clk insertion / skew, slow
+     - 2.742 / 0.512 ns
+     - 2.742 / 0.512 ns
+   * - Power of the workload
+     - 62.152 mW
+     - 62.154 mW
+   * - IR drop
+     - 13.867 mV
+     - 13.867 mV
+   * - Cell area
+     - 1,048,589 um2
+     - 1,048,589 um2
+   * - Wire length
+     - 4,163,374 um
+     - 4,166,505 um
+   * - WINDOW_PHASE after reset (bench)
+     - 165
+     - 218
+
+The second pass ended as the first, and ``make check-rc`` now compares 68,858 nets, the change's 13 new ones
+among them, with the same medians as the base (1.006 on signal and 0.967 on clock nets at placement)::
+
+    SIGNOFF PASS aisrx-window-eco: 31 passed; not applicable: rebuilt, levels, record
+    rc correlation: PASS
+
+Every own check passed on the changed database: four-state reset, MBIST through the TAP (10,299 cycles, and a
+stuck bit in snapshot B2 raising exactly its fail bit), scan shift through the 8 chains and 6,801 cells of the
+tester description, chains, clock, hold, utilisation, MBIST power (49.26 mW), the wire estimate, the ten
+abstracts and the LEF. The four-state reset check's RTL run reads the frozen ``rtl/``, not the patched copy; its
+netlist run reads the patched RTL's synthesis.
+
+The SHA-256 of the changed database and its GDS::
+
+    b517cf04dd11a8ff85f9f5f6f0cf09a677ef3906c4a5f29a00280f44f8371eeb  build/aisrx-window-eco/final.odb
+    00bb284dc5036f47d4bf8238e0ccfa47d28b66fb26ab84626c92deb1cbc1b833  build/aisrx-window-eco/final.gds
+
+Release runs
+------------
+
+``signoff run signoff/aisrx.toml --release -j 6`` and ``signoff run signoff/aisrx_window_eco.toml --release -j 6``
+ran side by side on the same build folder after the recorded runs (``runs/release-1.3-base.log`` and
+``runs/release-1.3-window-eco.log``)::
+
+    SIGNOFF PASS aisrx: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS aisrx-window-eco: 32 passed; not applicable: rebuilt, levels
+
+Not run in this pass: a rebuild of the base from an empty build folder at the release 1.3 commit (the base's
+stages were run rebuild-1.2's, whose input hashes are the same), and ``make window-c12-frozen`` (run in the
+record of the window-phase bench).

@@ -4,16 +4,35 @@ aisrx,bench_full_load_to_ns,4.49311e+06
 aisrx,bench_mbist_cycles,10260
 aisrx,bench_slot_cycles,1.54665e+06
 aisrx,bench_store_slot_cycles,202286
-aisrx,cell_area_um2,1.04831e+06
+aisrx,cell_area_um2,1.04859e+06
 aisrx,core_area_um2,3.22692e+06
 aisrx,die_area_um2,3.44972e+06
 aisrx,excepted_endpoints,28120
 aisrx,exceptions,22
-aisrx,hold_slack_ns,0.098062
+aisrx,hold_slack_ns,0.061898
 aisrx,max_delays_ns,91.085
 aisrx,period_ns,8.695
-aisrx,power_mw,62.1808
-aisrx,setup_slack_ns,0.049998
+aisrx,power_mw,62.1524
+aisrx,setup_slack_ns,0.084117
 aisrx,synth_cells,118838
 aisrx,timed_endpoints,112627
-aisrx,wire_length_um,4.17353e+06
+aisrx,wire_length_um,4.16337e+06
+aisrx-window-eco,bench_full_load_from_ns,4.2953e+06
+aisrx-window-eco,bench_full_load_to_ns,4.49311e+06
+aisrx-window-eco,bench_mbist_cycles,10260
+aisrx-window-eco,bench_slot_cycles,1.54665e+06
+aisrx-window-eco,bench_store_slot_cycles,202286
+aisrx-window-eco,bench_window_phase_reset,218
+aisrx-window-eco,cell_area_um2,1.04859e+06
+aisrx-window-eco,core_area_um2,3.22692e+06
+aisrx-window-eco,die_area_um2,3.44972e+06
+aisrx-window-eco,excepted_endpoints,28120
+aisrx-window-eco,exceptions,22
+aisrx-window-eco,hold_slack_ns,0.061898
+aisrx-window-eco,max_delays_ns,91.085
+aisrx-window-eco,period_ns,8.695
+aisrx-window-eco,power_mw,62.1539
+aisrx-window-eco,setup_slack_ns,0.084117
+aisrx-window-eco,synth_cells,118825
+aisrx-window-eco,timed_endpoints,112627
+aisrx-window-eco,wire_length_um,4.1665e+06

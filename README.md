@@ -10,13 +10,50 @@ BIST behind an IEEE 1149.1 TAP, and five timing modes (`func`, `shift`, `capture
 
 ![routed layout](runs/routed.png)
 
+The used spares and the rewired nets of release 1.3, highlighted (run signoff-12):
+
+![window ECO](runs/window-eco-spares.png)
+
 The specification is in `doc/` (interface, specification, integration, production test, design review).
 
-**The block is signed off as release 1.2.** Run signoff-11, `make final` and `make signoff` in a clean clone
-beside the locked limits at commit `1fd78cc` (the stages up to routing kept from run signoff-10, whose inputs are
-unchanged), ended SIGNOFF PASS with 30 checks passed, in all five modes at the
-slow, typical and fast corners, every one of the project's own checks passed, the clock check among them, and
-the release run on the same build ended SIGNOFF PASS (tag `v1.2`). The layout above is run signoff-11's.
+**The block is signed off as release 1.3.** Run signoff-12, `make signoff` in a clean clone beside the locked
+limits at commit `40fbcb0` (the changed database made and judged again at `ec7e7b8`), ended SIGNOFF PASS under both configurations: `aisrx` on the base of release 1.2,
+built again on this machine (run rebuild-1.2), and `aisrx-window-eco` on the changed database of release 1.3,
+in all five modes at the slow, typical and fast corners, with every one of the project's own checks passing on
+each. The release runs on the same build folder ended SIGNOFF PASS under both configurations (tag `v1.3`). The layout above is the changed database of run signoff-12.
+
+## Release 1.3
+
+Release 1.3 changes only the reset value of WINDOW_PHASE, from 165 to 218, the middle of the range in which
+messages at the window's edges decode (design review C12). The change is made in metal alone on the base layers
+of release 1.2, with 13 spare cells in four of the 56 spare groups (run record of signoff-12):
+
+- `rtl/`, `tb/`, `model/` and `tests/` stay release 1.2's. The change of the RTL, of the model's reset value and of
+  the bench is the patch `eco/window_phase.patch`, which `make eco-src` applies to a copy in `build/eco/src`. The
+  patched copy is the RTL of release 1.3, and its own synthesis is the equivalence reference of the changed
+  database. CI runs the bench on it.
+- The bench on the patched RTL reads 218 in the first AXI access after the core reset and after a core reset
+  alone in mid-traffic, and decodes messages with four stuffed bits at delays of 470 and 471 samples with no
+  WINDOW_PHASE write. `make window-c12-frozen` runs that case on the frozen RTL, where it fails as it must
+  (run record of the window-phase bench).
+- `make final FLOW_VARIANT=window-eco` is the ECO stage (`eco/window_phase.sh`). It starts from the base's final
+  database, checked against `eco/base.sha256`, finds the seven bits, their data logic, the timed core reset's
+  tree and the free spares by query, puts a spare MUX2, or a NAND2 and an inverter, in front of each bit's flop
+  with one spare inverter as the local reset, and routes the 28 touched nets and one released neighbour on Metal1
+  to Metal3 in a session in which every other net is held. No cell is added, removed, resized or moved, and
+  Metal4, Metal5 and TopMetal1 are unchanged.
+- `signoff/aisrx_window_eco.toml` judges the changed database under the same locked limits, with a `[frozen]`
+  table against the base (ports, pins, pin order, outline, placement, base layers, clock tree, and the layers
+  Metal4, Metal5 and TopMetal1) and goals of zero cells added, removed, resized or moved, at most 34 nets
+  rerouted and a reset value of 218 read by the bench.
+- The hand-off views are made again from the changed database. `make check-lef` shows its LEF equal to the
+  base's, and the tester description lists the used spares of each group.
+
+Software tells the releases apart by reading WINDOW_PHASE after a core reset before it writes it: 165 on release
+1.2 and 218 on release 1.3. Writing WINDOW_PHASE before SLOT_REF works on both (integration, Release 1.3).
+
+Release 1.2 stays buildable from its tag `v1.2` (commit `1664a8d`): `make final` and `make signoff` there rebuild
+its base, which is what run rebuild-1.2 did.
 
 ## Release 1.2
 
@@ -87,33 +124,36 @@ the first round, and the second round mended the last hold endpoints. It is rele
 
 ## Targets and results
 
-Every figure comes from run signoff-11 (flow and sign-off at commit `1fd78cc`), the run of release 1.2, unless
-its row names another run.
+Every figure comes from run signoff-12 (commit `ec7e7b8`), configuration `aisrx-window-eco` on the changed
+database of release 1.3, unless its row names another run. The base's figures (configuration `aisrx`, runs
+rebuild-1.2 and signoff-12) are the same except where a row says so.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns), slow corner with OCV | setup met in every mode, +0.050 ns at slow; hold met, +0.098 ns at fast; extracted | run signoff-11 |
-| cells | about 31,000 | 54,562 logic cells from flat synthesis without its buffers at run signoff-3; 1,048,315 um2 of standard cells at the end | runs signoff-3 and signoff-11 |
+| core clock | 115 MHz (8.695 ns), slow corner with OCV | setup met in every mode, +0.084 ns at slow; hold met, +0.062 ns at fast; extracted | run signoff-12 |
+| cells | about 31,000 | 54,562 logic cells from flat synthesis without its buffers at run signoff-3; 1,048,589 um2 of standard cells at the end | runs signoff-3 and signoff-12 |
 | full-load slot | at most 2,100,000 cycles | 1,546,650 cycles; at most 3,029,317 cycles with eight of the largest records in every round (model), which fits the closest window spacing of 3,065,900 cycles because the last rounds' passes skip the samples that the ring has overwritten, and 3,084,088 cycles with no sample skipped (specification, Canceller) | bench `+test=workload`, specification |
-| MBIST | under 20,000 cycles, all twelve macros | 10,260 cycles (bench); on the final netlist 10,299 cycles through the TAP, every macro passes, and a stuck bit in snapshot B2 raises exactly its fail bit; MBIST power 49.29 mW within the 62.18 mW full load | bench `+test=mbist`, `make check-mbist` and `make check-mbist-power` |
-| outline | about 1.3:1, sized for 52% at RTL freeze, die at most 3,450,000 um2 | core 2,047.20 x 1,576.26 um, 1.2988:1, filled to 51.94% by the frozen netlist (commit `8c8ec75`); die 3,449,724 um2 (goal met); present fill 53.82% at the floorplan, grown by the pipelining after freeze and the per-bank write-back subtraction, and 59.06% at the end with the tree, the repairs and the 56 spare groups | `make check-utilisation` |
-| clock insertion | at most 3.0 ns per domain with the 5% late derate | clk 2.808 ns at slow and 1.171 ns at fast, AXI 2.411 ns, TCK 0.665 ns at slow, extracted (3.084 ns at slow in run signoff-7) | `make check-clock` |
-| clock skew | at most 0.6 ns per domain | clk 0.503 ns at slow and 0.199 ns at fast, AXI 0.026 ns, TCK 0.049 ns at slow, extracted (1.047 ns in run signoff-7, 0.803 ns in run signoff-8) | `make check-clock` |
-| AXI tree against core | within 0.15 ns at the crossing registers | 0.021 ns late at slow and 0.013 ns late at fast, extracted | `make check-clock` |
-| hold buffers | under 8% of cell area | 1.29% | `make check-hold` |
+| MBIST | under 20,000 cycles, all twelve macros | 10,260 cycles (bench); on the final netlist 10,299 cycles through the TAP, every macro passes, and a stuck bit in snapshot B2 raises exactly its fail bit; MBIST power 49.26 mW within the 62.15 mW full load | bench `+test=mbist`, `make check-mbist` and `make check-mbist-power` |
+| outline | about 1.3:1, sized for 52% at RTL freeze, die at most 3,450,000 um2 | core 2,047.20 x 1,576.26 um, 1.2988:1, filled to 51.94% by the frozen netlist (commit `8c8ec75`); die 3,449,724 um2 (goal met); present fill 53.82% at the floorplan and 59.07% at the end with the tree, the repairs and the 56 spare groups | `make check-utilisation` |
+| clock insertion | at most 3.0 ns per domain with the 5% late derate | clk 2.742 ns at slow and 1.202 ns at fast, AXI 2.410 ns, TCK 0.615 ns at slow, extracted | `make check-clock` |
+| clock skew | at most 0.6 ns per domain | clk 0.512 ns at slow and 0.256 ns at fast, AXI 0.014 ns, TCK 0.051 ns at slow, extracted (0.503 ns in run signoff-11, 1.047 ns in run signoff-7) | `make check-clock` |
+| AXI tree against core | within 0.15 ns at the crossing registers | 0.061 ns late at slow and 0.014 ns late at fast, extracted | `make check-clock` |
+| hold buffers | under 8% of cell area | 1.35% | `make check-hold` |
 | scan | eight chains within 2% | 8 chains of 850 and 849 registers, spread 0.12%, 56 spare registers on none; 6,801 cells shifted through as the tester description lists them | `make check-chains`, `make check-scan` |
-| routing | no overflow, no violation | 0 overflow, 0 router violations, routing and LVS pass | run signoff-11 |
-| wire estimate | median within about 10% of extraction | 1.00 on signal nets, 0.98 on clock nets at placement | `make check-rc` |
-| coverage | 90% of lines and branches | 97.07% lines, 94.99% branches | run signoff-11 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | run signoff-11, record of the surviving mutants |
-| DRC and LVS | no marker, every pin matched | DRC passes (the kit's main rules; its extra rules left out, as at a release); LVS 12 of 12; antenna passes | run signoff-11 |
-| equivalence, gate simulation | final netlist equal to the RTL, every run on both netlists | pass | run signoff-11 |
-| electrical | Liberty's slew, capacitance, fanout; a buffer at each port | slew, capacitance and fanout pass at every corner; every port has its buffer (run signoff-10 failed on one net, mended in the ECO stage) | runs signoff-10 and signoff-11 |
-| crossings | every crossing listed and of its scheme | pass | run signoff-11 |
-| power and IR | 24 mV (2%) at 1.25 x full load | 62.18 mW and 13.8 mV (1.15%) at full load with the six TopMetal1 taps per rail; 17.3 mV (1.44%) at 1.25 times, scaled from the static drop, which is linear in the current; the power window is held inside the workload's full-load interval by goals | run signoff-11 |
-| abstracts | each mode's view within 20 ps of the block, no arc optimistic | all ten modes and corners pass, reset ports included (release 1.1's views fail on their reset arcs, by up to 2,071.9 ps) | `make check-abstracts`, record of the reset arcs of the timing abstracts |
-| bench | all runs under 40 s together | 12 runs pass in 100 s (fails the aim; 68 s in run signoff-10) | run signoff-11 |
-| sign-off | SIGNOFF PASS in all five modes | SIGNOFF PASS, 30 passed, and the release run SIGNOFF PASS, 31 passed (release 1.2) | run signoff-11 |
+| routing | no overflow, no violation | base: 0 overflow, 0 router violations; the change: 0 violations with every other net held; routing and LVS pass | run signoff-12 |
+| metal-only change | no cell added, removed, resized or moved; Metal4 and above unchanged | 0, 0, 0 and 0; 28 nets rerouted against a bound of 34; ports, pins, pin order, outline, placement, base layers, clock tree, Metal4, Metal5 and TopMetal1 unchanged; the LEF equal to the base's | run signoff-12, `make check-lef` |
+| WINDOW_PHASE reset | 218 | 218 read in the first access after a core reset, on the RTL and on the final netlist | bench `+window_reset`, gate simulation of run signoff-12 |
+| wire estimate | median within about 10% of extraction | 1.01 on signal nets and 0.97 on clock nets at placement, 0.94 on signal nets over 50 um at global route, over 68,858 nets with the change's new ones | `make check-rc` |
+| coverage | 90% of lines and branches | 97.07% lines, 94.99% branches | run signoff-12 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | run signoff-12, record of the surviving mutants |
+| DRC and LVS | no marker, every pin matched | DRC passes (the kit's main rules; its extra rules left out, as at a release); LVS 12 of 12; antenna passes | run signoff-12 |
+| equivalence, gate simulation | final netlist equal to the RTL, every run on both netlists | the changed netlist equal to the patched RTL's synthesis and to the patched RTL; every bench run passes on it | run signoff-12 |
+| electrical | Liberty's slew, capacitance, fanout; a buffer at each port | slew, capacitance and fanout pass at every corner; every port has its buffer | run signoff-12 |
+| crossings | every crossing listed and of its scheme | pass | run signoff-12 |
+| power and IR | 24 mV (2%) at 1.25 x full load | 62.15 mW and 13.9 mV (1.16%) at full load with the six TopMetal1 taps per rail; 17.3 mV (1.44%) at 1.25 times, scaled from the static drop, which is linear in the current; the power window is held inside the workload's full-load interval by goals | run signoff-12 |
+| abstracts | each mode's view within 20 ps of the block, no arc optimistic | all ten modes and corners pass, reset ports included | `make check-abstracts` |
+| bench | all runs under 40 s together | 12 runs pass in 35.2 s on an idle machine (run record of the window-phase bench); 68 to 100 s inside sign-off runs beside the other checks | run record of the window-phase bench |
+| sign-off | SIGNOFF PASS in all five modes | `aisrx-window-eco`: SIGNOFF PASS, 31 passed; `aisrx`: SIGNOFF PASS, 30 passed; the release runs SIGNOFF PASS with 31 and 32 passed (release 1.3) | run signoff-12 |
 
 ## RTL freeze
 
@@ -138,27 +178,32 @@ routed GDS with the project's floorplan, macro, pin, grid, scan, capture registe
 clock-gate, global-route repair, routing and ECO scripts, the ECO inside the pass; the hand-off views with a tester
 description generated from the final database; the integration and production test chapters; the specification
 text for the review findings C1 to C19, with bench steps for C1, C2, C4, C5 and C9 to C16, and the worst-case slot (C8)
-and the message error rate against Eb/N0 (C14) from model scripts. Run signoff-11 (release 1.2) passed every
-check of the sign-off (lock, design, size, structure, equiv, grid, crossings, antenna, placement, parasitics,
-electrical, slack, corners, bench, macros, exceptions, clocks, constrained, sdc, coverage, routing, lvs, power, drc,
-rtl, ir, gatesim, mutants, goals and faults), with setup and hold met in every mode at every corner, and every own
-check: scan shift, four-state reset, MBIST through the TAP, chains, clock (insertion, skew and AXI alignment at slow
-and fast), hold, utilisation, MBIST power, the wire estimate and the abstracts. Nothing stands in `signoff/pending`.
+and the message error rate against Eb/N0 (C14) from model scripts; the metal-only change of the WINDOW_PHASE reset
+value (C12) with its patched RTL, bench, ECO stage and sign-off configuration. Run signoff-12 (release 1.3)
+passed every check of the sign-off under both configurations (lock, design, size, structure, equiv, grid,
+crossings, antenna, placement, parasitics, electrical, slack, corners, bench, macros, exceptions, clocks,
+constrained, sdc, coverage, routing, lvs, power, drc, rtl, ir, gatesim, mutants, goals and faults, and frozen on
+the changed database), with setup and hold met in every mode at every corner, and every own check on each: scan
+shift, four-state reset, MBIST through the TAP, chains, clock (insertion, skew and AXI alignment at slow and
+fast), hold, utilisation, MBIST power, the wire estimate, the abstracts, and on the changed database the LEF. Nothing stands in `signoff/pending`.
 
 Open:
 
-- Setup passes by 50 ps at slow (the snapshot's model register to bank 7's arbiter), and hold by 98 ps at fast;
-  run signoff-9 passed setup by 6 ps on the same flow, so the margin depends on the machine's run and is thin.
+- Setup passes by 84 ps at slow and hold by 62 ps at fast on release 1.3 (50 and 98 ps in run signoff-11,
+  6 ps of setup in run signoff-9 on the same flow), so the margin depends on the machine's run and is thin.
 - The ECO stage ends without an error when no round is clean and keeps its best round, as in run signoff-10;
   only the sign-off then shows the miss.
 - Each bank's arbiter keeps its memory, read and write enables outside its channel, so eight units straddle a
   bank row by three registers (record of the floorplan with one logic region).
-- The reset value of WINDOW_PHASE, 165, is 4 samples below the range in which messages at the window's edges
-  decode (169 to 267, design review C12); the RTL is frozen and software writes the register.
 - Design review: the review runs cover residuals of 450 and 600 Hz (C2), a record over zero energy (C15) and the
   longest slot that decodable input gives (C8), but no run reaches the worst-case slot on the RTL. Where the safe
   index rises during a round's cancellation, the model's canceller estimates differ from the RTL's, which no port
   shows (C15, a listed miss of `make review-c15`).
+- Release 1.3 is made on the base built again in run rebuild-1.2, not on run signoff-11's files, which were lost
+  with the old machine; its SHA-256 are those of the rebuilt base (`eco/base.sha256`). On another machine the base
+  will differ again, and the ECO stage then goes on only if the base's own sign-off report says SIGNOFF PASS.
+- The held routing needed one neighbour, `cfg_window_phase[5]`, released and routed again, and one spare MUX2 left
+  out, whose output pin the router could not reach past its group's tie cell (run record of signoff-12).
 
 Weaknesses found and left: the bench takes 68 to 100 s against the 40 s aim (runs signoff-10 and signoff-11), which slows the gate simulation and the
 mutants; the bench's check of a FIFO clear on a message's last word is tuned to the present timing from decode to
@@ -179,7 +224,8 @@ that case can lose it (the generator then stops); mutants 3, 4, 15 and 21 surviv
 the ports (record of the surviving mutants); the ECO's capacitance margin of 3% rests on one net, which the ECO's
 extraction read 0.2 fF lighter than the sign-off's.
 
-The design is signed off by run signoff-11 (SIGNOFF PASS, release 1.2, tag `v1.2`), with every own check passing.
+Release 1.2 was signed off by run signoff-11 (SIGNOFF PASS, tag `v1.2`). Release 1.3 is signed off by run signoff-12
+(SIGNOFF PASS under both configurations, tag `v1.3`), with every own check passing.
 
 ## Building
 
@@ -192,7 +238,12 @@ kit installed at `$PDK_ROOT`.
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, then the flow's constraint checks, `signoff run --early` on the placed database and the floorplan check |
 | `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final` | the flow by stage; a stage reruns only when the content of its inputs changes; `eco` repairs the routed database on extracted parasitics in rounds, each extracted in a session of its own (`ECO_ROUNDS`, two by default, the second only when the first is not clean), each repair first trimming the clk skew (`ECO_SKEW_AIM`, 0.50 ns) and buffering a long net over the slew limit whose driver has no larger size |
 | `make handoff` | GDS, LEF, Liberty timing views for every mode and corner, the scan-inserted netlist, SPEF, SDC and the tester description of the chains and the TAP |
-| `make signoff` | builds every stage whose inputs changed (from a clean checkout, all of them) to GDS and the hand-off views, then runs the whole sign-off and the project's own checks |
+| `make signoff` | builds every stage whose inputs changed (from a clean checkout, all of them) to GDS, the base and the WINDOW_PHASE change on it, then runs both sign-off configurations side by side, each with its hand-off views and the project's own checks |
+| `make eco-src` | copies `rtl/`, `tb/`, `model/` and `tests/` to `build/eco/src` and applies `eco/window_phase.patch`, the RTL of release 1.3 |
+| `make final FLOW_VARIANT=window-eco` | the WINDOW_PHASE change on the base's final database: the patched RTL's synthesis, the edit on spare cells, the held routing, the timing on its own extraction, GDS |
+| `make handoff FLOW_VARIANT=window-eco`, `make check-own FLOW_VARIANT=window-eco` | the hand-off views and the own checks of the changed database (with `make check-lef`) |
+| `make window-c12-frozen` | the C12 case of the patched bench on the frozen RTL, which must fail |
+| `make picture-window-eco` | the changed database with the used spares and rewired nets highlighted |
 | `make check-own` | the project's own checks: scan shift, four-state reset, MBIST through the TAP, chains, clock, hold, utilisation, MBIST power, the wire estimate against the extraction, and the abstracts against the block |
 | `make unit-map-placed` | a placement picture with each unit's registers in a colour of its own |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
