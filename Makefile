@@ -42,16 +42,6 @@ ECO ?= 1
 ECO_HASH := $(call hash,$(ROUTE_HASH) eco=$(ECO),$(ECO_INPUTS))
 FINAL_HASH := $(call hash,$(ECO_HASH),$(FINAL_INPUTS))
 
-# release 1.3: the WINDOW_PHASE reset value changed in metal only on the final database of the base
-BASE_OUT := build/aisrx
-BASE_RESULTS := $(WORK)/results/ihp-sg13g2/aisrx/base
-WINDOW_ECO_INPUTS := eco/window_phase.patch eco/window_phase.sh eco/window_phase_edit.tcl eco/window_phase_route.tcl \
-	eco/window_phase_splice.tcl eco/window_phase_timing.tcl eco/def_patches.py eco/def_wires.py eco/base.sha256
-WINDOW_ECO_HASH := $(call hash,$(FINAL_HASH),$(WINDOW_ECO_INPUTS))
-WINDOW_ECO_STAMP := $(WORK)/stamps/window-eco/eco.$(WINDOW_ECO_HASH)
-SRAM_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-WINDOW_ECO_RTL = $$(ls build/eco/src/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')
-
 .PHONY: synth floorplan place cts groute route eco final handoff power-sources signoff ci ci-function ci-flow check-floorplan picture clean-flow
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -60,13 +50,8 @@ cts: $(STAMPS)/cts.$(CTS_HASH)
 groute: $(STAMPS)/groute.$(GROUTE_HASH)
 route: $(STAMPS)/route.$(ROUTE_HASH)
 eco: $(STAMPS)/eco.$(ECO_HASH)
-ifeq ($(FLOW_VARIANT),window-eco)
-final: $(WINDOW_ECO_STAMP)
-SIGNOFF_CONFIG := signoff/aisrx_window_eco.toml
-else
 final: $(STAMPS)/final.$(FINAL_HASH)
 SIGNOFF_CONFIG := signoff/aisrx.toml
-endif
 
 # stamp NAME, inputs: drop the stage's old stamps, run, then write the new one
 define stamp
@@ -129,27 +114,6 @@ $(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/eco.$(ECO_HASH)
 	cp $(RESULTS)/6_final.gds $(OUT)/final.gds
 	$(call stamp,final,$(FINAL_INPUTS))
 
-# The change needs the base's final database, the patched RTL and its own synthesis, which is the
-# equivalence reference of the changed database.
-$(WINDOW_ECO_STAMP):
-	$(MAKE) final FLOW_VARIANT=base
-	$(MAKE) eco-src
-	$(MAKE) synth FLOW_VARIANT=window-eco RTL_FILES="$(WINDOW_ECO_RTL)"
-	ORFS='$(ORFS) FLOW_VARIANT=window-eco' RESULTS=$(WORK)/results/ihp-sg13g2/aisrx/window-eco OUT=build/aisrx-window-eco \
-		BASE_RESULTS=$(BASE_RESULTS) BASE_ODB=$(BASE_OUT)/final.odb BASE_GDS=$(BASE_OUT)/final.gds \
-		BASE_HASHES=eco/base.sha256 BASE_REPORT=build/signoff/aisrx-full/report.json CURDIR=$(CURDIR) NUM_CORES=$(NUM_CORES) \
-		LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-			$(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)" \
-		LIBERTY=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-		OLD_VALUE=165 NEW_VALUE=218 REGISTER=u_regs.cfg_window_phase \
-		TIMED_RESET_HOLD=u_core_reset.hold2 TIMED_RESET_STAGE=u_core_reset.stage2 SCAN_MODE_PORT=scan_mode RESET_PORT=rst_n \
-		NET_PREFIX=eco_window_phase ROUTING_LAYERS=Metal1-Metal3 ROUTE_ARGS="-min_access_points 6" \
-		eco/window_phase.sh
-	mkdir -p $(dir $@)
-	rm -f $(dir $@)eco.*
-	sha256sum $(WINDOW_ECO_INPUTS) > $@.partial
-	mv $@.partial $@
-
 MODES := func shift capture mbist tap
 OPENROAD := openroad -no_splash -threads $(NUM_CORES) -exit
 
@@ -159,9 +123,9 @@ ci:
 	signoff run signoff/aisrx.toml --early $(PLACED) --out build/signoff/early
 	$(MAKE) check-floorplan
 
-# the bench, its coverage and its mutants on the patched RTL of release 1.3, beside the flow
-ci-function: eco-src
-	signoff run signoff/aisrx_window_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
+# the bench, its coverage and its mutants, beside the flow
+ci-function:
+	signoff run signoff/aisrx.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
 ci-flow: place
 	ODB=$(PLACED) $(OPENROAD) flow/check_flow.tcl
@@ -182,12 +146,6 @@ picture: place
 # a later stage's database, for example picture-cts or picture-final
 picture-%:
 	ODB=$(OUT)/$*.odb IMAGE=$(CURDIR)/$(WORK)/$(FLOW_VARIANT)-$*.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
-
-# the changed database with its used spares and rewired nets highlighted, whole and around them
-picture-window-eco:
-	ODB=build/aisrx-window-eco/final.odb USED=build/aisrx-window-eco/eco/used.txt NETS=build/aisrx-window-eco/eco/rerouted.txt \
-		IMAGE=$(CURDIR)/$(WORK)/window-eco-final.png ZOOM_IMAGE=$(CURDIR)/$(WORK)/window-eco-spares.png \
-		QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/picture.tcl
 
 # placement picture coloured by unit (registers keep their unit's name), for example unit-map-placed
 unit-map-%:
@@ -238,21 +196,7 @@ SIGNOFF_OUT := build/signoff/$(notdir $(OUT))-full
 # e.g. SIGNOFF_ARGS=--record to renew runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
 
-# both configurations side by side, once the base and the change on it are built
-signoff:
-	$(MAKE) final FLOW_VARIANT=base
-	$(MAKE) final FLOW_VARIANT=window-eco
-	status=0; \
-	$(MAKE) signoff-one FLOW_VARIANT=base NUM_CORES=$(SIGNOFF_CORES) > build/signoff-base.log 2>&1 & base=$$!; \
-	$(MAKE) signoff-one FLOW_VARIANT=window-eco NUM_CORES=$(SIGNOFF_CORES) > build/signoff-window-eco.log 2>&1 & change=$$!; \
-	wait $$base || status=1; \
-	wait $$change || status=1; \
-	tail -60 build/signoff-base.log; \
-	tail -60 build/signoff-window-eco.log; \
-	exit $$status
-
-SIGNOFF_CORES ?= 7
-signoff-one: power-sources
+signoff: power-sources
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(OUT)/signoff.log 2>&1 & run=$$!; \
 	status=0; \
 	$(MAKE) handoff > $(OUT)/handoff.log 2>&1 || { echo "hand-off views failed, see $(OUT)/handoff.log"; status=1; }; \
@@ -298,4 +242,3 @@ review-c2 review-c8 review-c15: review-%: $(REVIEW_BENCH)
 		[ $$code = 0 ] && grep -q '^BENCH PASS' $$log && ! grep -qE '^(ERROR|BENCH FAIL)|%Error' $$log || status=1; \
 	done; \
 	exit $$status
-include eco/eco.mk

@@ -94,7 +94,7 @@
     "plusargs": [
       "+test=regs",
       "+test=single",
-      "+test=delays",
+      "+test=delays +window_reset",
       "+test=collision",
       "+test=off_grid",
       "+test=fifo_overflow",

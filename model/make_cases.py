@@ -136,7 +136,9 @@ class Case:
         self.full_load = full_load
         self.fast = fast
         self.claim = claim
-        self.phase = phase
+        # None leaves WINDOW_PHASE unwritten, at the model's reset value
+        self.phase_written = phase is not None
+        self.phase = phase if self.phase_written else reset_phase()
 
     def references(self):
         # SLOT_REF and slot of each window
@@ -185,11 +187,19 @@ class Case:
             ("CTRL", control),
             ("SLOT_REF", SLOT_REF & 0xFFFFFFFF),
         ]
+        if not self.phase_written:
+            before = [(name, value) for name, value in before if name != "WINDOW_PHASE"]
         after = [
             ("IRQ_STATUS", IRQ_ALL),
             ("CTRL", 0),
         ]
         return before, after
+
+
+def reset_phase():
+    import receiver
+
+    return receiver.RESET["WINDOW_PHASE"]
 
 
 def burst(channel, slot, delay, doppler, amplitude, phase, mmsi, latitude, longitude, speed, course, second, name):
@@ -357,6 +367,14 @@ def make_cases():
          stuffed_burst(4, 1, 0, 472.6, 0.0, 3000.0, 1.4, 366200000, 38.3, -9.4, 12.0, 85.0, 22, "b_beyond")],
         CENTRE, seed=17, phase=169, claim=claim_window_edge))
 
+    # The same messages from delays beyond 468.1 samples, with WINDOW_PHASE left at its reset value:
+    # both end more than 3.75 samples before the end of the window and decode.
+    cases.append(Case(
+        "window_edge_reset", "messages with four stuffed bits at delays of 471 and 470 samples, WINDOW_PHASE not written",
+        [stuffed_burst(4, 0, 0, 471.0, 0.0, 3000.0, 0.4, 366100000, 38.1, -9.2, 10.0, 80.0, 21, "a_471"),
+         stuffed_burst(4, 1, 0, 470.0, 0.0, 3000.0, 1.4, 366200000, 38.3, -9.4, 12.0, 85.0, 22, "b_470")],
+        CENTRE, seed=18, phase=None, claim=claim_window_edge_reset))
+
     # Strong bursts off the only timing phase, so the canceller's timing correction must move the
     # regeneration, each over a burst 15 dB weaker and 457 Hz away that decodes only after the
     # stronger one has been cancelled: 0.25 symbol late on channel A and 0.40 symbol early on
@@ -515,6 +533,12 @@ def claim_window_edge(expectations, watch):
     if [name for name, _ in expectations["messages"]] != ["a_horizon"]:
         raise RuntimeError("window_edge: the message on channel A must decode and the one on channel B must not")
     return "the model decodes the message on channel A alone"
+
+
+def claim_window_edge_reset(expectations, watch):
+    if [name for name, _ in expectations["messages"]] != ["a_471", "b_470"]:
+        raise RuntimeError("window_edge_reset: both messages must decode at the reset phase")
+    return "the model decodes both messages at the reset phase {}".format(reset_phase())
 
 
 def rounds_of(expectations):

@@ -38,7 +38,7 @@ RESET = {
     "IRQ_STATUS": 0,
     "IRQ_ENABLE": 0,
     "SLOT_REF": 0,
-    "WINDOW_PHASE": 165,
+    "WINDOW_PHASE": 218,
     "SEARCH_CFG": 0x00080120,
     "DOPP_START": 0xEE73,
     "DOPP_STEP": 599,
@@ -312,7 +312,7 @@ def run_case(case, lanes=4):
     # software moves SLOT_REF after each window: one run per grid up to the
     # close of the next window, messages merged into a FIFO that is never read
     writes = dict(case["before"])
-    phase = writes.get(0x01C, 165)
+    phase = writes.get(0x01C, 218)
     references = [writes[0x018]] + [reference for _, reference in sorted(case["moves"])]
     merged = None
     for index, reference in enumerate(references):

@@ -170,7 +170,7 @@ module regs #(
       cfg_force_rounds   <= 1'b0;
       cfg_slot_ref       <= '0;
       cfg_slot_ref_write <= 1'b0;
-      cfg_window_phase   <= 11'd165;
+      cfg_window_phase   <= 11'd218;
       cfg_hyp_count      <= 7'd32;
       cfg_phase_log2     <= 3'd1;
       cfg_rounds         <= 4'd8;

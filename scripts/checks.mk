@@ -1,4 +1,4 @@
-CHECKS := build/checks$(patsubst build/aisrx%,%,$(OUT))
+CHECKS := build/checks
 CHECK_OPENROAD := openroad -no_splash -threads 4 -exit
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
@@ -6,8 +6,7 @@ KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdce
 FINAL_ODB := $(OUT)/final.odb
 ROUTE_ODB := $(RESULTS)/5_route.odb
 CTS_ODB := $(RESULTS)/4_cts.odb
-# the metal-only change keeps the base's floorplan
-FLOORPLAN_ODB := $(if $(filter window-eco,$(FLOW_VARIANT)),$(BASE_RESULTS),$(RESULTS))/2_floorplan.odb
+FLOORPLAN_ODB := $(RESULTS)/2_floorplan.odb
 TREE_ODB ?= $(firstword $(wildcard $(FINAL_ODB) $(ROUTE_ODB) $(CTS_ODB)) $(CTS_ODB))
 SCAN_ODB ?= $(firstword $(wildcard $(FINAL_ODB) $(ROUTE_ODB) $(CTS_ODB)) $(PLACED))
 LATEST_ODB ?= $(firstword $(wildcard $(FINAL_ODB) $(ROUTE_ODB) $(CTS_ODB)) $(PLACED))
@@ -98,24 +97,12 @@ check-utilisation:
 check-mbist-power:
 	ODB=$(LATEST_ODB) TOP_RTL=rtl/aisrx.sv POWER_REPORT=$(POWER_REPORT) $(CHECK_OPENROAD) scripts/check_mbist_power.tcl
 
-# The metal-only change leaves the abstract as it was: the hand-off's LEF against one written the same
-# way from the base's final database.
-.PHONY: check-lef
-check-lef:
-	mkdir -p $(CHECKS)/lef
-	test -f $(VIEWS)/aisrx.lef || { echo "FAIL no LEF in $(VIEWS)"; exit 1; }
-	echo 'read_db $(BASE_OUT)/final.odb; write_abstract_lef -bloat_occupied_layers $(CHECKS)/lef/base.lef' > $(CHECKS)/lef/base.tcl
-	$(CHECK_OPENROAD) $(CHECKS)/lef/base.tcl > $(CHECKS)/lef/base.log 2>&1 || { tail -5 $(CHECKS)/lef/base.log; exit 1; }
-	cmp $(VIEWS)/aisrx.lef $(CHECKS)/lef/base.lef && echo "PASS $(VIEWS)/aisrx.lef equals the base's LEF" \
-		|| { echo "FAIL $(VIEWS)/aisrx.lef differs from the base's LEF"; exit 1; }
-
 # every check whose input the flow has built; the clock and hold checks need the clock tree
 OWN_CHECKS := check-reset check-mbist
 OWN_CHECKS += $(if $(wildcard $(SCAN_ODB)),check-scan check-chains check-mbist-power)
 OWN_CHECKS += $(if $(wildcard $(FLOORPLAN_ODB)),check-utilisation)
 OWN_CHECKS += $(if $(wildcard $(TREE_ODB)),check-clock check-hold)
 OWN_CHECKS += $(if $(wildcard $(FINAL_ODB)),check-rc)
-OWN_CHECKS += $(if $(filter window-eco,$(FLOW_VARIANT)),check-lef)
 
 # three checks at a time, each with its own log, shown in order once all have ended; the files that
 # several checks build are built first, since two checks building one file at once broke it in run signoff-4
@@ -131,7 +118,7 @@ check-own: $(CHECKS)/cells.v $(SYNTH_NETLIST)
 		cat $(CHECKS)/own/$$check.log; \
 		[ "$$(cat $(CHECKS)/own/$$check.status 2>/dev/null)" = 0 ] || { echo "CHECK FAIL $$check"; status=1; }; \
 	done; \
-	echo "not built yet: $(filter-out $(OWN_CHECKS),check-scan check-reset check-mbist check-clock check-hold check-chains check-utilisation check-mbist-power check-rc check-abstracts check-lef)"; \
+	echo "not built yet: $(filter-out $(OWN_CHECKS),check-scan check-reset check-mbist check-clock check-hold check-chains check-utilisation check-mbist-power check-rc check-abstracts)"; \
 	echo "left out: $(or $(OWN_SKIP),none)"; \
 	exit $$status
 
