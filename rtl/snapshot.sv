@@ -124,8 +124,8 @@ module snapshot (
     // write-back of subtracting reads
     logic [2:0]       subtract_valid;
     logic [8:0]       subtract_word [3];
-    logic [17:0]      model_real [2];
-    logic [17:0]      model_imaginary [2];
+    logic [17:0]      model_real [8];
+    logic [17:0]      model_imaginary [8];
     logic [18:0]      difference_real [8];
     logic [18:0]      difference_imaginary [8];
     logic [15:0]      result_real [8];
@@ -311,18 +311,21 @@ module snapshot (
         end
     end
 
-    // the canceller shows the model sample of the next write-back the cycle before it
+    // The canceller shows the model sample of the next write-back the cycle before it. Each bank keeps its own
+    // copy, loaded only for a write-back to that bank, so that the model sample does not cross a channel's
+    // banks on the way into the subtraction (worst setup class of runs signoff-11 and signoff-12: a channel's
+    // one model register feeding four banks' subtractions).
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int channel = 0; channel < 2; channel++) begin
-                model_real[channel] <= '0;
-                model_imaginary[channel] <= '0;
+            for (int bank = 0; bank < 8; bank++) begin
+                model_real[bank] <= '0;
+                model_imaginary[bank] <= '0;
             end
         end else begin
-            for (int channel = 0; channel < 2; channel++) begin
-                if (subtract_valid[1] && (cx_rd_channel == channel[0])) begin
-                    model_real[channel] <= cx_rd_model[35:18];
-                    model_imaginary[channel] <= cx_rd_model[17:0];
+            for (int bank = 0; bank < 8; bank++) begin
+                if (subtract_valid[1] && cancel_select[0][bank]) begin
+                    model_real[bank] <= cx_rd_model[35:18];
+                    model_imaginary[bank] <= cx_rd_model[17:0];
                 end
             end
         end
@@ -333,8 +336,8 @@ module snapshot (
     // read data never crosses between banks on the way back.
     for (genvar bank = 0; bank < 8; bank++) begin : g_subtract
         always_comb begin
-            difference_real[bank] = 19'($signed(bank_rdata[bank][31:16])) - 19'($signed(model_real[bank / 4]));
-            difference_imaginary[bank] = 19'($signed(bank_rdata[bank][15:0])) - 19'($signed(model_imaginary[bank / 4]));
+            difference_real[bank] = 19'($signed(bank_rdata[bank][31:16])) - 19'($signed(model_real[bank]));
+            difference_imaginary[bank] = 19'($signed(bank_rdata[bank][15:0])) - 19'($signed(model_imaginary[bank]));
             if ((&difference_real[bank][18:15]) || !(|difference_real[bank][18:15])) begin
                 result_real[bank] = difference_real[bank][15:0];
             end else begin
@@ -447,8 +450,8 @@ module snapshot (
 
     // Icarus takes neither a function call inside a concatenation nor a part of a variable element as an argument
     assign check_word = bank_rdata[read_bank];
-    assign check_model_real = model_real[history_channel[2]];
-    assign check_model_imaginary = model_imaginary[history_channel[2]];
+    assign check_model_real = model_real[read_bank];
+    assign check_model_imaginary = model_imaginary[read_bank];
     assign check_real = saturated(check_word[31:16], check_model_real);
     assign check_imaginary = saturated(check_word[15:0], check_model_imaginary);
 
