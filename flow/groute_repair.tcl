@@ -16,7 +16,7 @@ for {set round 1} {$round <= 4} {incr round} {
   set capacitance [sta::max_capacitance_violation_count]
   puts [format "global route repair, round %d: setup %.3f ns, tns %.2f ns, %d slew and %d capacitance misses before" \
     $round $slack [sta::total_negative_slack -max] $slew $capacitance]
-  if {$slew == 0 && $capacitance == 0 && $slack >= 0} {
+  if {$slew == 0 && $capacitance == 0 && $slack >= $::env(GROUTE_SETUP_AIM)} {
     break
   }
   if {$round > 1 && $slew == 0 && $capacitance == 0 && $slack <= $last_slack + 0.01} {

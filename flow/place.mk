@@ -15,7 +15,9 @@ export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/reset_tree.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
-export SETUP_SLACK_MARGIN = 0.05
+# Repair aims at 0.3 ns of setup, so that global route ends with at least 0.25 ns (GROUTE_SETUP_AIM) and
+# the spread between builds, 0.12 ns between two machines at the end of release 1.3, is covered.
+export SETUP_SLACK_MARGIN = 0.3
 # The estimate is to be within about 10% of extraction. A tenth of the longest hold-repaired path
 # (about 1 ns of macro hold time and clock-to-output at the slow corner) gives the margin.
 export HOLD_SLACK_MARGIN = 0.1

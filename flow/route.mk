@@ -10,6 +10,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # parasitics (flow/eco.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/groute_repair.tcl
+export GROUTE_SETUP_AIM = 0.25
 # The stock antenna repair at global route inserts jumpers, after which repair_design stops with
 # EST-0104 (inconsistent parasitics): the project's step repairs antennas after its own repair.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
