@@ -179,13 +179,15 @@ def outside(value, bits):
 
 
 def normalize(correlation, timing):
-    # common right shift until the correlation fits 10 bits and the timing sum 18 bits
+    # common right shift until the correlation fits 10 bits and the timing sum 18 bits, one step a cycle
+    steps = 0
     while any(outside(value, 10) for value in correlation) or any(outside(value, 18) for value in timing):
         large = any(outside(value, 14) for value in correlation) or any(outside(value, 22) for value in timing)
         step = 4 if large else 1
         correlation = [value >> step for value in correlation]
         timing = [value >> step for value in timing]
-    return correlation, timing
+        steps += 1
+    return correlation, timing, steps
 
 
 def start_units(record):
@@ -211,29 +213,69 @@ def saturate(value, bits):
     return max(-high - 1, min(high, value))
 
 
-def estimate(snapshot, record, safe_index, write_count):
-    whole, fraction = start_units(record)
-    freq = (record.freq << 2) & ((1 << PHASE_BITS) - 1)
+# cycles of a record's passes from its first cycle, matched to RTL simulation. The estimation passes
+# read four samples ahead of their slots, and the subtraction pass reads behind its slots. A full
+# segment of the first pass adds 25 cycles and one for each normalizing step, any other segment 6.
+HEADER_CYCLES = 9
+SLOT_CYCLES = (8, 6, 4)
+READ_AHEAD = 4
+READ_LEAD = (7, 7, 16)
+SEGMENT_CYCLES = 25
+SHORT_SEGMENT_CYCLES = 6
+ESTIMATE_CYCLES = 120
+ZERO_DOPPLER_CYCLES = 52
+AMPLITUDE_CYCLES = 113
+SUBTRACT_CYCLES = 17
+# the canceller decides a read from safe_index and wr_count registered two cycles before it
+DECISION_LAG = 2
 
-    def usable(index):
+
+def read_cycle(stage, start, position, segments=()):
+    # cycle of the read of a pass's sample, after the given segment overheads of the first pass
+    if stage < 2 and position < READ_AHEAD:
+        return start + 2 + position
+    if stage < 2:
+        slot = position - READ_AHEAD
+        return start + READ_LEAD[stage] + SLOT_CYCLES[stage] * slot + sum(segments[:slot // SEGMENT_SAMPLES])
+    return start + READ_LEAD[stage] + SLOT_CYCLES[stage] * position
+
+
+class Reads:
+    # the safe index and the write count at each read, from the record's cycle schedule
+    def __init__(self, limits):
+        self.limits = limits
+        self.safe = [[], [], []]
+
+    def usable(self, stage, cycle, index):
+        safe_index, write_count = self.limits(cycle - DECISION_LAG)
+        self.safe[stage].append(safe_index)
         # distances modulo 2^16, as the ring is far shorter
         if (index - safe_index) & (1 << 15):
             return False
-        if write_count is not None and (write_count - 1 - index) & (1 << 15):
+        if (write_count - 1 - index) & (1 << 15):
             return False
         return True
 
+
+def estimate(snapshot, record, reads):
+    whole, fraction = start_units(record)
+    freq = (record.freq << 2) & ((1 << PHASE_BITS) - 1)
+
     # doppler and timing pass
+    start = HEADER_CYCLES
     doppler = [0, 0]
     doppler_far = [0, 0]
     history = [None] * DOPPLER_LAG
     timing_sum = 0
     spread_sum = 0
     segment = None
+    segments = []
+    count = 0
     for position, (index, cosine, sine, delta, interior) in enumerate(regenerate(record.bits, whole - 8, fraction, freq)):
+        count += 1
         if position % SEGMENT_SAMPLES == 0:
             segment = {"count": 0, "c": [0, 0], "t": [0, 0], "w1": 0, "w2": 0}
-        if interior and usable(index):
+        if interior and reads.usable(0, read_cycle(0, start, position, segments), index):
             i, q = snapshot[index]
             real = i * cosine + q * sine
             imaginary = q * cosine - i * sine
@@ -248,9 +290,11 @@ def estimate(snapshot, record, safe_index, write_count):
         if position % SEGMENT_SAMPLES != SEGMENT_SAMPLES - 1:
             continue
         if segment["count"] != SEGMENT_SAMPLES:
+            segments.append(SHORT_SEGMENT_CYCLES)
             history = [None] + history[:-1]
             continue
-        correlation, timing = normalize(segment["c"], segment["t"])
+        correlation, timing, steps = normalize(segment["c"], segment["t"])
+        segments.append(SEGMENT_CYCLES + steps)
         previous = history[0]
         if previous is not None:
             doppler[0] += correlation[0] * previous[0] + correlation[1] * previous[1]
@@ -280,39 +324,55 @@ def estimate(snapshot, record, safe_index, write_count):
     whole, fraction = shift_start(whole, fraction, -correction)
     freq = (freq + offset) & ((1 << PHASE_BITS) - 1)
 
+    # the cordic passes over a zero vector at once
+    start += SLOT_CYCLES[0] * count + sum(segments[:(count - 1) // SEGMENT_SAMPLES]) + ESTIMATE_CYCLES
+    if doppler == [0, 0] and doppler_far == [0, 0]:
+        start -= ZERO_DOPPLER_CYCLES
+
     # amplitude pass
     product = [0, 0]
     energy = 0
-    for index, cosine, sine, delta, interior in regenerate(record.bits, whole - 8, fraction, freq):
-        if interior and usable(index):
+    count = 0
+    for position, (index, cosine, sine, delta, interior) in enumerate(regenerate(record.bits, whole - 8, fraction, freq)):
+        count += 1
+        if interior and reads.usable(1, read_cycle(1, start, position), index):
             i, q = snapshot[index]
             product[0] += i * cosine + q * sine
             product[1] += q * cosine - i * sine
             energy += cosine * cosine + sine * sine
     amplitude = [signed_divide(value << AMPLITUDE_FRACTION, energy) for value in product]
+    start += SLOT_CYCLES[1] * count + AMPLITUDE_CYCLES
     return {
         "doppler": doppler, "angle": angle, "offset": offset,
         "timing_sum": timing_sum, "spread_sum": spread_sum, "correction": correction,
         "whole": whole, "fraction": fraction, "freq": freq,
         "product": product, "energy": energy, "amplitude": amplitude,
-        "usable": usable,
+        "subtract_start": start,
     }
 
 
-def cancel(snapshot, record, safe_index, write_count=None, details=None):
-    # new values of the samples that the burst record covers
-    state = estimate(snapshot, record, safe_index, write_count)
-    if details is not None:
-        details.update(state)
+def cancel(snapshot, record, limits, details=None):
+    # new values of the samples that the burst record covers, limits giving the safe index and the
+    # write count at a cycle counted from the record's first cycle
+    reads = Reads(limits)
+    state = estimate(snapshot, record, reads)
     amplitude = state["amplitude"]
+    start = state["subtract_start"]
     result = {}
-    for index, cosine, sine, delta, interior in regenerate(record.bits, state["whole"] - 8, state["fraction"], state["freq"]):
-        if not state["usable"](index):
+    count = 0
+    for position, (index, cosine, sine, delta, interior) in enumerate(
+            regenerate(record.bits, state["whole"] - 8, state["fraction"], state["freq"])):
+        count += 1
+        if not reads.usable(2, read_cycle(2, start, position), index):
             continue
         real = (amplitude[0] * cosine - amplitude[1] * sine + 512) >> AMPLITUDE_FRACTION
         imaginary = (amplitude[0] * sine + amplitude[1] * cosine + 512) >> AMPLITUDE_FRACTION
         i, q = snapshot[index]
         result[index] = (saturate(i - real, 16), saturate(q - imaginary, 16))
+    state["cycles"] = start + SLOT_CYCLES[2] * count + SUBTRACT_CYCLES
+    state["safe_index"] = reads.safe
+    if details is not None:
+        details.update(state)
     return result
 
 

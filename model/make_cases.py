@@ -460,9 +460,9 @@ class Watch:
         self.cancel = canceller.cancel
         watch = self
 
-        def cancel(snapshot, record, safe_index, write_count=None, details=None):
+        def cancel(snapshot, record, limits, details=None):
             state = {} if details is None else details
-            changes = watch.cancel(snapshot, record, safe_index, write_count, state)
+            changes = watch.cancel(snapshot, record, limits, state)
             watch.estimates.append((record.channel, state["timing_sum"], state["spread_sum"]))
             watch.corrections.append((record.channel, len(record.bits), state["correction"], state["offset"],
                                       state["energy"]))

@@ -62,7 +62,6 @@ CANCEL_SPAN_MARGIN = 16
 CANCEL_CYCLES_PER_SAMPLE = 19
 CANCEL_RECORD_OVERHEAD = 72
 CANCEL_ROUND_OVERHEAD = 8
-SAFE_MARGIN = 16
 
 
 class Timeline:
@@ -230,16 +229,22 @@ class Receiver:
             # or after the previous cancellation, whichever is later
             cx_start = max(last_pass[0].post_done + 1, cancel_free[0]) + 1
             records = pending.get((channel, round_index), [])
-            write_count = wr_count_at(cx_start)
             cycles = CANCEL_ROUND_OVERHEAD
             for record in records:
                 length = len(record.bits) * 125 // 24 + CANCEL_SPAN_MARGIN
                 cycles += CANCEL_CYCLES_PER_SAMPLE * length + CANCEL_RECORD_OVERHEAD
-            safe_index = wr_count_at(cx_start + cycles + SAFE_MARGIN) - RING_SAMPLES + 1
+            # each read takes the safe index of its own cycle, and each record starts where the
+            # canceller's schedule of the one before it ends
+            begin = cx_start + 1
             for record in records:
-                changes = canceller.cancel(snapshots[channel], record, max(safe_index, 0), write_count)
+                def limits(cycle, begin=begin):
+                    count = wr_count_at(begin + cycle)
+                    return max(count - RING_SAMPLES + 1, 0), count
+                details = {}
+                changes = canceller.cancel(snapshots[channel], record, limits, details)
                 for index, value in changes.items():
                     snapshots[channel][index] = value
+                begin += details["cycles"]
             cancel_free[0] = cx_start + cycles + 1
             return cycles
 

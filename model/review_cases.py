@@ -5,6 +5,7 @@ import sys
 import ais
 import canceller
 import make_cases
+import postproc
 import receiver
 import waveform
 from make_cases import Case, Search, burst, nco_word, short_frames, STRONG, WEAK
@@ -60,9 +61,9 @@ class Records:
         self.cancel = canceller.cancel
         records = self
 
-        def cancel(snapshot, record, safe_index, write_count=None, details=None):
+        def cancel(snapshot, record, limits, details=None):
             state = {} if details is None else details
-            changes = records.cancel(snapshot, record, safe_index, write_count, state)
+            changes = records.cancel(snapshot, record, limits, state)
             whole, fraction = canceller.start_units(record)
             span = len(record.bits) * 125 // 24 + receiver.CANCEL_SPAN_MARGIN
             samples = [(index, interior) for index, _, _, _, interior in
@@ -72,8 +73,9 @@ class Records:
                 "freq": record.freq,
                 "bits": len(record.bits),
                 "whole": whole,
-                "safe_index": safe_index,
-                "write_count": write_count,
+                "safe_index": [min(values, default=None) for values in state["safe_index"]],
+                "last_safe_index": max(state["safe_index"][2], default=None),
+                "write_count": limits(0)[1],
                 "last": samples[-1][0],
                 "last_interior": max(index for index, interior in samples if interior),
                 "offset": state["offset"],
@@ -115,17 +117,24 @@ def claim_zero_energy(expectations, records):
     if any(entry["energy"] == 0 for entry in records[:-1]):
         raise RuntimeError("zero_energy: only the last record may lie below the safe index")
     return "the last record, samples {} to {} with its last interior sample at {}, has zero energy with the safe " \
-           "index at {}, and {} samples are written back unchanged".format(
-               last["whole"] - 8, last["last"], last["last_interior"], last["safe_index"], last["written"])
+           "index at {} in its first pass and {} in its subtraction, and {} samples are written back unchanged".format(
+               last["whole"] - 8, last["last"], last["last_interior"], last["safe_index"][0], last["safe_index"][2],
+               last["written"])
 
 
 def claim_safe_index_edge(expectations, records):
     first = records[0]
-    if not first["write_count"] < 2047 or not first["safe_index"] > first["whole"] - 8:
-        raise RuntimeError("safe_index_edge: the first record must start below the round's safe index while the "
-                           "write count at the start of the cancellation is below 2,047")
-    return "round A1's cancellation starts at write count {}, and the model skips the samples of its first record, " \
-           "which starts at sample {}, below {}".format(first["write_count"], first["whole"] - 8, first["safe_index"])
+    last = records[postproc.RECORDS_PER_ROUND - 1] if len(records) >= postproc.RECORDS_PER_ROUND else None
+    if last is None:
+        raise RuntimeError("safe_index_edge: round A1 must cancel {} records".format(postproc.RECORDS_PER_ROUND))
+    if not first["write_count"] < 2047 or not last["last_safe_index"] > max(first["whole"] - 8, 0):
+        raise RuntimeError("safe_index_edge: the write count must be below 2,047 at the start of round A1's "
+                           "cancellation, and the safe index at its end above the first record's first sample")
+    if first["last_safe_index"] != 0:
+        raise RuntimeError("safe_index_edge: the first record must be read with the safe index at 0")
+    return "round A1's cancellation starts at write count {} and ends with the safe index at {}, and its first " \
+           "record, from sample {}, is read with the safe index at 0 and writes back {} samples".format(
+               first["write_count"], last["last_safe_index"], first["whole"] - 8, first["written"])
 
 
 def claim_longest(expectations, records):
@@ -156,7 +165,7 @@ def make_review_cases():
         CUT, seed=14, fast=ZERO_FAST, slow=ZERO_SLOW), claim_zero_energy, ["slot_cycles"]))
 
     # eight frames take round A1's records, and the write count passes 2,047 during their
-    # cancellation, so the model's one safe index for the round skips samples that the RTL uses.
+    # cancellation, so the safe index leaves 0 after the first record has been read.
     cases.append((SpacedCase(
         "safe_index_edge", "a round's cancellation during which the safe index leaves 0",
         [short_frames(0, 0, 110.0, -3300.0, 4000.0, 0.3, 8, 140, "a"),
