@@ -549,15 +549,15 @@ the interface chapter, written from the RTL and the bit-exact model.
        0 and six write-backs, all unchanged, as the model does, and the
        messages, LOST and SLOT_CYCLES (446,401 against 446,406) equal the
        model's. Passed. In safe_index_edge the cancellation of round A1's
-       eight records starts at write count 1,928 and ends after 2,047. The
-       model takes the round's final safe index, 91, for every record,
-       while the RTL's is still 0 at the first one. That record writes
-       back 326 samples on the RTL and 235 in the model (energy 80,417,762
-       against 58,744,840). Each later record of the round and the record of round
-       A2 then differ as well, while the messages, LOST and SLOT_CYCLES
-       still equal the model's. Failed, a listed miss: the model is not
-       bit-exact for a round during whose cancellation the safe index
-       rises past a record's first samples. No port shows it.
+       eight records starts at write count 1,928, and the safe index leaves
+       0 during it and reaches 93 at its last read. The model's canceller
+       takes the safe index at each sample's own read from its cycle
+       schedule of the three passes, as the RTL checks it, so the first
+       record uses and writes back 326 samples from sample 0 (energy
+       80,417,762) in both. The estimates and write-backs of all nine
+       records, the messages, LOST and SLOT_CYCLES (446,401 against
+       446,406) equal the model's, and ``make review-c15`` passes both
+       cases. Closed.
    * - C16
      - The size of the duplicate table and its behaviour when full are not
        given.

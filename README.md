@@ -10,47 +10,61 @@ BIST behind an IEEE 1149.1 TAP, and five timing modes (`func`, `shift`, `capture
 
 ![routed layout](runs/routed.png)
 
-The used spares and the rewired nets of release 1.3, highlighted (run signoff-12):
-
-![window ECO](runs/window-eco-spares.png)
-
 The specification is in `doc/` (interface, specification, integration, production test, design review).
 
-**The block is signed off as release 1.3.** Run signoff-12, `make signoff` in a clean clone beside the locked
-limits at commit `40fbcb0` (the changed database made and judged again at `ec7e7b8`), ended SIGNOFF PASS under both configurations: `aisrx` on the base of release 1.2,
-built again on this machine (run rebuild-1.2), and `aisrx-window-eco` on the changed database of release 1.3,
-in all five modes at the slow, typical and fast corners, with every one of the project's own checks passing on
-each. The release runs on the same build folder ended SIGNOFF PASS under both configurations (tag `v1.3`). The layout above is the changed database of run signoff-12.
+**The signed-off hand-off is release 1.3** (tag `v1.3`, commit `e585e52`), the database of run signoff-12, which
+ended SIGNOFF PASS under both of its configurations on the machine that built it. The layout above is that
+database. A clean build of release 1.3 on another machine of the same kind missed setup by 37 ps: its base reached
+-0.037 ns at slow at `u_snapshot.g_bank[3].u_arbiter.din[1]`, from the capture register `u_snap_a3.rdata[1]`
+through the write-back subtraction, its own sign-off ended SIGNOFF FAIL (slack and record), and its `make signoff`
+stopped at the window ECO, which goes on only on a base that passed its own sign-off. The signed-off database is
+therefore run signoff-12's, and no committed file rebuilds it on another machine.
+
+Release 1.4 is a re-spin from the RTL up on `main`, with release 1.3's change in the RTL. It is not signed off yet
+(Release 1.4 below).
+
+## Release 1.4
+
+Against release 1.3, `main` brings:
+
+- WINDOW_PHASE resets to 218 in `rtl/regs.sv`, the model and the bench: release 1.3's patch applied to the sources
+  (design review C12). The bench's delays run reads the value after a core reset and decodes the window-edge case
+  with no WINDOW_PHASE write. The window ECO's stage, patch and configuration have left the flow, and
+  `make signoff` builds and signs off one database.
+- The snapshot keeps a copy of the canceller's model sample for each bank, loaded only for a write-back to that
+  bank, so the model sample no longer fans out across a channel's four banks (the worst setup class of runs
+  signoff-11 and signoff-12).
+- Setup repair aims at 0.3 ns at placement, after the tree and at global route, and global route repair goes on
+  until 0.25 ns, for at least 0.20 ns at the sign-off's slow corner.
+- The model's canceller checks the safe index at each sample's read, as the specification's Snapshot and
+  Canceller sections define it and the RTL does, so the review case safe_index_edge passes in `make review-c15`
+  and design review C15 is closed. No committed bench case changed (run record of the review cases).
 
 ## Release 1.3
 
-Release 1.3 changes only the reset value of WINDOW_PHASE, from 165 to 218, the middle of the range in which
-messages at the window's edges decode (design review C12). The change is made in metal alone on the base layers
-of release 1.2, with 13 spare cells in four of the 56 spare groups (run record of signoff-12):
+Release 1.3 changed only the reset value of WINDOW_PHASE, from 165 to 218, the middle of the range in which
+messages at the window's edges decode (design review C12). The change was made in metal alone on the base layers
+of release 1.2, with 13 spare cells in four of the 56 spare groups (run record of signoff-12). At its commit
+`e585e52`, the RTL of release 1.3 is the patch `eco/window_phase.patch` on release 1.2's sources, and
+`make final FLOW_VARIANT=window-eco` is the ECO stage that makes the changed database from the base's final
+database, checked against `eco/base.sha256`. `signoff/aisrx_window_eco.toml` judges it with a `[frozen]` table
+against the base.
 
-- `rtl/`, `tb/`, `model/` and `tests/` stay release 1.2's. The change of the RTL, of the model's reset value and of
-  the bench is the patch `eco/window_phase.patch`, which `make eco-src` applies to a copy in `build/eco/src`. The
-  patched copy is the RTL of release 1.3, and its own synthesis is the equivalence reference of the changed
-  database. CI runs the bench on it.
-- The bench on the patched RTL reads 218 in the first AXI access after the core reset and after a core reset
-  alone in mid-traffic, and decodes messages with four stuffed bits at delays of 470 and 471 samples with no
-  WINDOW_PHASE write. `make window-c12-frozen` runs that case on the frozen RTL, where it fails as it must
-  (run record of the window-phase bench).
-- `make final FLOW_VARIANT=window-eco` is the ECO stage (`eco/window_phase.sh`). It starts from the base's final
-  database, checked against `eco/base.sha256`, finds the seven bits, their data logic, the timed core reset's
-  tree and the free spares by query, puts a spare MUX2, or a NAND2 and an inverter, in front of each bit's flop
-  with one spare inverter as the local reset, and routes the 28 touched nets and one released neighbour on Metal1
-  to Metal3 in a session in which every other net is held. No cell is added, removed, resized or moved, and
-  Metal4, Metal5 and TopMetal1 are unchanged.
-- `signoff/aisrx_window_eco.toml` judges the changed database under the same locked limits, with a `[frozen]`
-  table against the base (ports, pins, pin order, outline, placement, base layers, clock tree, and the layers
-  Metal4, Metal5 and TopMetal1) and goals of zero cells added, removed, resized or moved, at most 34 nets
-  rerouted and a reset value of 218 read by the bench.
-- The hand-off views are made again from the changed database. `make check-lef` shows its LEF equal to the
-  base's, and the tester description lists the used spares of each group.
+To rebuild release 1.3 at `e585e52` on a machine whose base differs from `eco/base.sha256`:
+
+    git checkout v1.3                              # commit e585e52
+    make final FLOW_VARIANT=base
+    make signoff-one FLOW_VARIANT=base             # the base's own sign-off report
+    make final FLOW_VARIANT=window-eco             # goes on only if that report says SIGNOFF PASS
+    make signoff-one FLOW_VARIANT=window-eco
+
+`make signoff` at that commit runs the ECO stage before the base's own sign-off report exists, so on such a
+machine it stops at the ECO stage. Where the rebuilt base misses its own sign-off, as the clean build on another
+machine did, release 1.3 cannot be rebuilt there.
 
 Software tells the releases apart by reading WINDOW_PHASE after a core reset before it writes it: 165 on release
-1.2 and 218 on release 1.3. Writing WINDOW_PHASE before SLOT_REF works on both (integration, Release 1.3).
+1.2 and 218 on release 1.3 and later. Writing WINDOW_PHASE before SLOT_REF works on all of them (integration,
+Release 1.3).
 
 Release 1.2 stays buildable from its tag `v1.2` (commit `1664a8d`): `make final` and `make signoff` there rebuild
 its base, which is what run rebuild-1.2 did.
@@ -196,9 +210,7 @@ Open:
 - Each bank's arbiter keeps its memory, read and write enables outside its channel, so eight units straddle a
   bank row by three registers (record of the floorplan with one logic region).
 - Design review: the review runs cover residuals of 450 and 600 Hz (C2), a record over zero energy (C15) and the
-  longest slot that decodable input gives (C8), but no run reaches the worst-case slot on the RTL. Where the safe
-  index rises during a round's cancellation, the model's canceller estimates differ from the RTL's, which no port
-  shows (C15, a listed miss of `make review-c15`).
+  longest slot that decodable input gives (C8), but no run reaches the worst-case slot on the RTL.
 - Release 1.3 is made on the base built again in run rebuild-1.2, not on run signoff-11's files, which were lost
   with the old machine; its SHA-256 are those of the rebuilt base (`eco/base.sha256`). On another machine the base
   will differ again, and the ECO stage then goes on only if the base's own sign-off report says SIGNOFF PASS.
@@ -238,12 +250,7 @@ kit installed at `$PDK_ROOT`.
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, then the flow's constraint checks, `signoff run --early` on the placed database and the floorplan check |
 | `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final` | the flow by stage; a stage reruns only when the content of its inputs changes; `eco` repairs the routed database on extracted parasitics in rounds, each extracted in a session of its own (`ECO_ROUNDS`, two by default, the second only when the first is not clean), each repair first trimming the clk skew (`ECO_SKEW_AIM`, 0.50 ns) and buffering a long net over the slew limit whose driver has no larger size |
 | `make handoff` | GDS, LEF, Liberty timing views for every mode and corner, the scan-inserted netlist, SPEF, SDC and the tester description of the chains and the TAP |
-| `make signoff` | builds every stage whose inputs changed (from a clean checkout, all of them) to GDS, the base and the WINDOW_PHASE change on it, then runs both sign-off configurations side by side, each with its hand-off views and the project's own checks |
-| `make eco-src` | copies `rtl/`, `tb/`, `model/` and `tests/` to `build/eco/src` and applies `eco/window_phase.patch`, the RTL of release 1.3 |
-| `make final FLOW_VARIANT=window-eco` | the WINDOW_PHASE change on the base's final database: the patched RTL's synthesis, the edit on spare cells, the held routing, the timing on its own extraction, GDS |
-| `make handoff FLOW_VARIANT=window-eco`, `make check-own FLOW_VARIANT=window-eco` | the hand-off views and the own checks of the changed database (with `make check-lef`) |
-| `make window-c12-frozen` | the C12 case of the patched bench on the frozen RTL, which must fail |
-| `make picture-window-eco` | the changed database with the used spares and rewired nets highlighted |
+| `make signoff` | builds every stage whose inputs changed (from a clean checkout, all of them) to GDS, then runs the sign-off beside the hand-off views and the project's own checks, at `NUM_CORES` threads throughout (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make check-own` | the project's own checks: scan shift, four-state reset, MBIST through the TAP, chains, clock, hold, utilisation, MBIST power, the wire estimate against the extraction, and the abstracts against the block |
 | `make unit-map-placed` | a placement picture with each unit's registers in a colour of its own |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
