@@ -4,6 +4,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 WORK := build/flow
 RESULTS := $(WORK)/results/ihp-sg13g2/aisrx/$(FLOW_VARIANT)
+LOGS := $(WORK)/logs/ihp-sg13g2/aisrx/$(FLOW_VARIANT)
 STAMPS := $(WORK)/stamps/$(FLOW_VARIANT)
 OUT := build/aisrx$(if $(filter base,$(FLOW_VARIANT)),,-$(FLOW_VARIANT))
 PLACED := $(OUT)/placed.odb
@@ -25,10 +26,10 @@ SYNTH_INPUTS := $(RTL_FILES) flow/config.mk flow/synth.mk
 FLOORPLAN_INPUTS := $(CONSTRAINTS) flow/strict_sdc.tcl flow/floorplan.mk flow/outline.tcl flow/scan_replace.tcl flow/pins.tcl flow/tracks.tcl \
 	flow/fastroute.tcl flow/wire_rc.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_pins.tcl flow/clock_domain.tcl
 PLACE_INPUTS := flow/place.mk flow/capture_registers.tcl flow/channel_cells.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/reset_tree.tcl flow/place_repair.tcl flow/rebuffer_chains.tcl
-CTS_INPUTS := flow/cts.mk flow/clock_gates.tcl flow/rebuffer_chains.tcl flow/clock_trunk.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/clock_report.tcl flow/clock_fanout.tcl
+CTS_INPUTS := flow/cts.mk flow/clock_gates.tcl flow/rebuffer_chains.tcl flow/clock_trunk.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/clock_report.tcl flow/clock_fanout.tcl flow/clock_trim.tcl
 GROUTE_INPUTS := flow/route.mk flow/route_rules.tcl flow/groute_repair.tcl flow/rebuffer_chains.tcl
 ROUTE_INPUTS := flow/route.mk
-ECO_INPUTS := flow/eco.sh flow/eco_extract.tcl flow/eco.tcl flow/rebuffer_chains.tcl flow/clock_gates.tcl flow/clock_trim.tcl
+ECO_INPUTS := flow/eco.sh flow/eco_extract.tcl flow/eco.tcl flow/rebuffer_chains.tcl flow/clock_gates.tcl flow/clock_trim.tcl flow/fanout_misses.tcl
 FINAL_INPUTS := flow/final.mk
 
 SYNTH_HASH := $(call hash,,$(SYNTH_INPUTS))
@@ -100,7 +101,7 @@ $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/groute.$(GROUTE_HASH)
 # repair on extracted parasitics, always from the database as the router left it
 $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 ifeq ($(ECO),1)
-	ORFS='$(ORFS)' RESULTS=$(RESULTS) ROUTED=$(OUT)/routed.odb flow/eco.sh
+	ORFS='$(ORFS)' RESULTS=$(RESULTS) LOGS=$(LOGS) ROUTED=$(OUT)/routed.odb flow/eco.sh
 else
 	cp $(OUT)/routed.odb $(RESULTS)/5_route.odb
 endif

@@ -9,6 +9,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/rebuffer_chains.tcl
 source $::env(PROJECT_DIR)/flow/clock_gates.tcl
 source $::env(PROJECT_DIR)/flow/clock_trim.tcl
+source $::env(PROJECT_DIR)/flow/fanout_misses.tcl
 load_design 5_4_eco_in.odb 5_route.sdc
 set start [clock seconds]
 
@@ -34,8 +35,8 @@ proc report_eco { label } {
         tns [format %.2f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ns"
     puts "eco $label: hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns,\
         tns [format %.2f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] ns"
-    # the fanout count of this version crashes on the routed block, so only slew and capacitance are counted
-    puts "eco $label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+    puts "eco $label: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance\
+        and [llength [fanout_misses]] fanout misses"
 }
 
 # pins over their slew or capacitance limit, as the checker reports them
@@ -249,7 +250,7 @@ set repairs [expr { [info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "cl
 # The clock skew trim comes first, so that the repairs see the clock that is routed: its delays move the
 # delayed branches' hold and setup, and the repairs after it mend what it moves (flow/clock_trim.tcl).
 if { "clock" in $repairs } {
-    trim_clock_skew clk $::env(ECO_SKEW_AIM) 0.02 0.12 10
+    trim_clock_skew clk [expr { $::env(ECO_SKEW_AIM) - $::env(ECO_SKEW_MARGIN) }] 0.02 0.12 10
 }
 if { "design" in $repairs } {
     repair_design
@@ -257,8 +258,12 @@ if { "design" in $repairs } {
 }
 if { "setup" in $repairs } {
     # The buffer chains of earlier repairs stay: routed since the global route, their removal here left
-    # merged nets without a route to their pins in run signoff-8 (GRT-0703 at the next step).
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+    # merged nets without a route to their pins in run signoff-8 and again on OpenROAD 26Q2, with
+    # GRT-0703 inside the incremental route and DRT-0206 (pins not visited) when taken out before it.
+    # Only sizing and pin swaps: on the routed block the new buffers' nets are timed on the placement
+    # estimate. On release 1.2's routed database, at a margin of 0.20 ns, 58 buffers in chains timed at
+    # +0.197 ns read -1.603 ns once routed and extracted, and the next round's buffering stopped with RSZ-0074.
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_gate_cloning
 }
 if { "hold" in $repairs } {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100

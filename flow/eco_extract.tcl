@@ -1,11 +1,11 @@
 # One extraction of the ECO loop (flow/eco.sh), in an OpenROAD session of its own.
 #
 # The routed database 5_4_eco_in.odb is extracted with the platform's rules, the slow and fast corners take
-# the rules' capacitance spread of 12%, and the timing and design-rule figures on those parasitics are
-# written to 5_4_eco_r<round>.figures for the loop to judge. The session never writes the database:
-# extraction orders every wire from its driver into long paths, and a database with such wires misleads
-# the detailed router (DRT-1010, and non-default-rule wires that lose their taper marks), so the repair
-# session reads the SPEF and keeps the router's wires as they are.
+# the rules' capacitance spread of 12%, and the timing and design-rule figures on those parasitics, the
+# fanout misses among them (flow/fanout_misses.tcl), are written to 5_4_eco_r<round>.figures for the loop
+# to judge. The session never writes the database: extraction orders every wire from its driver into long
+# paths, and a database with such wires misleads the detailed router (DRT-1010, and non-default-rule wires
+# that lose their taper marks), so the repair session reads the SPEF and keeps the router's wires as they are.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_in.odb 5_route.sdc
 read_sdc $::env(MODE_SDC)
@@ -38,16 +38,22 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
-# the fanout count of this version crashes on the routed block, so only slew and capacitance are counted
 set slew [sta::max_slew_violation_count]
 set cap [sta::max_capacitance_violation_count]
+source $::env(PROJECT_DIR)/flow/fanout_misses.tcl
+set fanout_nets [fanout_misses]
+set fanout [llength $fanout_nets]
 source $::env(PROJECT_DIR)/flow/clock_trim.tcl
 lassign [trim_figures clk] insertion skew
 set label "eco round $::env(ECO_ROUND)"
 puts "$label: clk insertion [format %.3f $insertion] ns, skew [format %.3f $skew] ns at slow"
 puts "$label: setup [format %.3f $setup] ns, tns [format %.2f $setup_tns] ns"
 puts "$label: hold [format %.3f $hold] ns, tns [format %.2f $hold_tns] ns"
-puts "$label: $slew slew and $cap capacitance misses"
+puts "$label: $slew slew, $cap capacitance and $fanout fanout misses"
+foreach miss [lrange $fanout_nets 0 9] {
+    lassign $miss net loads
+    puts "$label: fanout miss $net, $loads loads for [fanout_limit]"
+}
 report_checks -path_delay max -group_path_count 3 -format end -corner slow
 report_checks -path_delay min -group_path_count 3 -format end -corner fast
 report_checks -path_delay max -corner slow -fields {slew cap fanout}
@@ -58,5 +64,6 @@ puts $out "hold [format %.4f $hold]"
 puts $out "hold_tns [format %.3f $hold_tns]"
 puts $out "slew $slew"
 puts $out "cap $cap"
+puts $out "fanout $fanout"
 puts $out "skew [format %.4f $skew]"
 close $out
