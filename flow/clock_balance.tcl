@@ -6,6 +6,9 @@
 set ::balance_insertion_aim 2.85
 set ::balance_skew_aim 0.50
 set ::balance_guard 0.03
+# The tree stage's route reads the late gated branches up to 0.1 ns earlier against the rest than the
+# extraction does, so the trim on it aims that far under the aim of the routed clock.
+set ::balance_trim_aim 0.45
 
 proc route_clock_nets { } {
     set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
@@ -473,6 +476,47 @@ if { $excess > $start + 0.05 } {
 if { $round > $rounds && $idle == 0 } {
     utl::error FLW 982 "clock balance still gains after $rounds rounds: [format %.3f $excess] ns over the aims"
 }
+
+# Moves leave the early branches early, the clock gates' trees above all. Those branches are delayed here on
+# the route, one buffer at a time in front of the highest tree cell that may take it, as the ECO stage
+# trims the routed clock (flow/clock_trim.tcl), so that hold is repaired on the trimmed tree. A round that
+# gains nothing on the route is taken back.
+proc trim_on_route { aim rounds } {
+    set ::trim_cell sg13g2_buf_1
+    set ::trim_tolerance 0.05
+    lassign [trim_figures clk] insertion skew
+    set start_insertion $insertion
+    puts [format "clock balance, trim: clk %.3f ns insertion, %.3f ns skew at slow on the route; aim %.3f ns" $insertion $skew $aim]
+    set total 0
+    for { set round 1 } { $round <= $rounds && $skew > $aim } { incr round } {
+        global_route -start_incremental
+        set inserted [trim_round clk $start_insertion $aim 0.02 0.12 $round 1]
+        detailed_placement
+        global_route -end_incremental
+        if { [llength $inserted] == 0 } {
+            break
+        }
+        estimate_parasitics -global_routing
+        lassign [trim_figures clk] new_insertion new_skew
+        if { $new_skew >= $skew - 0.001 || $new_insertion > $insertion + 0.005 } {
+            puts [format "clock balance, trim round %d: %.3f ns insertion, %.3f ns skew, no gain: taken back" $round $new_insertion $new_skew]
+            global_route -start_incremental
+            trim_undo $inserted
+            detailed_placement
+            global_route -end_incremental
+            estimate_parasitics -global_routing
+            break
+        }
+        set skew $new_skew
+        set insertion $new_insertion
+        incr total [llength $inserted]
+        puts [format "clock balance, trim round %d: %.3f ns insertion, %.3f ns skew" $round $insertion $skew]
+    }
+    puts [format "clock balance, trim: clk %.3f ns insertion, %.3f ns skew at slow on the route, %d buffers" $insertion $skew $total]
+}
+trim_on_route $::balance_trim_aim 10
+global_connect
+set figures [clock_figures]
 
 if { [align_axi_clock $figures] } {
     estimate_parasitics -global_routing

@@ -76,7 +76,9 @@ proc trim_parent { pin } {
 
 # One round: the tree cells above each early sink, nearest first, give the branches that may take a delay.
 # Returns the buffers inserted, as {buffer input_net output_net}.
-proc trim_round { clock latest aim guard step round } {
+# With by_database set, the buffers go in through the database alone, which the clock stage needs: there
+# insert_buffer on the global route's estimate stops with EST-0104.
+proc trim_round { clock latest aim guard step round { by_database 0 } } {
     set sinks [trim_sink_pins $clock]
     set arrival {}
     foreach pin $sinks {
@@ -167,9 +169,21 @@ proc trim_round { clock latest aim guard step round } {
         set iterm [sta::sta_to_db_pin $load]
         set input_net [$iterm getNet]
         lassign [[$iterm getInst] getLocation] x y
-        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::trim_cell -load_pins $load \
-            -location [list [expr { $x / 1e3 }] [expr { $y / 1e3 }]] -buffer_name clkbuf_trim_${round}_ -net_name clknet_trim_${round}_]]
-        set output_net [[$buffer findITerm X] getNet]
+        if { $by_database } {
+            set block [ord::get_db_block]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::trim_cell] clkbuf_trim_${round}_$index]
+            set output_net [odb::dbNet_create $block clknet_trim_${round}_$index]
+            [$buffer findITerm A] connect $input_net
+            [$buffer findITerm X] connect $output_net
+            $iterm disconnect
+            $iterm connect $output_net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+        } else {
+            set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::trim_cell -load_pins $load \
+                -location [list [expr { $x / 1e3 }] [expr { $y / 1e3 }]] -buffer_name clkbuf_trim_${round}_ -net_name clknet_trim_${round}_]]
+            set output_net [[$buffer findITerm X] getNet]
+        }
         $output_net setSigType CLOCK
         lappend inserted [list $buffer $input_net $output_net]
         incr index

@@ -4,6 +4,7 @@ source $::env(PROJECT_DIR)/flow/clock_domain.tcl
 source $::env(PROJECT_DIR)/flow/clock_fanout.tcl
 source $::env(PROJECT_DIR)/flow/clock_gates.tcl
 source $::env(PROJECT_DIR)/flow/rebuffer_chains.tcl
+source $::env(PROJECT_DIR)/flow/clock_trim.tcl
 
 set block [ord::get_db_block]
 set_wire_rc -clock -layers {Metal4 Metal5}
@@ -186,6 +187,48 @@ estimate_parasitics -placement
 split_wide_clock_nets
 estimate_parasitics -placement
 balance_clock_gates
+
+# Each clock gate or channel feed far from the tree buffer that drives it gets a strong driver of its own
+# beside that buffer, so that the long wire to it is a net of two pins. Shared, the long wires took the
+# route's topology: in the build of release 1.2, one buffer drove two gates and both channel feeds over
+# 2.7 mm of wire, and the wire to the feeds read 0.07 ns on the estimate, 0.12 to 0.18 ns on a route of
+# this stage's database and 0.35 ns extracted.
+set branch_reach [expr { 300 * 1000 }]
+set branch_drivers 0
+foreach inst [$block getInsts] {
+    if { ![string match clkbuf_* [$inst getName]] } {
+        continue
+    }
+    set output [[$inst findITerm X] getNet]
+    lassign [center_of $inst] driver_x driver_y
+    foreach iterm [$output getITerms] {
+        if { ![$iterm isInputSignal] } {
+            continue
+        }
+        set load [$iterm getInst]
+        if { [[$load getMaster] getName] ne "sg13g2_slgcp_1" && ![string match channel_clock_feed_* [$load getName]] } {
+            continue
+        }
+        lassign [center_of $load] x y
+        if { abs($x - $driver_x) + abs($y - $driver_y) < $branch_reach } {
+            continue
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_branch_$branch_drivers]
+        set net [odb::dbNet_create $block clock_branch_$branch_drivers]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $output
+        [$buffer findITerm X] connect $net
+        $iterm disconnect
+        $iterm connect $net
+        $buffer setLocation $driver_x $driver_y
+        $buffer setPlacementStatus PLACED
+        puts "clock tree: [$load getName] on a driver of its own, [format %.0f [expr { (abs($x - $driver_x) + abs($y - $driver_y)) / 1e3 }]] um from [$inst getName]"
+        incr branch_drivers
+    }
+}
+global_connect
+puts "clock tree: $branch_drivers far gates and feeds on drivers of their own"
+estimate_parasitics -placement
 
 # The axi tree is shorter than the core tree, so buffers at its root delay it until its registers see
 # s_axi_aclk as close as it can get to the core registers' mean at both corners. The buffers' share of
