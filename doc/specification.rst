@@ -1215,9 +1215,13 @@ side they face:
 The channels are 141 um high, with 26 rows between the halos. A soft
 placement blockage over each channel keeps the global placer out of it.
 After global placement a script finds each macro's collar cells, the
-registers on its input pins and the registers whose every load is already
-the macro's (the enables into its collar), and moves them beside the
-macro's pins, which for a snapshot bank is inside its channel. The capture
+registers on its input pins, the gates whose every load is the macro (the
+gates of the functional enables, which synthesis names after no unit) and
+the registers whose every load is already the macro's (the memory, write
+and read enables), and moves them beside the macro's pins, which for a
+snapshot bank is inside its channel. The placement check fails when any
+register of a bank's arbiter lies outside its block's channel, between the
+macro rows and within the halos at the channel's ends. The capture
 registers then take sites beside the read-data pins, and detailed
 placement legalizes the rest. After the clock stage each channel holds
 about 1,200 cells of 30,000 um2, a third of its 92,000 um2 of rows (record
@@ -1357,8 +1361,8 @@ are made. They stand in groups on a regular grid over the logic region,
 which is the rows less the macros with their halos and the placement
 blockages, found by query from the database. The hook that places the
 capture registers and stitches the chains after global placement places
-them last, so no chain takes them. Each group holds the cells below, side
-by side in one row.
+them last, so no chain takes them. Each group holds the cells below in one
+row, with a free site beside every cell and at both ends.
 
 .. list-table::
    :header-rows: 1
@@ -1416,7 +1420,8 @@ region comes closest to the target. On the present floorplan that gives
 56 groups on a pitch of 180.5 um, 9,145 um2 or 1.04% (run signoff-8). The
 clock tree, repair and hold buffers add to the other cells later, so at the
 end of run signoff-8 the spares are 0.87% of its 1,048,680 um2 of cells.
-Each group is legalized with the rest of the logic.
+The groups are fixed where the hook places them, and detailed placement
+legalizes the rest of the logic around them.
 
 The mix covers three changes, each of them within one or two
 neighbouring groups:

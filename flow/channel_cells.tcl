@@ -19,7 +19,7 @@ if { [dict size $banks] != 12 } {
     utl::error FLW 975 "expected 12 macros, found [dict size $banks]"
 }
 
-# the collar by name, and the registers on the macro's input pins
+# the collar by name, and the registers and gates on the macro's input pins
 array unset ::member
 dict for {bank macro} $banks {
     foreach inst [$block getInsts] {
@@ -34,7 +34,29 @@ dict for {bank macro} $banks {
         }
         foreach driver [$net getITerms] {
             set inst [$driver getInst]
-            if { [$driver isOutputSignal] && [$inst findITerm CLK] != "NULL" && ![[$inst getMaster] isBlock] } {
+            if { ![$driver isOutputSignal] || [[$inst getMaster] isBlock] } {
+                continue
+            }
+            if { [$inst findITerm CLK] != "NULL" } {
+                set ::member($inst) $bank
+                continue
+            }
+            # Synthesis names the gates of the functional enables after no unit, so a gate whose every
+            # load is this macro goes with it, and the register on its input then follows.
+            set alone 1
+            foreach output [$inst getITerms] {
+                if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+                    foreach load [[$output getNet] getITerms] {
+                        if { [$load isInputSignal] && [$load getInst] ne $macro } {
+                            set alone 0
+                        }
+                    }
+                    if { [[$output getNet] getBTermCount] > 0 } {
+                        set alone 0
+                    }
+                }
+            }
+            if { $alone } {
                 set ::member($inst) $bank
             }
         }

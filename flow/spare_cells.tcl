@@ -30,20 +30,21 @@ proc master_area { master dbu } {
 }
 
 # area of one group and of the standard cells placed so far
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set group_area 0.0
-set group_width 0
+set group_width $site_width
 foreach { name master_name tie } $group {
     set master [$db findMaster $master_name]
     if { $master == "NULL" } {
         utl::error FLW 981 "no master $master_name"
     }
     set group_area [expr { $group_area + [master_area $master $dbu] }]
-    incr group_width [$master getWidth]
+    incr group_width [expr { [$master getWidth] + $site_width }]
 }
 foreach { tie master_name pin } $ties {
     set master [$db findMaster $master_name]
     set group_area [expr { $group_area + [master_area $master $dbu] }]
-    incr group_width [$master getWidth]
+    incr group_width [expr { [$master getWidth] + $site_width }]
 }
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -160,13 +161,14 @@ for { set step 0 } { $step < 30 } { incr step } {
     set pitch [expr { ($low + $high) / 2.0 }]
 }
 
-# groups, each in one row from its grid point, cells side by side
-set site_width [[[lindex $segments 0 0] getSite] getWidth]
+# Groups, each in one row from its grid point, fixed and with a free site beside every cell. Abutted
+# and moved by detailed placement, a spare MUX2's output in run signoff-12 could not be reached past the
+# tie cell beside it without a short on Metal1.
 set number 0
 foreach site $best_sites {
     lassign $site row left
     set box [$row getBBox]
-    set x [expr { [$box xMin] + (($left - [$box xMin]) / $site_width) * $site_width }]
+    set x [expr { [$box xMin] + (($left - [$box xMin]) / $site_width + 1) * $site_width }]
     set tie_nets [dict create]
     foreach { tie master_name pin } $ties {
         set inst [odb::dbInst_create $block [$db findMaster $master_name] "spare_${number}_tie_$tie"]
@@ -175,8 +177,8 @@ foreach site $best_sites {
         dict set tie_nets $tie $net
         $inst setOrient [$row getOrient]
         $inst setLocation $x [$box yMin]
-        $inst setPlacementStatus PLACED
-        incr x [[$inst getMaster] getWidth]
+        $inst setPlacementStatus FIRM
+        incr x [expr { [[$inst getMaster] getWidth] + $site_width }]
     }
     foreach { name master_name tie } $group {
         set inst [odb::dbInst_create $block [$db findMaster $master_name] "spare_${number}_$name"]
@@ -187,8 +189,8 @@ foreach site $best_sites {
         }
         $inst setOrient [$row getOrient]
         $inst setLocation $x [$box yMin]
-        $inst setPlacementStatus PLACED
-        incr x [[$inst getMaster] getWidth]
+        $inst setPlacementStatus FIRM
+        incr x [expr { [[$inst getMaster] getWidth] + $site_width }]
     }
     incr number
 }

@@ -155,6 +155,66 @@ if { [dict exists $roles dline] } {
     }
 }
 
+# each snapshot bank's arbiter, its enables included, inside its block's channel between the rows
+set arbiter_cells 0
+set outside 0
+for { set bank 0 } { $bank < 8 } { incr bank } {
+    set channel [expr { $bank < 4 ? "a" : "b" }]
+    set own snap_$channel[expr { $bank % 4 }]
+    set missing 0
+    foreach index {0 1 2 3} {
+        if { ![dict exists $roles snap_$channel$index] } {
+            incr missing
+        }
+    }
+    if { $missing } {
+        fail "bank $bank: the $channel block lacks $missing banks"
+        continue
+    }
+    set left [[[dict get $roles snap_${channel}0] getBBox] xMin]
+    set right [[[dict get $roles snap_${channel}0] getBBox] xMax]
+    set bottom [[[dict get $roles snap_${channel}2] getBBox] yMax]
+    set top [[[dict get $roles snap_${channel}0] getBBox] yMin]
+    foreach index {0 1 2 3} {
+        set box [[dict get $roles snap_$channel$index] getBBox]
+        set left [expr { min($left, [$box xMin]) }]
+        set right [expr { max($right, [$box xMax]) }]
+        if { $index < 2 } {
+            set top [expr { min($top, [$box yMin]) }]
+        } else {
+            set bottom [expr { max($bottom, [$box yMax]) }]
+        }
+    }
+    # the channel runs on through the halos at its ends, to the core's east edge
+    set left [expr { $left - round($halo * $dbu) }]
+    set right [expr { $right + round($halo * $dbu) }]
+    set prefix "u_snapshot.g_bank\\\[$bank\\\].u_arbiter."
+    set count 0
+    foreach inst [$block getInsts] {
+        if { [string first $prefix [$inst getName]] != 0 } {
+            continue
+        }
+        incr count
+        set box [$inst getBBox]
+        if { [$box xMin] < $left || [$box xMax] > $right || [$box yMin] < $bottom || [$box yMax] > $top } {
+            incr outside
+            if { $outside <= 10 } {
+                fail "[$inst getName] at [format %.1f [expr { [$box xMin] / $dbu }]] [format %.1f [expr { [$box yMin] / $dbu }]] lies outside the channel of $own, between $channel rows ([format %.1f [expr { $left / $dbu }]] to [format %.1f [expr { $right / $dbu }]], [format %.1f [expr { $bottom / $dbu }]] to [format %.1f [expr { $top / $dbu }]] um)"
+            }
+        }
+    }
+    if { $count == 0 } {
+        fail "no arbiter register of bank $bank ($own) found"
+    }
+    incr arbiter_cells $count
+}
+if { $outside > 10 } {
+    fail "[expr { $outside - 10 }] more arbiter cells outside their channels"
+}
+if { $outside == 0 && $arbiter_cells > 0 } {
+    pass "$arbiter_cells arbiter cells of 8 banks inside their channels"
+}
+
 # standard cells keep out of the halos
 set intruders 0
 foreach inst [$block getInsts] {

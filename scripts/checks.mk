@@ -148,3 +148,23 @@ check-abstracts:
 		done; \
 	done; \
 	exit $$status
+
+# Detailed-router access to every spare cell's pin: a trial route of the spare nets on a routed database
+# in memory, past every other net held in place. It is left out of check-own and the sign-off, since it routes.
+SPARE_ODB ?= $(FINAL_ODB)
+SPARE_ROUTING_LAYERS ?= Metal1-Metal3
+
+.PHONY: check-spare-access
+# The router can stop or crash while it stores the access points, after its report is written, so the
+# report's violations at spare nets are counted here as well.
+check-spare-access:
+	mkdir -p $(CHECKS)/spare-access
+	status=0; \
+	ODB=$(SPARE_ODB) OUT=$(CHECKS)/spare-access SPARE_ROUTING_LAYERS=$(SPARE_ROUTING_LAYERS) \
+		$(CHECK_OPENROAD) scripts/check_spare_access.tcl > $(CHECKS)/spare-access/trial.log 2>&1 || status=1; \
+	grep -E '^(FAIL|spare access)' $(CHECKS)/spare-access/trial.log; \
+	if [ $$status != 0 ]; then \
+		echo "FAIL the trial stopped: $$(grep -m1 -E 'ERROR|Error|Segmentation' $(CHECKS)/spare-access/trial.log)"; \
+		echo "FAIL $$(grep -c -E 'srcs:.*net:(spare_[0-9]+_(low|high|held)|trial_spare_)' $(CHECKS)/spare-access/trial.drc) violations at spare nets in $(CHECKS)/spare-access/trial.drc"; \
+	fi; \
+	exit $$status
