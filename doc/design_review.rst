@@ -927,3 +927,470 @@ to the ECO script. Its findings follow.
        does not change. The ECO script finds the groups and the reset tree
        by query in release 1.2's final database.
      - The frozen compare in run signoff-12.
+
+Review of release 1.4
+---------------------
+
+Release 1.4 changes the snapshot's write-back (a copy of the canceller's
+model sample for each bank), the floorplan of the snapshot channels, the
+clock stage and the ECO stage's exit. Before the layout runs, an
+independent review read the requirements, the plan, the specification
+(Snapshot, Canceller, Floorplan, Clock structure, Spare cells, Scan), the
+RTL of the snapshot, its arbiter, the memory wrapper and the canceller, and
+the flow scripts of the channels, the macros, the clock stage, the scan
+chains and the ECO stage. It worked four cases through them on the RTL at
+commit ac7a8ae, on release 1.2's placed database and on the sign-off
+reports of that build. The draft of the model's per-sample safe index was
+read as well, and so were the drafts of the clock, floorplan and ECO
+changes with their records. Where a draft answers a finding, the row says
+so.
+
+The read-subtract-write of one sample, counted from the edge at which the
+arbiter's pin registers take the read, is as follows. The bank is the
+sample's index modulo 4 within its channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Snapshot
+     - Canceller
+   * - t - 1
+     - Pin registers (men, ren, addr) take the read granted in the cycle
+       before. ``cx_rd_gnt``, ``cancel_granted`` and ``subtract_valid[0]``
+       are set.
+     - Sees the grant in the cycle after t - 1 and steps its read index at
+       t.
+   * - t
+     - The macro takes the read. ``cancel_select[0]`` and
+       ``subtract_valid[1]`` are set, both from the same grant.
+     - Shows the model sample of this read on ``cx_rd_model`` in the cycle
+       after t, from the head of its queue.
+   * - t + 1
+     - The capture register in the memory wrapper takes the macro's output
+       (6.27 to 6.69 ns after the clock at slow). The bank's model copy is
+       loaded, for the bank of ``cancel_select[0]`` only.
+       ``cancel_select[1]`` and ``subtract_valid[2]`` are set.
+     -
+   * - t + 2
+     - The write-back request outranks every other access of the bank. The
+       din register takes the saturated difference of the capture register
+       and the bank's copy, and addr, men and wen take the write.
+     -
+   * - t + 3
+     - The macro takes the write.
+     -
+
+Reads of the canceller are at least three cycles apart, since it keeps one
+read outstanding and clears its request on the grant. A second load of the
+same bank's copy therefore cannot come before the din register has taken
+the first. A channelizer write or a broadcast read of the same bank in the
+write-back cycle loses and is retried in the next cycle, and the write
+never waits.
+
+At the safe-index edge the canceller's check runs three cycles ahead of
+the grant, and the safe index follows ``wr_count`` by one cycle. The
+second table follows sample 28 of channel A in the run of S7, with n the
+cycle in which the canceller checks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Edge or cycle
+     - Snapshot
+     - Canceller
+   * - edge n
+     - The macro takes the later channel's write of sample 2,075 into the
+       slot of sample 27, and ``wr_count`` becomes 2,076.
+     -
+   * - cycle n
+     - ``safe_index`` is still 28.
+     - Checks sample 28 against 28, usable.
+   * - edge n + 1
+     - ``safe_index`` becomes 29.
+     - Registers the need.
+   * - edge n + 2
+     -
+     - Registers the request.
+   * - edge n + 3
+     - Pin registers take the read, and ``cx_rd_gnt`` is registered.
+     -
+   * - edge n + 4
+     - The macro takes the read (edge t). The assertion, sampling the
+       grant's cycle, finds 28 below 29.
+     - Sees the grant and steps to sample 29.
+   * - edge n + 7
+     - A subtracting read would be written back here (t + 3).
+     -
+   * - edge n + 256 or later
+     - The channelizer's next output, sample 2,076, replaces sample 28.
+     -
+
+The findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 9 30 8 27 22
+
+   * - ID
+     - Case
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Shown by
+   * - S1
+     - Read-subtract-write
+     - The copy of the model sample per bank is loaded for exactly the bank
+       that is written, and the write lands at t + 3 in every collision
+       (back-to-back subtracting reads to the same or other banks, a
+       channelizer write or a broadcast read in the write-back cycle). A
+       lost channelizer write advances ``wr_count`` and the safe index one
+       cycle later, which errs on the safe side.
+     - note
+     - None.
+     - The table above. The bench of the committed RTL passes 17 of 17
+       items, with the assertion of the write at t + 3 in all 12 runs.
+   * - S2
+     - Read-subtract-write
+     - The plan's RTL change does not touch the path class that missed
+       setup. The failing path of the build on another machine starts at the
+       capture register (``u_snap_a3.rdata[1]``), not at the model register.
+       In release 1.2's sign-off at slow, the paths after the model
+       register's class (+0.084 ns) are of this class, from the capture
+       registers of banks 1, 2 and 5 at +0.123 to +0.132 ns, below the aim
+       of +0.20 ns. In release 1.2's placed database, every bank's capture,
+       addr and din registers are in its channel, while global placement,
+       kept out of the channel by its soft blockage, puts the subtraction
+       and the arbiter's multiplexers beyond the macro row. For bank 3,
+       ``rdata[1]`` sits at (1630, 1276) um and five of its six loads (the
+       sixth is the next scan flop) at y 788 to 1007 um, the driver of
+       ``din[1]``'s D pin (``_215074_``, sg13g2_o21ai_1) at (1638, 1034) um
+       and the register at (1646, 1298) um. The write-back thus crosses the
+       A3 row twice. The D-pin drivers of all 256 din registers lie outside
+       their channels, 367 to 518 um away on average for a bank and up to
+       633 um. Those of the addr registers lie 354 to 708 um away on
+       average. The new model copies will also be placed outside the
+       channels, so the path from the copy to din still crosses the row
+       once.
+     - serious
+     - With a copy per bank, the write-back has no input that a channel's
+       four banks share, so the reason in the specification's Floorplan
+       section for leaving the subtraction at the channel's mouth no longer
+       holds. Move each bank's exclusive fan-in cone (subtraction,
+       saturation, din and addr multiplexers and the model copy) into its
+       channel, beside the bank's data pins. Give the subtraction a capture
+       register of its own, or buffer the capture register's net to the
+       broadcast and the canceller at the channel's mouth, so that its load
+       stays local (246 fF at 0.79 ns of slew in the failing path). The
+       arbiter's grants return without a register to ``cx_rd_gnt``,
+       ``cancel_granted``, ``entry_full``, ``written_flag`` and
+       ``fetch_granted`` outside the channel, so its priority decode must
+       stay there, or be built twice (beside those registers and beside the
+       pin registers). A placement trial that moved the cones whole began
+       setup repair at -3.62 ns and ended it at -1.03 ns, with
+       ``cx_rd_gnt`` and ``wr_count`` among its worst endpoints. Tried in
+       the flow: each bank's exclusive cone moved into its channel, which
+       overflowed the channel's routing and was taken out (run record of
+       the setup margin of the write-back). The class is left to the setup
+       repair's margin of 0.3 ns and the ECO's of 0.20 ns, and stays open.
+     - OpenROAD query of release 1.2's placed database, the D-pin driver of
+       every arbiter register and the fan-in cone of ``din[1]`` of banks 0,
+       3 and 5. The signed-off setup report of that build (func, slow). The
+       log of the placement trial. The drafts' records show the class again,
+       at -0.168 ns extracted in the clock trial (``u_snap_b0.rdata[7]`` to
+       bank 4, an sg13g2_o21ai_1 driving 0.11 pF at 1.61 ns of slew) and at
+       -1.603 ns after the ECO's buffering in its first trial
+       (``u_snap_a1.rdata[17]`` to bank 1 through 50 buffers in series), and
+       as the worst class after the ECO at +0.140 ns. After the change, the
+       setup class of the write-back at placement and global route, and no
+       driver of a bank pin register outside its channel.
+   * - S3
+     - Arbiter in its channel
+     - The planned check, which fails when an arbiter register lies outside
+       its channel, passes on a placement with the failing path. Release 1.2
+       already has every addr and din register in its channel and the last
+       gate of the write-back 264 um from its register across the row. The
+       unit map classes cells by instance name, and the arbiter's gates and
+       the subtraction lose their names in synthesis, so it sees registers
+       only.
+     - serious
+     - Hold the check to the cells, not only the registers. For each bank
+       pin register (men, wen, ren, addr, din), every cell of its
+       combinational fan-in cone that serves that bank alone, found by
+       tracing the netlist to registers, lies in the channel. Show it
+       failing once on release 1.2's placed database. Not done. The
+       placement check holds the arbiter's registers and the enable gates,
+       and the subtraction stays at the channel's mouth, so its gates are
+       outside the channel by design.
+     - The same query, 256 of 256 din drivers outside. The draft check of
+       the floorplan change counts 352 arbiter cells, which are the 44
+       registers of each bank and no gate.
+   * - S4
+     - Arbiter in its channel
+     - The men, wen and ren registers do not reach the macro directly. Each
+       drives a functional-enable gate of the memory wrapper (an
+       sg13g2_nor2b_1 that blocks the enable in scan and MBIST) and the next
+       flop of its scan chain. In release 1.2 the registers and their gates
+       lie outside the channels (for bank 0, men at (1424, 970) um, its gate
+       at (1421, 992) um, 400 um below the A0 pins across the A2 row).
+       flow/channel_cells.tcl moves the registers on a macro's input nets
+       and the registers whose every load is the macro's, and neither rule
+       takes these gates. Moving only the registers leaves the gate outside,
+       and the enable then crosses the row twice. The control pins sit in
+       the middle of each macro's pin row (A_ADDR, A_MEN, A_WEN, A_REN and
+       A_CLK of A3 at x 1833 to 1863 um), about 700 um from the channel's
+       west mouth for the east banks, while each bit's A_DIN and A_DOUT pins
+       lie 7 um apart along the row.
+     - moderate
+     - Move the cells between a pin register and its macro pin with the
+       register, found by tracing back from the macro's input pins. The
+       draft of the floorplan change does this (a gate whose every load is
+       its macro), and its record shows the cost. At placement, setup into
+       ``ren`` falls from +0.294 to +0.032 ns and into ``addr`` from +0.484
+       to +0.001 ns, since the grant logic now reaches into the channel,
+       far below the aim of +0.25 ns at global route. Those classes need
+       the remedy of S2 (the decode built twice). The macro's hold at
+       A_MEN, A_WEN and A_REN is up to 0.49 ns at fast and 0.94 ns at slow
+       at the largest slews of its tables, so registers beside the pins
+       will take hold cells in the channel, which the channel's budget must
+       allow for. Done: the enable gates and their registers move into the
+       channel (run record of the arbiters in their channels).
+     - The same query (loads of the men, wen and ren registers of all eight
+       banks). The Liberty of the 512x32 macro at both corners. The draft
+       record of the floorplan change (timing at placement, where hold from
+       the enables to the pins falls from +0.116 to +0.039 ns before
+       repair).
+   * - S5
+     - Arbiter in its channel
+     - The channels hold the change. Each channel is 141.3 um high (26 rows
+       between the halos) and 934 um long. Channel A holds 904 cells of
+       25,218 um2 at placement, 27% of its 92,145 um2 of rows. A bank's
+       exclusive cone is 424 to 444 cells of 3,690 to 3,910 um2, and its
+       model copy 36 sg13g2_sdfrbpq_1 of 2,286 um2. With all four banks'
+       cones and copies a channel holds about 49,600 um2, 54%, before its
+       tree and hold cells. Each pair of facing banks shares 417 um of
+       channel length, in front of data pins at about 2.6 um pitch.
+     - minor
+     - Update the specification's Floorplan section (its 60% and its
+       reason) and the comment in flow/channel_cells.tcl. Give the CI check
+       a limit on the channel's utilization after the clock stage. The
+       specification's Floorplan section gives the channel's contents. No
+       limit on the channel's utilisation was added to the check.
+     - The same query (cells and rows in the channel, and each bank's
+       combinational fan-in cone up to registers, less the cells that other
+       banks share).
+   * - S6
+     - Read-subtract-write
+     - The simulation assertion of the write-back data takes the model
+       sample from the register under test (``model_real[read_bank]``), so
+       it cannot see a copy loaded in the wrong cycle or for the wrong bank.
+       With the load moved one cycle late, that assertion fired in no run.
+       The messages caught it (single, collision and workload read 2 of 4,
+       fifo_overflow 30 of 32), and record_store stopped on the safe-index
+       assertion of S7.
+     - moderate
+     - The checker keeps its own copy of ``cx_rd_model``, taken by the age
+       of the grant in its history, and compares din against the capture
+       register less that copy. Not done, open.
+     - Bench run with the load condition changed to ``subtract_valid[2] &&
+       cancel_select[1][bank]``, 12 of 17 items.
+   * - S7
+     - Safe-index edge
+     - The canceller can be granted a read one sample below the safe index.
+       It checks the index against the safe index three cycles before the
+       grant (the check, the registered need, the registered request, the
+       registered grant), and more when the bank is taken. When ``wr_count``
+       advances in that window, the assertion at the grant fails although
+       the data are intact, since the slot of that sample is written again
+       only by the channelizer's next output, 256 cycles or more later. In
+       the run of S6, record_store stopped at 4,623,658.852 ns with
+       "canceller read of sample 28 below the safe index 29". The safe index
+       had risen from 28 three cycles before the grant, and the canceller's
+       control was the committed one. The same run granted 13 reads within 3
+       samples of the safe index, 4 of them at or below it, so the window is
+       reached in ordinary operation.
+     - moderate
+     - State the bound in the specification's Snapshot section (a read or
+       write-back may fall one sample below the safe index up to N cycles
+       after it rises, with N the check-to-write latency including lost
+       arbitration). Let the assertion check the data condition instead,
+       that the sample's slot has not been rewritten at the read and at the
+       write-back, or the safe index of N cycles earlier. The model's
+       per-sample check must take the safe index of the check cycle. Not
+       done, open. The committed RTL passes every run with the present
+       assertion.
+     - The run of S6, with a monitor of the grants near the safe index and
+       of the safe index in the cycles before each. The same monitor on the
+       committed RTL, where all 12 runs pass and grant 36 reads within 3
+       samples of the safe index (24 in collision, 12 in record_store), 9 of
+       them at it and none below.
+   * - S8
+     - Safe-index edge
+     - The draft of the model's per-sample safe index takes each read's
+       cycle from a schedule fitted to RTL simulation (lead cycles 7, 7 and
+       16, 25 cycles a segment plus normalizing steps, 120, 52, 113 and 17
+       cycles between passes) and a lag of two cycles. It is exact only
+       where that schedule and the model's cancellation start agree with the
+       RTL to the cycle. The model's SLOT_CYCLES already differs by 5 cycles
+       (446,406 against 446,401 in safe_index_edge), lost arbitration is not
+       modelled, and the next round's start still uses the old estimate of
+       19 cycles a sample. The run of S7 shows three cycles from the check
+       to the registered grant, which the schedule must match at the event
+       that it counts. A model that is d cycles off at a boundary sample
+       differs from the RTL in about d of 256 input phases at the shortest
+       spacing.
+     - moderate
+     - Sweep safe_index_edge over input phases (for example 32 phases of 8
+       cycles over the 256-cycle spacing) in the review bench, and hold
+       every record's estimates and write-backs bit-exact. Where a phase
+       differs, take the check cycles from the RTL's own schedule rather
+       than fitted constants. Not done, open. No sweep over input phases
+       was run.
+     - Reading of the draft. The sweep has not been run.
+   * - S9
+     - Read-subtract-write
+     - The plan's claim that no register stage fits in the 4-cycle budget
+       holds for the cycle after the read, where the macro's access takes
+       6.27 to 6.69 ns of the 8.696 ns period at slow, but not for the last
+       cycle. Edge t + 2 to t + 3 carries only the din register to the macro
+       pin, whose setup at slow is -0.96 to -0.22 ns. A register of the
+       19-bit differences at t + 2, with the saturation and the din select
+       behind it beside the macro, fits the budget.
+     - minor
+     - Say in the plan that this was weighed. It breaks the rule that every
+       macro pin is driven by a register beside the macro, and S2 mends the
+       path's wire, which is the cause. Weighed and not taken, for the
+       reason given.
+     - Liberty of the 512x32 macro at slow, A_DOUT delay and A_DIN setup.
+   * - S10
+     - Shift hold
+     - Shift hold at fast has little margin on scan connections between
+       branches. In release 1.2's sign-off, the five worst shift hold paths
+       at fast are scan connections with no cell on them, from lane 1's
+       gated tree (clock pins at about 0.85 ns) to ungated registers (1.004
+       to 1.053 ns), at +0.062 to +0.070 ns. One of them takes an ECO trim
+       buffer (``clkbuf_trim_1_9013``) on its capture clock. 24 scan inputs
+       are within 0.1 ns and 167 already have a hold cell. The balance step
+       judges the slow corner only and moves branches to other tree nets to
+       bring every sink into a window of 0.44 ns (2.38 to 2.82 ns at slow).
+       Run after the hold repair, it leaves every scan pair that it
+       separates by more than about 0.06 ns at fast unrepaired until the ECO
+       stage.
+     - moderate
+     - Keep hold repair after the last change of the tree, and lock the
+       tree (buffers, clock gates, channel feeds, macro clock buffers) in
+       every legalization that follows it. These are the one after the
+       repair in flow/cts_repair.tcl, those of the draft's trim in the
+       clock stage, and the two of each round of flow/groute_repair.tcl,
+       where the setup margin of 0.3 ns adds cells. Check at fast in shift,
+       before and after the change, the hold of every scan input whose
+       launch and capture lie on different domains (lane, canceller and
+       channelizer gates, channel feeds, ungated tree), the hold cells on
+       scan inputs, and that each lockup latch stays on its launching
+       flop's net (both do in release 1.2). The draft of the clock change
+       trims the tree in the clock stage before the hold repair, which
+       keeps this order, and gives far clock gates and channel feeds
+       drivers of their own, which moves the lane gates' branches. Its
+       record gives no shift hold figures. The trim runs before the hold
+       repair in the clock stage. The tree is not locked in the later
+       legalisations, so this stays open, and the sign-off's shift hold at
+       fast is the check.
+     - OpenSTA on release 1.2's sign-off database and extraction, shift mode
+       at fast, every endpoint within 0.25 ns. The signed-off hold report of
+       the same build.
+   * - S11
+     - Shift hold
+     - Hold repair cannot move into the ECO stage. The build on another
+       machine had 867 hold cells. Each is a new net beside the net that it
+       splits, well over the stage's limit of 1,000 nets to route again (FLW
+       953). The global route repair leaves hold out, so "hold repair later"
+       must mean a step of its own after global route, with its legalization
+       and incremental route.
+     - moderate
+     - Place the hold repair before detailed routing, after the last change
+       of the tree. The ECO stage keeps only the hold that the trim and its
+       own repair move. The draft of the clock change keeps hold repair in
+       the clock stage, and the ECO's first repair still found 150 hold
+       endpoints against run signoff-11's 147. Hold repair stays in the
+       clock stage, after the tree's trim.
+     - flow/eco.tcl (net limit), flow/groute_repair.tcl, the sign-off report
+       of the build on another machine.
+   * - S12
+     - ECO exit
+     - The stage keeps a round that is not clean after one that is. Its
+       score counts slew and capacitance misses and the setup and hold
+       shortfalls but not the skew. With round 0 at setup +0.050, hold
+       +0.010 and skew 0.70 ns and round 1 at +0.040, +0.020 and 0.52 ns, it
+       prints "round 1 is clean", keeps round 0 and exits 0. With skew 0.70,
+       0.66 and 0.61 ns and no other miss it keeps round 0. A test of the
+       last round alone, as planned, passes the first case.
+     - serious
+     - A clean round is the one kept. The score ranks skew above the aim,
+       fanout and insertion misses as well. The exit status and the named
+       misses come from the kept round's own figures. The draft of the ECO
+       change does this. It keeps the clean round and otherwise fails and
+       names the misses, and with the same stand-in it keeps round 1 in the
+       first case and fails in the second and third. Done: the stage judges
+       its last round and fails when it is not clean (run record of the ECO
+       stage's exit).
+     - flow/eco.sh run with a stand-in for the flow that writes each round's
+       figures and database (four cases, including the release 1.3 build on
+       another machine, which keeps round 2 and exits 0), before and after
+       the draft.
+   * - S13
+     - ECO exit
+     - Fanout is not measured. Neither the extraction session nor the repair
+       session counts it, since the count of this OpenROAD version crashes
+       on the routed block. A test on fanout misses has no figure to read.
+     - moderate
+     - Count fanout from the database in the extraction session (each
+       signal net's input pins against its driver's Liberty limit of 8),
+       write it to the round's figures, and show the stage failing on a net
+       with nine loads. The draft of the ECO change does this
+       (``flow/fanout_misses.tcl``, one miss read on a net given a ninth
+       load), and with the stand-in a round with a fanout miss fails and a
+       round without the figure stops the stage. Done:
+       flow/fanout_misses.tcl.
+     - flow/eco_extract.tcl and flow/eco.tcl.
+   * - S14
+     - ECO exit
+     - The plan tests the skew against ECO_SKEW_AIM at 0.55 ns, but the
+       stage has two figures, the trim's aim (ECO_SKEW_AIM, 0.50 ns) and the
+       clean test (ECO_SKEW_LIMIT, 0.55 ns). With the aim at the limit, the
+       next extraction reads about 20 ps more than the trim's estimate
+       (0.489 against 0.509 ns in run signoff-8), and rounds fail by that
+       much.
+     - minor
+     - Keep the aim at 0.50 ns and the limit at 0.55 ns. Show the failing
+       exit with the limit set below what the tree reaches. The draft of
+       the ECO change keeps them apart (clean test at ECO_SKEW_AIM 0.55 ns,
+       trim to ECO_SKEW_MARGIN 0.05 ns under it). Done as proposed.
+     - flow/eco.sh, the specification's Clock structure section.
+   * - S15
+     - ECO exit
+     - The clean test leaves out clk insertion (3.0 ns) and the AXI tree's
+       alignment at the crossing registers (0.15 ns, 0.136 ns on the build
+       on another machine). The trim delays early core sinks and can move
+       the core's arrival at the crossing registers.
+     - minor
+     - Write both to the round's figures and test them with the rest. The
+       draft of the ECO change does not. Not done, open. The own clock
+       check judges insertion and the AXI alignment on the final database.
+     - flow/eco_extract.tcl, flow/clock_trim.tcl.
+   * - S16
+     - ECO exit
+     - A crash or a missing figure does not pass as clean. Each round's
+       figures come from its own extraction session and are deleted at the
+       stage's start. A crashed session stops the stage, and a missing or
+       non-numeric figure stops it too. A failing stage of the draft writes
+       no ``5_route.odb``, but the route stage's own ``5_route.odb``, the
+       database before the ECO, stays in its place, and only the stamps keep
+       the finishing stage from it.
+     - minor
+     - Remove ``5_route.odb`` at the stage's start. Done: the stage removes
+       5_route.odb at its start.
+     - The stand-in run with a crashed extraction in round 1 (exit 139
+       before the draft, 1 with it), and with a stale ``5_route.odb`` left
+       after a failing run of the draft.

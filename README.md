@@ -25,20 +25,32 @@ Release 1.4 is a re-spin from the RTL up on `main`, with release 1.3's change in
 
 ## Release 1.4
 
-Against release 1.3, `main` brings:
+Release 1.4 is a re-spin of every layer with release 1.3's change in the RTL. Against release 1.3, `main`
+brings:
 
-- WINDOW_PHASE resets to 218 in `rtl/regs.sv`, the model and the bench: release 1.3's patch applied to the sources
-  (design review C12). The bench's delays run reads the value after a core reset and decodes the window-edge case
-  with no WINDOW_PHASE write. The window ECO's stage, patch and configuration have left the flow, and
-  `make signoff` builds and signs off one database.
+- WINDOW_PHASE resets to 218 in `rtl/regs.sv`, the model and the bench: release 1.3's patch applied to the
+  sources (design review C12). The bench's delays run reads the value after a core reset and decodes the
+  window-edge case with no WINDOW_PHASE write. The window ECO's stage, patch and configuration have left the
+  flow, and `make signoff` builds and signs off one database.
 - The snapshot keeps a copy of the canceller's model sample for each bank, loaded only for a write-back to that
   bank, so the model sample no longer fans out across a channel's four banks (the worst setup class of runs
-  signoff-11 and signoff-12).
-- Setup repair aims at 0.3 ns at placement, after the tree and at global route, and global route repair goes on
-  until 0.25 ns, for at least 0.20 ns at the sign-off's slow corner.
+  signoff-11 and signoff-12). No register stage fits the write-back, whose four cycles are all used (run record
+  of the setup margin of the write-back).
+- Setup repair aims at 0.3 ns at placement, after the tree and at global route, global route repair goes on
+  until 0.25 ns, and the ECO stage's setup repair sizes cells up to 0.20 ns.
+- The clock stage gives each clock gate or channel feed far from its tree buffer a buffer of its own and trims
+  the tree on the stage's route before the repairs, so that clk meets its skew before the ECO stage's trim
+  (run record of the clock tree balanced at its source).
+- Each bank's arbiter, its enables included, sits in its channel, and the floorplan check in CI fails on any
+  arbiter cell outside it. The spare groups stand fixed with a free site beside every cell, and
+  `make check-spare-access` routes every spare pin on a routed database with the other nets held (run record of
+  the arbiters in their channels).
+- The ECO stage fails when its last round is not clean and names the misses (run record of the ECO stage's
+  exit).
 - The model's canceller checks the safe index at each sample's read, as the specification's Snapshot and
   Canceller sections define it and the RTL does, so the review case safe_index_edge passes in `make review-c15`
   and design review C15 is closed. No committed bench case changed (run record of the review cases).
+- An independent review of the plan before the layout runs (design review, Review of release 1.4).
 
 ## Release 1.3
 
@@ -183,6 +195,9 @@ Floorplan). The outline has been kept since. Each later change of the RTL names 
 | `fc2181f` | snapshot: simulation-only check rewritten for Icarus | own reset check of run signoff-3 |
 | `dfc2f40` | snapshot: subtraction beside each bank from its own capture register | routed timing of run signoff-3 (-0.57 ns, about 38 levels) |
 | `48fdf83` | snapshot: the per-bank subtraction written as a generate loop, its statements unchanged, proven equal | own reset check of run signoff-5: Icarus did not compile the loop's variable array index |
+| `7144cff` | registers: WINDOW_PHASE resets to 218 (with the model and the bench) | design review C12, released in metal in release 1.3 |
+| `c7d1dda` | snapshot: a copy of the canceller's model sample for each bank, loaded only for a write-back to that bank | worst setup class of runs signoff-11 and signoff-12 (the channel's model register into four banks' subtractions, +0.084 ns) |
+| `fe8273c` | model (no RTL change): the canceller checks the safe index per sample | design review C15, the listed miss of `make review-c15` (safe_index_edge) |
 
 ## Status
 
@@ -248,9 +263,10 @@ kit installed at `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, then the flow's constraint checks, `signoff run --early` on the placed database and the floorplan check |
-| `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final` | the flow by stage; a stage reruns only when the content of its inputs changes; `eco` repairs the routed database on extracted parasitics in rounds, each extracted in a session of its own (`ECO_ROUNDS`, two by default, the second only when the first is not clean), each repair first trimming the clk skew (`ECO_SKEW_AIM`, 0.50 ns) and buffering a long net over the slew limit whose driver has no larger size |
+| `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final` | the flow by stage; a stage reruns only when the content of its inputs changes; `eco` repairs the routed database on extracted parasitics in rounds, each extracted in a session of its own (`ECO_ROUNDS`, two by default, the second only when the first is not clean), each repair first trimming the clk skew to 0.05 ns under `ECO_SKEW_AIM` (0.55 ns) and sizing for setup up to `ECO_SETUP_MARGIN` (0.20 ns), and fails when its last round is not clean |
 | `make handoff` | GDS, LEF, Liberty timing views for every mode and corner, the scan-inserted netlist, SPEF, SDC and the tester description of the chains and the TAP |
 | `make signoff` | builds every stage whose inputs changed (from a clean checkout, all of them) to GDS, then runs the sign-off beside the hand-off views and the project's own checks, at `NUM_CORES` threads throughout (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make check-spare-access` | on a routed database (`SPARE_ODB`), routes a net to every spare cell's pins with every other net held, outside CI |
 | `make check-own` | the project's own checks: scan shift, four-state reset, MBIST through the TAP, chains, clock, hold, utilisation, MBIST power, the wire estimate against the extraction, and the abstracts against the block |
 | `make unit-map-placed` | a placement picture with each unit's registers in a colour of its own |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
