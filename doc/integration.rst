@@ -512,6 +512,19 @@ their ``spare_N_*`` names. The tester description lists them under
 whole has no used cells. The chains, their order and the TAP are as in
 release 1.2.
 
+Release 1.4
+-----------
+
+Release 1.4 is a new database of the same block. Its ports, pin names, pin
+order, outline, supply taps, register map, ID and TAP IDCODE are those of
+release 1.3, and WINDOW_PHASE resets to 218 as in release 1.3. Every layer
+is made again from the RTL, so the GDS, the LEF's pin shapes, the netlist,
+the SPEF, the abstracts and the tester description all change and must be
+taken together from one hand-off. The scan chains keep their count, their
+ports and their lengths within one register, but their order follows the
+new placement, and the tester description gives it. The insertion delays
+that the chip balances against come from the new abstracts.
+
 Test access
 -----------
 

@@ -1321,6 +1321,19 @@ the global route, up to 0.5 ns after the die's mean for bank A3, since a
 branch cannot enter a channel across its banks and detours to the mouth.
 The feed is balanced against the ungated registers like a clock gate.
 
+A clock gate or channel feed that lies more than 300 um from the tree
+buffer that drives it gets an sg13g2_buf_16 of its own beside that buffer,
+so that each long branch is a net of two pins. Shared by several gates over
+2.7 mm, one such net read 0.07 ns to the channel feeds on the placement
+estimate and 0.35 ns once routed, which made the feeds' registers the
+latest sinks after routing. The clock stage then trims the tree on its own
+global route, after the balance rounds and before the AXI root and the
+repairs, with the ECO stage's trim rounds at an aim of 0.45 ns (below the
+routed aim, since extraction reads the late branches later than the stage's
+route), so that hold is repaired on the trimmed tree. The aim is 0.60 ns of
+skew at slow on the routed and extracted tree before any trim in the ECO
+stage.
+
 The routed tree still differs from the global route. Run signoff-8's
 extracted tree read 0.803 ns of skew at slow. Its earliest sinks were the
 channelizer accumulators' gated tree (1.95 to 2.13 ns) and its latest were
@@ -1347,7 +1360,8 @@ in three rounds in the stage's first repair and one in its second, and the
 sign-off's extraction read ``clk`` at 2.808 ns of insertion and 0.503 ns of
 skew at slow, and 1.171 and 0.199 ns at fast. The
 round counts as clean only with the skew within 0.55 ns on the next
-extraction.
+extraction, and the stage trims to 0.05 ns under that. When its last round
+is not clean, the stage fails and names the misses.
 
 The AXI tree is small and sits in the northwest. Its root delay matches
 the core tree as stated under Clocks and resets. The TCK tree serves only

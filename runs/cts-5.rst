@@ -111,6 +111,8 @@ Still open
 - Setup at extraction fell from +0.088 to -0.168 ns on the write-back class. Its clocks are not the cause,
   but the changed clock stage gives global route repair a different start, and no second build was run to
   tell that apart from the spread between builds.
-- Sign-off's own extraction and check-clock on a final database were not run.
+- The ECO stage was stopped during its first repair's routing, for lack of time, so its figures after the
+  trim and repair (skew, setup, hold, cleanliness) are not known. Sign-off's own extraction and the clock
+  check on a final database were not run.
 - The balance step's rounds lost again and were taken back. They move branches against an absolute window
   that does not follow the lower insertion.
