@@ -63,6 +63,7 @@ side counted, the clock stage passed, but its route read clk at 3.138 ns of inse
 after its second round, stuck at -0.277 ns on ``u_snapshot.g_bank[6].u_arbiter.din[28]``, and the third
 round's route stopped with ``GRT-0232`` (routing congestion too high). The channels, 141 um high, carry every
 bank's read data, write data, address and the channel's clock feed out of the macro rows, and the cones' own
-nets overflowed them. The trial was taken out of the flow, and the write-back stays at the channel's mouth.
+nets overflowed them. The trial was taken out of the flow (its script is kept as ``runs/setup-1-channel-cones.tcl``, sourced from
+``flow/capture_registers.tcl`` before the scan stitch), and the write-back stays at the channel's mouth.
 Moving only the last gate ahead of each ``din`` register, or a channel taller than its present 141 um, was not
 tried.
