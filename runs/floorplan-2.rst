@@ -125,10 +125,26 @@ With no net held, the same trial passes on release 1.2's database (the router th
 pins), once with every other net removed and once with them routed and free to move. The held trial is
 therefore the one that tells the layouts apart. It has not yet run on the new layout.
 
+Spare access on release 1.4's layout
+------------------------------------
+
+The same check on the routed database of release 1.4's build at eight threads (run record of release 1.4),
+whose groups stand with a free site beside every cell, fails as well::
+
+    FAIL Short, net:trial_spare_7_nor_0 net:net3952, (844.2200, 305.4050) - (844.4200, 305.8600) on Layer Metal2
+    ...
+    spare access check: 22 failed, 220 violations at spare nets (0 among held nets alone) and 784 unrouted nets over 1960 pins of 56 groups
+    FAIL the trial stopped: [ERROR DRT-0300] Preferred access point is not found
+
+The free sites keep the cells apart, but the routed signal nets still cross the spare pins on Metal2, and the
+held wires leave the router no access to them. So the free site per cell does not give pin access with every
+other net held, and the item stays open. Keeping Metal2 free over each group's pins (a routing blockage for
+other nets over the groups before detailed routing), or letting a metal-only change release the held wires
+that cross a spare pin, is the next step; neither was tried.
+
 Not run
 -------
 
-Detailed routing of the new placement was stopped after its first optimization iteration for time, so the
-access check has not run on the new layout, and the ECO stage, sign-off and the project's own checks have
-not seen it. The unit map was not drawn again. A comment in ``flow/channel_cells.tcl`` was reworded after the
-placement ran, which changes the placement stage's hash but not its result.
+Detailed routing of the new placement in this trial was stopped after its first optimization iteration for
+time; the access check ran on release 1.4's own build instead (above). The unit map of release 1.4's
+placement shows no unit straddling a macro row (``runs/placed-units.png``).
