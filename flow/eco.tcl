@@ -137,13 +137,13 @@ proc driver_cell { pin } {
 # half its output's slew, the slew comes from the net itself, and a buffer beside the driver takes the
 # net's wire; otherwise the stage before takes the next drive as above.
 set ::eco_net_buffer sg13g2_buf_4
-proc buffer_long_net { cell } {
+proc buffer_long_net { cell { force 0 } } {
     set output [get_pins -of_objects $cell -filter "direction == output"]
     if { [llength $output] != 1 } {
         return 0
     }
     foreach input [get_pins -of_objects $cell -filter "direction == input"] {
-        if { [get_property $input slew_max] > 0.5 * [get_property $output slew_max] } {
+        if { !$force && [get_property $input slew_max] > 0.5 * [get_property $output slew_max] } {
             return 0
         }
     }
@@ -195,7 +195,18 @@ proc mend_limit_misses { } {
                         set slowest $input
                     }
                 }
-                set cell [driver_cell $slowest]
+                # Where the stage before has no stronger size either, the buffer goes in beside the driver
+                # all the same: a lone sg13g2_o21ai_1 to a survivor macro's address pin stayed 26 ps over the
+                # pin's limit through every round of release 1.4's first build.
+                set upstream [driver_cell $slowest]
+                if { $upstream eq "" || [stronger_cell $upstream] eq "" } {
+                    if { [buffer_long_net $cell 1] } {
+                        lappend buffered $driver_name
+                        incr buffers
+                    }
+                    continue
+                }
+                set cell $upstream
             }
             if { $cell ne "" } {
                 dict set cells [get_full_name $cell] $cell
