@@ -116,3 +116,14 @@ Still open
   check on a final database were not run.
 - The balance step's rounds lost again and were taken back. They move branches against an absolute window
   that does not follow the lower insertion.
+
+In release 1.4's builds
+-----------------------
+
+Both builds of run signoff-13 met the skew limit before any trim. The clock stage's trim put 16 buffers in at
+eight threads (0.689 to 0.445 ns on the stage's route) and 7 at six (0.595 to 0.446 ns). On the ECO stage's
+extraction of the routed database, before its trim, clk read 0.467 ns of skew at eight threads, so the ECO's
+trim added nothing, and 0.563 ns at six, where it put in 8 buffers and reached 0.490 ns. The ECO's first repair
+found 117 and 93 hold endpoints, against 147 in run signoff-11. The sign-off's extraction read clk at 2.620 /
+0.465 ns and 2.628 / 0.502 ns at slow, and the AXI tree 0.003 and 0.095 ns after clk at the crossing
+registers (run record of signoff-13).

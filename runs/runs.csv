@@ -47,3 +47,7 @@ signoff-10,fc7c9ff,signoff,0.050,0.00,0.088,0,0,1048290,SIGNOFF FAIL with 29 pas
 signoff-11,1fd78cc,signoff,0.050,0.00,0.098,0,0,1048315,SIGNOFF PASS with 30 passed (release 1.2); run signoff-10's routed database with the ECO stage's buffer for long nets whose driver has no larger size; clk 2.808 ns / 0.503 ns at slow and 1.171 / 0.199 ns at fast extracted; every own check passes
 rebuild-1.2,1664a8d,signoff,0.084,0.00,0.062,0,0,1048589,SIGNOFF PASS with 31 passed (record 20 of 20 against run signoff-11); release 1.2's base built again from a clean clone on this machine after the old one was lost; clk 2.742 ns / 0.512 ns at slow and 1.202 / 0.256 ns at fast extracted; every own check passes; the base of release 1.3
 signoff-12,ec7e7b8,signoff,0.084,0.00,0.062,0,0,1048589,SIGNOFF PASS under both configurations (release 1.3): aisrx 30 passed and aisrx-window-eco 31 passed; the WINDOW_PHASE reset value 165 to 218 on 13 spare cells in four groups, 28 nets rerouted on Metal1 to Metal3 with every other net held, 0 cells added removed resized or moved, Metal4 and above unchanged; every own check passes on both after the guides fix
+groute-14a,ac7a8ae,global route,0.180,0.00,,0,,,model copy per bank and repair margin 0.3 ns on release 1.3's clock and floorplan stages; worst class bank 7 din through 24 series rebuffer cells
+place-14b,ac7a8ae,global route,,,,,,,write-back cones moved into their channels: clock stage route 3.138 / 0.984 ns at slow; global route repair stopped with GRT-0232 at -2.395 ns; trial taken out
+signoff-13-8,914d2c4,signoff,0.098,0.00,0.097,0,0,1067500,SIGNOFF PASS with 30 passed at eight threads (release 1.4 candidate v1.4-rc1); global route +0.222 ns; clk 0.467 ns before any trim; 2.620 / 0.465 ns at slow extracted; worst path traceback address into u_surv1; every own check passes
+signoff-13-6,914d2c4,signoff,0.245,0.00,0.083,0,0,1070200,SIGNOFF PASS with 30 passed at six threads; global route +0.155 ns; clk 0.563 ns before the ECO's trim of 8 buffers; 2.628 / 0.502 ns at slow extracted; every own check passes

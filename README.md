@@ -13,15 +13,18 @@ BIST behind an IEEE 1149.1 TAP, and five timing modes (`func`, `shift`, `capture
 The specification is in `doc/` (interface, specification, integration, production test, design review).
 
 **The signed-off hand-off is release 1.3** (tag `v1.3`, commit `e585e52`), the database of run signoff-12, which
-ended SIGNOFF PASS under both of its configurations on the machine that built it. The layout above is that
-database. A clean build of release 1.3 on another machine of the same kind missed setup by 37 ps: its base reached
+ended SIGNOFF PASS under both of its configurations on the machine that built it. A clean build of release 1.3 on another machine of the same kind missed setup by 37 ps: its base reached
 -0.037 ns at slow at `u_snapshot.g_bank[3].u_arbiter.din[1]`, from the capture register `u_snap_a3.rdata[1]`
 through the write-back subtraction, its own sign-off ended SIGNOFF FAIL (slack and record), and its `make signoff`
 stopped at the window ECO, which goes on only on a base that passed its own sign-off. The signed-off database is
 therefore run signoff-12's, and no committed file rebuilds it on another machine.
 
-Release 1.4 is a re-spin from the RTL up on `main`, with release 1.3's change in the RTL. It is not signed off yet
-(Release 1.4 below).
+Release 1.4 is a re-spin from the RTL up on `main`, with release 1.3's change in the RTL. Its candidate, run
+signoff-13 at commit `914d2c4`, ended SIGNOFF PASS from clean clones at eight and at six threads with every own
+check passing, and clk met its skew before any trim. Its setup at slow is +0.098 ns at eight threads, the
+Makefile's default, against the project's aim of +0.20 ns, which three attempts missed (Status). Release 1.3
+therefore stays the signed-off hand-off, and the candidate is tagged `v1.4-rc1`, not `v1.4`. The layout above
+is the candidate's routed block.
 
 ## Release 1.4
 
@@ -150,36 +153,35 @@ the first round, and the second round mended the last hold endpoints. It is rele
 
 ## Targets and results
 
-Every figure comes from run signoff-12 (commit `ec7e7b8`), configuration `aisrx-window-eco` on the changed
-database of release 1.3, unless its row names another run. The base's figures (configuration `aisrx`, runs
-rebuild-1.2 and signoff-12) are the same except where a row says so.
+Every figure comes from run signoff-13 at eight threads (commit `914d2c4`), the release 1.4 candidate, unless its
+row names another run. Release 1.3's figures are those of run signoff-12 (run record of signoff-12).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns), slow corner with OCV | setup met in every mode, +0.084 ns at slow; hold met, +0.062 ns at fast; extracted | run signoff-12 |
-| cells | about 31,000 | 54,562 logic cells from flat synthesis without its buffers at run signoff-3; 1,048,589 um2 of standard cells at the end | runs signoff-3 and signoff-12 |
+| core clock | 115 MHz (8.695 ns), slow corner with OCV | setup met in every mode, +0.098 ns at slow (+0.084 ns in release 1.3); hold met, +0.097 ns at fast; extracted | run signoff-13 |
+| cells | about 31,000 | 54,562 logic cells from flat synthesis without its buffers at run signoff-3; 1,067,500 um2 of standard cells at the end | runs signoff-3 and signoff-13 |
 | full-load slot | at most 2,100,000 cycles | 1,546,650 cycles; at most 3,029,317 cycles with eight of the largest records in every round (model), which fits the closest window spacing of 3,065,900 cycles because the last rounds' passes skip the samples that the ring has overwritten, and 3,084,088 cycles with no sample skipped (specification, Canceller) | bench `+test=workload`, specification |
-| MBIST | under 20,000 cycles, all twelve macros | 10,260 cycles (bench); on the final netlist 10,299 cycles through the TAP, every macro passes, and a stuck bit in snapshot B2 raises exactly its fail bit; MBIST power 49.26 mW within the 62.15 mW full load | bench `+test=mbist`, `make check-mbist` and `make check-mbist-power` |
-| outline | about 1.3:1, sized for 52% at RTL freeze, die at most 3,450,000 um2 | core 2,047.20 x 1,576.26 um, 1.2988:1, filled to 51.94% by the frozen netlist (commit `8c8ec75`); die 3,449,724 um2 (goal met); present fill 53.82% at the floorplan and 59.07% at the end with the tree, the repairs and the 56 spare groups | `make check-utilisation` |
-| clock insertion | at most 3.0 ns per domain with the 5% late derate | clk 2.742 ns at slow and 1.202 ns at fast, AXI 2.410 ns, TCK 0.615 ns at slow, extracted | `make check-clock` |
-| clock skew | at most 0.6 ns per domain | clk 0.512 ns at slow and 0.256 ns at fast, AXI 0.014 ns, TCK 0.051 ns at slow, extracted (0.503 ns in run signoff-11, 1.047 ns in run signoff-7) | `make check-clock` |
-| AXI tree against core | within 0.15 ns at the crossing registers | 0.061 ns late at slow and 0.014 ns late at fast, extracted | `make check-clock` |
-| hold buffers | under 8% of cell area | 1.35% | `make check-hold` |
-| scan | eight chains within 2% | 8 chains of 850 and 849 registers, spread 0.12%, 56 spare registers on none; 6,801 cells shifted through as the tester description lists them | `make check-chains`, `make check-scan` |
-| routing | no overflow, no violation | base: 0 overflow, 0 router violations; the change: 0 violations with every other net held; routing and LVS pass | run signoff-12 |
-| metal-only change | no cell added, removed, resized or moved; Metal4 and above unchanged | 0, 0, 0 and 0; 28 nets rerouted against a bound of 34; ports, pins, pin order, outline, placement, base layers, clock tree, Metal4, Metal5 and TopMetal1 unchanged; the LEF equal to the base's | run signoff-12, `make check-lef` |
-| WINDOW_PHASE reset | 218 | 218 read in the first access after a core reset, on the RTL and on the final netlist | bench `+window_reset`, gate simulation of run signoff-12 |
-| wire estimate | median within about 10% of extraction | 1.01 on signal nets and 0.97 on clock nets at placement, 0.94 on signal nets over 50 um at global route, over 68,858 nets with the change's new ones | `make check-rc` |
-| coverage | 90% of lines and branches | 97.07% lines, 94.99% branches | run signoff-12 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | run signoff-12, record of the surviving mutants |
-| DRC and LVS | no marker, every pin matched | DRC passes (the kit's main rules; its extra rules left out, as at a release); LVS 12 of 12; antenna passes | run signoff-12 |
-| equivalence, gate simulation | final netlist equal to the RTL, every run on both netlists | the changed netlist equal to the patched RTL's synthesis and to the patched RTL; every bench run passes on it | run signoff-12 |
-| electrical | Liberty's slew, capacitance, fanout; a buffer at each port | slew, capacitance and fanout pass at every corner; every port has its buffer | run signoff-12 |
-| crossings | every crossing listed and of its scheme | pass | run signoff-12 |
-| power and IR | 24 mV (2%) at 1.25 x full load | 62.15 mW and 13.9 mV (1.16%) at full load with the six TopMetal1 taps per rail; 17.3 mV (1.44%) at 1.25 times, scaled from the static drop, which is linear in the current; the power window is held inside the workload's full-load interval by goals | run signoff-12 |
-| abstracts | each mode's view within 20 ps of the block, no arc optimistic | all ten modes and corners pass, reset ports included | `make check-abstracts` |
-| bench | all runs under 40 s together | 12 runs pass in 35.2 s on an idle machine (run record of the window-phase bench); 68 to 100 s inside sign-off runs beside the other checks | run record of the window-phase bench |
-| sign-off | SIGNOFF PASS in all five modes | `aisrx-window-eco`: SIGNOFF PASS, 31 passed; `aisrx`: SIGNOFF PASS, 30 passed; the release runs SIGNOFF PASS with 31 and 32 passed (release 1.3) | run signoff-12 |
+| MBIST | under 20,000 cycles, all twelve macros | 10,260 cycles (bench); through the TAP on the final netlist every macro passes, and a stuck bit in snapshot B2 raises exactly its fail bit; MBIST power 49.79 mW within the 63.52 mW full load | bench `+test=mbist`, `make check-mbist` and `make check-mbist-power` |
+| outline | about 1.3:1, sized for 52% at RTL freeze, die at most 3,450,000 um2 | core 2,047.20 x 1,576.26 um, 1.2988:1, filled to 51.94% by the frozen netlist (commit `8c8ec75`); die 3,449,724 um2 (goal met); present fill 54.31% at the floorplan and 59.66% at the end | `make check-utilisation` |
+| clock insertion | at most 3.0 ns per domain with the 5% late derate | clk 2.620 ns at slow and 1.122 ns at fast, AXI 2.314 ns, TCK 0.655 ns at slow, extracted | `make check-clock` |
+| clock skew | at most 0.6 ns per domain | clk 0.465 ns at slow and 0.204 ns at fast, AXI 0.019 ns, TCK 0.060 ns at slow, extracted; clk 0.467 ns on the ECO stage's extraction of the routed database before any trim, so the trim added nothing (0.563 ns before and 0.490 ns after its 8 buffers at six threads) | `make check-clock`, ECO stage |
+| AXI tree against core | within 0.15 ns at the crossing registers | 0.003 ns late at slow, extracted | `make check-clock` |
+| hold buffers | under 8% of cell area | 768 cells, 1.17% | `make check-hold` |
+| scan | eight chains within 2% | 8 chains of 877 and 876 registers, spread 0.11%, 56 spare registers on none; 7,017 cells shifted through as the tester description lists them | `make check-chains`, `make check-scan` |
+| floorplan | no unit across a macro row | every bank arbiter, its enables included, inside its channel; no unit straddles a macro row | `make check-floorplan`, `make unit-map-placed` |
+| routing | no overflow, no violation | 0 overflow, 0 router violations; routing and LVS pass | run signoff-13 |
+| WINDOW_PHASE reset | 218 | 218 read in the first access after a core reset, on the RTL and on the final netlist | bench `+window_reset`, gate simulation |
+| wire estimate | median within about 10% of extraction | 1.00 on signal nets and 0.96 on clock nets at placement, 0.81 on signal nets at global route (reported), over 69,249 nets | `make check-rc` |
+| coverage | 90% of lines and branches | 97.07% lines, 94.99% branches | run signoff-13 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | run signoff-13, record of the surviving mutants |
+| DRC and LVS | no marker, every pin matched | DRC passes (the kit's main rules; its extra rules left out, as at a release); LVS 12 of 12; antenna passes | run signoff-13 |
+| equivalence, gate simulation | final netlist equal to the RTL, every run on both netlists | pass | run signoff-13 |
+| electrical | Liberty's slew, capacitance, fanout; a buffer at each port | pass at every corner | run signoff-13 |
+| crossings | every crossing listed and of its scheme | pass | run signoff-13 |
+| power and IR | 24 mV (2%) at 1.25 x full load | 63.52 mW and 14.2 mV (1.18%) at full load with the six TopMetal1 taps per rail; 17.7 mV (1.48%) at 1.25 times, scaled from the static drop | run signoff-13 |
+| abstracts | each mode's view within 20 ps of the block, no arc optimistic | all ten modes and corners pass | `make check-abstracts` |
+| bench | all runs under 40 s together | 12 runs pass; 68 to 100 s inside sign-off runs beside the other checks | run signoff-13 |
+| sign-off | SIGNOFF PASS in all five modes | SIGNOFF PASS, 30 passed, at eight threads; SIGNOFF PASS, 30 passed, at six threads (setup +0.245 ns) | run signoff-13 |
 
 ## RTL freeze
 
@@ -204,55 +206,55 @@ Floorplan). The outline has been kept since. Each later change of the RTL names 
 Closed: RTL of every unit at full size; the bit-exact Python model and its generated cases; the self-checking
 testbench (twelve runs, all passing, coverage met); constraints for the five modes; the flow from synthesis to a
 routed GDS with the project's floorplan, macro, pin, grid, scan, capture register, reset-tree, clock-trunk,
-clock-gate, global-route repair, routing and ECO scripts, the ECO inside the pass; the hand-off views with a tester
-description generated from the final database; the integration and production test chapters; the specification
-text for the review findings C1 to C19, with bench steps for C1, C2, C4, C5 and C9 to C16, and the worst-case slot (C8)
-and the message error rate against Eb/N0 (C14) from model scripts; the metal-only change of the WINDOW_PHASE reset
-value (C12) with its patched RTL, bench, ECO stage and sign-off configuration. Run signoff-12 (release 1.3)
-passed every check of the sign-off under both configurations (lock, design, size, structure, equiv, grid,
-crossings, antenna, placement, parasitics, electrical, slack, corners, bench, macros, exceptions, clocks,
-constrained, sdc, coverage, routing, lvs, power, drc, rtl, ir, gatesim, mutants, goals and faults, and frozen on
-the changed database), with setup and hold met in every mode at every corner, and every own check on each: scan
-shift, four-state reset, MBIST through the TAP, chains, clock (insertion, skew and AXI alignment at slow and
-fast), hold, utilisation, MBIST power, the wire estimate, the abstracts, and on the changed database the LEF. Nothing stands in `signoff/pending`.
+clock-gate, global-route repair, routing and ECO scripts; the hand-off views with a tester description generated
+from the final database; the integration and production test chapters; the specification text for the review
+findings C1 to C19 with their runs; the WINDOW_PHASE reset value of 218 in the RTL (C12); the model's safe index
+per sample (C15); the clock tree balanced in the clock stage; every bank arbiter inside its channel; the ECO
+stage's failure on an unclean round. Release 1.3 (run signoff-12) is signed off and is the hand-off. Release
+1.4's candidate (run signoff-13) ended SIGNOFF PASS from clean clones at eight and six threads with every own
+check passing. Nothing stands in `signoff/pending`.
 
 Open:
 
-- Setup passes by 84 ps at slow and hold by 62 ps at fast on release 1.3 (50 and 98 ps in run signoff-11,
-  6 ps of setup in run signoff-9 on the same flow), so the margin depends on the machine's run and is thin.
-- The ECO stage ends without an error when no round is clean and keeps its best round, as in run signoff-10;
-  only the sign-off then shows the miss.
-- Each bank's arbiter keeps its memory, read and write enables outside its channel, so eight units straddle a
-  bank row by three registers (record of the floorplan with one logic region).
-- Design review: the review runs cover residuals of 450 and 600 Hz (C2), a record over zero energy (C15) and the
-  longest slot that decodable input gives (C8), but no run reaches the worst-case slot on the RTL.
-- Release 1.3 is made on the base built again in run rebuild-1.2, not on run signoff-11's files, which were lost
-  with the old machine; its SHA-256 are those of the rebuilt base (`eco/base.sha256`). On another machine the base
-  will differ again, and the ECO stage then goes on only if the base's own sign-off report says SIGNOFF PASS.
-- The held routing needed one neighbour, `cfg_window_phase[5]`, released and routed again, and one spare MUX2 left
-  out, whose output pin the router could not reach past its group's tie cell (run record of signoff-12).
+- Setup at slow is +0.098 ns at eight threads and +0.245 ns at six (run signoff-13), so the project's aim of
+  +0.20 ns is met by the build at six threads and missed by the release's, at eight. Three attempts went at it:
+  the model copy per bank with repair margins of 0.3 ns, which left global route at +0.222 and +0.155 ns against
+  its aim of +0.25 ns; the write-back moved into its channel, which overflowed the channel's routing; and the
+  ECO's setup repair at a margin of 0.20 ns, which sizes only, since with buffering it built chains of 50
+  buffers (run records of the setup margin of the write-back and of the ECO stage's exit). At eight threads the
+  ECO's repair lifted the write-back to exactly +0.200 ns, and the worst path is now the traceback's address
+  into the survivor memory (`u_postproc.u_trace.state[4]` to `u_surv1`'s `A_ADDR[2]`, +0.098 ns), a class at
+  +0.185 ns in release 1.3 that sizing did not mend. The write-back's gates still lie beyond the macro row or at
+  the channel's mouth (design review S2).
+- Spare pin access: with every other net held, the router cannot reach the spare pins under the signal wires on
+  Metal2, on release 1.3's layout and on release 1.4's alike (`make check-spare-access`, run record of the
+  arbiters in their channels). A keep-out on Metal2 over the groups is the next step.
+- Setup repair's buffer chains stay: removing them still breaks the incremental route (GRT-0703) or the detailed
+  route (DRT-0206) on this OpenROAD (run record of the ECO stage's exit).
+- Design review of release 1.4: the placement check holds the arbiter's registers and enable gates but not the
+  write-back's gates (S3); the write-back assertion reads the model copy under test (S6); the safe index's bound
+  for a read granted after the index rose is not stated (S7); the model's per-sample schedule is fitted to one
+  input timing (S8); the tree is not locked in the legalisations after the hold repair (S10); the ECO's clean
+  test leaves out insertion and the AXI alignment (S15).
+- No RTL run reaches the worst-case slot (C8).
+- The excepted endpoints follow the antenna diodes on the reset port nets (run record of the excepted endpoints
+  between builds). Both builds of run signoff-13 have one diode there, on jtag_trst_n, and the same count
+  (28,984, which is 28,120 plus 4 for each of the 216 new model-copy registers behind the reset bypass); the
+  build on another machine that read 28,130 was not available to confirm the cause there.
 
-Weaknesses found and left: the bench takes 68 to 100 s against the 40 s aim (runs signoff-10 and signoff-11), which slows the gate simulation and the
-mutants; the bench's check of a FIFO clear on a message's last word is tuned to the present timing from decode to
-FIFO push; the power window's goals rest on the model's schedule of the first cancellation, since the bench cannot
-see the canceller's writes; the global route stage and the ECO leave setup repair's buffer chains in place, since
-remove_buffers crashed the router and broke the incremental route in run signoff-8; the clock stage's balance step
-lost on the route in runs signoff-8 and signoff-9 and was taken back, and in run signoff-10 met its aim on its own
-route but not after the stage's repair, so the skew is met by the ECO stage's trim alone, whose delays move hold
-(147 endpoints mended in run signoff-11); runs repeat at a fixed thread count only on the same machine (run
-signoff-10 against run signoff-9); the safe index is checked one to two cycles before the macro read; full-scale bursts
-leave edge overshoot of 0.9 to 1.5 times their amplitude at the ends of the cancelled span; the extraction reads signal
-capacitance at 0.81 of the global-route estimate (median); the ECO's second repair round runs only when the
-first is not clean (it ran for the first time in run signoff-10); the router takes up trunk nets in every ECO and the flow routes them
-again on their own; C9's check of a reference 2^31 samples back only shows that nothing closes; six of the
-review's cases do not hold SLOT_CYCLES to the model within 1% (up to 2.4%); the collision case catches mutant 0 only because its
-stronger burst's timing quotient lies 4e-8 above a rounding edge, so a change of the canceller's estimation or of
-that case can lose it (the generator then stops); mutants 3, 4, 15 and 21 survive and are argued unobservable at
-the ports (record of the surviving mutants); the ECO's capacitance margin of 3% rests on one net, which the ECO's
-extraction read 0.2 fF lighter than the sign-off's.
-
-Release 1.2 was signed off by run signoff-11 (SIGNOFF PASS, tag `v1.2`). Release 1.3 is signed off by run signoff-12
-(SIGNOFF PASS under both configurations, tag `v1.3`), with every own check passing.
+Weaknesses found and left: the bench takes 68 to 100 s against the 40 s aim, which slows the gate simulation and
+the mutants; the bench's check of a FIFO clear on a message's last word is tuned to the present timing from decode
+to FIFO push; the power window's goals rest on the model's schedule of the first cancellation, since the bench
+cannot see the canceller's writes; runs repeat at a fixed thread count only on the same machine, and two thread
+counts give different layouts (run record of release 1.4); the safe index is checked three cycles before the
+grant; full-scale bursts leave edge overshoot of 0.9 to 1.5 times their amplitude at the ends of the cancelled
+span; the extraction reads signal capacitance at 0.81 of the global-route estimate (median); the router takes up
+trunk nets in every ECO and the flow routes them again on their own; C9's check of a reference 2^31 samples back
+only shows that nothing closes; six of the review's cases do not hold SLOT_CYCLES to the model within 1% (up to
+2.4%); the collision case catches mutant 0 only because its stronger burst's timing quotient lies 4e-8 above a
+rounding edge; mutants 3, 4, 15 and 21 survive and are argued unobservable at the ports (record of the surviving
+mutants); the ECO's capacitance margin of 3% rests on one net; release 1.3 cannot be rebuilt where the rebuilt
+base misses its own sign-off.
 
 ## Building
 
