@@ -187,7 +187,7 @@ for { set bank 0 } { $bank < 8 } { incr bank } {
     }
     # the channel runs on through the halos at its ends, to the core's east edge
     set left [expr { $left - round($halo * $dbu) }]
-    set right [expr { $right + round($halo * $dbu) }]
+    set right [expr { max($right + round($halo * $dbu), [$core xMax]) }]
     set prefix "u_snapshot.g_bank\\\[$bank\\\].u_arbiter."
     set count 0
     foreach inst [$block getInsts] {
