@@ -148,3 +148,16 @@ Not run
 Detailed routing of the new placement in this trial was stopped after its first optimization iteration for
 time; the access check ran on release 1.4's own build instead (above). The unit map of release 1.4's
 placement shows no unit straddling a macro row (``runs/placed-units.png``).
+
+The check in CI
+---------------
+
+A CI run at commit ``b4baf9a`` placed a ``din`` register of bank 5 against the core's east edge, at x 2060.6 um,
+and the check failed on it::
+
+    FAIL u_snapshot.g_bank\[5\].u_arbiter.din\[29\]$_DFFE_PN0P_ at 2060.6 359.1 lies outside the channel of snap_b1, between b rows (1163.7 to 2077.3, 244.3 to 385.6 um)
+
+The channel ran to the east halo's end at 2077.3 um, 0.14 um short of the core's edge, which the register
+reached. The channel now runs to the core's east edge, as the check's comment said it did (commit
+``d67d753``). The same placement then passes with 352 arbiter cells inside, and release 1.2's placement still
+fails on its 24 enables.

@@ -82,6 +82,13 @@ net gains or loses a diode (run record of the excepted endpoints between builds)
 Not run
 -------
 
-The release run of the candidate is listed below the table when it has ended. Sign-off's own checks of the
-spare pins do not exist; ``make check-spare-access`` fails on this layout (run record of the arbiters in their
-channels).
+``make check-spare-access`` fails on this layout (run record of the arbiters in their channels). The sign-off
+has no check of spare pins of its own.
+
+Release run
+-----------
+
+``signoff run signoff/aisrx.toml --release -j 8`` on the eight-thread build's folder ended SIGNOFF PASS with
+31 checks passed, the record check holding the figures to those that the build's ``--record`` wrote
+(``runs/release-1.4-rc1.log``). The candidate is tagged ``v1.4-rc1`` at commit ``914d2c4``. It misses the
+project's setup aim of +0.20 ns at the Makefile's thread count, so release 1.3 stays the hand-off.

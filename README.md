@@ -23,8 +23,10 @@ Release 1.4 is a re-spin from the RTL up on `main`, with release 1.3's change in
 signoff-13 at commit `914d2c4`, ended SIGNOFF PASS from clean clones at eight and at six threads with every own
 check passing, and clk met its skew before any trim. Its setup at slow is +0.098 ns at eight threads, the
 Makefile's default, against the project's aim of +0.20 ns, which three attempts missed (Status). Release 1.3
-therefore stays the signed-off hand-off, and the candidate is tagged `v1.4-rc1`, not `v1.4`. The layout above
-is the candidate's routed block.
+therefore stays the signed-off hand-off, and the candidate is tagged `v1.4-rc1`, not `v1.4`. The release run
+on the eight-thread build, `signoff run signoff/aisrx.toml --release`, ended SIGNOFF PASS with 31 passed, its
+record check holding the figures to `runs/signoff.csv` (`runs/release-1.4-rc1.log`). The layout above is the
+candidate's routed block.
 
 ## Release 1.4
 
@@ -181,7 +183,7 @@ row names another run. Release 1.3's figures are those of run signoff-12 (run re
 | power and IR | 24 mV (2%) at 1.25 x full load | 63.52 mW and 14.2 mV (1.18%) at full load with the six TopMetal1 taps per rail; 17.7 mV (1.48%) at 1.25 times, scaled from the static drop | run signoff-13 |
 | abstracts | each mode's view within 20 ps of the block, no arc optimistic | all ten modes and corners pass | `make check-abstracts` |
 | bench | all runs under 40 s together | 12 runs pass; 68 to 100 s inside sign-off runs beside the other checks | run signoff-13 |
-| sign-off | SIGNOFF PASS in all five modes | SIGNOFF PASS, 30 passed, at eight threads; SIGNOFF PASS, 30 passed, at six threads (setup +0.245 ns) | run signoff-13 |
+| sign-off | SIGNOFF PASS in all five modes | SIGNOFF PASS, 30 passed, at eight threads, and 31 passed in its release run; SIGNOFF PASS, 30 passed, at six threads (setup +0.245 ns) | run signoff-13 |
 
 ## RTL freeze
 
