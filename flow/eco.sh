@@ -3,11 +3,12 @@
 #
 # Round r extracts 5_4_eco_r<r>.odb in a session of its own (flow/eco_extract.tcl) and judges it. A clean
 # round has setup and hold met, no slew, capacitance or fanout miss, and the clk skew at slow within
-# ECO_SKEW_AIM. A clean round ends the loop and becomes 5_route.odb; otherwise the repair session
-# (flow/eco.tcl) repairs on that extraction and routes the change into 5_4_eco_r<r+1>.odb, up to
-# ECO_ROUNDS repairs. A repair changes the wires it reroutes, so each round is judged on its own
-# extraction. When the last round is not clean, the stage names its misses in its last line and in
-# 5_4_eco_rounds.log, writes no 5_route.odb, and fails.
+# ECO_SKEW_AIM. A clean round with setup at ECO_SETUP_AIM or more ends the loop and becomes 5_route.odb;
+# otherwise the repair session (flow/eco.tcl) repairs on that extraction and routes the change into
+# 5_4_eco_r<r+1>.odb, up to ECO_ROUNDS repairs. A repair changes the wires it reroutes, so each round is
+# judged on its own extraction. When the last round is not clean, the stage names its misses in its last
+# line and in 5_4_eco_rounds.log, writes no 5_route.odb, and fails; a last round that is clean with setup
+# under ECO_SETUP_AIM is kept, and the log says so.
 #
 # Each repair session first trims the skew to ECO_SKEW_MARGIN under the aim (flow/clock_trim.tcl), since
 # the route of the trim's buffers moves the extracted skew by some picoseconds, and repairs setup up to
@@ -17,7 +18,9 @@
 # routed database), ECO_ROUNDS (repairs at most, 2 by default: a repair round takes about 25 minutes at 14
 # threads, and a second runs only when the first, which also moves the clock, is not clean), ECO_SKEW_AIM
 # (0.55 ns by default, the aim after the ECO stage, under the specification's 0.6 ns), ECO_SKEW_MARGIN
-# (0.05 ns by default), ECO_SETUP_MARGIN (0.20 ns by default, the release's aim at slow), ECO_CAP_MARGIN
+# (0.05 ns by default), ECO_SETUP_AIM (0.20 ns by default, the release's aim at slow), ECO_SETUP_MARGIN
+# (0.25 ns by default: sign-off read the write-back of release 1.4's candidate at exactly the 0.20 ns that
+# this stage had sized it to on its own extraction), ECO_CAP_MARGIN
 # (percent of its capacitance limit within which a driver is sized up as a miss, 3 by default: sign-off read
 # a net 0.2 fF over its 300 fF limit that this stage's extraction had put just under it).
 set -euo pipefail
@@ -25,7 +28,8 @@ rounds=${ECO_ROUNDS:-2}
 export ECO_CAP_MARGIN=${ECO_CAP_MARGIN:-3}
 export ECO_SKEW_AIM=${ECO_SKEW_AIM:-0.55}
 export ECO_SKEW_MARGIN=${ECO_SKEW_MARGIN:-0.05}
-export ECO_SETUP_MARGIN=${ECO_SETUP_MARGIN:-0.20}
+export ECO_SETUP_AIM=${ECO_SETUP_AIM:-0.20}
+export ECO_SETUP_MARGIN=${ECO_SETUP_MARGIN:-0.25}
 : "${ORFS:?}" "${RESULTS:?}" "${LOGS:?}" "${ROUTED:?}"
 here=$(cd "$(dirname "$0")" && pwd)
 mkdir -p "$LOGS"
@@ -59,7 +63,7 @@ below() { # a b: true when a < b
     awk -v a="$1" -v b="$2" 'BEGIN { exit !(a < b) }'
 }
 
-note "skew aim $ECO_SKEW_AIM ns, trim to $ECO_SKEW_MARGIN ns under it, setup repair margin $ECO_SETUP_MARGIN ns, at most $rounds repairs"
+note "skew aim $ECO_SKEW_AIM ns, trim to $ECO_SKEW_MARGIN ns under it, setup aim $ECO_SETUP_AIM ns, setup repair margin $ECO_SETUP_MARGIN ns, at most $rounds repairs"
 rm -f "$RESULTS"/5_4_eco_r*.odb "$RESULTS"/5_4_eco_r*.spef "$RESULTS"/5_4_eco_r*.figures "$RESULTS/5_route.odb"
 cp "$ROUTED" "$RESULTS/5_4_eco_r0.odb"
 round=0
@@ -83,8 +87,12 @@ while :; do
     if [[ $cap -gt 0 ]]; then misses+=("$cap capacitance misses"); fi
     if [[ $fanout -gt 0 ]]; then misses+=("$fanout fanout misses"); fi
     if below "$ECO_SKEW_AIM" "$skew"; then misses+=("clk skew $skew ns above its aim $ECO_SKEW_AIM ns"); fi
-    if [[ ${#misses[@]} -eq 0 ]]; then
+    if [[ ${#misses[@]} -eq 0 ]] && ! below "$setup" "$ECO_SETUP_AIM"; then
         note "round $round is clean"
+        break
+    fi
+    if [[ ${#misses[@]} -eq 0 && $round -ge $rounds ]]; then
+        note "round $round is clean with setup $setup ns under the aim $ECO_SETUP_AIM ns ($rounds repairs made)"
         break
     fi
     if [[ $round -ge $rounds ]]; then

@@ -10,6 +10,7 @@ source $::env(PROJECT_DIR)/flow/rebuffer_chains.tcl
 source $::env(PROJECT_DIR)/flow/clock_gates.tcl
 source $::env(PROJECT_DIR)/flow/clock_trim.tcl
 source $::env(PROJECT_DIR)/flow/fanout_misses.tcl
+source $::env(PROJECT_DIR)/flow/spare_keepout.tcl
 load_design 5_4_eco_in.odb 5_route.sdc
 set start [clock seconds]
 
@@ -277,7 +278,12 @@ if { "setup" in $repairs } {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_gate_cloning
 }
 if { "hold" in $repairs } {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
+    # Hold buffers keep the setup repair's margin. Without it, the first repair of release 1.4's candidate
+    # build at eight threads put two sg13g2_dlygate4sd3_1 (0.68 ns each at slow) on the traceback's
+    # address into u_surv1, to mend a hold path from issue_symbol into u_surv0 that shares its last gates,
+    # and that path was the sign-off's worst setup at +0.098 ns. With the margin, the stage ended on the
+    # same routed database at +0.240 ns on its own extraction.
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 }
 
 # only the new and the resized cells move
@@ -373,6 +379,8 @@ foreach net [$block getNets] {
 # session keeps the violations that the first call left, at the same places, even where both nets lose
 # their wires, so no call may stop early.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_r$::env(ECO_ROUND)_drc.rpt -verbose 1 -droute_end_iter 20]
+# the change keeps off the spare groups as the detailed route did (flow/spare_keepout.tcl)
+add_spare_keepouts $block
 detailed_route {*}$route_args
 set violations [detailed_route_num_drvs]
 puts "eco: $violations routing violations"
@@ -398,6 +406,7 @@ puts "eco: [llength $moved_trunks] of [dict size $trunk_nets] trunk nets moved b
 if { [llength $moved_trunks] > 0 } {
     detailed_route {*}$route_args
 }
+remove_spare_keepouts $block
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_r$::env(ECO_ROUND)_antennas.log
 set violations [detailed_route_num_drvs]

@@ -1,6 +1,11 @@
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_rules.tcl
 
+# Metal2 over each spare output and Metal3 over each spare group are kept out of the detailed route, so
+# that a change in metal reaches every spare pin with every other net held (flow/spare_keepout.tcl).
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/droute_before.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/droute_after.tcl
+
 # plain fill cells: IHP's decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

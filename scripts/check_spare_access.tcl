@@ -132,6 +132,18 @@ dict for {group cells} $groups {
     }
 }
 
+# The routed database keeps the access points of its own detailed route; the trial's router crashed
+# while it stored its new ones over them (dbITerm::setAccessPoint), after a clean route.
+set cleared 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if { [llength [$iterm getPrefAccessPoints]] > 0 } {
+            $iterm clearPrefAccessPoints
+            incr cleared
+        }
+    }
+}
+puts "spare access check: $cleared pins' access points of the routed database cleared"
 set_routing_layers -signal $::env(SPARE_ROUTING_LAYERS) -clock $::env(SPARE_ROUTING_LAYERS)
 global_route -guide_file $out/trial.guide
 # The router writes its report before it stores the access points, where it stops on a pin with
