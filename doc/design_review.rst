@@ -1094,7 +1094,9 @@ The findings follow.
        the flow: each bank's exclusive cone moved into its channel, which
        overflowed the channel's routing and was taken out (run record of
        the setup margin of the write-back). The class is left to the setup
-       repair's margin of 0.3 ns and the ECO's of 0.20 ns, and stays open.
+       repair's margin of 0.3 ns and the ECO's of 0.25 ns. It is the worst
+       class of release 1.4 at +0.256 ns (run signoff-14), over the aim of
+       +0.20 ns, and the gates stay outside the channels.
      - OpenROAD query of release 1.2's placed database, the D-pin driver of
        every arbiter register and the fan-in cone of ``din[1]`` of banks 0,
        3 and 5. The signed-off setup report of that build (func, slow). The

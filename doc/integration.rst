@@ -515,7 +515,8 @@ release 1.2.
 Release 1.4
 -----------
 
-Release 1.4 is a new database of the same block. Its ports, pin names, pin
+Release 1.4 is a new database of the same block, that of run signoff-14
+at commit ``37a4f9c``. Its ports, pin names, pin
 order, outline, supply taps, register map, ID and TAP IDCODE are those of
 release 1.3, and WINDOW_PHASE resets to 218 as in release 1.3. Every layer
 is made again from the RTL, so the GDS, the LEF's pin shapes, the netlist,

@@ -1361,7 +1361,16 @@ sign-off's extraction read ``clk`` at 2.808 ns of insertion and 0.503 ns of
 skew at slow, and 1.171 and 0.199 ns at fast. The
 round counts as clean only with the skew within 0.55 ns on the next
 extraction, and the stage trims to 0.05 ns under that. When its last round
-is not clean, the stage fails and names the misses.
+is not clean, the stage fails and names the misses. In release 1.4 (run
+signoff-14) the routed and extracted tree read 0.571 ns of skew before any
+trim at eight threads and 0.556 ns at six, and the trim brought both to
+0.49 ns with 14 and 4 buffers.
+
+The ECO stage's setup repair sizes cells up to 0.25 ns of setup at slow,
+and its hold repair keeps the same margin. It goes on to a further round
+while setup is under 0.20 ns. Without the margin, the hold repair put two
+delay cells on the traceback's address into survivor memory 1, which then
+set the block's setup at +0.098 ns.
 
 The AXI tree is small and sits in the northwest. Its root delay matches
 the core tree as stated under Clocks and resets. The TCK tree serves only
@@ -1436,6 +1445,19 @@ clock tree, repair and hold buffers add to the other cells later, so at the
 end of run signoff-8 the spares are 0.87% of its 1,048,680 um2 of cells.
 The groups are fixed where the hook places them, and detailed placement
 legalizes the rest of the logic around them.
+
+While the detailed router runs, in the route stage and in each route of
+the ECO stage, each group keeps other nets off its pins: Metal2 is kept
+out along the one track over each spare output's largest shape, as wide as
+a wire of the track, and Metal3 over the group's whole extent. The
+keep-outs are obstructions in the database only while the router runs,
+so the routed database carries none. A later change in metal then reaches
+every output through its Metal2 track, runs on Metal3 inside the group,
+and comes down to an input where the tie net's wire was, with every other
+net held as it is. The tie nets leave the row on Metal2 for the Metal3
+tracks beside it. ``make check-spare-access`` routes a net from every
+spare output to the next cell of its group on Metal1 to Metal3, past every
+other net held as special wires.
 
 The mix covers three changes, each of them within one or two
 neighbouring groups:

@@ -38,6 +38,6 @@ diode more on the rst_n or s_axi_aresetn port net, or a second one on jtag_trst_
 other way to 10 needs several changes at once. The other machine's sign-off folder was not available, so this
 is the most likely cause and is not confirmed there. Its signs would be a ``diode`` line for one of those
 ports in the sign-off's timing table and a timed endpoint count five higher (112,632 for 112,627). The two
-builds of release 1.4 at two thread counts (run record of release 1.4) give a direct comparison. Placing the
+builds of release 1.4 at two thread counts (run record of signoff-13) give a direct comparison. Placing the
 reset ports' input buffers at their ports, as the scan ports' are, would keep those nets short enough to need
 no diode; that was not tried.

@@ -128,7 +128,7 @@ therefore the one that tells the layouts apart. It has not yet run on the new la
 Spare access on release 1.4's layout
 ------------------------------------
 
-The same check on the routed database of release 1.4's build at eight threads (run record of release 1.4),
+The same check on the routed database of release 1.4's first candidate at eight threads (run record of signoff-13),
 whose groups stand with a free site beside every cell, fails as well::
 
     FAIL Short, net:trial_spare_7_nor_0 net:net3952, (844.2200, 305.4050) - (844.4200, 305.8600) on Layer Metal2

@@ -51,3 +51,7 @@ groute-14a,ac7a8ae,global route,0.180,0.00,,0,,,model copy per bank and repair m
 place-14b,ac7a8ae,global route,,,,,,,write-back cones moved into their channels: clock stage route 3.138 / 0.984 ns at slow; global route repair stopped with GRT-0232 at -2.395 ns; trial taken out
 signoff-13-8,914d2c4,signoff,0.098,0.00,0.097,0,0,1067500,SIGNOFF PASS with 30 passed at eight threads (release 1.4 candidate v1.4-rc1); global route +0.222 ns; clk 0.467 ns before any trim; 2.620 / 0.465 ns at slow extracted; worst path traceback address into u_surv1; every own check passes
 signoff-13-6,914d2c4,signoff,0.245,0.00,0.083,0,0,1070200,SIGNOFF PASS with 30 passed at six threads; global route +0.155 ns; clk 0.563 ns before the ECO's trim of 8 buffers; 2.628 / 0.502 ns at slow extracted; every own check passes
+eco-8,37a4f9c,eco,0.2395,0.00,0.0923,,0,,run signoff-13's eight-thread routed database with hold repair inside the setup margin: rounds +0.130 / +0.198 / +0.240 ns on the stage's extraction; traceback address into u_surv1 +0.707 ns (was +0.098)
+spares-2,914d2c4,detailed route,,,,0,0,,run signoff-13's six-thread global route routed with the spare keep-outs: 0 violations; spare access check passes (1960 pins); fails with 179 and 223 violations on release 1.3's base and run signoff-13's candidate
+signoff-14-8,37a4f9c,signoff,0.256,0.00,0.082,0,0,1068451,SIGNOFF PASS with 30 passed at eight threads (release 1.4); global route +0.30 ns; clk 0.571 ns before the ECO's trim of 14 buffers; 2.686 / 0.502 ns at slow extracted; every own check passes; spare access 2 violations
+signoff-14-6,37a4f9c,signoff,0.229,0.00,0.088,0,0,1067440,SIGNOFF PASS with 30 passed at six threads; global route +0.30 ns; clk 0.556 ns before the ECO's trim of 4 buffers; 2.565 / 0.488 ns at slow extracted; every own check passes; spare access 2 violations

@@ -143,7 +143,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "spare access check: $cleared pins' access points of the routed database cleared"
+puts "spare access trial: $cleared pins' access points of the routed database cleared"
 set_routing_layers -signal $::env(SPARE_ROUTING_LAYERS) -clock $::env(SPARE_ROUTING_LAYERS)
 global_route -guide_file $out/trial.guide
 # The router writes its report before it stores the access points, where it stops on a pin with

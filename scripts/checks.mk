@@ -163,7 +163,7 @@ check-spare-access:
 	ODB=$(SPARE_ODB) OUT=$(CHECKS)/spare-access SPARE_ROUTING_LAYERS=$(SPARE_ROUTING_LAYERS) \
 		$(CHECK_OPENROAD) scripts/check_spare_access.tcl > $(CHECKS)/spare-access/trial.log 2>&1 || status=1; \
 	grep -E '^(FAIL|spare access)' $(CHECKS)/spare-access/trial.log; \
-	if [ $$status != 0 ]; then \
+	if [ $$status != 0 ] && ! grep -q '^spare access check:' $(CHECKS)/spare-access/trial.log; then \
 		echo "FAIL the trial stopped: $$(grep -m1 -E 'ERROR|Error|Segmentation' $(CHECKS)/spare-access/trial.log)"; \
 		echo "FAIL $$(grep -c -E 'srcs:.*net:(spare_[0-9]+_(low|high|held)|trial_spare_)' $(CHECKS)/spare-access/trial.drc) violations at spare nets in $(CHECKS)/spare-access/trial.drc"; \
 	fi; \

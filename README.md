@@ -12,21 +12,17 @@ BIST behind an IEEE 1149.1 TAP, and five timing modes (`func`, `shift`, `capture
 
 The specification is in `doc/` (interface, specification, integration, production test, design review).
 
-**The signed-off hand-off is release 1.3** (tag `v1.3`, commit `e585e52`), the database of run signoff-12, which
-ended SIGNOFF PASS under both of its configurations on the machine that built it. A clean build of release 1.3 on another machine of the same kind missed setup by 37 ps: its base reached
--0.037 ns at slow at `u_snapshot.g_bank[3].u_arbiter.din[1]`, from the capture register `u_snap_a3.rdata[1]`
-through the write-back subtraction, its own sign-off ended SIGNOFF FAIL (slack and record), and its `make signoff`
-stopped at the window ECO, which goes on only on a base that passed its own sign-off. The signed-off database is
-therefore run signoff-12's, and no committed file rebuilds it on another machine.
+**The signed-off hand-off is release 1.4** (tag `v1.4`, commit `37a4f9c`), the database of run signoff-14 at
+eight threads, the Makefile's default. Two clean clones of that commit, built beside the locked limits at eight
+and at six threads, both ended SIGNOFF PASS with every own check passing. Their setup at slow is +0.256 and
++0.229 ns, over the project's aim of +0.20 ns, and clk met its 0.6 ns skew limit before any trim in both (0.571
+and 0.556 ns). The release run on the eight-thread build, `signoff run signoff/aisrx.toml --release`, ended
+SIGNOFF PASS with 31 passed, its record check holding the figures to `runs/signoff.csv`
+(`runs/release-1.4.log`). The layout above is that routed block.
 
-Release 1.4 is a re-spin from the RTL up on `main`, with release 1.3's change in the RTL. Its candidate, run
-signoff-13 at commit `914d2c4`, ended SIGNOFF PASS from clean clones at eight and at six threads with every own
-check passing, and clk met its skew before any trim. Its setup at slow is +0.098 ns at eight threads, the
-Makefile's default, against the project's aim of +0.20 ns, which three attempts missed (Status). Release 1.3
-therefore stays the signed-off hand-off, and the candidate is tagged `v1.4-rc1`, not `v1.4`. The release run
-on the eight-thread build, `signoff run signoff/aisrx.toml --release`, ended SIGNOFF PASS with 31 passed, its
-record check holding the figures to `runs/signoff.csv` (`runs/release-1.4-rc1.log`). The layout above is the
-candidate's routed block.
+Release 1.3 (tag `v1.3`, commit `e585e52`) is the database of run signoff-12 and was signed off on the machine
+that built it. A clean build of release 1.3 on another machine of the same kind missed setup by 37 ps at
+`u_snapshot.g_bank[3].u_arbiter.din[1]`, so no committed file rebuilds release 1.3 elsewhere (Release 1.3 below).
 
 ## Release 1.4
 
@@ -41,21 +37,30 @@ brings:
   bank, so the model sample no longer fans out across a channel's four banks (the worst setup class of runs
   signoff-11 and signoff-12). No register stage fits the write-back, whose four cycles are all used (run record
   of the setup margin of the write-back).
-- Setup repair aims at 0.3 ns at placement, after the tree and at global route, global route repair goes on
-  until 0.25 ns, and the ECO stage's setup repair sizes cells up to 0.20 ns.
+- Setup repair aims at 0.3 ns at placement, after the tree and at global route, and global route repair goes on
+  until 0.25 ns. The ECO stage's setup repair sizes cells up to 0.25 ns, its hold repair keeps that margin, and
+  it repairs on while setup is under 0.20 ns: in the candidate, the stage's own hold cells had put the traceback's
+  address into survivor memory 1 at +0.098 ns (run record of the hold repair that keeps the setup margin).
 - The clock stage gives each clock gate or channel feed far from its tree buffer a buffer of its own and trims
   the tree on the stage's route before the repairs, so that clk meets its skew before the ECO stage's trim
   (run record of the clock tree balanced at its source).
 - Each bank's arbiter, its enables included, sits in its channel, and the floorplan check in CI fails on any
-  arbiter cell outside it. The spare groups stand fixed with a free site beside every cell, and
-  `make check-spare-access` routes every spare pin on a routed database with the other nets held (run record of
-  the arbiters in their channels).
+  arbiter cell outside it (run record of the arbiters in their channels). The spare groups stand fixed with a
+  free site beside every cell, and the detailed router keeps other nets off each spare output's Metal2 track and
+  off Metal3 over each group. With the other nets held, `make check-spare-access` reaches all 1,960 spare pins
+  of the release with two spacing violations left, against 179 on release 1.3's layout (run records of the
+  spare pins kept free of other nets and of signoff-14).
 - The ECO stage fails when its last round is not clean and names the misses (run record of the ECO stage's
   exit).
 - The model's canceller checks the safe index at each sample's read, as the specification's Snapshot and
   Canceller sections define it and the RTL does, so the review case safe_index_edge passes in `make review-c15`
   and design review C15 is closed. No committed bench case changed (run record of the review cases).
 - An independent review of the plan before the layout runs (design review, Review of release 1.4).
+
+The first candidate, run signoff-13 at commit `914d2c4` (tag `v1.4-rc1`), ended SIGNOFF PASS at both thread
+counts but at +0.098 ns of setup at eight threads, through two hold cells that the ECO stage's own repair had put
+on the traceback's address into survivor memory 1 (run records of signoff-13 and of the hold repair that keeps
+the setup margin). Release 1.4 is built again from a clean clone with `make signoff` at its commit.
 
 ## Release 1.3
 
@@ -155,35 +160,35 @@ the first round, and the second round mended the last hold endpoints. It is rele
 
 ## Targets and results
 
-Every figure comes from run signoff-13 at eight threads (commit `914d2c4`), the release 1.4 candidate, unless its
-row names another run. Release 1.3's figures are those of run signoff-12 (run record of signoff-12).
+Every figure comes from run signoff-14 at eight threads (commit `37a4f9c`), release 1.4, unless its row names
+another run. Release 1.3's figures are those of run signoff-12 (run record of signoff-12).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns), slow corner with OCV | setup met in every mode, +0.098 ns at slow (+0.084 ns in release 1.3); hold met, +0.097 ns at fast; extracted | run signoff-13 |
-| cells | about 31,000 | 54,562 logic cells from flat synthesis without its buffers at run signoff-3; 1,067,500 um2 of standard cells at the end | runs signoff-3 and signoff-13 |
+| core clock | 115 MHz (8.695 ns), slow corner with OCV | setup met in every mode, +0.256 ns at slow (+0.229 ns at six threads, +0.084 ns in release 1.3); hold met, +0.082 ns at fast; extracted | run signoff-14 |
+| cells | about 31,000 | 54,562 logic cells from flat synthesis without its buffers at run signoff-3; 1,068,451 um2 of standard cells at the end | runs signoff-3 and signoff-14 |
 | full-load slot | at most 2,100,000 cycles | 1,546,650 cycles; at most 3,029,317 cycles with eight of the largest records in every round (model), which fits the closest window spacing of 3,065,900 cycles because the last rounds' passes skip the samples that the ring has overwritten, and 3,084,088 cycles with no sample skipped (specification, Canceller) | bench `+test=workload`, specification |
-| MBIST | under 20,000 cycles, all twelve macros | 10,260 cycles (bench); through the TAP on the final netlist every macro passes, and a stuck bit in snapshot B2 raises exactly its fail bit; MBIST power 49.79 mW within the 63.52 mW full load | bench `+test=mbist`, `make check-mbist` and `make check-mbist-power` |
-| outline | about 1.3:1, sized for 52% at RTL freeze, die at most 3,450,000 um2 | core 2,047.20 x 1,576.26 um, 1.2988:1, filled to 51.94% by the frozen netlist (commit `8c8ec75`); die 3,449,724 um2 (goal met); present fill 54.31% at the floorplan and 59.66% at the end | `make check-utilisation` |
-| clock insertion | at most 3.0 ns per domain with the 5% late derate | clk 2.620 ns at slow and 1.122 ns at fast, AXI 2.314 ns, TCK 0.655 ns at slow, extracted | `make check-clock` |
-| clock skew | at most 0.6 ns per domain | clk 0.465 ns at slow and 0.204 ns at fast, AXI 0.019 ns, TCK 0.060 ns at slow, extracted; clk 0.467 ns on the ECO stage's extraction of the routed database before any trim, so the trim added nothing (0.563 ns before and 0.490 ns after its 8 buffers at six threads) | `make check-clock`, ECO stage |
-| AXI tree against core | within 0.15 ns at the crossing registers | 0.003 ns late at slow, extracted | `make check-clock` |
-| hold buffers | under 8% of cell area | 768 cells, 1.17% | `make check-hold` |
+| MBIST | under 20,000 cycles, all twelve macros | 10,260 cycles (bench); through the TAP on the final netlist every macro passes, and a stuck bit in snapshot B2 raises exactly its fail bit; MBIST power 50.13 mW within the 63.85 mW full load | bench `+test=mbist`, `make check-mbist` and `make check-mbist-power` |
+| outline | about 1.3:1, sized for 52% at RTL freeze, die at most 3,450,000 um2 | core 2,047.20 x 1,576.26 um, 1.2988:1, filled to 51.94% by the frozen netlist (commit `8c8ec75`); die 3,449,724 um2 (goal met); present fill 54.31% at the floorplan and 59.69% at the end | `make check-utilisation` |
+| clock insertion | at most 3.0 ns per domain with the 5% late derate | clk 2.686 ns at slow and 1.141 ns at fast, AXI 2.315 ns, TCK 0.670 ns at slow, extracted | `make check-clock` |
+| clock skew | at most 0.6 ns per domain | clk 0.502 ns at slow and 0.207 ns at fast, AXI 0.018 ns, TCK 0.061 ns at slow, extracted; clk 0.571 ns on the ECO stage's extraction of the routed database before any trim, and 0.490 ns after its 14 buffers (0.556 ns before and 0.491 ns after 4 buffers at six threads) | `make check-clock`, ECO stage |
+| AXI tree against core | within 0.15 ns at the crossing registers | 0.021 ns late at slow, extracted | `make check-clock` |
+| hold buffers | under 8% of cell area | 810 cells, 1.24% | `make check-hold` |
 | scan | eight chains within 2% | 8 chains of 877 and 876 registers, spread 0.11%, 56 spare registers on none; 7,017 cells shifted through as the tester description lists them | `make check-chains`, `make check-scan` |
 | floorplan | no unit across a macro row | every bank arbiter, its enables included, inside its channel; no unit straddles a macro row | `make check-floorplan`, `make unit-map-placed` |
-| routing | no overflow, no violation | 0 overflow, 0 router violations; routing and LVS pass | run signoff-13 |
+| routing | no overflow, no violation | 0 overflow, 0 router violations; routing and LVS pass | run signoff-14 |
 | WINDOW_PHASE reset | 218 | 218 read in the first access after a core reset, on the RTL and on the final netlist | bench `+window_reset`, gate simulation |
-| wire estimate | median within about 10% of extraction | 1.00 on signal nets and 0.96 on clock nets at placement, 0.81 on signal nets at global route (reported), over 69,249 nets | `make check-rc` |
-| coverage | 90% of lines and branches | 97.07% lines, 94.99% branches | run signoff-13 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | run signoff-13, record of the surviving mutants |
-| DRC and LVS | no marker, every pin matched | DRC passes (the kit's main rules; its extra rules left out, as at a release); LVS 12 of 12; antenna passes | run signoff-13 |
-| equivalence, gate simulation | final netlist equal to the RTL, every run on both netlists | pass | run signoff-13 |
-| electrical | Liberty's slew, capacitance, fanout; a buffer at each port | pass at every corner | run signoff-13 |
-| crossings | every crossing listed and of its scheme | pass | run signoff-13 |
-| power and IR | 24 mV (2%) at 1.25 x full load | 63.52 mW and 14.2 mV (1.18%) at full load with the six TopMetal1 taps per rail; 17.7 mV (1.48%) at 1.25 times, scaled from the static drop | run signoff-13 |
+| wire estimate | median within about 10% of extraction | 1.00 on signal nets and 0.96 on clock nets at placement, 0.81 on signal nets at global route (reported), over 69,279 nets | `make check-rc` |
+| coverage | 90% of lines and branches | 97.07% lines, 94.99% branches | run signoff-14 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | run signoff-14, record of the surviving mutants |
+| DRC and LVS | no marker, every pin matched | DRC passes (the kit's main rules; its extra rules left out, as at a release); LVS 12 of 12; antenna passes | run signoff-14 |
+| equivalence, gate simulation | final netlist equal to the RTL, every run on both netlists | pass | run signoff-14 |
+| electrical | Liberty's slew, capacitance, fanout; a buffer at each port | pass at every corner | run signoff-14 |
+| crossings | every crossing listed and of its scheme | pass | run signoff-14 |
+| power and IR | 24 mV (2%) at 1.25 x full load | 63.85 mW and 14.3 mV (1.19%) at full load with the six TopMetal1 taps per rail; 17.9 mV (1.49%) at 1.25 times, scaled from the static drop | run signoff-14 |
 | abstracts | each mode's view within 20 ps of the block, no arc optimistic | all ten modes and corners pass | `make check-abstracts` |
-| bench | all runs under 40 s together | 12 runs pass; 68 to 100 s inside sign-off runs beside the other checks | run signoff-13 |
-| sign-off | SIGNOFF PASS in all five modes | SIGNOFF PASS, 30 passed, at eight threads, and 31 passed in its release run; SIGNOFF PASS, 30 passed, at six threads (setup +0.245 ns) | run signoff-13 |
+| bench | all runs under 40 s together | 12 runs pass; 68 to 100 s inside sign-off runs beside the other checks | run signoff-14 |
+| sign-off | SIGNOFF PASS in all five modes | SIGNOFF PASS, 30 passed, at eight threads, and 31 passed in its release run; SIGNOFF PASS, 30 passed, at six threads (setup +0.229 ns) | run signoff-14 |
 
 ## RTL freeze
 
@@ -212,25 +217,22 @@ clock-gate, global-route repair, routing and ECO scripts; the hand-off views wit
 from the final database; the integration and production test chapters; the specification text for the review
 findings C1 to C19 with their runs; the WINDOW_PHASE reset value of 218 in the RTL (C12); the model's safe index
 per sample (C15); the clock tree balanced in the clock stage; every bank arbiter inside its channel; the ECO
-stage's failure on an unclean round. Release 1.3 (run signoff-12) is signed off and is the hand-off. Release
-1.4's candidate (run signoff-13) ended SIGNOFF PASS from clean clones at eight and six threads with every own
-check passing. Nothing stands in `signoff/pending`.
+stage's failure on an unclean round and its hold repair within the setup margin; setup of at least +0.20 ns at
+slow and clk skew within 0.6 ns before any trim at two thread counts. Release 1.4 (run signoff-14) is signed off
+from clean clones at eight and six threads with every own check passing, and is the hand-off. Nothing stands in
+`signoff/pending`.
 
 Open:
 
-- Setup at slow is +0.098 ns at eight threads and +0.245 ns at six (run signoff-13), so the project's aim of
-  +0.20 ns is met by the build at six threads and missed by the release's, at eight. Three attempts went at it:
-  the model copy per bank with repair margins of 0.3 ns, which left global route at +0.222 and +0.155 ns against
-  its aim of +0.25 ns; the write-back moved into its channel, which overflowed the channel's routing; and the
-  ECO's setup repair at a margin of 0.20 ns, which sizes only, since with buffering it built chains of 50
-  buffers (run records of the setup margin of the write-back and of the ECO stage's exit). At eight threads the
-  ECO's repair lifted the write-back to exactly +0.200 ns, and the worst path is now the traceback's address
-  into the survivor memory (`u_postproc.u_trace.state[4]` to `u_surv1`'s `A_ADDR[2]`, +0.098 ns), a class at
-  +0.185 ns in release 1.3 that sizing did not mend. The write-back's gates still lie beyond the macro row or at
-  the channel's mouth (design review S2).
-- Spare pin access: with every other net held, the router cannot reach the spare pins under the signal wires on
-  Metal2, on release 1.3's layout and on release 1.4's alike (`make check-spare-access`, run record of the
-  arbiters in their channels). A keep-out on Metal2 over the groups is the next step.
+- The clk skew before the ECO stage's trim is 0.571 and 0.556 ns, within the 0.6 ns limit but over the 0.55 ns
+  aim, so the trim still adds 14 and 4 buffers. The ECO's first repair mends 132 and 101 hold endpoints, not well
+  below run signoff-11's 147 at eight threads (run record of signoff-14).
+- Spare pin access: with every other net held, `make check-spare-access` reaches all 1,960 spare pins of release
+  1.4 but leaves two Metal2 spacing violations in each build. Three are between a re-routed tie net and a held
+  wire beside an input. The fourth is at a MUX2 output, whose keep-out covers the track along the pin's largest
+  shape only (run record of signoff-14). The check is outside CI and the sign-off.
+- The worst setup class is the write-back from a capture register to its bank's `din` (+0.256 ns), whose gates
+  still lie beyond the macro row or at the channel's mouth (design review S2).
 - Setup repair's buffer chains stay: removing them still breaks the incremental route (GRT-0703) or the detailed
   route (DRT-0206) on this OpenROAD (run record of the ECO stage's exit).
 - Design review of release 1.4: the placement check holds the arbiter's registers and enable gates but not the
@@ -240,7 +242,7 @@ Open:
   test leaves out insertion and the AXI alignment (S15).
 - No RTL run reaches the worst-case slot (C8).
 - The excepted endpoints follow the antenna diodes on the reset port nets (run record of the excepted endpoints
-  between builds). Both builds of run signoff-13 have one diode there, on jtag_trst_n, and the same count
+  between builds). Both builds of runs signoff-13 and signoff-14 have one diode there, on jtag_trst_n, and the same count
   (28,984, which is 28,120 plus 4 for each of the 216 new model-copy registers behind the reset bypass); the
   build on another machine that read 28,130 was not available to confirm the cause there.
 
@@ -248,7 +250,7 @@ Weaknesses found and left: the bench takes 68 to 100 s against the 40 s aim, whi
 the mutants; the bench's check of a FIFO clear on a message's last word is tuned to the present timing from decode
 to FIFO push; the power window's goals rest on the model's schedule of the first cancellation, since the bench
 cannot see the canceller's writes; runs repeat at a fixed thread count only on the same machine, and two thread
-counts give different layouts (run record of release 1.4); the safe index is checked three cycles before the
+counts give different layouts (runs signoff-13 and signoff-14, whose setup differs by 0.147 and 0.027 ns); the safe index is checked three cycles before the
 grant; full-scale bursts leave edge overshoot of 0.9 to 1.5 times their amplitude at the ends of the cancelled
 span; the extraction reads signal capacitance at 0.81 of the global-route estimate (median); the router takes up
 trunk nets in every ECO and the flow routes them again on their own; C9's check of a reference 2^31 samples back
@@ -267,7 +269,7 @@ kit installed at `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, then the flow's constraint checks, `signoff run --early` on the placed database and the floorplan check |
-| `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final` | the flow by stage; a stage reruns only when the content of its inputs changes; `eco` repairs the routed database on extracted parasitics in rounds, each extracted in a session of its own (`ECO_ROUNDS`, two by default, the second only when the first is not clean), each repair first trimming the clk skew to 0.05 ns under `ECO_SKEW_AIM` (0.55 ns) and sizing for setup up to `ECO_SETUP_MARGIN` (0.20 ns), and fails when its last round is not clean |
+| `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final` | the flow by stage; a stage reruns only when the content of its inputs changes; `eco` repairs the routed database on extracted parasitics in rounds, each extracted in a session of its own (`ECO_ROUNDS`, two by default, the second only when the first is not clean or under the setup aim), each repair first trimming the clk skew to 0.05 ns under `ECO_SKEW_AIM` (0.55 ns), sizing for setup up to `ECO_SETUP_MARGIN` (0.25 ns) and repairing hold within that margin, and repairing on while setup is under `ECO_SETUP_AIM` (0.20 ns); it fails when its last round is not clean |
 | `make handoff` | GDS, LEF, Liberty timing views for every mode and corner, the scan-inserted netlist, SPEF, SDC and the tester description of the chains and the TAP |
 | `make signoff` | builds every stage whose inputs changed (from a clean checkout, all of them) to GDS, then runs the sign-off beside the hand-off views and the project's own checks, at `NUM_CORES` threads throughout (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make check-spare-access` | on a routed database (`SPARE_ODB`), routes a net to every spare cell's pins with every other net held, outside CI |
