@@ -224,8 +224,8 @@ from clean clones at eight and six threads with every own check passing, and is 
 
 Open:
 
-- The clk skew before the ECO stage's trim is 0.571 and 0.556 ns, within the 0.6 ns limit but over the 0.55 ns
-  aim, so the trim still adds 14 and 4 buffers. The ECO's first repair mends 132 and 101 hold endpoints, not well
+- The clk skew before the ECO stage's trim is 0.571 and 0.556 ns, within the 0.6 ns limit, and the trim still
+  adds 14 and 4 buffers to reach 0.49 ns, under the 0.55 ns aim after the stage. The ECO's first repair mends 132 and 101 hold endpoints, not well
   below run signoff-11's 147 at eight threads (run record of signoff-14).
 - Spare pin access: with every other net held, `make check-spare-access` reaches all 1,960 spare pins of release
   1.4 but leaves two Metal2 spacing violations in each build. Three are between a re-routed tie net and a held
