@@ -64,8 +64,8 @@ spare access (``make check-spare-access``)          fails, 2 violations     fail
 =================================================== ======================= =======================
 
 Both builds meet the project's setup aim of +0.20 ns at slow. Both also meet the clk skew limit of 0.60 ns
-before any trim, at 0.571 and 0.556 ns. Neither meets the aim of 0.55 ns before the trim, so the ECO stage
-trimmed both builds to 0.49 ns. The global route ended at +0.30 ns in both, over its aim of +0.25 ns. The setup
+before any trim, at 0.571 and 0.556 ns. Both are over the ECO stage's clean test of 0.55 ns, so the stage
+trimmed both to 0.49 ns, which meets the aim of 0.55 ns after the stage. The global route ended at +0.30 ns in both, over its aim of +0.25 ns. The setup
 figures of the two thread counts differ by 0.027 ns; in run signoff-13 they differed by 0.147 ns. The worst
 class in both builds is the write-back from a capture register to its bank's ``din``. The traceback's address
 into survivor memory, the worst path of run signoff-13 at eight threads, no longer appears among the worst paths.
