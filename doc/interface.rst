@@ -996,7 +996,9 @@ BUSY, REFUSED and the fail bits, since they are core registers.
 
 MBIST_STATUS fields cross into the TAP domain through two-flop
 synchronizers and lag the core by up to three cycles of ``jtag_tck``. The
-fail bits are qualified by DONE and read 0 while DONE is 0.
+fail bits are taken together with DONE and held while the TAP's copy of
+DONE is 1, so a capture shows DONE with the run's fail bits or DONE at 0,
+also when a core reset clears them. They read 0 while DONE is 0.
 
 .. list-table::
    :header-rows: 1

@@ -48,6 +48,8 @@ module tap (
     logic        busy_sync;
     logic        done_sync;
     logic        refused_sync;
+    logic [11:0] fail_sample;
+    logic [11:0] fail_held;
     logic [15:0] status_word;
 
     // synchronisers from the core clock
@@ -86,8 +88,19 @@ module tap (
         .q    (refused_sync)
     );
 
-    // fail bits are stable while done is set, so done qualifies them
-    assign status_word = {done_sync ? mbist_fail : 12'h000, !core_running, refused_sync, busy_sync, done_sync};
+    // Fail bits pass two stages beside DONE's synchronizer and hold while done_sync is high. A core reset
+    // clears DONE and the fail bits together, so bits taken any later could show DONE with none.
+    always_ff @(posedge tck or negedge trst_n) begin
+        if (!trst_n) begin
+            fail_sample <= '0;
+            fail_held <= '0;
+        end else if (!done_sync) begin
+            fail_sample <= mbist_fail;
+            fail_held <= fail_sample;
+        end
+    end
+
+    assign status_word = {done_sync ? fail_held : 12'h000, !core_running, refused_sync, busy_sync, done_sync};
 
     // state machine
     always_ff @(posedge tck or negedge trst_n) begin

@@ -122,8 +122,8 @@ reason = "the MBIST request and its status pass two-flop synchronizers between c
 [[crossing]]
 scheme = "qualified"
 from = ["u_dline.bist_fail", "u_fifo_mem.bist_fail", "u_snap_a*.bist_fail", "u_snap_b*.bist_fail", "u_surv0.bist_fail", "u_surv1.bist_fail"]
-to = ["u_tap.dr_shift"]
-reason = "the fail bits are stable while done is set, and the TAP takes them only when its synchronized done flag is set"
+to = ["u_tap.fail_sample"]
+reason = "the fail bits are stable while done is set; the TAP takes them through two stages while its synchronized done flag is low and holds them while it is set, so they reach the status word on the same edge as that flag"
 
 # each fault shows that a simulation-only assertion of the RTL stops the bench
 [[fault]]

@@ -127,6 +127,35 @@ module mbist_tb;
     int          run_cycles;
     int          failures = 0;
 
+    // a run from the request to DONE, then DONE with the expected fail bits
+    task automatic complete_run();
+        logic [31:0] status;
+        int          start;
+        repeat (20) @(posedge clk);
+        shift_ir(MBIST_CTRL);
+        shift_dr(1, 32'd1, status);
+        start = clk_cycles;
+        shift_ir(MBIST_STATUS);
+        status = '0;
+        while (status[0] !== 1'b1 && clk_cycles - start < TIMEOUT_CYCLES) begin
+            shift_dr(1, '0, status);
+        end
+        shift_dr(16, '0, status);
+        if (status[15:0] !== {expected_fail, 4'b0001}) begin
+            $display("FAIL MBIST_STATUS reads 0x%04h after a run, 0x%04h expected", status[15:0], {expected_fail, 4'b0001});
+            failures++;
+        end
+    endtask
+
+    // core reset ahead of Capture-DR, in ns
+    function automatic real reset_lead(input int index);
+        case (index)
+            0: return 40.0;
+            1: return 10.0;
+            default: return 75.0;
+        endcase
+    endfunction
+
     initial begin
         if (!$value$plusargs("expect_fail=%h", expected_fail)) begin
             expected_fail = '0;
@@ -189,8 +218,36 @@ module mbist_tb;
             failures++;
         end
 
+        // a core reset just ahead of a capture: the status reads as the run left it or shows no DONE
+        for (int lead = 0; lead < 3; lead++) begin
+            if (lead > 0) begin
+                complete_run();
+            end
+            @(posedge jtag_tck);
+            fork
+                shift_dr(16, '0, value);
+                begin
+                    #(3.0 * TCK_PERIOD - reset_lead(lead));
+                    rst_n = 1'b0;
+                end
+            join
+            $display("FIGURE mbist_reset_%0dns_status 0x%04h", int'(reset_lead(lead)), value[15:0]);
+            if (value[0] === 1'b1 && value[15:0] !== {expected_fail, 4'b0001}) begin
+                $display("FAIL MBIST_STATUS reads 0x%04h with the core reset %0.0f ns ahead of Capture-DR, 0x%04h or no DONE expected",
+                         value[15:0], reset_lead(lead), {expected_fail, 4'b0001});
+                failures++;
+            end
+            shift_dr(16, '0, value);
+            if (value[15:0] !== 16'h0008) begin
+                $display("FAIL MBIST_STATUS reads 0x%04h in the core reset, 0x0008 expected", value[15:0]);
+                failures++;
+            end
+            @(negedge clk);
+            rst_n = 1'b1;
+        end
+
         if (failures == 0) begin
-            $display("PASS MBIST through the TAP, fail bits 0x%03h as expected", value[15:4]);
+            $display("PASS MBIST through the TAP, fail bits 0x%03h as expected", expected_fail);
         end
         $finish;
     end
