@@ -213,10 +213,11 @@ centred on 162.000 MHz.
 
 Two valid cycles must be at least 64 cycles apart, which is the shortest
 spacing that the channelizer accepts. A testbench can use it to fill a
-window quickly and must then return to the real rate (see the ring-depth
-limit below). Samples closer than 64 cycles are not guaranteed to be
-processed, and the channel samples computed from them are undefined. The
-block reports no error for them.
+window quickly and may keep it during a search. Passes then skip the
+samples that the ring has overwritten (see Lost samples). Samples closer
+than 64 cycles are not guaranteed to be processed, and the channel
+samples computed from them are undefined. The block reports no error for
+them.
 
 The channelizer groups accepted input samples in fours, counting from the
 first sample after the receiver is enabled. After the fourth sample of a
@@ -355,7 +356,9 @@ CTRL
    * - 0
      - ENABLE
      - 1 runs the receiver. 0 stops the sample port at once and ends a
-       running search (see Search).
+       running search (see Search). A group whose channel sample is not
+       yet written is dropped, and SAMPLE_COUNT does not count it.
+       Writing 1 while it is 1 changes nothing.
    * - 1
      - FORCE_ROUNDS
      - 1 runs every round on both channels even when a round finds nothing
@@ -448,7 +451,8 @@ SEARCH_CFG
    * - 19:16
      - ROUNDS
      - 8
-     - Rounds per channel and window, 0 to 8. Values 9 to 15 act as 8.
+     - Rounds per channel and window, 0 to 8. Values 9 to 15 read back as
+       written and act as 8.
 
 Configuration taken at window close
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -677,6 +681,7 @@ channel's next round. A round that reports no new message ends the
 search of its channel unless FORCE_ROUNDS is 1. The other channel goes on
 alone. The window-done event is raised when both channels have ended.
 With HYP_COUNT or ROUNDS at 0 a window is reported done without a search.
+LOST then reads 0.
 
 A message is new if no message with the same CRC and a time stamp within
 16 samples of it has been reported from the same window and channel. The
@@ -737,7 +742,7 @@ Each decoded message occupies eight consecutive FIFO words. The FIFO holds
    * - 1
      - Time stamp, the channel sample index nearest to the start of the
        first bit of the start flag, as the lane's symbol timing places
-       it.
+       it. It lies within 3.1 samples of the flag's true start.
    * - 2 to 7
      - Payload. The first payload bit is in bit 31 of word 2, the next in
        bit 30 and so on. Bits beyond the payload length are 0.
@@ -843,7 +848,8 @@ Where requests meet
    * - Access waiting for the core when the core reset begins
      - The access is answered OKAY without waiting for the reset to end.
        A write has no lasting effect, since the reset clears every
-       register, and a read returns 0.
+       register, and a read returns 0. A read that has already sampled
+       its register returns that value or 0.
    * - MBIST requested while CTRL.ENABLE or STATUS.SEARCHING is 1
      - The run is refused. MBIST_STATUS shows REFUSED 1 and BUSY 0, DONE
        and the fail bits keep the result of the previous run,
@@ -980,8 +986,9 @@ START through a synchronizer and acts on its rising edge. It refuses the
 run if CTRL.ENABLE or STATUS.SEARCHING is 1, and then sets REFUSED and
 leaves DONE and the fail bits as they were. Otherwise it clears REFUSED,
 DONE and the fail bits, sets BUSY and STATUS.MBIST_ACTIVE, and runs
-March C- on all twelve memories in two groups of six. The run takes about
-10,300 cycles of ``clk``. At its end BUSY falls and DONE rises. The TAP
+March C- on all twelve memories in two groups of six. The run takes 10,262
+cycles of ``clk`` from the edge on which BUSY rises to the edge on which
+BUSY falls and DONE rises. The TAP
 clears START once the core has served the request, after the run has
 ended or been refused, so the next run needs only a new write of 1.
 

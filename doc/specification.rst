@@ -334,7 +334,10 @@ wraps at 125. It starts at the hypothesis timing phase expressed in
 is the sample at which it wraps for the (k + 1)th time, and the value
 left after the wrap, divided by 6, selects one of four quarter-sample tap
 sets of the ten-tap matched filter. The output of strobe k is centred half
-a symbol after the centre of on-air bit k's frequency pulse. The first
+a symbol after the centre of on-air bit k's frequency pulse. A burst lies
+on timing phase p when its start flag begins
+(125 k - floor(125 p)) / 24 - 1.23 samples after the pass's first sample,
+for a whole k. The first
 strobe of a pass has no predecessor, so its decision word is zero and the
 trellis starts at the second strobe. The lane's arithmetic is as follows,
 and every shift is a floor shift.
@@ -418,7 +421,8 @@ that a burst within the reset grid's span can lie.
      - 4%
 
 The threshold, a message error rate of 10%, thus lies near 11 dB Eb/N0 on
-the grid and near 12 dB in the worst case, which costs about 1 dB. The
+the grid and near 12 dB in the worst case, which costs about 1 dB.
+Decoding under co-channel interference is not specified. The
 ``off_grid`` testbench run checks one case near the threshold on the RTL
 (design review, C14). Two bursts at 10 dB lie on the grid, and the one on
 channel A decodes while the one on channel B does not, as in the model.
@@ -638,7 +642,8 @@ In the bit-exact model a noiseless burst of 228 bits that lies 0.25 bit
 (31/24 sample) from its recorded start leaves 0.18% of its power after
 cancellation. One that lies 0.45 bit (56/24 sample) away, where the
 correction stops at 2 samples, leaves 0.86%. Without the timing state
-these errors would leave 9% and 31% (design review, C1).
+these errors would leave 9% and 31% (design review, C1). The rate at which
+a weaker burst beneath then decodes is not specified beyond these figures.
 
 The ``collision`` testbench run checks the correction on the RTL with a
 search of one timing phase. A strong burst 0.25 symbol later than that
@@ -1532,9 +1537,10 @@ The sequencer runs March C-, {(w0); up(r0, w1); up(r1, w0); down(r0, w1);
 down(r1, w0); (r0)}, which is 10 operations a word at one operation a
 cycle. It tests the macros in two groups of six, snapshot A0 to A3, B0 and
 B1 first, then B2, B3, the FIFO, both survivor buffers and the delay line.
-Each group takes 512 x 10 = 5,120 cycles for its largest macros, so a run
-takes 10,240 cycles plus the guard cycles around each group, about 10,300
-cycles, under the 20,000-cycle limit. Two groups keep the macros' draw
+Each group takes 512 x 10 = 5,120 cycles for its largest macros and 10
+guard cycles around them, and the run ends two cycles after the second
+group (interface, MBIST control and status), under the 20,000-cycle
+limit. Two groups keep the macros' draw
 within the functional full load.
 
 ``bist_active`` holds every functional enable and arbiter grant low from
