@@ -6,6 +6,7 @@
     "rtl/canceller.sv",
     "rtl/canceller_cordic.sv",
     "rtl/canceller_divider.sv",
+    "rtl/canceller_envelope_table.sv",
     "rtl/canceller_multiplier.sv",
     "rtl/canceller_pulse_table.sv",
     "rtl/canceller_regenerator.sv",

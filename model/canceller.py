@@ -20,6 +20,13 @@ CORDIC_STEPS = 16
 ANGLE_BITS = 20
 RECORD_WORDS = 10
 MAX_BITS = 256
+RAMP_BITS = 8
+# the span's first sample lies 50 samples before the record's start, 8 before the ramp-up's first bit centre
+SPAN_LEAD = 50
+RAMP_UNITS = RAMP_BITS * SYMBOL_UNITS
+ENVELOPE_BITS = 8
+ENVELOPE_ENTRIES = 64
+ENVELOPE_STEP = 16
 
 
 def _cumulative_pulse(time, sigma):
@@ -47,8 +54,18 @@ def sine_table():
     return [int(round(SINE_AMPLITUDE * math.sin(2.0 * math.pi * index / 256))) for index in range(65)]
 
 
+def envelope_table():
+    # raised-cosine ramp sampled at the centres of 16-unit steps, 256 standing for full power
+    table = []
+    for entry in range(ENVELOPE_ENTRIES):
+        position = min(ENVELOPE_STEP * entry + ENVELOPE_STEP // 2, RAMP_UNITS)
+        table.append(int(round((1 << ENVELOPE_BITS) * (0.5 - 0.5 * math.cos(math.pi * position / RAMP_UNITS)))))
+    return table
+
+
 PULSE = pulse_table()
 SINE = sine_table()
+ENVELOPE = envelope_table()
 ATAN = [int(round(math.atan(2.0 ** -step) / (2.0 * math.pi) * (1 << ANGLE_BITS))) for step in range(CORDIC_STEPS)]
 
 
@@ -110,29 +127,58 @@ def pulse_value(offset):
     return PULSE[abs(offset)]
 
 
+def has_ramp_down(count):
+    # a record of 256 bits may have lost the end of its frame, so its ramp-down is not placed
+    return count < MAX_BITS
+
+
+def last_symbol(count):
+    return count + (RAMP_BITS if has_ramp_down(count) else 0)
+
+
+def envelope(rise, count):
+    # rise is twice the distance in 1/24 sample from the start of the ramp-up
+    entry = rise >> 5
+    if has_ramp_down(count):
+        entry = min(entry, (SYMBOL_UNITS * 2 * count + 4 * RAMP_UNITS - rise) >> 5)
+    if entry < 0:
+        return 0
+    return ENVELOPE[min(entry, ENVELOPE_ENTRIES - 1)]
+
+
 def regenerate(bits, first, fraction, freq):
     # (index, cosine, sine, phase increment, interior) of every sample of the span
     count = len(bits)
 
+    # the ramps carry zeros before NRZI, so their levels alternate away from the record's end bits
     def level(symbol):
         if 0 <= symbol < count:
             return 1 if bits[symbol] else -1
+        if -RAMP_BITS <= symbol < 0:
+            return -level(0) if symbol & 1 else level(0)
+        if has_ramp_down(count) and count <= symbol < count + RAMP_BITS:
+            return level(count - 1) if (symbol - count) & 1 else -level(count - 1)
         return 0
 
     # The phase step of sample n covers (n - 1, n], so the offset to the nearest symbol centre is
-    # taken at n - 1/2, in 1/24 sample. The span starts 8 samples before the first bit's centre.
-    symbol = -2
-    offset = 46 - fraction
+    # taken at n - 1/2, in 1/24 sample. The span starts 8 samples before the first ramp bit's centre.
+    symbol = -2 - RAMP_BITS
+    offset = 38 - fraction
+    rise = -275 - 2 * fraction
     phase = 0
     index = first
-    while symbol <= count:
+    while symbol <= last_symbol(count):
         delta = level(symbol - 1) * pulse_value(offset + SYMBOL_UNITS)
         delta += level(symbol) * pulse_value(offset)
         delta += level(symbol + 1) * pulse_value(offset - SYMBOL_UNITS)
         phase = (phase + freq + delta) & ((1 << PHASE_BITS) - 1)
         cosine, sine = sine_cosine(phase)
+        scale = envelope(rise, count)
+        cosine = (cosine * scale + (1 << (ENVELOPE_BITS - 1))) >> ENVELOPE_BITS
+        sine = (sine * scale + (1 << (ENVELOPE_BITS - 1))) >> ENVELOPE_BITS
         yield index, cosine, sine, delta, 1 <= symbol <= count - 2
         index += 1
+        rise += 2 * SAMPLE_UNITS
         offset += SAMPLE_UNITS
         if offset > 62:
             offset -= SYMBOL_UNITS
@@ -249,8 +295,9 @@ class Reads:
     def usable(self, stage, cycle, index):
         safe_index, write_count = self.limits(cycle - DECISION_LAG)
         self.safe[stage].append(safe_index)
-        # distances modulo 2^16, as the ring is far shorter
-        if (index - safe_index) & (1 << 15):
+        # distances modulo 2^16, as the ring is far shorter, and the sample at the safe index is not used,
+        # since the safe index can advance before the read
+        if (index - safe_index - 1) & (1 << 15):
             return False
         if (write_count - 1 - index) & (1 << 15):
             return False
@@ -271,7 +318,7 @@ def estimate(snapshot, record, reads):
     segment = None
     segments = []
     count = 0
-    for position, (index, cosine, sine, delta, interior) in enumerate(regenerate(record.bits, whole - 8, fraction, freq)):
+    for position, (index, cosine, sine, delta, interior) in enumerate(regenerate(record.bits, whole - SPAN_LEAD, fraction, freq)):
         count += 1
         if position % SEGMENT_SAMPLES == 0:
             segment = {"count": 0, "c": [0, 0], "t": [0, 0], "w1": 0, "w2": 0}
@@ -333,7 +380,7 @@ def estimate(snapshot, record, reads):
     product = [0, 0]
     energy = 0
     count = 0
-    for position, (index, cosine, sine, delta, interior) in enumerate(regenerate(record.bits, whole - 8, fraction, freq)):
+    for position, (index, cosine, sine, delta, interior) in enumerate(regenerate(record.bits, whole - SPAN_LEAD, fraction, freq)):
         count += 1
         if interior and reads.usable(1, read_cycle(1, start, position), index):
             i, q = snapshot[index]
@@ -361,7 +408,7 @@ def cancel(snapshot, record, limits, details=None):
     result = {}
     count = 0
     for position, (index, cosine, sine, delta, interior) in enumerate(
-            regenerate(record.bits, state["whole"] - 8, state["fraction"], state["freq"])):
+            regenerate(record.bits, state["whole"] - SPAN_LEAD, state["fraction"], state["freq"])):
         count += 1
         if not reads.usable(2, read_cycle(2, start, position), index):
             continue
@@ -403,6 +450,19 @@ def write_tables(folder):
         for entry, value in enumerate(SINE):
             handle.write(f"            7'd{entry}: value = 9'd{value};\n")
         handle.write("            default: value = 9'd0;\n")
+        handle.write("        endcase\n")
+        handle.write("    end\n\n")
+        handle.write("endmodule\n")
+    with open(f"{folder}/canceller_envelope_table.sv", "w") as handle:
+        handle.write("// generated by model/canceller.py from its envelope formula\n")
+        handle.write("module canceller_envelope_table (\n")
+        handle.write("    input  logic [5:0] entry,\n")
+        handle.write("    output logic [8:0] value\n")
+        handle.write(");\n\n")
+        handle.write("    always_comb begin\n")
+        handle.write("        case (entry)\n")
+        for entry, value in enumerate(ENVELOPE):
+            handle.write(f"            6'd{entry}: value = 9'd{value};\n")
         handle.write("        endcase\n")
         handle.write("    end\n\n")
         handle.write("endmodule\n")

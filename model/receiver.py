@@ -56,12 +56,17 @@ LANE_LATENCY = 46
 POST_LATENCY = 117
 POST_MESSAGE_CYCLES = 275
 
-# canceller cycles a record and a round, a record spanning its bits and a
-# few samples of pulse tails, matched to one RTL simulation
+# canceller cycles a record and a round, a record spanning its bits, its
+# ramps and a few samples of pulse tails, matched to one RTL simulation
 CANCEL_SPAN_MARGIN = 16
 CANCEL_CYCLES_PER_SAMPLE = 19
 CANCEL_RECORD_OVERHEAD = 72
 CANCEL_ROUND_OVERHEAD = 8
+
+
+def cancel_span(bits):
+    ramp_bits = canceller.last_symbol(bits) - bits + canceller.RAMP_BITS
+    return (bits + ramp_bits) * 125 // 24 + CANCEL_SPAN_MARGIN
 
 
 class Timeline:
@@ -231,7 +236,7 @@ class Receiver:
             records = pending.get((channel, round_index), [])
             cycles = CANCEL_ROUND_OVERHEAD
             for record in records:
-                length = len(record.bits) * 125 // 24 + CANCEL_SPAN_MARGIN
+                length = cancel_span(len(record.bits))
                 cycles += CANCEL_CYCLES_PER_SAMPLE * length + CANCEL_RECORD_OVERHEAD
             # each read takes the safe index of its own cycle, and each record starts where the
             # canceller's schedule of the one before it ends

@@ -65,9 +65,9 @@ class Records:
             state = {} if details is None else details
             changes = records.cancel(snapshot, record, limits, state)
             whole, fraction = canceller.start_units(record)
-            span = len(record.bits) * 125 // 24 + receiver.CANCEL_SPAN_MARGIN
+            span = receiver.cancel_span(len(record.bits))
             samples = [(index, interior) for index, _, _, _, interior in
-                       canceller.regenerate(record.bits, whole - 8, fraction, 0)]
+                       canceller.regenerate(record.bits, whole - canceller.SPAN_LEAD, fraction, 0)]
             records.entries.append({
                 "channel": record.channel,
                 "freq": record.freq,

@@ -20,8 +20,7 @@ def record_cycles(bits):
     if bits in MEASURED:
         return MEASURED[bits]
     # every sample of the span takes its slot in each of the three passes, used or skipped
-    span = bits * 125 // 24 + receiver.CANCEL_SPAN_MARGIN
-    return receiver.CANCEL_CYCLES_PER_SAMPLE * span + receiver.CANCEL_RECORD_OVERHEAD
+    return receiver.CANCEL_CYCLES_PER_SAMPLE * receiver.cancel_span(bits) + receiver.CANCEL_RECORD_OVERHEAD
 
 
 def round_cancel_cycles(bits):

@@ -123,6 +123,7 @@ module canceller #(
     logic signed [7:0]  adjust_fraction;
     logic [17:0]        freq;
     logic [31:0]        first_index;
+    logic signed [9:0]  last_symbol;
 
     // regenerator
     logic               regen_word_req;
@@ -315,7 +316,10 @@ module canceller #(
     // start time as a whole sample and 1/24 sample, the whole part extended from the write count
     assign behind = wr_count[15:0] - start_word[31:16];
     assign fraction_scaled = {1'b0, start_word[15:0], 4'b0000} + {2'b00, start_word[15:0], 3'b000} + 21'd32768;
-    assign first_index = whole - 32'd8;
+    assign first_index = whole - 32'd50;
+
+    // the span runs over both ramps, except the ramp-down of a record of 256 bits, whose frame may go on
+    assign last_symbol = (bit_count == 9'd256) ? 10'sd256 : $signed({1'b0, bit_count}) + 10'sd8;
 
     canceller_regenerator u_regenerator (
         .clk         (gated_clk),
@@ -346,7 +350,8 @@ module canceller #(
     assign following_interior = (read_stepped_symbol >= 10'sd1) && (read_stepped_symbol <= $signed({1'b0, bit_count}) - 10'sd2);
 
     // the current and the following index are checked a cycle ahead of the decision
-    assign safe_distance = read_index[15:0] - safe_index[15:0];
+    // safe_index can advance by one before the read is granted, so a sample is used only above it
+    assign safe_distance = read_index[15:0] - safe_index[15:0] - 16'd1;
     assign count_distance = wr_count[15:0] - 16'd1 - read_index[15:0];
     assign read_usable = !safe_distance[15] && !count_distance[15];
     assign following_usable = (!safe_distance[15] || (safe_distance == 16'hffff)) && !count_distance[15] && (count_distance != '0);
@@ -396,8 +401,8 @@ module canceller #(
             pipe_skip <= '0;
         end else if (pass_start) begin
             read_done <= 1'b0;
-            read_symbol <= -10'sd2;
-            read_offset <= 8'sd46 - 8'(fraction);
+            read_symbol <= -10'sd10;
+            read_offset <= 8'sd38 - 8'(fraction);
             read_index <= first_index;
             pipe_valid <= '0;
             pipe_skip <= '0;
@@ -408,7 +413,7 @@ module canceller #(
                 read_index <= read_index + 32'd1;
                 read_offset <= read_advance ? read_stepped_offset - 8'sd125 : read_stepped_offset;
                 read_symbol <= read_stepped_symbol;
-                read_done <= read_stepped_symbol > $signed({1'b0, bit_count});
+                read_done <= read_stepped_symbol > last_symbol;
             end
         end
     end

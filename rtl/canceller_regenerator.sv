@@ -37,6 +37,8 @@ module canceller_regenerator (
     logic               phase_interior;
     logic               phase_last;
     logic signed [9:0]  phase_weight;
+    logic [8:0]         delta_scale;
+    logic [8:0]         phase_scale;
 
     logic [2:0]         window_bit;
     logic [2:0]         window_valid;
@@ -60,7 +62,23 @@ module canceller_regenerator (
     logic signed [7:0]  stepped_offset;
     logic signed [9:0]  stepped_symbol;
     logic               need_bit;
+    logic               ramp_up_bit;
+    logic               ramp_down_bit;
+    logic               window_in;
     logic               stall;
+
+    logic               ramp_down;
+    logic signed [9:0]  last_symbol;
+    logic signed [17:0] rise;
+    logic signed [17:0] fall;
+    logic signed [12:0] rise_entry;
+    logic signed [12:0] fall_entry;
+    logic signed [12:0] envelope_entry;
+    logic [5:0]         table_entry;
+    logic [8:0]         table_value;
+    logic [8:0]         scale;
+    logic signed [17:0] cosine_scaled;
+    logic signed [17:0] sine_scaled;
     logic               output_free;
 
     logic [7:0]         sine_index;
@@ -99,7 +117,37 @@ module canceller_regenerator (
     assign stepped_symbol = advance_symbol ? symbol + 10'sd1 : symbol;
     assign need_bit = advance_symbol && !next_symbol_index[9] && (next_symbol_index < $signed({1'b0, bit_count}));
     assign output_free = !out_valid || out_pop;
-    assign stall = ((step == 2'd1) && phase_valid && !output_free) || ((step == 2'd2) && need_bit && (bit_left == 6'd0));
+    assign stall = ((step == 2'd1) && phase_valid && !output_free) || ((step == 2'd2) && (need_bit || ramp_up_bit) && (bit_left == 6'd0));
+
+    // ramp bits are zeros before NRZI, so their levels alternate away from the record's first and last bits
+    assign ramp_down = bit_count != 9'd256;
+    assign last_symbol = ramp_down ? $signed({1'b0, bit_count}) + 10'sd8 : $signed({1'b0, bit_count});
+    assign ramp_up_bit = advance_symbol && (next_symbol_index >= -10'sd8) && next_symbol_index[9];
+    assign ramp_down_bit = advance_symbol && ramp_down && (next_symbol_index >= $signed({1'b0, bit_count}))
+                           && (next_symbol_index < $signed({1'b0, bit_count}) + 10'sd8);
+
+    always_comb begin
+        if (need_bit) begin
+            window_in = bit_buffer[31];
+        end else if (ramp_up_bit) begin
+            window_in = bit_buffer[31] ^ next_symbol_index[0];
+        end else begin
+            window_in = !window_bit[0];
+        end
+    end
+
+    // ramp envelope from twice the distance in 1/24 sample to the start of the ramp-up
+    assign fall = $signed({9'd0, bit_count} * 18'd250) + 18'sd4000 - rise;
+    assign rise_entry = 13'(rise >>> 5);
+    assign fall_entry = 13'(fall >>> 5);
+    assign envelope_entry = (ramp_down && (fall_entry < rise_entry)) ? fall_entry : rise_entry;
+    assign table_entry = (envelope_entry > 13'sd63) ? 6'd63 : envelope_entry[5:0];
+    assign scale = envelope_entry[12] ? 9'd0 : table_value;
+
+    canceller_envelope_table u_envelope (
+        .entry(table_entry),
+        .value(table_value)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -121,13 +169,17 @@ module canceller_regenerator (
             window_bit <= '0;
             window_valid <= '0;
             lookup_entry <= '0;
+            rise <= '0;
+            delta_scale <= '0;
+            phase_scale <= '0;
         end else if (start) begin
-            lookup_entry <= 8'd171 - 8'(fraction);
+            lookup_entry <= 8'd163 - 8'(fraction);
             running <= 1'b1;
             ending <= 1'b0;
             step <= '0;
-            symbol <= -10'sd2;
-            offset <= 8'sd46 - 8'(fraction);
+            symbol <= -10'sd10;
+            offset <= 8'sd38 - 8'(fraction);
+            rise <= -18'sd275 - 18'({fraction, 1'b0});
             partial <= '0;
             delta_valid <= 1'b0;
             phase <= '0;
@@ -143,6 +195,7 @@ module canceller_regenerator (
                     if (delta_valid) begin
                         phase <= phase + freq + 18'(delta);
                         phase_weight <= 10'(delta >>> 6);
+                        phase_scale <= delta_scale;
                         phase_interior <= delta_interior;
                         phase_last <= delta_last;
                     end
@@ -163,15 +216,17 @@ module canceller_regenerator (
                     if (!ending) begin
                         delta <= partial + lookup_term;
                         delta_valid <= 1'b1;
+                        delta_scale <= scale;
                         delta_interior <= (symbol >= 10'sd1) && (symbol <= $signed({1'b0, bit_count}) - 10'sd2);
-                        delta_last <= stepped_symbol > $signed({1'b0, bit_count});
-                        ending <= stepped_symbol > $signed({1'b0, bit_count});
+                        delta_last <= stepped_symbol > last_symbol;
+                        ending <= stepped_symbol > last_symbol;
+                        rise <= rise + 18'sd48;
                         offset <= advance_symbol ? stepped_offset - 8'sd125 : stepped_offset;
                         lookup_entry <= advance_symbol ? 8'(stepped_offset) : 8'(stepped_offset + 8'sd125);
                         symbol <= stepped_symbol;
                         if (advance_symbol) begin
-                            window_bit <= {window_bit[1:0], bit_buffer[31]};
-                            window_valid <= {window_valid[1:0], need_bit};
+                            window_bit <= {window_bit[1:0], window_in};
+                            window_valid <= {window_valid[1:0], need_bit || ramp_up_bit || ramp_down_bit};
                         end
                     end
                     step <= 2'd0;
@@ -185,7 +240,7 @@ module canceller_regenerator (
     assign last_word = 4'd2 + 4'(last_bit[7:5]);
     assign word_req = running && (bit_left == 6'd0) && !fetch_busy && (fetch_word <= last_word);
     assign word_index = fetch_word;
-    assign consume = running && !stall && (step == 2'd2) && !ending && advance_symbol && (bit_left != 6'd0);
+    assign consume = running && !stall && (step == 2'd2) && !ending && need_bit && (bit_left != 6'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -249,6 +304,10 @@ module canceller_regenerator (
         endcase
     end
 
+    // rounded to the nearest, full scale 256 leaving the sample as it is
+    assign cosine_scaled = cosine * $signed({1'b0, phase_scale}) + 18'sd128;
+    assign sine_scaled = sine * $signed({1'b0, phase_scale}) + 18'sd128;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
@@ -261,8 +320,8 @@ module canceller_regenerator (
             out_valid <= 1'b0;
         end else if (running && !stall && (step == 2'd1) && phase_valid) begin
             out_valid <= 1'b1;
-            out_cosine <= cosine;
-            out_sine <= sine;
+            out_cosine <= cosine_scaled[17:8];
+            out_sine <= sine_scaled[17:8];
             out_weight <= phase_weight;
             out_interior <= phase_interior;
             out_last <= phase_last;
