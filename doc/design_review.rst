@@ -246,16 +246,16 @@ logs and figures.
        writes, and a lost access shows in the messages and in SLOT_CYCLES.
        ``+test=collision`` writes and consumes records.
    * - S7
-     - A record of a full-length message keeps the canceller about 23,000
-       cycles, so eight records take about 183,000 cycles, nearly twice
-       the other channel's round of 98,304 cycles, and the next round of
-       their channel waits.
+     - A record of a full-length message keeps the canceller 24,506
+       cycles, so eight records take 196,056 cycles, twice the other
+       channel's round of 98,304 cycles, and the next round of their
+       channel waits.
      - found in verification
-     - None in the RTL. The specification gives the worst case, 3,024,917
-       to 3,029,317 cycles from close to window done with eight records of
-       256 bits in every round of both channels, within the slot of
-       3,066,667 cycles but far above the throughput goal of 2,100,000
-       cycles.
+     - None in the RTL. The specification gives the worst case, 3,111,799
+       to 3,116,199 cycles from close to window done with eight records of
+       256 bits in every round of both channels, beyond the closest window
+       spacing of 3,065,900 cycles and far above the throughput goal of
+       2,100,000 cycles.
      - ``+test=record_store`` holds SLOT_CYCLES of a window whose first
        round on each channel leaves eight records to the model's schedule
        within 1%, and prints ``FIGURE store_slot_cycles``.
@@ -297,8 +297,8 @@ the interface chapter, written from the RTL and the bit-exact model.
        0.18% and 0.86% of its power.
      - ``+test=collision`` runs the case timing_offset, searched with one
        timing phase. A strong burst 0.25 symbol late on channel A gets a
-       correction of -32/24 sample and one 0.40 symbol early on channel B
-       +42/24, and the burst 15 dB weaker beneath each decodes in the
+       correction of -33/24 sample and one 0.40 symbol early on channel B
+       +44/24, and the burst 15 dB weaker beneath each decodes in the
        second round, as in the bit-exact model. A strong burst 0.45 symbol
        off does not decode over the weaker burst in the model (case
        timing_limit, a model run), so that pair never reaches the
@@ -318,7 +318,7 @@ the interface chapter, written from the RTL and the bit-exact model.
        this as a limit.
      - ``+test=collision`` runs the case doppler_residual: strong bursts
        +200 and +228 Hz from the 0 Hz hypothesis at which both are
-       recorded, residual estimates of +200.3 and +228.1 Hz, and the burst
+       recorded, residual estimates of +200.1 and +228.3 Hz, and the burst
        15 dB weaker beneath each decodes in the second round.
        ``+test=single`` runs the case long_frame, whose channel B carries
        the pair at 0 Hz. ``make review-c2`` runs the case
@@ -362,11 +362,11 @@ the interface chapter, written from the RTL and the bit-exact model.
        neither reported nor recorded again, so it is cancelled at most once
        in a window. The RTL is unchanged.
      - ``+test=record_store``, cases late_record and late_record_forced.
-       Several of the eight short frames decode again in rounds A2 and A3
-       after their cancellation, and each must be reported once. In a copy
-       of the model that records them again, SLOT_CYCLES of
-       late_record_forced grows from 180,828 to 204,800 cycles, far beyond
-       the run's 1% tolerance. No single strong burst decodes again
+       Several of the eight short frames decode again in round A2 after
+       their cancellation, and each must be reported once. A copy of the
+       model that records them again, which once moved SLOT_CYCLES of
+       late_record_forced far beyond the run's 1% tolerance, has not been
+       run on the present cases. No single strong burst decodes again
        in the bit-exact model: one of amplitude 16,000 to 30,000, recorded
        369 to 429 Hz from its Doppler or up to half a symbol from its
        timing, stays below decoding after one cancellation.
@@ -408,11 +408,11 @@ the interface chapter, written from the RTL and the bit-exact model.
        margin is taken against the 1,333-sample spacing of 3,065,900
        cycles. A search that outlasts the spacing leaves the next window
        unsearched, counted in SKIPPED with LOST_SAMPLES set.
-     - ``model/worst_slot.py`` runs the worst case in the model: 3,024,917
-       to 3,029,317 cycles, a margin of 36,583 to 40,983 cycles, and with
-       no sample skipped 3,079,688 to 3,084,088 cycles, 13,788 to 18,188
-       beyond the spacing, where its sequence of windows skips every
-       second one. The interrupted search of ``+test=collision`` shows a
+     - ``model/worst_slot.py`` runs the worst case in the model: 3,111,799
+       to 3,116,199 cycles, 45,899 to 50,299 beyond the spacing, and with
+       no sample skipped 3,169,064 to 3,173,464 cycles. The worst case
+       therefore misses the spacing, and its sequence of windows skips
+       every second one. The interrupted search of ``+test=collision`` shows a
        window that closes during a search counted in SKIPPED on the RTL.
        ``+test=record_store`` confirms the canceller's timing for one round
        only. ``make review-c8`` runs the case longest_slot, the reset
@@ -420,13 +420,11 @@ the interface chapter, written from the RTL and the bit-exact model.
        records of 256 bits on each channel. SLOT_CYCLES is 1,546,440
        against the model's 1,546,442, the window-done interrupt comes
        1,546,650 cycles after the closing sample, and LOST is 167 and 205
-       as in the model. A record of 256 bits takes 25,722 to 25,739 cycles
-       on the RTL against the model's 25,703. With 25,739 cycles
-       ``model/worst_slot.py --largest-record 25739`` gives 3,028,835 to
-       3,033,235 cycles for the worst case, a margin of 32,665 to 37,065
-       cycles. Passed. No RTL run reaches the worst case, which needs eight
+       as in the model. The RTL's cycles for a record of 256 bits have not
+       been measured since the span took in the ramps, and the model gives
+       26,501. No RTL run reaches the worst case, which needs eight
        new records of 256 bits in every round of both channels. Each
-       channel's two records take about 51,500 cycles, less than the other
+       channel's two records take about 53,000 cycles, less than the other
        channel's round, so the slot of this case is that of the workload.
    * - C9
      - SLOT_REF in the past is allowed in one place and must be the current
@@ -568,9 +566,8 @@ the interface chapter, written from the RTL and the bit-exact model.
      - ``+test=fifo_overflow`` runs the case duplicate_table_full, 24 short
        frames on channel A in three streams 6.6 kHz apart. Round A1
        reports 23 messages, seven of them after the table has filled.
-       Round A2 reports those seven again, one of them at two hypotheses,
-       and one frame of the middle stream for the first time, 32 messages
-       in the model's order.
+       Round A2 reports those seven again and one frame of the middle
+       stream for the first time, 31 messages in the model's order.
    * - C17
      - The 2^32 wrap of SAMPLE_COUNT cannot be reached from the ports, and
        the first window after a reset runs with negative indices.

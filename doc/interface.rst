@@ -556,13 +556,13 @@ derives the range and the margins.
 
 A window that closes while the previous window is still being searched is
 not searched. It raises no WINDOW_DONE and leaves SEARCHING, LOST and
-SLOT_CYCLES unchanged, SKIPPED counts it and LOST_SAMPLES is set. At the
-real input rate with four lanes this cannot happen, because a full search
-takes at most 3,029,317 cycles with eight of the largest records in every
-round of both channels, and the closest window closes are 1,333 samples
-or 3,065,900 cycles apart. That worst case holds because the passes of
-the last rounds skip the window samples that the ring has already
-overwritten, which LOST reports. The specification derives it.
+SLOT_CYCLES unchanged, SKIPPED counts it and LOST_SAMPLES is set. The
+closest window closes are 1,333 samples or 3,065,900 cycles apart. At the
+real input rate with four lanes and every round forced, a search with
+eight full-length messages in every round of both channels takes at most
+2,898,998 cycles and fits. A search with eight of the largest records in
+every round takes up to 3,116,199 cycles and does not, so in that case
+every second window is skipped. The specification derives both.
 
 Hypothesis grid
 ---------------
@@ -688,7 +688,7 @@ round decodes it.
 SLOT_CYCLES is loaded at the window-done event with the number of ``clk``
 cycles from the window's close. With four lanes and every round forced, a
 window's search at the workload's load takes at most 2,100,000 cycles, and
-one with eight of the largest records in every round takes up to 3,029,317
+one with eight of the largest records in every round takes up to 3,116,199
 cycles.
 
 Clearing ENABLE during a search starts no further pass or cancellation.

@@ -290,7 +290,9 @@ record's difference in it.
 
 The canceller checks the current and the following sample index against
 ``safe_index`` and ``wr_count`` in the cycle before it decides, so the
-decision starts from registers. It keeps one read outstanding, which gives
+decision starts from registers. It uses a sample only if its index lies
+above that ``safe_index``, because ``safe_index`` can advance by one
+before the read is granted, and the read would then fall below it. It keeps one read outstanding, which gives
 one read in three cycles and one skipped sample a cycle, against slots of
 four cycles or more. A channelizer write arrives once in 2,300 cycles at
 the real rate and once in 256 at the shortest spacing, so its buffer never
@@ -475,9 +477,10 @@ Canceller
 
 After a channel's round has been decoded, the canceller takes that
 channel's records one by one. It makes three passes over the span of each
-record, which covers the record's bits and 16 samples of pulse tails. Each
-pass regenerates the burst from its on-air bits and reads the span's
-samples from the snapshot in order.
+record, which covers the whole transmission: the ramp-up, the record's
+bits, the ramp-down and a bit of pulse tails at either end. Each pass
+regenerates the burst from its on-air bits and reads the span's samples
+from the snapshot in order.
 
 .. list-table::
    :header-rows: 1
@@ -515,14 +518,18 @@ table of the phase that one bit gains within one sample, indexed by the
 sample's distance from the bit's centre in 1/24 sample (125 units a bit),
 and a full bit gains a quarter cycle. The phase addresses a sine table of
 amplitude 511. The start is the record's start rounded to 1/24 sample, a
-whole sample and a fraction from 0 to 23, and the span begins 8 samples
-before it.
+whole sample and a fraction from 0 to 23. The span begins 50 samples before
+it, which is 8 samples before the centre of the first ramp-up bit, and
+ends with the bit that follows the last ramp-down bit.
 
 The estimation passes use only the samples whose nearest bit is neither
-the first nor the last of the record and which are neither below
-``safe_index`` nor yet to be written. The subtraction pass writes every
-sample of the span that is neither below ``safe_index`` nor yet to be
-written.
+the first nor the last of the record and which lie above ``safe_index``
+and have been written, so no ramp sample enters an estimate. The
+subtraction pass writes every sample of the span that lies above
+``safe_index`` and has been written. Ramp samples follow the same rule. A
+ramp-up sample before the window's first sample is cancelled while the
+ring still holds it above ``safe_index``, and a ramp-down sample after the
+window that has not yet been written is left for the next window.
 
 The residual correction is needed because one amplitude over a burst
 whose phase drifts cancels almost nothing. For a residual of 116 Hz over
@@ -599,7 +606,7 @@ recording the nearest hypothesis would remove.
 
 The ``collision`` testbench run checks the estimate on the RTL with two
 strong bursts, one 200 Hz and one 228 Hz above the 0 Hz hypothesis at which
-both are recorded. The canceller estimates +200.3 Hz and +228.1 Hz, and a
+both are recorded. The canceller estimates +200.1 Hz and +228.3 Hz, and a
 burst 15 dB weaker beneath each, which the first round does not decode,
 decodes in the second. The ``single`` run does the same with a strong burst
 on the 0 Hz hypothesis (design review, C2).
@@ -642,8 +649,8 @@ these errors would leave 9% and 31% (design review, C1).
 
 The ``collision`` testbench run checks the correction on the RTL with a
 search of one timing phase. A strong burst 0.25 symbol later than that
-phase gets a correction of -32/24 sample, and one 0.40 symbol earlier gets
-+42/24. A burst 15 dB weaker lies beneath each, and it decodes only in the
+phase gets a correction of -33/24 sample, and one 0.40 symbol earlier gets
++44/24. A burst 15 dB weaker lies beneath each, and it decodes only in the
 second round, after the strong burst has been cancelled. A strong burst
 0.45 symbol from the only timing phase is not decoded over a burst 15 dB
 weaker, so neither burst of that pair is reported and the canceller never
@@ -667,24 +674,59 @@ regeneration, divided by 2^10 and rounded, with 18-bit parts. The snapshot
 subtracts it from the stored sample and saturates the difference to 16
 bits.
 
+Ramps
+^^^^^
+
+A transmission ramps up over the 8 bits before its first training bit and
+down over the 8 bits after its end flag (ITU-R M.1371, Annex 2). The
+record holds only the bits from the first training bit to the end flag,
+so the canceller adds the ramps as the project's burst model sends them.
+Each ramp bit is a zero before NRZI, so the ramp levels alternate, starting
+from the opposite of the record's first level going back and from the
+opposite of its last level going on. The amplitude follows a raised
+cosine that rises over the 8 bits ending at the start of the first
+training bit and falls over the 8 bits starting at the end of the end
+flag. The regenerator scales its cosine and sine by this envelope, taken
+from a table of 64 steps of 16/24 sample with full scale 256, and rounds
+the products to the nearest unit. Away from the ramps the scale is 256 and the
+regeneration is unchanged.
+
+A record of 256 bits may have lost the end of its frame, so it gets no
+ramp-down, and its span ends with the bit that follows its last bit.
+Records that come from a stream of frames separated by single flags get
+ramps too, where the stream carries the neighbouring frames' bits at full
+amplitude, so such frames are cancelled less well at their ends.
+
+About 34 samples of each ramp lie outside the record's bits and their
+tails, at up to 0.9 of the burst's amplitude. Left in the snapshot they
+would stand 10 dB or more above a burst 15 dB weaker over its first or
+last bits, and most collisions of two full-length messages would lose the
+weaker one. The ``collision`` testbench run checks the ramps on the RTL
+with the case ``ramp_collision``. On each channel two full-length
+messages 15 dB apart lie at 0 Hz, the weaker starting 105 samples after
+the stronger on channel A and 190 samples before it on channel B, and
+both weaker bursts decode in the second round.
+
 Skipped samples and run time
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The canceller skips, in estimation and subtraction, every sample below
-``safe_index``. Such a sample has been overwritten by the next window or
-could be overwritten before its write completes, and a channelizer write
+The canceller skips, in estimation and subtraction, every sample at or
+below the ``safe_index`` of its decision. Such a sample has been
+overwritten by the next window or could be overwritten before its write
+completes, and a channelizer write
 between the canceller's read and write of one sample would otherwise be
 lost. Late cancellation reaches this region. Round B7 ends about 14 x
 98,304 cycles, or 598 samples, after the window closes, by which time the
 ring has replaced the window's first 86 samples with new ones.
 
-The canceller takes 19 cycles for each sample that a record spans, its
-bits and 16 samples of pulse tails, and 72 cycles more for each record. A
-record of a full-length message (228 bits, about 1,203 samples) therefore
-takes about 23,000 cycles, and one of the largest 256 bits about 25,700.
-Eight records of full-length messages take about 183,000 cycles, nearly
-twice the other channel's round of 98,304 cycles, and the next round of
-their channel waits for them.
+The canceller takes 19 cycles for each sample that a record spans and 72
+cycles more for each record. The span of a record of n bits is taken as
+(n + 16) x 125 / 24 + 16 samples, or (n + 8) x 125 / 24 + 16 for a record
+of 256 bits, which has no ramp-down. A record of a full-length message
+(228 bits, 1,286 samples) therefore takes 24,506 cycles, and one of the
+largest 256 bits (1,391 samples) takes 26,501. Eight records of
+full-length messages take 196,056 cycles, twice the other channel's round
+of 98,304 cycles, and the next round of their channel waits for them.
 
 .. list-table::
    :header-rows: 1
@@ -698,43 +740,44 @@ their channel waits for them.
      - 50.4%
    * - eight of 228 bits (full-length messages) in every round of both
        channels
-     - 2,722,905 to 2,727,305 cycles
-     - 88.9%
+     - 2,894,598 to 2,898,998 cycles
+     - 94.6%
    * - eight of 256 bits (the largest record) in every round of both
        channels
-     - 3,024,917 to 3,029,317 cycles
-     - 98.8%
+     - 3,111,799 to 3,116,199 cycles
+     - 101.6%
 
-The two lower rows come from the scheduler's model with the canceller
+The workload's row is SLOT_CYCLES as the ``workload`` testbench run reads
+it. The two lower rows come from the scheduler's model with the canceller
 timing above (``model/worst_slot.py``, which generated them), with the
 input samples at phases 0 to 2,200 cycles after the close in steps of 100
-and each round's messages decoded in its first or its last pass. The ``record_store``
-testbench run confirms the canceller timing within 1% for a window with
-eight records in the first round of each channel. Windows close 1,333 or
-1,334 samples apart, so the margin is taken against the shorter spacing of
-1,333 x 2,300 = 3,065,900 cycles, and the worst case fits it with 36,583
-to 40,983 cycles to spare. No window is then skipped at the real input
-rate.
+and each round's messages decoded in its first or its last pass. The
+``record_store`` testbench run confirms the canceller timing within 1% for
+a window with eight records in the first round of each channel. Windows
+close 1,333 or 1,334 samples apart, so the margin is taken against the
+shorter spacing of 1,333 x 2,300 = 3,065,900 cycles.
 
-The worst case fits because the passes of the last rounds start at the
-oldest sample that the ring still holds, so they read up to 764 fewer
-samples of channel A and up to 851 fewer of channel B and end sooner. The samples that the
-canceller skips below ``safe_index`` do not shorten it, because every
-sample of a span takes its slot of 8, 6 and 4 cycles whether it is used or
-skipped. With no sample skipped, every pass reading the whole window, the
-same search would take 3,079,688 to 3,084,088 cycles, 13,788 to 18,188
-cycles beyond the spacing (design review, C8). The block cannot run that
-case at the real rate, since the ring's losses come with the time that the
-search takes. If a search does outlast the spacing, the next window closes
-during it and is not searched. That window raises no WINDOW_DONE, SKIPPED
-counts it and LOST_SAMPLES is set, and the window after it is searched as
-usual. The script shows this sequence for searches of 3,084,088 cycles,
-where every second window is skipped, and the ``collision`` testbench run
-shows it on the RTL for a window that closes during a long search. The
-worst case is, however, far above the throughput goal of 2,100,000 cycles,
-which holds only while rounds carry few records, and the last rounds then
-lose about 764 samples of channel A and 851 of channel B instead of 167
-and 205.
+Eight full-length messages in every round of both channels fit the
+spacing with 166,902 to 171,302 cycles to spare. Eight of the largest
+records in every round do not. Their search takes 45,899 to 50,299 cycles
+longer than the spacing, so this worst case misses the spacing (design
+review, C8). The passes of the last rounds start at the oldest sample that
+the ring still holds, so they read up to 799 fewer samples of channel A
+and up to 889 fewer of channel B and end sooner, but not soon enough. The
+samples that the canceller skips below ``safe_index`` do not shorten it,
+because every sample of a span takes its slot of 8, 6 and 4 cycles whether
+it is used or skipped. With no sample skipped, every pass reading the
+whole window, the same search would take 3,169,064 to 3,173,464 cycles.
+
+When a search outlasts the spacing, the next window closes during it and
+is not searched. That window raises no WINDOW_DONE, SKIPPED counts it and
+LOST_SAMPLES is set, and the window after it is searched as usual. The
+script shows this sequence for searches of 3,173,464 cycles, where every
+second window is skipped, and the ``collision`` testbench run shows it on
+the RTL for a window that closes during a long search. The worst case is,
+however, far above the throughput goal of 2,100,000 cycles, which holds
+only while rounds carry few records, and the last rounds then lose about
+799 samples of channel A and 889 of channel B instead of 167 and 205.
 
 Scheduler
 ~~~~~~~~~

@@ -167,7 +167,7 @@ another run. Release 1.3's figures are those of run signoff-12 (run record of si
 |---|---|---|---|
 | core clock | 115 MHz (8.695 ns), slow corner with OCV | setup met in every mode, +0.256 ns at slow (+0.229 ns at six threads, +0.084 ns in release 1.3); hold met, +0.082 ns at fast; extracted | run signoff-14 |
 | cells | about 31,000 | 54,562 logic cells from flat synthesis without its buffers at run signoff-3; 1,068,451 um2 of standard cells at the end | runs signoff-3 and signoff-14 |
-| full-load slot | at most 2,100,000 cycles | 1,546,650 cycles; at most 3,029,317 cycles with eight of the largest records in every round (model), which fits the closest window spacing of 3,065,900 cycles because the last rounds' passes skip the samples that the ring has overwritten, and 3,084,088 cycles with no sample skipped (specification, Canceller) | bench `+test=workload`, specification |
+| full-load slot | at most 2,100,000 cycles | 1,546,650 cycles; at most 2,898,998 cycles with eight full-length messages in every round (model), which fits the closest window spacing of 3,065,900 cycles, and up to 3,116,199 cycles with eight of the largest records in every round (model), which misses it, so every second window goes unsearched in that case (specification, Canceller) | bench `+test=workload`, specification |
 | MBIST | under 20,000 cycles, all twelve macros | 10,260 cycles (bench); through the TAP on the final netlist every macro passes, and a stuck bit in snapshot B2 raises exactly its fail bit; MBIST power 50.13 mW within the 63.85 mW full load | bench `+test=mbist`, `make check-mbist` and `make check-mbist-power` |
 | outline | about 1.3:1, sized for 52% at RTL freeze, die at most 3,450,000 um2 | core 2,047.20 x 1,576.26 um, 1.2988:1, filled to 51.94% by the frozen netlist (commit `8c8ec75`); die 3,449,724 um2 (goal met); present fill 54.31% at the floorplan and 59.69% at the end | `make check-utilisation` |
 | clock insertion | at most 3.0 ns per domain with the 5% late derate | clk 2.686 ns at slow and 1.141 ns at fast, AXI 2.315 ns, TCK 0.670 ns at slow, extracted | `make check-clock` |
@@ -255,8 +255,9 @@ grant; full-scale bursts leave edge overshoot of 0.9 to 1.5 times their amplitud
 span; the extraction reads signal capacitance at 0.81 of the global-route estimate (median); the router takes up
 trunk nets in every ECO and the flow routes them again on their own; C9's check of a reference 2^31 samples back
 only shows that nothing closes; six of the review's cases do not hold SLOT_CYCLES to the model within 1% (up to
-2.4%); the collision case catches mutant 0 only because its stronger burst's timing quotient lies 4e-8 above a
-rounding edge; mutants 3, 4, 15 and 21 survive and are argued unobservable at the ports (record of the surviving
+2.4%); the collision case's stronger burst no longer lies at a rounding edge of its timing correction since the
+canceller's span took in the ramps, so mutants 0 and 14, which that edge caught, are expected to survive and the
+mutant check has not been run since; mutants 3, 4, 15 and 21 survive and are argued unobservable at the ports (record of the surviving
 mutants); the ECO's capacitance margin of 3% rests on one net; release 1.3 cannot be rebuilt where the rebuilt
 base misses its own sign-off.
 
