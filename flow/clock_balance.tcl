@@ -389,17 +389,44 @@ proc align_axi_clock { figures } {
     if { $count == 0 } {
         return 0
     }
+    # The buffers change through the database alone: insert_buffer and remove_buffers on the global
+    # route's estimate stop with EST-0104.
     global_route -start_incremental
+    set block [ord::get_db_block]
     if { $count < 0 } {
-        remove_buffers {*}[lmap inst [lrange $chain end-[expr { -$count - 1 }] end] { $inst getName }]
+        foreach inst [lrange $chain end-[expr { -$count - 1 }] end] {
+            set input_net [[$inst findITerm A] getNet]
+            set output_net [[$inst findITerm X] getNet]
+            foreach iterm [$output_net getITerms] {
+                if { [$iterm isInputSignal] } {
+                    $iterm disconnect
+                    $iterm connect $input_net
+                }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output_net
+        }
     } else {
+        set port_net [[$block findBTerm s_axi_aclk] getNet]
         lassign [[lindex $chain 0] getLocation] x y
         for { set index 0 } { $index < $count } { incr index } {
             set name axi_clock_delay_[expr { [llength $chain] + $index }]
-            insert_buffer -buffer_cell sg13g2_buf_2 -net s_axi_aclk \
-                -location [list [expr { $x / 1e3 + 3.0 * ($index + 1) }] [expr { $y / 1e3 }]] -buffer_name $name -net_name $name
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+            set output_net [odb::dbNet_create $block $name]
+            $output_net setSigType CLOCK
+            foreach iterm [$port_net getITerms] {
+                if { [$iterm isInputSignal] } {
+                    $iterm disconnect
+                    $iterm connect $output_net
+                }
+            }
+            [$buffer findITerm A] connect $port_net
+            [$buffer findITerm X] connect $output_net
+            $buffer setLocation [expr { $x + 3000 * ($index + 1) }] $y
+            $buffer setPlacementStatus PLACED
         }
     }
+    global_connect
     detailed_placement
     global_route -end_incremental
     return 1
