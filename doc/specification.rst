@@ -803,10 +803,15 @@ A window of 1,536 samples starting P samples after the slot start must hold
 the message and the few samples around it that the lane needs to decode it.
 The matched filter's ten taps and the differential metric take the last
 bits of the end flag from samples after them, and the flag search needs the
-level of one bit ahead of the start flag's six ones. In the bit-exact
-model, with the reset grid's two timing phases and a burst 33 dB above the
-input noise, a full-length message decodes only if its end flag ends at
-least 3.75 samples before the end of the window. Its start flag may begin
+level of one bit ahead of the start flag's six ones. The lane decides the
+level of a pass's first symbol without a differential product of its own,
+so the flag search takes no data bit from it, and until the search meets
+its first zero, five ones before a zero make a flag as well as six. A start
+flag on the first or second symbol of a pass is thus found whatever level
+that symbol was given. In the bit-exact model, with the reset grid's two
+timing phases and a burst 33 dB above the input noise, a full-length
+message decodes only if its end flag ends at least 3.75 samples before the
+end of the window. Its start flag may begin
 up to 1.0 sample before the window's first sample. Both figures depend only
 on where the flags fall against the pass's first sample, so they hold for
 messages of every length. The window therefore holds every message from

@@ -230,6 +230,21 @@ def short_frames(channel, slot, delay, doppler, amplitude, phase, count, first, 
                           payloads=payloads, name=name)
 
 
+def byte_frame(channel, slot, delay, amplitude, phase, count, first, name):
+    # one frame of count payload bytes at 0 Hz
+    payload = []
+    for index in range(count):
+        value = (13 * (first + index) + 5) & 0xFF
+        payload += [(value >> position) & 1 for position in range(8)]
+    return waveform.Burst(channel, slot, delay, doppler=0.0, amplitude=amplitude, phase=phase, payloads=[payload],
+                          name=name)
+
+
+def flag_delay(phase, inside):
+    # the delay that puts a burst's start flag the given number of samples into the first window
+    return phase + inside - ais.START_FLAG_BIT * float(waveform.CHANNEL_PER_SYMBOL)
+
+
 def make_cases():
     cases = []
 
@@ -374,6 +389,18 @@ def make_cases():
         [stuffed_burst(4, 0, 0, 471.0, 0.0, 3000.0, 0.4, 366100000, 38.1, -9.2, 10.0, 80.0, 21, "a_471"),
          stuffed_burst(4, 1, 0, 470.0, 0.0, 3000.0, 1.4, 366200000, 38.3, -9.4, 12.0, 85.0, 22, "b_470")],
         CENTRE, seed=18, phase=None, claim=claim_window_edge_reset))
+
+    # Start flags near the first sample of a window at the reset phase, as when the slot reference
+    # is late by most of its margin, with noise of 44 dB Eb/N0. The flag on channel B, 5.6 samples
+    # in, begins on the second symbol of the phase 1/2 lane, whose first level the lane decides at
+    # the flag's level, so the flag search must take no data bit from that first level. The flag on
+    # channel A, 3.1 samples in, begins on the first symbol of both lanes and is found from its six
+    # ones alone.
+    cases.append(Case(
+        "flag_start", "start flags 3.1 and 5.6 samples into a window at phase 218, with noise",
+        [byte_frame(0, 0, flag_delay(218, 3.092), 2000.0, 0.915, 6, 238, "a_flag_3"),
+         byte_frame(1, 0, flag_delay(218, 5.604), 2000.0, 5.425, 6, 288, "b_flag_5")],
+        CENTRE, noise=40.0, seed=238, phase=218, claim=claim_flag_start))
 
     # Strong bursts off the only timing phase, so the canceller's timing correction must move the
     # regeneration, each over a burst 15 dB weaker and 457 Hz away that decodes only after the
@@ -533,6 +560,12 @@ def claim_window_edge(expectations, watch):
     if [name for name, _ in expectations["messages"]] != ["a_horizon"]:
         raise RuntimeError("window_edge: the message on channel A must decode and the one on channel B must not")
     return "the model decodes the message on channel A alone"
+
+
+def claim_flag_start(expectations, watch):
+    if [name for name, _ in expectations["messages"]] != ["a_flag_3", "b_flag_5"]:
+        raise RuntimeError("flag_start: both messages must decode")
+    return "the model decodes both messages"
 
 
 def claim_window_edge_reset(expectations, watch):

@@ -114,20 +114,25 @@ def scan(levels):
     """Good frames of one lane, with the symbol index of each flag's last bit."""
     frames = []
     framing = False
+    opening = True
     ones = 0
     emitted = []
     register = ais.CRC_INITIAL
     start = 0
-    for k in range(1, len(levels)):
+
+    # Level 0 has no differential product of its own, so no data bit is taken
+    # from it, and until the first zero five ones make a flag as well as six.
+    for k in range(2, len(levels)):
         data = 1 if levels[k] == levels[k - 1] else 0
         emit = False
         flag = False
         if data == 0:
-            if ones == 6:
+            if ones == 6 or (opening and ones == 5):
                 flag = True
             elif ones < 5:
                 emit = True
             ones = 0
+            opening = False
         elif ones < 5:
             emit = True
             ones += 1

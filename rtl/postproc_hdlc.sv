@@ -29,6 +29,8 @@ module postproc_hdlc (
     localparam logic [7:0] COUNT_EXCESS = 8'd22;
 
     logic        previous;
+    logic        first_level;
+    logic        opening;
     logic [2:0]  ones;
     logic        framing;
     logic [15:0] crc;
@@ -40,8 +42,11 @@ module postproc_hdlc (
     // a zero data bit is a change of the on-air level
     assign data = ~(bit_value ^ previous);
     assign emit = (ones < 3'd5);
-    assign flag = ~data & (ones == 3'd6);
     assign abort = data & (ones >= 3'd6);
+
+    // the lane decides a pass's first level without a differential product of its own, so the
+    // data bit after it is skipped, and until the first zero five ones make a flag as well as six
+    assign flag = ~data & ((ones == 3'd6) | (opening & (ones == 3'd5)));
     assign good = flag & framing & (count >= COUNT_MINIMUM) & (count[2:0] == 3'd6) & (crc == FRAME_RESIDUE);
     assign length = count - COUNT_EXCESS;
     assign check = history[21:6];
@@ -50,6 +55,8 @@ module postproc_hdlc (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             previous <= 1'b0;
+            first_level <= 1'b0;
+            opening <= 1'b0;
             ones <= '0;
             framing <= 1'b0;
             crc <= CRC_INITIAL;
@@ -59,10 +66,14 @@ module postproc_hdlc (
             if (prime) begin
                 previous <= bit_value;
                 ones <= '0;
+            end else if (step && first_level) begin
+                previous <= bit_value;
+                first_level <= 1'b0;
             end else if (step) begin
                 previous <= bit_value;
                 if (!data) begin
                     ones <= '0;
+                    opening <= 1'b0;
                 end else if (ones >= 3'd6) begin
                     ones <= 3'd7;
                 end else begin
@@ -93,6 +104,8 @@ module postproc_hdlc (
 
             if (hunt) begin
                 framing <= 1'b0;
+                first_level <= 1'b1;
+                opening <= 1'b1;
             end
             if (restart) begin
                 framing <= 1'b1;
