@@ -588,6 +588,7 @@ module aisrx #(
         .rec_rd_data      (rec_rd_data),
         .rec_clear        (rec_clear),
         .rec_clear_channel(rec_clear_channel),
+        .searching        (searching),
         .spare_req        (spare_req),
         .spare_we         (spare_we),
         .spare_addr       (spare_addr),

@@ -20,6 +20,7 @@ module record_store (
 
     input  logic        rec_clear,
     input  logic        rec_clear_channel,
+    input  logic        searching,
 
     output logic        spare_req,
     output logic        spare_we,
@@ -51,6 +52,7 @@ module record_store (
     logic [3:0]  start_count;
     logic        start_pending;
     logic        record_start;
+    logic [1:0]  clear;
 
     // record r occupies words 96 + 10 r to 105 + 10 r, r = 8 channel + slot
     assign write_record = {write_channel, write_slot};
@@ -77,6 +79,10 @@ module record_store (
     assign start_count = count[rec_wr_channel] + 4'(start_pending);
     assign rec_rd_data = spare_rdata;
 
+    // records live only while their window is searched
+    assign clear[0] = (rec_clear && !rec_clear_channel) || !searching;
+    assign clear[1] = (rec_clear && rec_clear_channel) || !searching;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             writing <= 1'b0;
@@ -90,7 +96,7 @@ module record_store (
                 write_channel <= rec_wr_channel;
                 write_slot <= 3'(start_count);
                 write_word <= '0;
-                write_drop <= (start_count == 4'(SLOTS)) || (rec_clear && (rec_clear_channel == rec_wr_channel));
+                write_drop <= (start_count == 4'(SLOTS)) || clear[rec_wr_channel];
             end else begin
                 if (write_accept) begin
                     write_word <= write_word + 4'd1;
@@ -98,7 +104,7 @@ module record_store (
                         writing <= 1'b0;
                     end
                 end
-                if (rec_clear && (rec_clear_channel == write_channel)) begin
+                if (clear[write_channel]) begin
                     write_drop <= 1'b1;
                 end
             end
@@ -118,10 +124,10 @@ module record_store (
             if (spare_gnt) begin
                 spare_req <= 1'b0;
             end
-            if (rec_clear && (rec_clear_channel == operation_channel)) begin
+            if (clear[operation_channel]) begin
                 operation_commit <= 1'b0;
             end
-        end else if (write_accept && !write_drop && !(rec_clear && (rec_clear_channel == write_channel))) begin
+        end else if (write_accept && !write_drop && !clear[write_channel]) begin
             spare_req <= 1'b1;
             spare_we <= 1'b1;
             spare_addr <= write_address;
@@ -141,7 +147,7 @@ module record_store (
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 count[channel] <= '0;
-            end else if (rec_clear && (rec_clear_channel == channel[0])) begin
+            end else if (clear[channel]) begin
                 count[channel] <= '0;
             end else if (spare_req && spare_gnt && operation_commit && (operation_channel == channel[0])) begin
                 count[channel] <= count[channel] + 4'd1;

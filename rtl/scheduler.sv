@@ -449,6 +449,7 @@ module scheduler #(
             current_channel  <= 1'b1;
             channel_round[0] <= '0;
             channel_round[1] <= '0;
+            round_open       <= 2'b00;
             finished         <= (cfg_hyp_count == 7'd0 || cfg_rounds == 4'd0) ? 2'b11 : 2'b00;
             aborted          <= 1'b0;
             lost_a           <= '0;
