@@ -139,6 +139,11 @@ it. The function check with the fix gave:
 Coverage is 97.08% of lines (3,559 of 3,666) and 94.99% of branches
 (1,763 of 1,856). Coverage was not measured on the RTL before the fix.
 
+The mutant check with the fix passed (``PASS  mutants  2 of 2 items
+passed, 2727 s``). Its survivors are 3, 4, 15 and 21 of the whole draw and
+90 and 94 in control logic, the same mutants that survived before, so it
+caught 26 of 30 and 18 of 20. None lies in the post-processor.
+
 Run times
 ---------
 
@@ -172,8 +177,7 @@ sign-off's note that the runs take over 40 s in all stands before and after.
 Not run
 -------
 
-The mutant check was started with the fix but had not ended when this
-record was written, so it is unchecked. Gate simulation was not run. The
+Gate simulation was not run. The
 sweeps ran in the model alone, with a throwaway script that is not
 committed, and no sweep ran on the RTL. N_PHASE_LOG2 0 and 2 were not
 swept, and rest on the level check above and on the fix being the same at
