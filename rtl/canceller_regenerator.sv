@@ -33,6 +33,9 @@ module canceller_regenerator (
     logic               delta_interior;
     logic               delta_last;
     logic [17:0]        phase;
+    logic [17:0]        next_phase;
+    logic signed [9:0]  phase_cosine;
+    logic signed [9:0]  phase_sine;
     logic               phase_valid;
     logic               phase_interior;
     logic               phase_last;
@@ -70,6 +73,7 @@ module canceller_regenerator (
     logic               ramp_down;
     logic signed [9:0]  last_symbol;
     logic signed [17:0] rise;
+    logic signed [17:0] fall_base;
     logic signed [17:0] fall;
     logic signed [12:0] rise_entry;
     logic signed [12:0] fall_entry;
@@ -137,12 +141,21 @@ module canceller_regenerator (
     end
 
     // ramp envelope from twice the distance in 1/24 sample to the start of the ramp-up
-    assign fall = $signed({9'd0, bit_count} * 18'd250) + 18'sd4000 - rise;
+    assign fall = fall_base - rise;
     assign rise_entry = 13'(rise >>> 5);
     assign fall_entry = 13'(fall >>> 5);
     assign envelope_entry = (ramp_down && (fall_entry < rise_entry)) ? fall_entry : rise_entry;
     assign table_entry = (envelope_entry > 13'sd63) ? 6'd63 : envelope_entry[5:0];
     assign scale = envelope_entry[12] ? 9'd0 : table_value;
+
+    // the record's length changes only between passes, so its product is registered
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fall_base <= '0;
+        end else begin
+            fall_base <= $signed({9'd0, bit_count} * 18'd250) + 18'sd4000;
+        end
+    end
 
     canceller_envelope_table u_envelope (
         .entry(table_entry),
@@ -162,6 +175,8 @@ module canceller_regenerator (
             delta_interior <= 1'b0;
             delta_last <= 1'b0;
             phase <= '0;
+            phase_cosine <= '0;
+            phase_sine <= '0;
             phase_valid <= 1'b0;
             phase_interior <= 1'b0;
             phase_last <= 1'b0;
@@ -193,7 +208,9 @@ module canceller_regenerator (
                     lookup_entry <= centre_entry;
                     // phase of the previous position
                     if (delta_valid) begin
-                        phase <= phase + freq + 18'(delta);
+                        phase <= next_phase;
+                        phase_cosine <= cosine;
+                        phase_sine <= sine;
                         phase_weight <= 10'(delta >>> 6);
                         phase_scale <= delta_scale;
                         phase_interior <= delta_interior;
@@ -268,8 +285,10 @@ module canceller_regenerator (
         end
     end
 
-    // sine and cosine of the phase, quarter-wave table
-    assign sine_index = phase[17:10] + 8'(phase[9]);
+    // sine and cosine of the next position's phase, quarter-wave table, registered with the phase so that
+    // the envelope's multiply has a cycle of its own
+    assign next_phase = phase + freq + 18'(delta);
+    assign sine_index = next_phase[17:10] + 8'(next_phase[9]);
     assign low_entry = {1'b0, sine_index[5:0]};
     assign high_entry = 7'd64 - 7'(sine_index[5:0]);
 
@@ -305,8 +324,8 @@ module canceller_regenerator (
     end
 
     // rounded to the nearest, full scale 256 leaving the sample as it is
-    assign cosine_scaled = cosine * $signed({1'b0, phase_scale}) + 18'sd128;
-    assign sine_scaled = sine * $signed({1'b0, phase_scale}) + 18'sd128;
+    assign cosine_scaled = phase_cosine * $signed({1'b0, phase_scale}) + 18'sd128;
+    assign sine_scaled = phase_sine * $signed({1'b0, phase_scale}) + 18'sd128;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
