@@ -101,8 +101,8 @@ The area is therefore close to the plan, while the cells are smaller on
 average than it assumed. The canceller (12,060 cells against 4,000
 planned) and the lanes (4,750 each against 3,400) account for most of the
 difference. LANES, the sizing parameter (3 to 5), stays at four, because
-three lanes miss the throughput goal below and five would move the block
-further from its planned size.
+three lanes meet the throughput goal below only by losing about twice the
+samples, and five would move the block further from its planned size.
 Every SRAM, clock gate, synchronizer and lockup latch sits behind a
 wrapper module. Every unit sees a memory as a port with enable, write
 enable, read enable, address, write data and read data. A read presented
@@ -957,8 +957,12 @@ post-processing of each round's last pass and from any cancellation that
 outlasts the other channel's round. The throughput goal bounds the cycles
 from the input sample that closes both windows to the window-done
 interrupt, with every round forced, at 2,100,000 cycles, the load that
-three lanes were expected to take. Three lanes need 2,162,688 cycles
-before any gap, so the goal holds LANES at four or more.
+three lanes were expected to take. The table's 2,162,688 cycles for three
+lanes count passes that read the whole window. With three lanes the
+workload ends in about 2,018,500 cycles, within the goal, only because
+the passes of its last rounds skip about 366 and 411 samples of channels
+A and B (LOST), where four lanes skip 167 and 205. Three lanes thus meet
+the cycle count only by losing about twice the samples.
 
 Ring depth
 ----------
