@@ -270,14 +270,21 @@ def make_cases():
          burst(1, 1, 472.0, -90.0, 3000.0, 5.5, 244660000, 51.9225, 4.4792, 7.7, 12.5, 8, "b_longest")],
         PHASES, windows=2, seed=3))
 
-    # each weaker burst starts first and decodes only once the stronger one
-    # has been cancelled, so the two are decoded out of start order
+    # Each weaker burst starts first and decodes only once the stronger one
+    # has been cancelled, so the two are decoded out of start order. Both
+    # weaker bursts lie just above the level at which they decode after the
+    # cancellation, so small faults in the canceller show. The stronger
+    # burst's delay, phase and message on channel B put its timing quotient
+    # just above a rounding edge (29.5 in 1/24 sample), so a spread sum one
+    # too large rounds the correction down by 1/24 sample, and the weaker
+    # burst on channel B is then lost. A regenerated cosine one LSB high in
+    # one quadrant loses both weaker bursts.
     cases.append(Case(
-        "collision", "two bursts 10 dB apart on channel A and 16 dB apart on channel B, the weaker one first",
-        [burst(0, 0, 150.0, -650.0, 1265.0, 2.5, 232004321, 50.1234, -1.4321, 8.8, 190.2, 21, "weak_first"),
+        "collision", "two bursts 21 dB apart on channel A and 24 dB apart on channel B, the weaker one first",
+        [burst(0, 0, 150.0, -650.0, 340.0, 2.5, 232004321, 50.1234, -1.4321, 8.8, 190.2, 21, "weak_first"),
          burst(0, 0, 200.0, 300.0, 4000.0, 0.9, 636091234, -33.9249, 18.4241, 15.5, 270.0, 22, "strong_later"),
-         burst(1, 0, 300.0, 500.0, 610.0, 1.7, 244123456, 45.1, 7.2, 11.1, 75.0, 23, "b_weak_first"),
-         burst(1, 0, 349.94544, -400.0, 4000.0, 5.0972, 538112233, 22.3, 114.335, 6.6, 320.0, 29,
+         burst(1, 0, 300.0, 500.0, 256.0, 1.7, 244123456, 45.1, 7.2, 11.1, 75.0, 23, "b_weak_first"),
+         burst(1, 0, 349.988891, -400.0, 4000.0, 5.1367, 538112233, 22.3, 114.1617, 6.6, 320.0, 4,
                "b_strong_later")],
         SHORT, seed=13, claim=claim_collision))
 
@@ -554,7 +561,16 @@ def claim_late_record_forced(expectations, watch):
 
 def claim_collision(expectations, watch):
     claim_pairs(expectations, "collision", ["strong_later", "b_strong_later"], ["weak_first", "b_weak_first"])
-    return "each weaker burst decodes in the second round"
+    # the timing correction is |timing sum| 2^18 / spread sum, rounded, in 1/24 sample
+    edges = []
+    for channel, timing_sum, spread_sum in watch.estimates:
+        dividend = abs(timing_sum) << canceller.TIMING_SHIFT
+        if canceller.divide(dividend, spread_sum) != canceller.divide(dividend, spread_sum + 1):
+            edges.append("AB"[channel])
+    if edges != ["B"]:
+        raise RuntimeError("collision: the stronger burst on channel B must lie at a rounding edge of its timing "
+                           "correction")
+    return "each weaker burst decodes in the second round; the stronger burst on channel B lies at a rounding edge"
 
 
 def claim_window_edge(expectations, watch):
