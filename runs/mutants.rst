@@ -146,3 +146,40 @@ case generates unchanged and all twelve runs pass. Coverage was measured with th
 In run signoff-7, with the case as kept, the mutant check caught 26 of 30 (86.7%) and 18 of 20 in control,
 and coverage was 97.07% of lines and 94.99% of branches (run record of signoff-7). Its survivors are 3, 4, 15
 and 21, and 90 and 94 in control.
+
+The collision case after the canceller's span took in the ramps
+---------------------------------------------------------------
+
+With the ramps cancelled, the collision case no longer held its edge: the stronger burst on channel B gave
+T = 69,112 and S = 617,238,714, a quotient of 29.35, and both weaker bursts decoded far above their threshold.
+The mutant check caught 24 of 30 (survivors 0, 3, 4, 14, 15 and 21) and 17 of 20 in control (90, 94 and 105).
+
+S depends only on the record's bits and start, so it was computed from the record alone for 6,000 longitudes
+of channel B's stronger message at each second of its time stamp, 4 ms a variant. Twelve variants had a
+rounding edge at 29.5 reachable by an integer T. For the first, the burst's delay and then its carrier phase
+were stepped in the model until T came to the edge. Mutant 0 then moved the correction from 30 to 29, but the
+weaker burst on channel B still decoded, and so did both weaker bursts with mutant 14. Each weaker burst's
+amplitude was therefore lowered towards the level at which it still decodes after the cancellation, with the
+delay and phase of channel B's stronger burst found again at each amplitude:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Weaker bursts (A, B)
+     - Model
+     - Mutant 0
+     - Mutant 14
+   * - 1,265 and 610 (edge found)
+     - 4 messages
+     - 4, the same
+     - 4, the same
+   * - 340 and 256
+     - 4 messages
+     - 3 (channel B's weaker burst lost)
+     - 2 (both weaker bursts lost)
+
+The case now has the stronger burst on channel B at longitude 114.1617, second 4, delay 349.988891 samples
+and phase 5.1367 rad, with T = 66,057 and S = 586,998,176 (a quotient just above 29.5), and the weaker bursts
+at 340 and 256. The generator fails unless the edge holds and each weaker burst decodes in the second round.
+All twelve bench runs pass. The mutant check (``signoff run --only mutants``) then caught 26 of 30 and 18 of
+20 in control, with survivors 3, 4, 15 and 21, and 90 and 94 in control, as in run signoff-7.
