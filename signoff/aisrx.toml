@@ -17,11 +17,12 @@ extra_rules = false
 [power]
 mode = "func"
 workload = "test=workload"
-# The workload's first cancellation, about 1,190 snapshot writes from 4.451 to 4.493 ms, runs while all
-# four lanes search the other channel, which is the full load that the IR limit is defined at. The window
-# lies inside it, clear of its ends, and the goals on full_load_from_ns and full_load_to_ns below keep it there.
-from_ns = 4455000
-to_ns = 4490000
+# The workload's first cancellation writes the snapshot from about 4.462 ms in the model, while all four
+# lanes search the other channel until 4.507 ms, which is the full load that the IR limit is defined at. The
+# window lies inside it, clear of its ends, and the goals on full_load_from_ns and full_load_to_ns below keep
+# it inside the full load that the bench prints.
+from_ns = 4465000
+to_ns = 4500000
 # the six TopMetal1 supply pins of each rail, written from the final database by 'make power-sources'
 sources.VDD = [["TopMetal1", 1750.14, 74.32], ["TopMetal1", 1750.14, 1573.42], ["TopMetal1", 1069.74, 35.89], ["TopMetal1", 1069.74, 1573.42], ["TopMetal1", 389.34, 74.32], ["TopMetal1", 389.34, 1573.42]]
 sources.VSS = [["TopMetal1", 1712.34, 64.32], ["TopMetal1", 1712.34, 1583.42], ["TopMetal1", 1031.94, 32.11], ["TopMetal1", 1031.94, 1583.42], ["TopMetal1", 351.54, 64.32], ["TopMetal1", 351.54, 1583.42]]
@@ -29,11 +30,11 @@ sources.VSS = [["TopMetal1", 1712.34, 64.32], ["TopMetal1", 1712.34, 1583.42], [
 # the power window inside the workload's full load, as the workload prints it
 [[goal]]
 figure = "bench_full_load_from_ns"
-max = 4455000
+max = 4465000
 
 [[goal]]
 figure = "bench_full_load_to_ns"
-min = 4490000
+min = 4500000
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
