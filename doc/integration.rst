@@ -526,6 +526,32 @@ ports and their lengths within one register, but their order follows the
 new placement, and the tester description gives it. The insertion delays
 that the chip balances against come from the new abstracts.
 
+Release 1.5
+-----------
+
+Release 1.5 is a new database of the same block, that of run signoff-15,
+laid out from commit ``6bf1ee1``. Its ports, pin names, pin order, outline, supply
+taps, register map, ID and TAP IDCODE are those of release 1.4. As in
+release 1.4, every layer is made again from the RTL and the hand-off is
+taken together, with the chain order from its tester description.
+
+Software sees these changes:
+
+* A search ended by clearing ENABLE or by a ring overrun no longer leaves
+  the next window's search waiting. Every window closed afterwards is
+  searched and raises WINDOW_DONE.
+* The records of a window end with its search, so a window's search time
+  no longer depends on what the previous window decoded.
+* The canceller subtracts each decoded burst over its whole transmission,
+  both ramps included, so a burst 15 dB weaker that overlaps a stronger
+  one's ramps decodes in the next round. Each record takes longer to
+  cancel, and eight of the largest records in every round of both
+  channels no longer fit the window spacing (specification, Canceller).
+* A start flag that lies on the first symbols of a pass is no longer lost
+  when the pass's first level comes out wrong.
+* MBIST_STATUS shows DONE only together with the fail bits of the run,
+  also when a core reset falls just before Capture-DR.
+
 Test access
 -----------
 
