@@ -55,3 +55,4 @@ eco-8,37a4f9c,eco,0.2395,0.00,0.0923,,0,,run signoff-13's eight-thread routed da
 spares-2,914d2c4,detailed route,,,,0,0,,run signoff-13's six-thread global route routed with the spare keep-outs: 0 violations; spare access check passes (1960 pins); fails with 179 and 223 violations on release 1.3's base and run signoff-13's candidate
 signoff-14-8,37a4f9c,signoff,0.256,0.00,0.082,0,0,1068451,SIGNOFF PASS with 30 passed at eight threads (release 1.4); global route +0.30 ns; clk 0.571 ns before the ECO's trim of 14 buffers; 2.686 / 0.502 ns at slow extracted; every own check passes; spare access 2 violations
 signoff-14-6,37a4f9c,signoff,0.229,0.00,0.088,0,0,1067440,SIGNOFF PASS with 30 passed at six threads; global route +0.30 ns; clk 0.556 ns before the ECO's trim of 4 buffers; 2.565 / 0.488 ns at slow extracted; every own check passes; spare access 2 violations
+signoff-15,6bf1ee1,signoff,0.023,0.00,0.070,0,0,1103997,SIGNOFF PASS with 30 passed at eight threads (release 1.5; sign-off at 7dac2b3); global route -0.04 ns with 17 slew misses; clk 0.638 ns before the ECO's trim; 2.722 / 0.500 ns at slow extracted; every own check passes
