@@ -742,7 +742,8 @@ Each decoded message occupies eight consecutive FIFO words. The FIFO holds
    * - 1
      - Time stamp, the channel sample index nearest to the start of the
        first bit of the start flag, as the lane's symbol timing places
-       it. It lies within 3.1 samples of the flag's true start.
+       it. It lies within 3.1 samples of the flag's true start, and
+       before the window's first sample when the flag begins there.
    * - 2 to 7
      - Payload. The first payload bit is in bit 31 of word 2, the next in
        bit 30 and so on. Bits beyond the payload length are 0.

@@ -853,10 +853,12 @@ The matched filter's ten taps and the differential metric take the last
 bits of the end flag from samples after them, and the flag search needs the
 level of one bit ahead of the start flag's six ones. The lane decides the
 level of a pass's first symbol without a differential product of its own,
-so the flag search takes no data bit from it, and until the search meets
-its first zero, five ones before a zero make a flag as well as six. A start
-flag on the first or second symbol of a pass is thus found whatever level
-that symbol was given. In the bit-exact model, with the reset grid's two
+so the flag search takes no data bit from it. A start flag whose leading
+zero lies one symbol before the pass then shows only four ones, and one
+whose leading zero is the first symbol shows five. Until the search meets
+its first zero, four or five ones before a zero therefore make a flag as
+well as six. Such a start flag, and one whose leading zero is the second
+symbol, is found whatever level the first symbol was given. In the bit-exact model, with the reset grid's two
 timing phases and a burst 33 dB above the input noise, a full-length
 message decodes only if its end flag ends at least 3.75 samples before the
 end of the window. Its start flag may begin

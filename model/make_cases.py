@@ -406,6 +406,17 @@ def make_cases():
          byte_frame(1, 0, flag_delay(218, 5.604), 2000.0, 5.425, 6, 288, "b_flag_5")],
         CENTRE, noise=40.0, seed=238, phase=218, claim=claim_flag_start))
 
+    # Start flags that begin 0.96 and 0.62 sample before the first sample of a window at the reset
+    # phase, with noise of 44 dB Eb/N0. Each flag's leading zero lies before the phase 0 lane's first
+    # symbol and its first one on that symbol, so that lane sees four ones before the closing zero;
+    # the phase 1/2 lane lies 0.35 to 0.46 symbol off the flag. The time stamps lie before the
+    # window's first sample.
+    cases.append(Case(
+        "flag_before", "start flags 0.96 and 0.62 sample before the first sample of a window at phase 218, with noise",
+        [byte_frame(0, 0, flag_delay(218, -0.96), 2000.0, 5.52, 7, 306, "a_before_1"),
+         byte_frame(1, 0, flag_delay(218, -0.62), 2000.0, 1.28, 9, 356, "b_before_1")],
+        CENTRE, noise=40.0, seed=306, phase=218, claim=claim_flag_before))
+
     # Strong bursts off the only timing phase, so the canceller's timing correction must move the
     # regeneration, each over a burst 15 dB weaker and 457 Hz away that decodes only after the
     # stronger one has been cancelled: 0.25 symbol late on channel A and 0.40 symbol early on
@@ -583,6 +594,15 @@ def claim_flag_start(expectations, watch):
     if [name for name, _ in expectations["messages"]] != ["a_flag_3", "b_flag_5"]:
         raise RuntimeError("flag_start: both messages must decode")
     return "the model decodes both messages"
+
+
+def claim_flag_before(expectations, watch):
+    if [name for name, _ in expectations["messages"]] != ["a_before_1", "b_before_1"]:
+        raise RuntimeError("flag_before: both messages must decode")
+    first = SLOT_REF + 218
+    if any(words[1] >= first for _, words in expectations["messages"]):
+        raise RuntimeError("flag_before: both time stamps must lie before the window's first sample")
+    return "the model decodes both messages, each stamped before the window's first sample"
 
 
 def claim_window_edge_reset(expectations, watch):

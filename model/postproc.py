@@ -121,13 +121,14 @@ def scan(levels):
     start = 0
 
     # Level 0 has no differential product of its own, so no data bit is taken
-    # from it, and until the first zero five ones make a flag as well as six.
+    # from it, and a flag whose leading zero lies before level 0 shows only four
+    # ones, so until the first zero four or five ones make a flag as well as six.
     for k in range(2, len(levels)):
         data = 1 if levels[k] == levels[k - 1] else 0
         emit = False
         flag = False
         if data == 0:
-            if ones == 6 or (opening and ones == 5):
+            if ones == 6 or (opening and ones in (4, 5)):
                 flag = True
             elif ones < 5:
                 emit = True

@@ -45,8 +45,9 @@ module postproc_hdlc (
     assign abort = data & (ones >= 3'd6);
 
     // the lane decides a pass's first level without a differential product of its own, so the
-    // data bit after it is skipped, and until the first zero five ones make a flag as well as six
-    assign flag = ~data & ((ones == 3'd6) | (opening & (ones == 3'd5)));
+    // data bit after it is skipped, and a flag whose leading zero lies before that level shows
+    // four ones, so until the first zero four or five ones make a flag as well as six
+    assign flag = ~data & ((ones == 3'd6) | (opening & ((ones == 3'd4) | (ones == 3'd5))));
     assign good = flag & framing & (count >= COUNT_MINIMUM) & (count[2:0] == 3'd6) & (crc == FRAME_RESIDUE);
     assign length = count - COUNT_EXCESS;
     assign check = history[21:6];

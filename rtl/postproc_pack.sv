@@ -66,6 +66,7 @@ module postproc_pack #(
 
     logic [8:0]         info_addr;
     logic [15:0]        info_data;
+    logic [31:0]        position_origin;
 
     assign info_pending = filling & (info_step != 4'(INFO_WORDS));
     assign all_done = &(lanes_done | ~filled_active);
@@ -76,16 +77,19 @@ module postproc_pack #(
     assign filled_last = (slot_index[1] > slot_index[0]) ? slot_index[1] : slot_index[0];
     assign filled_short = last_parity ^ {LANES{filled_last[0]}};
 
+    // positions count from 6 samples before the pass's first sample
+    assign position_origin = pass_first - 32'd6;
+
     // info block of the pass
     always_comb begin
         info_addr = INFO_BASE;
         info_data = {round_flag, window_flag, 1'b0, pass_channel, 4'(filled_active), 1'b0, pass_hyp_base};
         if (info_step == 4'd1) begin
             info_addr = INFO_BASE + 9'd1;
-            info_data = pass_first[31:16];
+            info_data = position_origin[31:16];
         end else if (info_step == 4'd2) begin
             info_addr = INFO_BASE + 9'd2;
-            info_data = pass_first[15:0];
+            info_data = position_origin[15:0];
         end
         for (int lane = 0; lane < LANES; lane++) begin
             if (info_step == 4'(3 + lane)) begin

@@ -19,9 +19,12 @@ module postproc_position (
     localparam logic [5:0] SAMPLE_UNITS = 6'd24;
 
     // start of a bit 4 samples after its strobe position, plus half a sample to round;
-    // centre of a bit half a symbol after its start
-    localparam logic [15:0] STAMP_UNITS = 16'd108;
-    localparam logic [15:0] RECORD_UNITS = 16'd158;
+    // centre of a bit half a symbol after its start. Positions count from 6 samples before
+    // the pass's first sample, so that a flag starting before that sample stays positive,
+    // and the stamp is taken from the flag's second bit, one symbol less.
+    localparam logic [15:0] ORIGIN_UNITS = 16'd144;
+    localparam logic [15:0] STAMP_UNITS = 16'd108 - SYMBOL_UNITS + ORIGIN_UNITS;
+    localparam logic [15:0] RECORD_UNITS = 16'd158 + ORIGIN_UNITS;
 
     localparam logic [2:0] IDLE = 3'd0;
     localparam logic [2:0] TIMING = 3'd1;

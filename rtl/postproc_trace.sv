@@ -42,8 +42,9 @@ module postproc_trace #(
     localparam logic [8:0] TABLE_BASE = 9'd448;
     localparam logic [4:0] TABLE_ENTRIES = 5'd16;
 
-    // first bit of the start flag, and the record's 24 training bits before it
-    localparam logic [8:0] FLAG_LEAD = 9'd7;
+    // second bit of the start flag, since the first may lie before the pass's first symbol,
+    // and the record's 24 training bits before the first
+    localparam logic [8:0] FLAG_LEAD = 9'd6;
     localparam logic [8:0] RECORD_LEAD = 9'd31;
 
     localparam logic [4:0] IDLE = 5'd0;
