@@ -458,9 +458,11 @@ record, and starts are compared modulo 4,096. Once a channel's table holds
 entered, so each later decoding of it in the same window is reported and
 recorded again. Each new
 message is written to the FIFO as eight words and counted for the round.
-For each new burst it also writes a record to the record store, holding
-the on-air bits from the first training bit to the end flag, the start
-position in samples with a fraction, and the hypothesis. A record holds at
+For each new burst it also writes a record to the record store. The
+record holds the start position in samples with a fraction, the
+hypothesis, and the on-air bits from the first training bit to the end
+flag or, where the training begins before the window, from the first
+symbol that the pass outputs. A record holds at
 most 256 on-air bits, 28 more than a full-length message with 4 stuffed
 bits. A frame with more stuffed bits, up to 260 on-air bits for a full
 payload, keeps its first 256 in the record, and the rest of the burst is
@@ -524,7 +526,9 @@ and a full bit gains a quarter cycle. The phase addresses a sine table of
 amplitude 511. The start is the record's start rounded to 1/24 sample, a
 whole sample and a fraction from 0 to 23. The span begins 50 samples before
 it, which is 8 samples before the centre of the first ramp-up bit, and
-ends with the bit that follows the last ramp-down bit.
+ends with the bit that follows the last ramp-down bit. A record that
+begins after its first training bit gets its ramp-up over the 8 bits
+before its first bit.
 
 The estimation passes use only the samples whose nearest bit is neither
 the first nor the last of the record and which lie above ``safe_index``
@@ -684,13 +688,13 @@ Ramps
 
 A transmission ramps up over the 8 bits before its first training bit and
 down over the 8 bits after its end flag (ITU-R M.1371, Annex 2). The
-record holds only the bits from the first training bit to the end flag,
-so the canceller adds the ramps as the project's burst model sends them.
+record holds none of the ramp bits, so the canceller adds the ramps as
+the project's burst model sends them.
 Each ramp bit is a zero before NRZI, so the ramp levels alternate, starting
 from the opposite of the record's first level going back and from the
 opposite of its last level going on. The amplitude follows a raised
-cosine that rises over the 8 bits ending at the start of the first
-training bit and falls over the 8 bits starting at the end of the end
+cosine that rises over the 8 bits ending at the start of the record's
+first bit and falls over the 8 bits starting at the end of the end
 flag. The regenerator scales its cosine and sine by this envelope, taken
 from a table of 64 steps of 16/24 sample with full scale 256, and rounds
 the products to the nearest unit. Away from the ramps the scale is 256 and the
