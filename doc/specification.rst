@@ -539,12 +539,15 @@ ramp-up sample before the window's first sample is cancelled while the
 ring still holds it above ``safe_index``, and a ramp-down sample after the
 window that has not yet been written is left for the next window.
 
-The residual correction is needed because one amplitude over a burst
-whose phase drifts cancels almost nothing. For a residual of 116 Hz over
-21.2 ms the correlation falls to sinc(2.46), so the subtraction removes
-only sinc^2(2.46) = 1.6% of the burst's power. After the correction a
-residual error of df leaves about (pi df T)^2 / 3 of the power, 1.3%
-(-19 dB) for 3 Hz over T = 21.2 ms.
+The residual correction is needed because one amplitude over a burst whose
+phase drifts cancels almost nothing. The power left that this section
+gives comes from the bit-exact model (``model/power_left.py``, run record
+of the power left after cancellation). It is the power of a noiseless
+burst that stays in the snapshot after cancellation over its power before,
+each summed over the burst's whole transmission, ramps and pulse tails
+included. With the Doppler correction held at zero, a burst 116 Hz from
+its recorded Doppler loses only 0.25% of its power. After the correction a
+residual error of 3 Hz leaves 1.8% (-17.5 dB).
 
 Residual Doppler
 ^^^^^^^^^^^^^^^^
@@ -573,9 +576,11 @@ The record keeps the hypothesis that first decoded the burst, not the
 nearest one, so the residual reaches 430 to 690 Hz when a burst decodes
 at a neighbouring Doppler hypothesis (design review, C2). The estimator's
 range covers this. The timing error is, however, estimated in the same
-pass, before the Doppler correction, and a large residual biases it. In
-the bit-exact model a noiseless burst of 228 bits at its recorded start
-leaves the following share of its power after cancellation.
+pass, before the Doppler correction, and a large residual biases it. A
+noiseless burst of 228 bits (a position report with 4 stuffed bits),
+recorded at 0 Hz and at its true start, leaves the power in the table
+below. The bias depends on the burst's bits, so other messages get other
+corrections and leave other shares.
 
 .. list-table::
    :header-rows: 1
@@ -588,28 +593,28 @@ leaves the following share of its power after cancellation.
    * - 200 Hz
      - 200.1 Hz
      - -3/24 sample
-     - 0.10%
+     - 0.06%
    * - 430 Hz
      - 429.9 Hz
-     - -7/24 sample
-     - 0.47%
+     - -6/24 sample
+     - 0.27%
    * - 600 Hz
      - 600.1 Hz
-     - -12/24 sample
-     - 1.42%
+     - -9/24 sample
+     - 0.63%
    * - 690 Hz
-     - 690.1 Hz
-     - -14/24 sample
-     - 1.91%
+     - 689.9 Hz
+     - -10/24 sample
+     - 0.79%
    * - 800 Hz
      - -762.6 Hz
-     - -18/24 sample
+     - -12/24 sample
      - 100%
 
 With the timing correction held at zero the same bursts up to 690 Hz
-leave less than 0.01%, so the power left comes from the biased timing
+leave at most 0.01%, so the power left comes from the biased timing
 correction. A burst recorded at a neighbouring hypothesis is thus
-cancelled only to about -17 dB. This is a limit of the design, which
+cancelled only to about -21 dB. This is a limit of the design, which
 recording the nearest hypothesis would remove.
 
 The ``collision`` testbench run checks the estimate on the RTL with two
@@ -639,7 +644,7 @@ total spread, rounded, in units of 1/24 sample and with the sign of the
 sum. It is limited to 48 units either way, 2 samples or 0.38 bit, and its
 resolution is 1/24 sample, 0.008 bit. For small errors the correction is
 8 pi tau units against the exact 24 tau, so a single estimate is about 5%
-high. In the model an error of 31/24 sample gives a correction of 34/24.
+high. In the model a burst 31/24 sample late gets a correction of -32/24.
 
 The correction moves the start in the opposite direction to its sign.
 The fraction less the correction is brought back into 0 to 23 one whole
@@ -649,12 +654,12 @@ corrected frequency word, so the amplitude estimate and the subtraction
 both use the timing and the Doppler corrections. The record in the store
 is not changed.
 
-In the bit-exact model a noiseless burst of 228 bits that lies 0.25 bit
-(31/24 sample) from its recorded start leaves 0.18% of its power after
-cancellation. One that lies 0.45 bit (56/24 sample) away, where the
-correction stops at 2 samples, leaves 0.86%. Without the timing state
-these errors would leave 9% and 31% (design review, C1). The rate at which
-a weaker burst beneath then decodes is not specified beyond these figures.
+The noiseless burst of 228 bits at 0 Hz, 0.25 bit (31/24 sample) later
+than its recorded start, leaves 0.03% of its power after cancellation. The
+same burst 0.45 bit (56/24 sample) late, where the correction stops at 2
+samples, leaves 0.53%. Without the timing state these errors would leave
+7.7% and 23% (design review, C1). The rate at which a weaker burst beneath
+then decodes is not specified beyond these figures.
 
 The ``collision`` testbench run checks the correction on the RTL with a
 search of one timing phase. A strong burst 0.25 symbol later than that
