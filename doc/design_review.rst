@@ -203,7 +203,8 @@ logs and figures.
        ``+test=single``, with one burst on each channel.
    * - S2
      - One complex amplitude per burst cancels almost nothing when the
-       Doppler is off the grid, since sinc^2(2.46) is 1.6%.
+       Doppler is off the grid. In the bit-exact model a burst 116 Hz from
+       its recorded Doppler loses 0.25% of its power.
      - held for the plan
      - The canceller measures the residual Doppler and corrects the
        regeneration before it estimates the amplitude.
@@ -286,15 +287,15 @@ the interface chapter, written from the RTL and the bit-exact model.
      - The specification describes the canceller's residual Doppler
        estimate but no timing estimate, so the regeneration would take its
        timing from the lane's phase alone. A timing error of 0.25 symbol
-       leaves 9% of the burst's power and 0.5 symbol leaves 31%, so a burst
-       15 dB weaker beneath it is lost.
+       leaves 7.7% of the burst's power and 0.45 symbol leaves 23%, so a
+       burst 15 dB weaker beneath it is lost.
      - major
      - Text: specification, Canceller, Timing. The first pass measures the
        slope of the correlation phase against the regeneration's phase
        steps, and the correction, limited to 2 samples in steps of 1/24
        sample, moves the start of the second and third passes. In the
        bit-exact model a noiseless burst 0.25 and 0.45 symbol off keeps
-       0.18% and 0.86% of its power.
+       0.03% and 0.53% of its power (specification, Canceller).
      - ``+test=collision`` runs the case timing_offset, searched with one
        timing phase. A strong burst 0.25 symbol late on channel A gets a
        correction of -33/24 sample and one 0.40 symbol early on channel B
