@@ -228,6 +228,58 @@ proc mend_limit_misses { } {
     }
 }
 
+# Setup paths slowed by a wire rather than by logic. Sizing alone cannot mend a long routed net whose driver
+# has no stronger size: in the first build of release 1.6's RTL at eight threads, bank 4's write-back
+# subtraction lay above its macro while its capture and data-in registers lie in the channel below, and
+# u_snap_b0.rdata[20] drove 0.42 pF at 1.33 ns of slew and an sg13g2_o21ai_1 0.13 pF at 1.91 ns on the way
+# to u_snapshot.g_bank[4].u_arbiter.din[25] (-0.78 ns); sizing left -0.60 ns. On every path that misses
+# setup on the extraction, an output whose slew exceeds ECO_WIRE_SLEW (0.6 ns by default) while its
+# driver's inputs are under half of it takes a buffer beside the driver, which then drives the wire. The
+# passes repeat while paths miss and buffers go in, up to three.
+proc buffer_setup_wires { } {
+    set limit [expr { [info exists ::env(ECO_WIRE_SLEW)] ? $::env(ECO_WIRE_SLEW) : 0.6 }]
+    set buffered {}
+    for { set pass 1 } { $pass <= 3 } { incr pass } {
+        set drivers {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if { [get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $limit } {
+                    continue
+                }
+                set cell [get_cells -of_objects $pin]
+                set name [get_full_name $cell]
+                if { $name in $buffered || [dict exists $drivers $name] } {
+                    continue
+                }
+                set slowest 0
+                foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+                    set slowest [expr { max($slowest, [get_property $input slew_max]) }]
+                }
+                if { $slowest < 0.5 * [get_property $pin slew_max] } {
+                    dict set drivers $name $pin
+                }
+            }
+        }
+        foreach {name pin} $drivers {
+            set net [get_nets -of_objects $pin]
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+            puts "eco: wire buffer on [get_full_name $net], driven by $name ([get_property [get_cells -of_objects $pin] ref_name]),\
+                slew [format %.2f [get_property $pin slew_max]] ns"
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] \
+                -location [list [expr { $x / 1e3 }] [expr { $y / 1e3 }]] -buffer_name eco_wire_buffer_ -net_name eco_wire_buffer_
+            lappend buffered $name
+        }
+        puts "eco: pass $pass on the setup paths' wires, [dict size $drivers] buffers"
+        if { [dict size $drivers] == 0 } {
+            break
+        }
+        # the new nets on the estimate, every other net on the extraction again
+        estimate_parasitics -placement
+        read_extraction
+    }
+}
+
 # pins of every net and the place of every cell, to find what the repair touched
 proc layout_state { block } {
     set nets {}
@@ -258,7 +310,7 @@ report_eco "round $::env(ECO_ROUND) before repair"
 lassign [layout_state $block] nets_before cells_before
 
 # ECO_REPAIRS names the repairs to run, for a change restricted to hold or to design rules.
-set repairs [expr { [info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "clock design setup hold" }]
+set repairs [expr { [info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "clock design wires setup hold" }]
 # The clock skew trim comes first, so that the repairs see the clock that is routed: its delays move the
 # delayed branches' hold and setup, and the repairs after it mend what it moves (flow/clock_trim.tcl).
 if { "clock" in $repairs } {
@@ -267,6 +319,9 @@ if { "clock" in $repairs } {
 if { "design" in $repairs } {
     repair_design
     mend_limit_misses
+}
+if { "wires" in $repairs } {
+    buffer_setup_wires
 }
 if { "setup" in $repairs } {
     # The buffer chains of earlier repairs stay: routed since the global route, their removal here left
