@@ -29,7 +29,7 @@ PLACE_INPUTS := flow/place.mk flow/capture_registers.tcl flow/channel_cells.tcl 
 CTS_INPUTS := flow/cts.mk flow/clock_gates.tcl flow/rebuffer_chains.tcl flow/clock_trunk.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/clock_report.tcl flow/clock_fanout.tcl flow/clock_trim.tcl
 GROUTE_INPUTS := flow/route.mk flow/route_rules.tcl flow/groute_repair.tcl flow/rebuffer_chains.tcl
 ROUTE_INPUTS := flow/route.mk flow/droute_before.tcl flow/droute_after.tcl flow/spare_keepout.tcl
-ECO_INPUTS := flow/eco.sh flow/eco_extract.tcl flow/eco.tcl flow/rebuffer_chains.tcl flow/clock_gates.tcl flow/clock_trim.tcl flow/fanout_misses.tcl flow/spare_keepout.tcl
+ECO_INPUTS := flow/eco.sh flow/eco_extract.tcl flow/eco.tcl flow/rebuffer_chains.tcl flow/clock_gates.tcl flow/clock_trim.tcl flow/fanout_misses.tcl flow/spare_keepout.tcl flow/useful_skew.tcl
 FINAL_INPUTS := flow/final.mk
 
 SYNTH_HASH := $(call hash,,$(SYNTH_INPUTS))

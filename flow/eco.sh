@@ -15,8 +15,9 @@
 # ECO_SETUP_MARGIN, while a round is judged clean from 0 ns of setup.
 #
 # Environment: ORFS (the flow's make command), RESULTS and LOGS (its results and log folders), ROUTED (the
-# routed database), ECO_ROUNDS (repairs at most, 2 by default: a repair round takes about 25 minutes at 14
-# threads, and a second runs only when the first, which also moves the clock, is not clean), ECO_SKEW_AIM
+# routed database), ECO_ROUNDS (repairs at most, 3 by default: a repair round takes about 13 minutes at six
+# threads, and a later one runs only when the round before is not clean or under the setup aim; the first
+# build of release 1.6's RTL was still 0.15 ns short after two), ECO_SKEW_AIM
 # (0.55 ns by default, the aim after the ECO stage, under the specification's 0.6 ns), ECO_SKEW_MARGIN
 # (0.05 ns by default), ECO_SETUP_AIM (0.20 ns by default, the release's aim at slow), ECO_SETUP_MARGIN
 # (0.25 ns by default: sign-off read the write-back of release 1.4's candidate at exactly the 0.20 ns that
@@ -24,7 +25,7 @@
 # (percent of its capacitance limit within which a driver is sized up as a miss, 3 by default: sign-off read
 # a net 0.2 fF over its 300 fF limit that this stage's extraction had put just under it).
 set -euo pipefail
-rounds=${ECO_ROUNDS:-2}
+rounds=${ECO_ROUNDS:-3}
 export ECO_CAP_MARGIN=${ECO_CAP_MARGIN:-3}
 export ECO_SKEW_AIM=${ECO_SKEW_AIM:-0.55}
 export ECO_SKEW_MARGIN=${ECO_SKEW_MARGIN:-0.05}

@@ -11,6 +11,7 @@ source $::env(PROJECT_DIR)/flow/clock_gates.tcl
 source $::env(PROJECT_DIR)/flow/clock_trim.tcl
 source $::env(PROJECT_DIR)/flow/fanout_misses.tcl
 source $::env(PROJECT_DIR)/flow/spare_keepout.tcl
+source $::env(PROJECT_DIR)/flow/useful_skew.tcl
 load_design 5_4_eco_in.odb 5_route.sdc
 set start [clock seconds]
 
@@ -310,7 +311,7 @@ report_eco "round $::env(ECO_ROUND) before repair"
 lassign [layout_state $block] nets_before cells_before
 
 # ECO_REPAIRS names the repairs to run, for a change restricted to hold or to design rules.
-set repairs [expr { [info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "clock design wires setup hold" }]
+set repairs [expr { [info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "clock design wires setup skew hold" }]
 # The clock skew trim comes first, so that the repairs see the clock that is routed: its delays move the
 # delayed branches' hold and setup, and the repairs after it mend what it moves (flow/clock_trim.tcl).
 if { "clock" in $repairs } {
@@ -331,6 +332,9 @@ if { "setup" in $repairs } {
     # estimate. On release 1.2's routed database, at a margin of 0.20 ns, 58 buffers in chains timed at
     # +0.197 ns read -1.603 ns once routed and extracted, and the next round's buffering stopped with RSZ-0074.
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_gate_cloning
+}
+if { "skew" in $repairs } {
+    delay_early_captures clk $::env(ECO_SETUP_MARGIN)
 }
 if { "hold" in $repairs } {
     # Hold buffers keep the setup repair's margin. Without it, the first repair of release 1.4's candidate
