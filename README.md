@@ -21,6 +21,37 @@ The layout above is that routed block.
 
 Release 1.4 (tag `v1.4`, commit `37a4f9c`, run signoff-14) stays the last release with a release run.
 
+**The RTL at the head of the tree is not that of the hand-off.** Commit `80eb0f1` mends a receiver defect of
+release 1.5 (next section). That RTL has passed the function checks (bench, coverage and mutants, in CI), but it
+has not been laid out and signed off: its first layout, on this machine at eight threads, missed setup by
+0.78 ns after routing, and the ECO stage gained buffers on long wires and useful skew to close it. The build
+that carries those changes was still in its ECO stage when this README was written (run record of layout 16).
+Until a layout of this RTL ends SIGNOFF PASS, the hand-off stays the database of release 1.5.
+
+## Since release 1.5
+
+| defect | mend | check |
+|---|---|---|
+| A start flag that began 0.5 to 1.0 sample before the window's first sample was lost about once in 14 (with N_PHASE_LOG2 1), since its leading zero lay one symbol before the pass and the lane of the nearer timing phase counted only four ones | until the first zero, four ones before a zero make a flag as well as five and six; time stamps are taken from the flag's second bit less one symbol, and positions count from 6 samples before the pass, so that a stamp may lie before the window (`rtl/postproc_hdlc.sv`, `rtl/postproc_trace.sv`, `rtl/postproc_position.sv`, `rtl/postproc_pack.sv`, model) | bench `delays`, case `flag_before`: fails on release 1.5's RTL (0 messages read, 2 expected) and passes now (run record of the start flags before the window's first sample) |
+
+The mend changes no figure of the specification's pass length, throughput, worst-case search or LOST at full
+load. The same change mends the time stamp of a flag on the pass's first symbol at timing phase 7/8, which wrapped
+to 65,535 in the RTL; no bench case reaches that stamp. The fifo_overflow case was regenerated from the model:
+its third burst of channel B is now found by an earlier pass and stamped 751, not 753. With this RTL the bench's
+twelve runs pass in 44 s on this machine, coverage is 97.21% of lines and 95.25% of branches, and 26 of 30
+mutants (18 of 20 in control) are killed (CI at commit `f8e2fd4`).
+
+The specification's Canceller gives the power-left figures derived again on release 1.5's bit-exact model, over
+the whole transmission (run record of the power left after cancellation), and Post-processor and Canceller say
+where a record begins when the training begins before the window.
+
+The flow's ECO stage has two new repairs, both for the first layout of this RTL, where bank 4's write-back
+subtraction lay across its macro from its capture and data-in registers: a buffer beside the driver of a long
+wire on a path that misses setup (`flow/eco.tcl`), and delay buffers in front of the clock pin of an early
+capture register that misses setup, where what it launches has the margin (`flow/useful_skew.tcl`). It now
+makes up to three repairs. A trial that moved each bank's subtraction into its channel after global placement
+overfilled the channels and was taken back (commits `65e8593` and `13d396e`, run record of layout 16).
+
 ## Release 1.5
 
 Release 1.5 mends five receiver defects of release 1.4 in the RTL and lays the block out again from it. Each mend
@@ -101,7 +132,7 @@ unless its row names another source.
 | crossings | every crossing listed and of its scheme | pass, the TAP's fail bits included | run signoff-15 |
 | power and IR | 24 mV (2%) at 1.25 x full load | 64.05 mW and 14.3 mV (1.19%) at full load with the six TopMetal1 taps per rail | run signoff-15 |
 | abstracts | each mode's view within 20 ps of the block | all ten modes and corners pass | `make check-abstracts` |
-| bench | all runs under 40 s together | 12 runs pass; 56 to 76 s | run signoff-15 and CI |
+| bench | all runs under 40 s together | 12 runs pass; 56 to 76 s (release 1.5); 44 s with the start-flag mend's case, on another machine | run signoff-15 and CI |
 | sign-off | SIGNOFF PASS in all five modes | SIGNOFF PASS, 30 passed (no release run) | run signoff-15 |
 
 ## RTL changes since the freeze
@@ -125,6 +156,7 @@ Floorplan). The outline has been kept since. Each later change of the RTL names 
 | `dc5a529` | post-processor: no data bit from the pass's first level | start flags 4 to 9 samples into the window lost |
 | `78d0ddb` | scheduler and record store: no open round and no record outlives its search | search hung after an early end; stale records cancelled |
 | `6bf1ee1` | regenerator: record length's product registered, sine and cosine a cycle ahead | setup of the envelope's paths at global route |
+| `80eb0f1` | post-processor: four ones before the first zero make a start flag; time stamps from the flag's second bit, positions from 6 samples before the pass (not yet in a signed-off layout) | start flags 0.5 to 1.0 sample before the window's first sample lost |
 
 ## Status
 
@@ -134,10 +166,16 @@ routed GDS with the project's floorplan, macro, pin, grid, scan, capture registe
 clock-gate, global-route repair, routing and ECO scripts; the hand-off views with a tester description generated
 from the final database; the integration and production test chapters; the five receiver defects of release 1.4
 (search end, stale records, canceller ramps, start flags at the pass start, MBIST status across a core reset).
-Release 1.5 (run signoff-15) is signed off at eight threads with every own check passing, and is the hand-off. Nothing stands in `signoff/pending`.
+Release 1.5 (run signoff-15) is signed off at eight threads with every own check passing, and is the hand-off.
+The start-flag mend of commit `80eb0f1` is closed in the RTL, the model and the bench. Nothing stands in
+`signoff/pending`.
 
 Open:
 
+- The RTL of commit `80eb0f1` has no signed-off layout. Its first build missed setup by 0.78 ns on the ECO
+  stage's extraction, and the build with the new ECO repairs had not ended when this README was written (run
+  record of layout 16). Release 1.5's database, the hand-off, still loses the start flags that the mend
+  repairs.
 - Setup margin: +0.024 ns at slow in run signoff-15, under the project's aim of +0.20 ns, on the write-back class
   (`u_snap_b3.rdata[0]` to bank 7's `din[1]`, design review S2). The global route repair ended at -0.04 ns with
   17 slew misses, and the ECO stage needed two repairs. No second thread count was built.
@@ -149,11 +187,14 @@ Open:
   case every second window goes unsearched (specification, Canceller; design review C8).
 - The weaker burst of two colliding full-length messages 15 dB apart is found in 39 of 48 model trials when it
   starts later and 44 of 48 when the stronger one starts later, against 108 of 112 for one wholly beneath. The
-  remaining misses were not analysed. The specification's power-left tables were not derived again for the
-  ramped span, and `tests/review` was not regenerated (run record of the canceller span over the ramps).
-- About 4 to 6% of start flags that begin 0.14 to 0.97 sample before the window's first sample are lost in the
-  model at 44 and 56 dB Eb/N0, before and after the start-flag mend, where Window timing has them decode. Their
-  cause differs from the mended one and was not mended (run record of the start flags near the first sample).
+  remaining misses were not analysed, and `tests/review` was not regenerated (run record of the canceller span
+  over the ramps).
+- About 4 to 6% of start flags that begin 0.14 to 0.97 sample before the window's first sample are lost by
+  release 1.5, the hand-off, where Window timing has them decode. The RTL of commit `80eb0f1` mends them (run
+  record of the start flags before the window's first sample). With N_PHASE_LOG2 0 (one timing phase, outside
+  the reset grid that Window timing speaks of) bursts up to half a symbol off the lane's strobes are still lost
+  at 44 dB Eb/N0 in the model: 27 and 52 of 100 with the flag 0 to 2 samples into the window, 16 and 60 of 100
+  at 5 to 7 samples. No bench case reaches a time stamp at timing phase 7/8.
 - No bench run reaches a ring overrun in mid-round; the scheduler's mend covers it by the same lines as the
   ENABLE case. The MBIST check does not place a core reset in the two TCK cycles after the core's DONE rises.
 - Spare pin access: `make check-spare-access` was not run on release 1.5's layout. On release 1.4's it left two
@@ -163,7 +204,7 @@ Open:
 - Design review of release 1.4: S2, S3, S6, S7, S8, S10 and S15 stay open as the design review states them. No
   RTL run reaches the worst-case slot (C8).
 
-Weaknesses found and left: the bench takes 56 to 76 s against the 40 s aim, which slows the gate simulation and
+Weaknesses found and left: the bench takes 44 to 76 s against the 40 s aim, which slows the gate simulation and
 the mutants; the collision case's edge for mutants 0 and 14 rests on a timing quotient placed at a rounding edge
 (run record of the surviving mutants); the power window's goals rest on the model's schedule of the first
 cancellation, since the bench cannot see the canceller's writes, and the comment beside the window in
@@ -183,7 +224,7 @@ kit installed at `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, then the flow's constraint checks, `signoff run --early` on the placed database and the floorplan check |
-| `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final` | the flow by stage; a stage reruns only when the content of its inputs changes; `eco` repairs the routed database on extracted parasitics in rounds, each extracted in a session of its own (`ECO_ROUNDS`, two by default), each repair first trimming the clk skew to 0.05 ns under `ECO_SKEW_AIM` (0.55 ns), sizing for setup up to `ECO_SETUP_MARGIN` (0.25 ns) and repairing hold within that margin, and repairing on while setup is under `ECO_SETUP_AIM` (0.20 ns); it fails when its last round is not clean |
+| `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final` | the flow by stage; a stage reruns only when the content of its inputs changes; `eco` repairs the routed database on extracted parasitics in rounds, each extracted in a session of its own (`ECO_ROUNDS`, three by default), each repair first trimming the clk skew to 0.05 ns under `ECO_SKEW_AIM` (0.55 ns), buffering long wires on failing setup paths, sizing for setup up to `ECO_SETUP_MARGIN` (0.25 ns), delaying the clock of early capture registers that still miss it, and repairing hold within that margin, and repairing on while setup is under `ECO_SETUP_AIM` (0.20 ns); it fails when its last round is not clean |
 | `make handoff` | GDS, LEF, Liberty timing views for every mode and corner, the scan-inserted netlist, SPEF, SDC and the tester description of the chains and the TAP |
 | `make signoff` | builds every stage whose inputs changed (from a clean checkout, all of them) to GDS, then runs the sign-off beside the hand-off views and the project's own checks, at `NUM_CORES` threads throughout (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make check-spare-access` | on a routed database (`SPARE_ODB`), routes a net to every spare cell's pins with every other net held, outside CI |
