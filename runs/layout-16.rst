@@ -58,3 +58,18 @@ The ECO stage was then run again on the same routed database with both repairs, 
 
     eco.sh: skew aim 0.55 ns, trim to 0.05 ns under it, setup aim 0.20 ns, setup repair margin 0.25 ns, at most 3 repairs
     eco.sh: round 0: setup -0.7805 ns, hold -0.0361 ns, 5 slew, 0 capacitance and 0 fanout misses, clk skew 0.6348 ns
+    eco.sh: round 1: setup 0.0303 ns, hold 0.0522 ns, 0 slew, 0 capacitance and 0 fanout misses, clk skew 0.5034 ns
+
+Round 0's repair put in twelve wire buffers and four clock delay buffers on two of bank 4's data-in
+registers. Round 1 is clean on its extraction, with setup under the aim of 0.20 ns, so the stage repairs
+on, up to three repairs.
+
+Not run
+-------
+
+When this record was written the ECO stage was still in its later rounds. No final database, GDS, hand-off
+view or own check exists for this RTL, and no sign-off ran on a layout of it, so the RTL of commit
+``80eb0f1`` is not signed off and release 1.5 stays the hand-off. The ECO stage's round 1 figures are its
+own extraction, not sign-off's. ``duplicates`` pairs ``useful_skew_undo`` in ``flow/useful_skew.tcl`` with
+``trim_undo`` in ``flow/clock_trim.tcl``; they were left apart, since a change of the file would start
+the ECO stage of this build again.

@@ -56,3 +56,6 @@ spares-2,914d2c4,detailed route,,,,0,0,,run signoff-13's six-thread global route
 signoff-14-8,37a4f9c,signoff,0.256,0.00,0.082,0,0,1068451,SIGNOFF PASS with 30 passed at eight threads (release 1.4); global route +0.30 ns; clk 0.571 ns before the ECO's trim of 14 buffers; 2.686 / 0.502 ns at slow extracted; every own check passes; spare access 2 violations
 signoff-14-6,37a4f9c,signoff,0.229,0.00,0.088,0,0,1067440,SIGNOFF PASS with 30 passed at six threads; global route +0.30 ns; clk 0.556 ns before the ECO's trim of 4 buffers; 2.565 / 0.488 ns at slow extracted; every own check passes; spare access 2 violations
 signoff-15,6bf1ee1,signoff,0.023,0.00,0.070,0,0,1103997,SIGNOFF PASS with 30 passed at eight threads (release 1.5; sign-off at 7dac2b3); global route -0.04 ns with 17 slew misses; clk 0.638 ns before the ECO's trim; 2.722 / 0.500 ns at slow extracted; every own check passes
+layout-16-1,80eb0f1,ECO round 0 (extracted),-0.780,-3.25,-0.036,0,0,,first layout of the start-flag mend at eight threads on a new machine; global route -0.63 ns; bank 4's write-back across its macro; sizing-only ECO left -0.60 ns and was stopped
+layout-16-2,65e8593,detailed placement,-1.38,-70.15,,,,,trial: each bank's write-back cone moved into its channel; displacement up to 190 um; taken back by 13d396e
+layout-16-3,c034bd4,ECO round 1 (extracted),0.030,0.00,0.052,0,0,,layout-16-1's routed database with the wire buffers and useful skew; clean on the ECO's own extraction; clk skew 0.503 ns; no sign-off
