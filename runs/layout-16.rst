@@ -73,3 +73,7 @@ view or own check exists for this RTL, and no sign-off ran on a layout of it, so
 own extraction, not sign-off's. ``duplicates`` pairs ``useful_skew_undo`` in ``flow/useful_skew.tcl`` with
 ``trim_undo`` in ``flow/clock_trim.tcl``; they were left apart, since a change of the file would start
 the ECO stage of this build again.
+
+Run twice on the same placed database, the first part of ``flow/channel_cells.tcl`` moved 1,622 and then 1,624
+cells beside their macros: it takes registers in the order of a Tcl array keyed by database handles, whose
+names follow the session's memory addresses. Within one flow run the order is fixed; it was not made stable.

@@ -205,7 +205,9 @@ Open:
 - Design review of release 1.4: S2, S3, S6, S7, S8, S10 and S15 stay open as the design review states them. No
   RTL run reaches the worst-case slot (C8).
 
-Weaknesses found and left: the bench takes 44 to 76 s against the 40 s aim, which slows the gate simulation and
+Weaknesses found and left: `flow/channel_cells.tcl` takes a bank's registers in the order of a Tcl array of
+database handles, so two sessions on the same placed database moved 1,622 and 1,624 cells (run record of layout
+16); the bench takes 44 to 76 s against the 40 s aim, which slows the gate simulation and
 the mutants; the collision case's edge for mutants 0 and 14 rests on a timing quotient placed at a rounding edge
 (run record of the surviving mutants); the power window's goals rest on the model's schedule of the first
 cancellation, since the bench cannot see the canceller's writes, and the comment beside the window in
