@@ -59,10 +59,11 @@ The ECO stage was then run again on the same routed database with both repairs, 
     eco.sh: skew aim 0.55 ns, trim to 0.05 ns under it, setup aim 0.20 ns, setup repair margin 0.25 ns, at most 3 repairs
     eco.sh: round 0: setup -0.7805 ns, hold -0.0361 ns, 5 slew, 0 capacitance and 0 fanout misses, clk skew 0.6348 ns
     eco.sh: round 1: setup 0.0303 ns, hold 0.0522 ns, 0 slew, 0 capacitance and 0 fanout misses, clk skew 0.5034 ns
+    eco.sh: round 2: setup 0.0550 ns, hold 0.0851 ns, 0 slew, 0 capacitance and 0 fanout misses, clk skew 0.4981 ns
 
 Round 0's repair put in twelve wire buffers and four clock delay buffers on two of bank 4's data-in
-registers. Round 1 is clean on its extraction, with setup under the aim of 0.20 ns, so the stage repairs
-on, up to three repairs.
+registers. Rounds 1 and 2 are clean on their extractions, with setup under the aim of 0.20 ns, so the stage
+repairs on, up to three repairs.
 
 Not run
 -------

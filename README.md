@@ -25,8 +25,8 @@ Release 1.4 (tag `v1.4`, commit `37a4f9c`, run signoff-14) stays the last releas
 release 1.5 (next section). That RTL has passed the function checks (bench, coverage and mutants, in CI), but it
 has not been laid out and signed off: its first layout, on this machine at eight threads, missed setup by
 0.78 ns after routing, and the ECO stage gained buffers on long wires and useful skew to close it. With them,
-the ECO stage's first repair took that build to +0.030 ns of setup and +0.052 ns of hold on its own extraction;
-the stage was still repairing on when this README was written, and no sign-off ran (run record of layout 16).
+the ECO stage's first two repairs took that build to +0.030 and then +0.055 ns of setup, with hold at +0.085 ns,
+on its own extraction; the stage was still repairing on when this README was written, and no sign-off ran (run record of layout 16).
 Until a layout of this RTL ends SIGNOFF PASS, the hand-off stays the database of release 1.5.
 
 ## Since release 1.5
