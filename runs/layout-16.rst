@@ -60,18 +60,22 @@ The ECO stage was then run again on the same routed database with both repairs, 
     eco.sh: round 0: setup -0.7805 ns, hold -0.0361 ns, 5 slew, 0 capacitance and 0 fanout misses, clk skew 0.6348 ns
     eco.sh: round 1: setup 0.0303 ns, hold 0.0522 ns, 0 slew, 0 capacitance and 0 fanout misses, clk skew 0.5034 ns
     eco.sh: round 2: setup 0.0550 ns, hold 0.0851 ns, 0 slew, 0 capacitance and 0 fanout misses, clk skew 0.4981 ns
+    eco.sh: round 3: setup -0.0185 ns, hold 0.0804 ns, 0 slew, 0 capacitance and 0 fanout misses, clk skew 0.4978 ns
+    eco.sh: FAIL round 3 not clean: setup -0.0185 ns (3 repairs made, 50.5 minutes)
 
 Round 0's repair put in twelve wire buffers and four clock delay buffers on two of bank 4's data-in
 registers. Rounds 1 and 2 are clean on their extractions, with setup under the aim of 0.20 ns, so the stage
-repairs on, up to three repairs.
+repaired on; its third repair left round 3 at -0.0185 ns, and the stage failed with no database, although
+round 2 was clean. The loop keeps only its last round: it should keep the last clean round when a later
+repair is not clean. That change, and a look at round 3's paths, are left for the next build.
 
 Not run
 -------
 
-When this record was written the ECO stage was still in its later rounds. No final database, GDS, hand-off
+The ECO stage ended without a database. No final database, GDS, hand-off
 view or own check exists for this RTL, and no sign-off ran on a layout of it, so the RTL of commit
-``80eb0f1`` is not signed off and release 1.5 stays the hand-off. The ECO stage's round 1 figures are its
-own extraction, not sign-off's. ``duplicates`` pairs ``useful_skew_undo`` in ``flow/useful_skew.tcl`` with
+``80eb0f1`` is not signed off and release 1.5 stays the hand-off. The ECO stage's figures are its own
+extraction, not sign-off's. ``duplicates`` pairs ``useful_skew_undo`` in ``flow/useful_skew.tcl`` with
 ``trim_undo`` in ``flow/clock_trim.tcl``; they were left apart, since a change of the file would start
 the ECO stage of this build again.
 

@@ -60,3 +60,4 @@ layout-16-1,80eb0f1,ECO round 0 (extracted),-0.780,-3.25,-0.036,0,0,,first layou
 layout-16-2,65e8593,detailed placement,-1.38,-70.15,,,,,trial: each bank's write-back cone moved into its channel; displacement up to 190 um; taken back by 13d396e
 layout-16-3,c034bd4,ECO round 1 (extracted),0.030,0.00,0.052,0,0,,layout-16-1's routed database with the wire buffers and useful skew; clean on the ECO's own extraction; clk skew 0.503 ns; no sign-off
 layout-16-4,c034bd4,ECO round 2 (extracted),0.055,0.00,0.085,0,0,,second repair of layout-16-3; clean on the ECO's own extraction; clk skew 0.498 ns; no sign-off
+layout-16-5,c034bd4,ECO round 3 (extracted),-0.0185,,0.080,0,0,,third repair of layout-16-4 left a setup miss; the ECO stage failed without a database although round 2 was clean

@@ -26,7 +26,8 @@ release 1.5 (next section). That RTL has passed the function checks (bench, cove
 has not been laid out and signed off: its first layout, on this machine at eight threads, missed setup by
 0.78 ns after routing, and the ECO stage gained buffers on long wires and useful skew to close it. With them,
 the ECO stage's first two repairs took that build to +0.030 and then +0.055 ns of setup, with hold at +0.085 ns,
-on its own extraction; the stage was still repairing on when this README was written, and no sign-off ran (run record of layout 16).
+on its own extraction, but it repaired on toward its aim of +0.20 ns, its third repair left -0.0185 ns, and it
+failed without a database, since it keeps only its last round. No sign-off ran (run record of layout 16).
 Until a layout of this RTL ends SIGNOFF PASS, the hand-off stays the database of release 1.5.
 
 ## Since release 1.5
@@ -174,8 +175,9 @@ The start-flag mend of commit `80eb0f1` is closed in the RTL, the model and the 
 Open:
 
 - The RTL of commit `80eb0f1` has no signed-off layout. Its first build missed setup by 0.78 ns on the ECO
-  stage's extraction, and the build with the new ECO repairs had not ended when this README was written (run
-  record of layout 16). Release 1.5's database, the hand-off, still loses the start flags that the mend
+  stage's extraction; with the new ECO repairs rounds 1 and 2 were clean (+0.030 and +0.055 ns) and round 3
+  missed by 0.0185 ns, and the stage, which keeps only its last round, failed (run record of layout 16). The
+  ECO loop should keep its last clean round. Release 1.5's database, the hand-off, still loses the start flags that the mend
   repairs.
 - Setup margin: +0.024 ns at slow in run signoff-15, under the project's aim of +0.20 ns, on the write-back class
   (`u_snap_b3.rdata[0]` to bank 7's `din[1]`, design review S2). The global route repair ended at -0.04 ns with
