@@ -6,9 +6,10 @@
 # ECO_SKEW_AIM. A clean round with setup at ECO_SETUP_AIM or more ends the loop and becomes 5_route.odb;
 # otherwise the repair session (flow/eco.tcl) repairs on that extraction and routes the change into
 # 5_4_eco_r<r+1>.odb, up to ECO_ROUNDS repairs. A repair changes the wires it reroutes, so each round is
-# judged on its own extraction. When the last round is not clean, the stage names its misses in its last
-# line and in 5_4_eco_rounds.log, writes no 5_route.odb, and fails; a last round that is clean with setup
-# under ECO_SETUP_AIM is kept, and the log says so.
+# judged on its own extraction, and a repair toward the aim can leave a round worse than the one before it.
+# When no round reaches the aim, the stage keeps the clean round with the most setup slack, and the log
+# says which and why; when no round is clean, it names the last round's misses in its last line and in
+# 5_4_eco_rounds.log, writes no 5_route.odb, and fails.
 #
 # Each repair session first trims the skew to ECO_SKEW_MARGIN under the aim (flow/clock_trim.tcl), since
 # the route of the trim's buffers moves the extracted skew by some picoseconds, and repairs setup up to
@@ -68,6 +69,8 @@ note "skew aim $ECO_SKEW_AIM ns, trim to $ECO_SKEW_MARGIN ns under it, setup aim
 rm -f "$RESULTS"/5_4_eco_r*.odb "$RESULTS"/5_4_eco_r*.spef "$RESULTS"/5_4_eco_r*.figures "$RESULTS/5_route.odb"
 cp "$ROUTED" "$RESULTS/5_4_eco_r0.odb"
 round=0
+kept=
+kept_setup=
 while :; do
     cp "$RESULTS/5_4_eco_r$round.odb" "$RESULTS/5_4_eco_in.odb"
     ECO_ROUND=$round eval "$ORFS run RUN_SCRIPT=$here/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_r$round" ||
@@ -90,13 +93,22 @@ while :; do
     if below "$ECO_SKEW_AIM" "$skew"; then misses+=("clk skew $skew ns above its aim $ECO_SKEW_AIM ns"); fi
     if [[ ${#misses[@]} -eq 0 ]] && ! below "$setup" "$ECO_SETUP_AIM"; then
         note "round $round is clean"
+        kept=$round
         break
     fi
-    if [[ ${#misses[@]} -eq 0 && $round -ge $rounds ]]; then
-        note "round $round is clean with setup $setup ns under the aim $ECO_SETUP_AIM ns ($rounds repairs made)"
-        break
+    if [[ ${#misses[@]} -eq 0 ]] && { [[ -z $kept ]] || below "$kept_setup" "$setup"; }; then
+        kept=$round
+        kept_setup=$setup
     fi
     if [[ $round -ge $rounds ]]; then
+        if [[ -n $kept ]]; then
+            if [[ $kept -ne $round ]]; then
+                joined=$(printf '%s, ' "${misses[@]:-setup $setup ns}")
+                note "round $round is worse than round $kept: ${joined%, }"
+            fi
+            note "round $kept is the clean round with the most setup slack, $kept_setup ns, under the aim $ECO_SETUP_AIM ns ($rounds repairs made)"
+            break
+        fi
         joined=$(printf '%s, ' "${misses[@]}")
         fail "FAIL round $round not clean: ${joined%, } ($rounds repairs made, $(minutes) minutes)"
     fi
@@ -108,5 +120,5 @@ while :; do
     fi
     round=$((round + 1))
 done
-note "round $round is kept ($(minutes) minutes)"
-cp "$RESULTS/5_4_eco_r$round.odb" "$RESULTS/5_route.odb"
+note "round $kept is kept ($(minutes) minutes)"
+cp "$RESULTS/5_4_eco_r$kept.odb" "$RESULTS/5_route.odb"

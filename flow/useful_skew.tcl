@@ -8,7 +8,7 @@
 # under the target, and only while its clock stays ECO_SKEW_GUARD (0.02 ns) before the latest sink of its
 # clock, so that the skew does not grow; every path that the register launches keeps the target, and no
 # input of the register misses hold, since the hold repair that follows restores its margin. A buffer that
-# breaks a condition, or gains nothing, is taken out again.
+# breaks a condition, or gains nothing, is taken out again (trim_undo, flow/clock_trim.tcl).
 proc useful_skew_sinks { clock } {
     return [all_registers -clock [get_clocks $clock] -clock_pins]
 }
@@ -32,20 +32,6 @@ proc useful_skew_pin_slack { pin min_max } {
         set worst [expr { min($worst, [get_property $path slack]) }]
     }
     return $worst
-}
-
-# a buffer taken out: its loads go back to the net in front of it
-proc useful_skew_undo { buffer } {
-    set input_net [[$buffer findITerm A] getNet]
-    set output_net [[$buffer findITerm X] getNet]
-    foreach iterm [$output_net getITerms] {
-        if { [$iterm getInst] ne $buffer } {
-            $iterm disconnect
-            $iterm connect $input_net
-        }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output_net
 }
 
 proc delay_early_captures { clock target } {
@@ -85,7 +71,7 @@ proc delay_early_captures { clock target } {
             if { $now > $latest - $guard || $launch < $target || $hold < 0 || $after <= $before } {
                 puts [format "eco: useful skew on %s stops: clock %.3f ns (latest %.3f), launch slack %.3f, hold %.3f, setup %.3f to %.3f ns" \
                     $name $now $latest $launch $hold $before $after]
-                useful_skew_undo $db_buffer
+                trim_undo [list [list $db_buffer [[$db_buffer findITerm A] getNet] [[$db_buffer findITerm X] getNet]]]
                 break
             }
             incr added
