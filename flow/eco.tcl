@@ -152,7 +152,7 @@ proc buffer_long_net { cell { force 0 } } {
     set net [get_nets -of_objects $output]
     lassign [[sta::sta_to_db_inst $cell] getLocation] x y
     insert_buffer -buffer_cell $::eco_net_buffer -net [get_full_name $net] \
-        -location [list [expr { $x / 1e3 }] [expr { $y / 1e3 }]] -buffer_name eco_net_buffer_ -net_name eco_net_buffer_
+        -location [list [expr { $x / 1e3 }] [expr { $y / 1e3 }]] -buffer_name eco_net_buffer_ -net_name eco_net_
     puts "eco: buffer on [get_full_name $net], driven by [get_full_name $cell] ([get_property $cell ref_name])"
     return 1
 }
@@ -268,7 +268,7 @@ proc buffer_setup_wires { } {
             puts "eco: wire buffer on [get_full_name $net], driven by $name ([get_property [get_cells -of_objects $pin] ref_name]),\
                 slew [format %.2f [get_property $pin slew_max]] ns"
             insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] \
-                -location [list [expr { $x / 1e3 }] [expr { $y / 1e3 }]] -buffer_name eco_wire_buffer_ -net_name eco_wire_buffer_
+                -location [list [expr { $x / 1e3 }] [expr { $y / 1e3 }]] -buffer_name eco_wire_buffer_ -net_name eco_wire_net_
             lappend buffered $name
         }
         puts "eco: pass $pass on the setup paths' wires, [dict size $drivers] buffers"
