@@ -552,6 +552,25 @@ Software sees these changes:
 * MBIST_STATUS shows DONE only together with the fail bits of the run,
   also when a core reset falls just before Capture-DR.
 
+Release 1.6
+-----------
+
+Release 1.6 is a new database of the same block, that of run signoff-16,
+laid out from the RTL of commit ``80eb0f1``. Its ports, pin names, pin
+order, outline, supply taps, register map, ID and TAP IDCODE are those of
+release 1.5. As in release 1.5, every layer is made again from the RTL and
+the hand-off is taken together, with the chain order from its tester
+description.
+
+Software sees these changes:
+
+* A start flag that begins up to 1.0 sample before the window's first
+  sample is found on the reset grid's timing phases, as the
+  specification's Window timing states; release 1.5 lost about one in 14
+  of those that begin 0.5 to 1.0 sample before it.
+* The time stamp (message word 1) of such a message may lie before the
+  window's first sample (interface, Message FIFO).
+
 Test access
 -----------
 

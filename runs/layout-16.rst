@@ -82,3 +82,6 @@ the ECO stage of this build again.
 Run twice on the same placed database, the first part of ``flow/channel_cells.tcl`` moved 1,622 and then 1,624
 cells beside their macros: it takes registers in the order of a Tcl array keyed by database handles, whose
 names follow the session's memory addresses. Within one flow run the order is fixed; it was not made stable.
+
+The routed database of this layout is that of release 1.6; its ECO stage, final stage and sign-off are in the
+run record of signoff-16.

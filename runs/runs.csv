@@ -61,3 +61,5 @@ layout-16-2,65e8593,detailed placement,-1.38,-70.15,,,,,trial: each bank's write
 layout-16-3,c034bd4,ECO round 1 (extracted),0.030,0.00,0.052,0,0,,layout-16-1's routed database with the wire buffers and useful skew; clean on the ECO's own extraction; clk skew 0.503 ns; no sign-off
 layout-16-4,c034bd4,ECO round 2 (extracted),0.055,0.00,0.085,0,0,,second repair of layout-16-3; clean on the ECO's own extraction; clk skew 0.498 ns; no sign-off
 layout-16-5,c034bd4,ECO round 3 (extracted),-0.0185,,0.080,0,0,,third repair of layout-16-4 left a setup miss; the ECO stage failed without a database although round 2 was clean
+signoff-16-first,606d3f0,signoff,,,,0,0,,first sign-off of layout 16's ECO round 2: SIGNOFF FAIL with 22 passed; ten ECO wire buffers had output nets named like themselves; check-scan and check-mbist failed
+signoff-16,103e747,signoff,0.055,0.00,0.085,0,0,1108983,SIGNOFF PASS with 30 passed at eight threads (release 1.6; layout of the RTL of 80eb0f1); global route -0.63 ns with 13 slew misses; ECO kept round 2 of three; clk 0.635 ns before the ECO's trim; 2.708 / 0.505 ns at slow extracted; every own check passes

@@ -12,25 +12,19 @@ BIST behind an IEEE 1149.1 TAP, and five timing modes (`func`, `shift`, `capture
 
 The specification is in `doc/` (interface, specification, integration, production test, design review).
 
-**The hand-off is release 1.5**, the database of run signoff-15 at eight threads, the Makefile's default, built
-from a clean clone of commit `6bf1ee1` and signed off after the clone was brought to commit `7dac2b3`, which
-changes no RTL, constraint or flow file (only documents, records, the collision case and the power window). `make signoff` ended
-SIGNOFF PASS with 30 passed (`runs/signoff-15.log`), with every own check passing. Setup at slow is +0.024 ns in every mode but shift, under the project's
-aim of +0.20 ns, and hold at fast +0.070 ns. No release run (`signoff run --release`) was made for release 1.5.
-The layout above is that routed block.
+**The hand-off is release 1.6**, the database of run signoff-16 at eight threads, the Makefile's default, laid
+out from the RTL of commit `80eb0f1` and built to the final database at commit `103e747`; the stages through
+routing were built at commit `c034bd4` from the same RTL, constraint and flow files and kept by their content.
+`make signoff` at commit `103e747` ended SIGNOFF PASS with 30 passed (`runs/signoff-16.log`),
+with every own check passing. Setup at slow is +0.055 ns in every mode but shift, under the project's aim of
++0.20 ns, and hold at fast +0.085 ns. No release run (`signoff run --release`) was made for release 1.6. The
+layout above is that routed block.
 
 Release 1.4 (tag `v1.4`, commit `37a4f9c`, run signoff-14) stays the last release with a release run.
 
-**The RTL at the head of the tree is not that of the hand-off.** Commit `80eb0f1` mends a receiver defect of
-release 1.5 (next section). That RTL has passed the function checks (bench, coverage and mutants, in CI), but it
-has not been laid out and signed off: its first layout, on this machine at eight threads, missed setup by
-0.78 ns after routing, and the ECO stage gained buffers on long wires and useful skew to close it. With them,
-the ECO stage's first two repairs took that build to +0.030 and then +0.055 ns of setup, with hold at +0.085 ns,
-on its own extraction, but it repaired on toward its aim of +0.20 ns, its third repair left -0.0185 ns, and it
-failed without a database, since it keeps only its last round. No sign-off ran (run record of layout 16).
-Until a layout of this RTL ends SIGNOFF PASS, the hand-off stays the database of release 1.5.
+## Release 1.6
 
-## Since release 1.5
+Release 1.6 mends one receiver defect of release 1.5 in the RTL and lays the block out again from it:
 
 | defect | mend | check |
 |---|---|---|
@@ -40,19 +34,41 @@ The mend changes no figure of the specification's pass length, throughput, worst
 load. The same change mends the time stamp of a flag on the pass's first symbol at timing phase 7/8, which wrapped
 to 65,535 in the RTL; no bench case reaches that stamp. The fifo_overflow case was regenerated from the model:
 its third burst of channel B is now found by an earlier pass and stamped 751, not 753. With this RTL the bench's
-twelve runs pass in 44 s on this machine, coverage is 97.21% of lines and 95.25% of branches, and 26 of 30
-mutants (18 of 20 in control) are killed (CI at commit `f8e2fd4`).
+twelve runs pass in 55 s, coverage is 97.21% of lines and 95.25% of branches, and 26 of 30 mutants
+(18 of 20 in control) are killed (run signoff-16).
 
 The specification's Canceller gives the power-left figures derived again on release 1.5's bit-exact model, over
 the whole transmission (run record of the power left after cancellation), and Post-processor and Canceller say
 where a record begins when the training begins before the window.
 
-The flow's ECO stage has two new repairs, both for the first layout of this RTL, where bank 4's write-back
-subtraction lay across its macro from its capture and data-in registers: a buffer beside the driver of a long
-wire on a path that misses setup (`flow/eco.tcl`), and delay buffers in front of the clock pin of an early
-capture register that misses setup, where what it launches has the margin (`flow/useful_skew.tcl`). It now
-makes up to three repairs. A trial that moved each bank's subtraction into its channel after global placement
-overfilled the channels and was taken back (commits `65e8593` and `13d396e`, run record of layout 16).
+The first layout of this RTL ended its global route repair at -0.63 ns with 13 slew misses, and the ECO stage
+read -0.78 ns on its extraction of the routed database: global placement had put bank 4's write-back
+subtraction above its macro, across from its capture and data-in registers in the channel. A trial that moved
+each bank's subtraction into its channel after global placement overfilled the channels and was taken back
+(commits `65e8593` and `13d396e`, run record of layout 16). The ECO stage has three new parts instead: a buffer
+beside the driver of a long wire on a path that misses setup (`flow/eco.tcl`); delay buffers in front of the
+clock pin of an early capture register that misses setup, where what it launches has the margin
+(`flow/useful_skew.tcl`); and up to three repairs, keeping the clean round with the most setup slack when no
+round reaches the aim of +0.20 ns (`flow/eco.sh`). In run signoff-16 rounds 1 and 2 were clean at +0.030 and
++0.055 ns, round 3 read -0.0185 ns, and round 2 was kept. The ECO stage's buffers now name their nets apart from
+themselves (commit `103e747`): in the first sign-off of this layout ten wire buffers had output nets named like
+them, which failed the sign-off and two own checks (run record of signoff-16).
+
+Run signoff-16 (run record of signoff-16) built the block at eight threads:
+
+| figure | run signoff-16 | run signoff-15 (release 1.5) |
+|---|---|---|
+| global route setup, end of repair | -0.63 ns, 13 slew misses | -0.04 ns, 17 slew misses |
+| ECO stage | round 0 -0.780 ns and 5 slew misses; round 2 kept at +0.055 ns, three repairs | round 0 -0.050 ns and 7 slew misses; round 2 clean at +0.024 ns, two repairs |
+| clk skew before any trim (ECO's extraction) | 0.635 ns, over the 0.6 ns limit | 0.638 ns |
+| setup at slow, sign-off | +0.055 ns, `u_snap_b0.rdata[16]` to bank 4's `din[29]` | +0.024 ns, `u_snap_b3.rdata[0]` to bank 7's `din[1]` |
+| hold at fast, sign-off | +0.085 ns | +0.070 ns |
+| clk insertion / skew, slow, extracted | 2.708 / 0.505 ns | 2.722 / 0.500 ns |
+| clk insertion / skew, fast, extracted | 1.202 / 0.258 ns | 1.183 / 0.227 ns |
+| AXI against clk at the crossing registers, slow | 0.036 ns late | 0.027 ns late |
+| hold cells | 882, 1.30% of area | 853, 1.26% |
+| cell area | 1,108,983 um2 | 1,103,997 um2 |
+| power / IR drop at full load | 64.08 mW / 14.3 mV | 64.05 mW / 14.3 mV |
 
 ## Release 1.5
 
@@ -99,6 +115,7 @@ Run signoff-15 (run record of signoff-15) built the block in one pass from a cle
 
 | release | commit (tag) | run | rebuild |
 |---|---|---|---|
+| 1.5 | `fb935bd` (layout of `6bf1ee1`, signed off at `7dac2b3`) | signoff-15 | `make signoff` at `6bf1ee1`; replaced, since start flags 0.5 to 1.0 sample before the window were lost |
 | 1.4 | `37a4f9c` (`v1.4`) | signoff-14 | `make signoff` at its commit; on this machine its clock stage stops with EST-0104 unless the clock stage fix of release 1.5 is applied |
 | 1.3 | `e585e52` (`v1.3`) | signoff-12 | metal-only change on release 1.2's base. Its ECO scripts, patch and configuration (`eco/`, `signoff/aisrx_window_eco.toml`) run at that commit: `make final FLOW_VARIANT=base`, `make signoff-one FLOW_VARIANT=base`, then `make final FLOW_VARIANT=window-eco` and `make signoff-one FLOW_VARIANT=window-eco`, which goes on only if the base's own report says SIGNOFF PASS. A clean build of the base on another machine missed setup by 37 ps, so release 1.3 is not rebuilt where the base misses its own sign-off |
 | 1.2 | `1664a8d` (`v1.2`) | signoff-11 | `make signoff` at its commit |
@@ -109,33 +126,33 @@ Software tells release 1.2 from later ones by WINDOW_PHASE after a core reset (1
 
 ## Targets and results
 
-Every figure comes from run signoff-15 at eight threads (commit `7dac2b3`, layout of `6bf1ee1`), release 1.5,
-unless its row names another source.
+Every figure comes from run signoff-16 at eight threads (commit `103e747`, layout of the RTL of `80eb0f1`),
+release 1.6, unless its row names another source.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns), slow corner with OCV | setup met in every mode, +0.024 ns at slow (project aim +0.20 ns, missed); hold met, +0.070 ns at fast; extracted | run signoff-15 |
-| cells | about 31,000 | 54,562 logic cells from flat synthesis without its buffers at run signoff-3; 1,103,997 um2 of standard cells at the end | runs signoff-3 and signoff-15 |
+| core clock | 115 MHz (8.695 ns), slow corner with OCV | setup met in every mode, +0.055 ns at slow (project aim +0.20 ns, missed); hold met, +0.085 ns at fast; extracted | run signoff-16 |
+| cells | about 31,000 | 54,562 logic cells from flat synthesis without its buffers at run signoff-3; 1,108,983 um2 of standard cells at the end | runs signoff-3 and signoff-16 |
 | full-load slot | at most 2,100,000 cycles | 1,546,650 cycles; up to 2,898,998 cycles with eight full-length messages in every round (model), within the closest window spacing of 3,065,900; up to 3,116,199 cycles with eight of the largest records in every round (model), which misses it (specification, Canceller) | bench `+test=workload`, `model/worst_slot.py` |
-| MBIST | under 20,000 cycles, all twelve macros | 10,262 cycles from BUSY to DONE (10,260 between the bench's STATUS polls); through the TAP on the final netlist every macro passes, a stuck bit in snapshot B2 raises exactly its fail bit, and the status holds across a core reset before Capture-DR; MBIST power 50.54 mW within the 64.05 mW full load | bench `+test=mbist`, `make check-mbist` and `make check-mbist-power` |
-| outline | about 1.3:1, sized for 52% at RTL freeze, die at most 3,450,000 um2 | core 2,047.20 x 1,576.26 um, 1.2988:1, filled to 51.94% by the frozen netlist (commit `8c8ec75`); die 3,449,724 um2; present fill 55.12% at the floorplan and 60.79% at the end | `make check-utilisation` |
-| clock insertion | at most 3.0 ns per domain with the 5% late derate | clk 2.722 ns at slow and 1.183 ns at fast, AXI 2.342 ns, TCK 0.626 ns at slow, extracted | `make check-clock` |
-| clock skew | at most 0.6 ns per domain | clk 0.500 ns at slow and 0.227 ns at fast, AXI 0.042 ns, TCK 0.072 ns at slow, extracted; clk 0.638 ns on the ECO stage's extraction of the routed database before its trim | `make check-clock`, ECO stage |
-| AXI tree against core | within 0.15 ns at the crossing registers | 0.027 ns late at slow, extracted | `make check-clock` |
-| hold buffers | under 8% of cell area | 853 cells, 1.26% | `make check-hold` |
+| MBIST | under 20,000 cycles, all twelve macros | 10,262 cycles from BUSY to DONE (10,260 between the bench's STATUS polls); through the TAP on the final netlist every macro passes, a stuck bit in snapshot B2 raises exactly its fail bit, and the status holds across a core reset before Capture-DR; MBIST power 50.46 mW within the 64.08 mW full load | bench `+test=mbist`, `make check-mbist` and `make check-mbist-power` |
+| outline | about 1.3:1, sized for 52% at RTL freeze, die at most 3,450,000 um2 | core 2,047.20 x 1,576.26 um, 1.2988:1, filled to 51.94% by the frozen netlist (commit `8c8ec75`); die 3,449,724 um2; present fill 55.13% at the floorplan and 60.94% at the end | `make check-utilisation` |
+| clock insertion | at most 3.0 ns per domain with the 5% late derate | clk 2.708 ns at slow and 1.202 ns at fast, AXI 2.357 ns, TCK 0.710 ns at slow, extracted | `make check-clock` |
+| clock skew | at most 0.6 ns per domain | clk 0.505 ns at slow and 0.258 ns at fast, AXI 0.026 ns, TCK 0.072 ns at slow, extracted; clk 0.635 ns on the ECO stage's extraction of the routed database before its trim | `make check-clock`, ECO stage |
+| AXI tree against core | within 0.15 ns at the crossing registers | 0.036 ns late at slow, extracted | `make check-clock` |
+| hold buffers | under 8% of cell area | 882 cells, 1.30% | `make check-hold` |
 | scan | eight chains within 2% | 8 chains of 887 and 886 registers, spread 0.11%; 7,092 cells shifted through as the tester description lists them | `make check-chains`, `make check-scan` |
-| routing | no overflow, no violation | 0 overflow, 0 router violations; routing and LVS pass | run signoff-15 |
+| routing | no overflow, no violation | 0 overflow, 0 router violations; routing and LVS pass | run signoff-16 |
 | WINDOW_PHASE reset | 218 | 218 read in the first access after a core reset, on the RTL and on the final netlist | bench `+window_reset`, gate simulation |
-| coverage | 90% of lines and branches | 97.21% lines, 95.25% branches | run signoff-15 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | run signoff-15, record of the surviving mutants |
-| DRC and LVS | no marker, every pin matched | DRC passes (the kit's main rules; its extra rules left out, as at a release); LVS 12 of 12; antenna passes | run signoff-15 |
-| equivalence, gate simulation | final netlist equal to the RTL, every run on both netlists | equivalence passes; gate simulation passes, every run on both netlists | run signoff-15 |
-| electrical | Liberty's slew, capacitance, fanout; a buffer at each port | pass at every corner | run signoff-15 |
-| crossings | every crossing listed and of its scheme | pass, the TAP's fail bits included | run signoff-15 |
-| power and IR | 24 mV (2%) at 1.25 x full load | 64.05 mW and 14.3 mV (1.19%) at full load with the six TopMetal1 taps per rail | run signoff-15 |
+| coverage | 90% of lines and branches | 97.21% lines, 95.25% branches | run signoff-16 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | run signoff-16, record of the surviving mutants |
+| DRC and LVS | no marker, every pin matched | DRC passes (the kit's main rules; its extra rules left out, as at a release); LVS 12 of 12; antenna passes | run signoff-16 |
+| equivalence, gate simulation | final netlist equal to the RTL, every run on both netlists | equivalence passes; gate simulation passes, every run on both netlists | run signoff-16 |
+| electrical | Liberty's slew, capacitance, fanout; a buffer at each port | pass at every corner | run signoff-16 |
+| crossings | every crossing listed and of its scheme | pass, the TAP's fail bits included | run signoff-16 |
+| power and IR | 24 mV (2%) at 1.25 x full load | 64.08 mW and 14.3 mV (1.19%) at full load with the six TopMetal1 taps per rail | run signoff-16 |
 | abstracts | each mode's view within 20 ps of the block | all ten modes and corners pass | `make check-abstracts` |
-| bench | all runs under 40 s together | 12 runs pass; 56 to 76 s (release 1.5); 44 s with the start-flag mend's case, on another machine | run signoff-15 and CI |
-| sign-off | SIGNOFF PASS in all five modes | SIGNOFF PASS, 30 passed (no release run) | run signoff-15 |
+| bench | all runs under 40 s together | 12 runs pass in 55 s (44 s in CI at commit `f8e2fd4`) | run signoff-16 and CI |
+| sign-off | SIGNOFF PASS in all five modes | SIGNOFF PASS, 30 passed (no release run) | run signoff-16 |
 
 ## RTL changes since the freeze
 
@@ -158,7 +175,7 @@ Floorplan). The outline has been kept since. Each later change of the RTL names 
 | `dc5a529` | post-processor: no data bit from the pass's first level | start flags 4 to 9 samples into the window lost |
 | `78d0ddb` | scheduler and record store: no open round and no record outlives its search | search hung after an early end; stale records cancelled |
 | `6bf1ee1` | regenerator: record length's product registered, sine and cosine a cycle ahead | setup of the envelope's paths at global route |
-| `80eb0f1` | post-processor: four ones before the first zero make a start flag; time stamps from the flag's second bit, positions from 6 samples before the pass (not yet in a signed-off layout) | start flags 0.5 to 1.0 sample before the window's first sample lost |
+| `80eb0f1` | post-processor: four ones before the first zero make a start flag; time stamps from the flag's second bit, positions from 6 samples before the pass | start flags 0.5 to 1.0 sample before the window's first sample lost |
 
 ## Status
 
@@ -167,24 +184,18 @@ testbench (twelve runs, all passing, coverage met); constraints for the five mod
 routed GDS with the project's floorplan, macro, pin, grid, scan, capture register, reset-tree, clock-trunk,
 clock-gate, global-route repair, routing and ECO scripts; the hand-off views with a tester description generated
 from the final database; the integration and production test chapters; the five receiver defects of release 1.4
-(search end, stale records, canceller ramps, start flags at the pass start, MBIST status across a core reset).
-Release 1.5 (run signoff-15) is signed off at eight threads with every own check passing, and is the hand-off.
-The start-flag mend of commit `80eb0f1` is closed in the RTL, the model and the bench. Nothing stands in
-`signoff/pending`.
+(search end, stale records, canceller ramps, start flags at the pass start, MBIST status across a core reset) and
+the start flags before the window's first sample of release 1.5. Release 1.6 (run signoff-16) is signed off at
+eight threads with every own check passing, and is the hand-off. Nothing stands in `signoff/pending`.
 
 Open:
 
-- The RTL of commit `80eb0f1` has no signed-off layout. Its first build missed setup by 0.78 ns on the ECO
-  stage's extraction; with the new ECO repairs rounds 1 and 2 were clean (+0.030 and +0.055 ns) and round 3
-  missed by 0.0185 ns, and the stage, which keeps only its last round, failed (run record of layout 16). The
-  ECO loop should keep its last clean round. Release 1.5's database, the hand-off, still loses the start flags that the mend
-  repairs.
-- Setup margin: +0.024 ns at slow in run signoff-15, under the project's aim of +0.20 ns, on the write-back class
-  (`u_snap_b3.rdata[0]` to bank 7's `din[1]`, design review S2). The global route repair ended at -0.04 ns with
-  17 slew misses, and the ECO stage needed two repairs. No second thread count was built.
-- The clk skew before the ECO stage's trim was 0.638 ns, over the 0.6 ns that release 1.4 met before any trim;
-  the trim brought it to 0.497 ns and the sign-off reads 0.500 ns (run record of signoff-15).
-- No release run (`signoff run --release`) was made for release 1.5.
+- Setup margin: +0.055 ns at slow in run signoff-16, under the project's aim of +0.20 ns, on the write-back
+  class (`u_snap_b0.rdata[16]` to bank 4's `din[29]`, design review S2). The global route repair ended at -0.63 ns with 13 slew misses, and the
+  ECO stage needed three repairs and kept its second. No second thread count was built.
+- The clk skew before the ECO stage's trim was 0.635 ns, over the 0.6 ns that release 1.4 met before any trim;
+  the trim brought it to 0.498 ns and the sign-off reads 0.505 ns (run record of signoff-16).
+- No release run (`signoff run --release`) was made for release 1.5 or 1.6.
 - Worst-case search: eight of the largest records in every round of both channels take 3,111,799 to 3,116,199
   cycles, over the closest window spacing of 3,065,900, since the canceller's span took in the ramps. In that
   case every second window goes unsearched (specification, Canceller; design review C8).
@@ -192,16 +203,14 @@ Open:
   starts later and 44 of 48 when the stronger one starts later, against 108 of 112 for one wholly beneath. The
   remaining misses were not analysed, and `tests/review` was not regenerated (run record of the canceller span
   over the ramps).
-- About 4 to 6% of start flags that begin 0.14 to 0.97 sample before the window's first sample are lost by
-  release 1.5, the hand-off, where Window timing has them decode. The RTL of commit `80eb0f1` mends them (run
-  record of the start flags before the window's first sample). With N_PHASE_LOG2 0 (one timing phase, outside
-  the reset grid that Window timing speaks of) bursts up to half a symbol off the lane's strobes are still lost
-  at 44 dB Eb/N0 in the model: 27 and 52 of 100 with the flag 0 to 2 samples into the window, 16 and 60 of 100
-  at 5 to 7 samples. No bench case reaches a time stamp at timing phase 7/8.
+- With N_PHASE_LOG2 0 (one timing phase, outside the reset grid that Window timing speaks of) bursts up to half a
+  symbol off the lane's strobes are still lost at 44 dB Eb/N0 in the model: 27 and 52 of 100 with the flag 0 to
+  2 samples into the window, 16 and 60 of 100 at 5 to 7 samples (run record of the start flags before the
+  window's first sample). No bench case reaches a time stamp at timing phase 7/8.
 - No bench run reaches a ring overrun in mid-round; the scheduler's mend covers it by the same lines as the
   ENABLE case. The MBIST check does not place a core reset in the two TCK cycles after the core's DONE rises.
-- Spare pin access: `make check-spare-access` was not run on release 1.5's layout. On release 1.4's it left two
-  Metal2 spacing violations (run record of signoff-14).
+- Spare pin access: `make check-spare-access` was not run on the layouts of releases 1.5 and 1.6. On release
+  1.4's it left two Metal2 spacing violations (run record of signoff-14).
 - Setup repair's buffer chains stay: removing them still breaks the incremental route (GRT-0703) or the detailed
   route (DRT-0206) on this OpenROAD.
 - Design review of release 1.4: S2, S3, S6, S7, S8, S10 and S15 stay open as the design review states them. No
@@ -209,7 +218,9 @@ Open:
 
 Weaknesses found and left: `flow/channel_cells.tcl` takes a bank's registers in the order of a Tcl array of
 database handles, so two sessions on the same placed database moved 1,622 and 1,624 cells (run record of layout
-16); the bench takes 44 to 76 s against the 40 s aim, which slows the gate simulation and
+16); the ECO stage's last repairs are smaller than what rerouting their nets moves: round 2's repair resized
+one cell, and the route of its 29 nets took the worst setup from +0.055 to -0.0185 ns (run record of
+signoff-16); the bench takes 44 to 76 s against the 40 s aim, which slows the gate simulation and
 the mutants; the collision case's edge for mutants 0 and 14 rests on a timing quotient placed at a rounding edge
 (run record of the surviving mutants); the power window's goals rest on the model's schedule of the first
 cancellation, since the bench cannot see the canceller's writes, and the comment beside the window in
@@ -229,7 +240,7 @@ kit installed at `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, then the flow's constraint checks, `signoff run --early` on the placed database and the floorplan check |
-| `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final` | the flow by stage; a stage reruns only when the content of its inputs changes; `eco` repairs the routed database on extracted parasitics in rounds, each extracted in a session of its own (`ECO_ROUNDS`, three by default), each repair first trimming the clk skew to 0.05 ns under `ECO_SKEW_AIM` (0.55 ns), buffering long wires on failing setup paths, sizing for setup up to `ECO_SETUP_MARGIN` (0.25 ns), delaying the clock of early capture registers that still miss it, and repairing hold within that margin, and repairing on while setup is under `ECO_SETUP_AIM` (0.20 ns); it fails when its last round is not clean |
+| `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final` | the flow by stage; a stage reruns only when the content of its inputs changes; `eco` repairs the routed database on extracted parasitics in rounds, each extracted in a session of its own (`ECO_ROUNDS`, three by default), each repair first trimming the clk skew to 0.05 ns under `ECO_SKEW_AIM` (0.55 ns), buffering long wires on failing setup paths, sizing for setup up to `ECO_SETUP_MARGIN` (0.25 ns), delaying the clock of early capture registers that still miss it, and repairing hold within that margin, and repairing on while setup is under `ECO_SETUP_AIM` (0.20 ns); when no round reaches that aim it keeps the clean round with the most setup slack, and it fails when no round is clean |
 | `make handoff` | GDS, LEF, Liberty timing views for every mode and corner, the scan-inserted netlist, SPEF, SDC and the tester description of the chains and the TAP |
 | `make signoff` | builds every stage whose inputs changed (from a clean checkout, all of them) to GDS, then runs the sign-off beside the hand-off views and the project's own checks, at `NUM_CORES` threads throughout (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make check-spare-access` | on a routed database (`SPARE_ODB`), routes a net to every spare cell's pins with every other net held, outside CI |
