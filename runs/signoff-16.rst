@@ -125,6 +125,10 @@ at slow and fast (worst 15.6 ps, at ``scan_out[4]`` in ``shift`` at slow), the w
 extraction (``rc correlation: PASS``) and the MBIST power (50.46 mW against the functional 64.08 mW). The
 netlist writer of the own checks found no net named like an instance.
 
+``make check-spare-access`` (outside ``check-own`` and the sign-off) ran afterwards on the final database::
+
+    spare access check: passed, 1960 pins of 56 groups reached, 616 trial nets and the tie nets routed past 72327 held nets without violation (0 among held nets alone)
+
 Not met or not run
 ------------------
 
@@ -133,5 +137,4 @@ Not met or not run
 - The clk skew on the ECO stage's extraction before its trim is 0.635 ns, over the 0.6 ns limit that release
   1.4 met before any trim.
 - Global route repair ended at -0.63 ns with 13 slew misses.
-- ``make check-spare-access`` was not run on this layout.
-- No second thread count.
+- No second thread count and no release run.

@@ -186,7 +186,9 @@ clock-gate, global-route repair, routing and ECO scripts; the hand-off views wit
 from the final database; the integration and production test chapters; the five receiver defects of release 1.4
 (search end, stale records, canceller ramps, start flags at the pass start, MBIST status across a core reset) and
 the start flags before the window's first sample of release 1.5. Release 1.6 (run signoff-16) is signed off at
-eight threads with every own check passing, and is the hand-off. Nothing stands in `signoff/pending`.
+eight threads with every own check passing, and is the hand-off; on its routed database `make
+check-spare-access` reached all 1,960 spare pins of 56 groups without a violation (run record of signoff-16).
+Nothing stands in `signoff/pending`.
 
 Open:
 
@@ -209,8 +211,6 @@ Open:
   window's first sample). No bench case reaches a time stamp at timing phase 7/8.
 - No bench run reaches a ring overrun in mid-round; the scheduler's mend covers it by the same lines as the
   ENABLE case. The MBIST check does not place a core reset in the two TCK cycles after the core's DONE rises.
-- Spare pin access: `make check-spare-access` was not run on the layouts of releases 1.5 and 1.6. On release
-  1.4's it left two Metal2 spacing violations (run record of signoff-14).
 - Setup repair's buffer chains stay: removing them still breaks the incremental route (GRT-0703) or the detailed
   route (DRT-0206) on this OpenROAD.
 - Design review of release 1.4: S2, S3, S6, S7, S8, S10 and S15 stay open as the design review states them. No
