@@ -19,12 +19,14 @@ if { [dict size $banks] != 12 } {
     utl::error FLW 975 "expected 12 macros, found [dict size $banks]"
 }
 
-# the collar by name, and the registers and gates on the macro's input pins
-array unset ::member
+# The collar by name, and the registers and gates on the macro's input pins. The members are a dict,
+# whose order is that of their finding and so follows the database; an array keyed by database handles
+# would give the order of the handles' addresses, which differ from one session to the next.
+set ::member [dict create]
 dict for {bank macro} $banks {
     foreach inst [$block getInsts] {
         if { ![[$inst getMaster] isBlock] && [string first "$bank." [$inst getName]] == 0 } {
-            set ::member($inst) $bank
+            dict set ::member $inst $bank
         }
     }
     foreach iterm [$macro getITerms] {
@@ -38,7 +40,7 @@ dict for {bank macro} $banks {
                 continue
             }
             if { [$inst findITerm CLK] != "NULL" } {
-                set ::member($inst) $bank
+                dict set ::member $inst $bank
                 continue
             }
             # Synthesis names the gates of the functional enables after no unit, so a gate whose every
@@ -57,15 +59,15 @@ dict for {bank macro} $banks {
                 }
             }
             if { $alone } {
-                set ::member($inst) $bank
+                dict set ::member $inst $bank
             }
         }
     }
 }
 
 # then the registers whose every load is already the macro's, such as the enables into its collar
-foreach inst [array names ::member] {
-    set bank $::member($inst)
+foreach inst [dict keys $::member] {
+    set bank [dict get $::member $inst]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if { $net == "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getBTermCount] > 0 } {
@@ -73,7 +75,7 @@ foreach inst [array names ::member] {
         }
         foreach driver [$net getITerms] {
             set candidate [$driver getInst]
-            if { ![$driver isOutputSignal] || [info exists ::member($candidate)] || [$candidate findITerm CLK] == "NULL" ||
+            if { ![$driver isOutputSignal] || [dict exists $::member $candidate] || [$candidate findITerm CLK] == "NULL" ||
                  [[$candidate getMaster] isBlock] } {
                 continue
             }
@@ -85,13 +87,13 @@ foreach inst [array names ::member] {
                 foreach load [[$output getNet] getITerms] {
                     set other [$load getInst]
                     if { [$load isInputSignal] && $other ne [dict get $banks $bank] &&
-                         !([info exists ::member($other)] && $::member($other) eq $bank) } {
+                         !([dict exists $::member $other] && [dict get $::member $other] eq $bank) } {
                         set exclusive 0
                     }
                 }
             }
             if { $exclusive } {
-                set ::member($candidate) $bank
+                dict set ::member $candidate $bank
             }
         }
     }
@@ -109,7 +111,7 @@ dict for {bank macro} $banks {
         set channel_y [expr { [$box yMax] + 30000 }]
     }
     set cells {}
-    foreach {inst owner} [array get ::member] {
+    dict for {inst owner} $::member {
         if { $owner eq $bank } {
             lappend cells $inst
         }
@@ -147,7 +149,7 @@ dict for {bank macro} $banks {
     }
 }
 set registers 0
-foreach inst [array names ::member] {
+foreach inst [dict keys $::member] {
     if { [$inst findITerm CLK] != "NULL" } {
         incr registers
     }
