@@ -331,7 +331,12 @@ if { "setup" in $repairs } {
     # Only sizing and pin swaps: on the routed block the new buffers' nets are timed on the placement
     # estimate. On release 1.2's routed database, at a margin of 0.20 ns, 58 buffers in chains timed at
     # +0.197 ns read -1.603 ns once routed and extracted, and the next round's buffering stopped with RSZ-0074.
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_gate_cloning
+    # Buffer removal is left out as well. It judges a removal on the driver's net as built from the global
+    # route, and in a repair after the first that route is the one saved with an earlier round's change:
+    # where it reaches fewer pins than the net has, the session stops with RSZ-0074 ('found route to 1
+    # pins, expected 2'). Sizing and pin swaps read the extraction and the placement estimate only.
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_gate_cloning \
+        -skip_buffer_removal
 }
 if { "skew" in $repairs } {
     delay_early_captures clk $::env(ECO_SETUP_MARGIN)
