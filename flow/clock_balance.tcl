@@ -410,9 +410,11 @@ proc align_axi_clock { figures } {
         set port_net [[$block findBTerm s_axi_aclk] getNet]
         lassign [[lindex $chain 0] getLocation] x y
         for { set index 0 } { $index < $count } { incr index } {
-            set name axi_clock_delay_[expr { [llength $chain] + $index }]
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
-            set output_net [odb::dbNet_create $block $name]
+            # The buffer and the net that it drives take names of their own: a net named like an instance
+            # fails the sign-off's netlist check, and the SPEF reader takes its nodes for the instance's pins.
+            set index_name [expr { [llength $chain] + $index }]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] axi_clock_delay_$index_name]
+            set output_net [odb::dbNet_create $block axi_clock_delay_net_$index_name]
             $output_net setSigType CLOCK
             foreach iterm [$port_net getITerms] {
                 if { [$iterm isInputSignal] } {
