@@ -571,6 +571,17 @@ Software sees these changes:
 * The time stamp (message word 1) of such a message may lie before the
   window's first sample (interface, Message FIFO).
 
+Release 1.7
+-----------
+
+Release 1.7 is a new database of the same block, that of run signoff-17,
+laid out from the same RTL as release 1.6 (commit ``80eb0f1``) by a flow
+whose placement no longer changes from one build to the next. Its ports,
+pin names, pin order, outline, supply taps, register map, ID and TAP
+IDCODE are those of release 1.6, and software sees no change. Every layer
+is made again, so the hand-off is taken together, with the chain order
+from its tester description and the insertion delays from its abstracts.
+
 Test access
 -----------
 

@@ -12,15 +12,43 @@ BIST behind an IEEE 1149.1 TAP, and five timing modes (`func`, `shift`, `capture
 
 The specification is in `doc/` (interface, specification, integration, production test, design review).
 
-**The hand-off is release 1.6**, the database of run signoff-16 at eight threads, the Makefile's default, laid
-out from the RTL of commit `80eb0f1` and built to the final database at commit `103e747`; the stages through
-routing were built at commit `c034bd4` from the same RTL, constraint and flow files and kept by their content.
-`make signoff` at commit `103e747` ended SIGNOFF PASS with 30 passed (`runs/signoff-16.log`),
-with every own check passing. Setup at slow is +0.055 ns in every mode but shift, under the project's aim of
-+0.20 ns, and hold at fast +0.085 ns. No release run (`signoff run --release`) was made for release 1.6. The
-layout above is that routed block.
+**The hand-off is release 1.7**, the database of run signoff-17 at eight threads, the Makefile's default, built
+from a clean checkout of commit `27c1e54` with `make final` and signed off at that commit; its RTL is that of
+release 1.6 (commit `80eb0f1`). `make signoff` ended SIGNOFF PASS with 30 passed (`runs/signoff-17.log`), with
+every own check passing. Setup at slow is +0.044 ns in every mode but shift, under the project's aim of +0.20 ns,
+and hold at fast +0.091 ns. No release run (`signoff run --release`) was made for release 1.7. The layout above
+is that routed block. Commit `49528b1` changes clock stage lines that this layout does not run: a second clean
+build with it wrote the same routed database, byte for byte (run record of the clean builds).
 
 Release 1.4 (tag `v1.4`, commit `37a4f9c`, run signoff-14) stays the last release with a release run.
+
+## Release 1.7
+
+Release 1.7 lays out release 1.6's RTL again with three mends of the flow. A clean checkout of release 1.6's
+files stopped in the ECO stage, since the layout changed from one build to the next and some layouts met a stop
+in its setup repair (run record of the clean builds):
+
+| defect | mend | check |
+|---|---|---|
+| The cells that the placement moves into each macro's channel were taken in the order of their database handles' addresses, so each session spread them differently and no two builds gave the same layout | they are taken in the order in which they are found, which follows the database (`flow/channel_cells.tcl`) | two sessions on one floorplan database placed the 1,627 cells at different locations before the mend and at the same ones after it; two clean builds with the mend wrote the same databases, byte for byte, through the clock stage and again after the detailed route |
+| The ECO stage's setup repair stopped with RSZ-0074 (no global route to a pin) in its buffer removal, in the repair of round 1 or 2 | the setup repair sizes cells and swaps pins only, without buffer removal (`flow/eco.tcl`) | a clean build of release 1.6's files stopped so in round 2's repair; the repair with the mend went through on the same database and extraction |
+| A buffer that lengthens the AXI tree's delay chain on the global route drove a net of its own name, whose nodes the extraction's reader takes for the buffer's pins (STA-1652) | the net is named `axi_clock_delay_net_<n>` (`flow/clock_balance.tcl`, commit `49528b1`) | on that clean build's placed database the clock stage lengthened the chain and no net was named like an instance; on release 1.7's placed database the chain keeps its length and the clock stage at `49528b1` wrote the same bytes as at `27c1e54` |
+
+Run signoff-17 (run record of signoff-17) built the block at eight threads:
+
+| figure | run signoff-17 (release 1.7) | run signoff-16 (release 1.6) |
+|---|---|---|
+| global route setup, end of repair | -1.02 ns, 7 slew misses | -0.63 ns, 13 slew misses |
+| ECO stage | round 0 -1.064 ns and 2 slew misses; round 2 kept at +0.044 ns, three repairs | round 0 -0.780 ns and 5 slew misses; round 2 kept at +0.055 ns, three repairs |
+| clk skew before any trim (ECO's extraction) | 0.534 ns | 0.635 ns, over the 0.6 ns limit |
+| setup at slow, sign-off | +0.044 ns, `u_snap_b0.rdata[16]` to bank 4's `din[24]` | +0.055 ns, `u_snap_b0.rdata[16]` to bank 4's `din[29]` |
+| hold at fast, sign-off | +0.091 ns | +0.085 ns |
+| clk insertion / skew, slow, extracted | 2.632 / 0.501 ns | 2.708 / 0.505 ns |
+| clk insertion / skew, fast, extracted | 1.158 / 0.240 ns | 1.202 / 0.258 ns |
+| AXI against clk at the crossing registers, slow | 0.048 ns late | 0.036 ns late |
+| hold cells | 859, 1.26% of area | 882, 1.30% |
+| cell area | 1,110,072 um2 | 1,108,983 um2 |
+| power / IR drop at full load | 64.22 mW / 14.6 mV | 64.08 mW / 14.3 mV |
 
 ## Release 1.6
 
@@ -56,7 +84,7 @@ them, which failed the sign-off and two own checks (run record of signoff-16).
 
 Run signoff-16 (run record of signoff-16) built the block at eight threads:
 
-| figure | run signoff-16 | run signoff-15 (release 1.5) |
+| figure | run signoff-17 | run signoff-15 (release 1.5) |
 |---|---|---|
 | global route setup, end of repair | -0.63 ns, 13 slew misses | -0.04 ns, 17 slew misses |
 | ECO stage | round 0 -0.780 ns and 5 slew misses; round 2 kept at +0.055 ns, three repairs | round 0 -0.050 ns and 7 slew misses; round 2 clean at +0.024 ns, two repairs |
@@ -115,6 +143,7 @@ Run signoff-15 (run record of signoff-15) built the block in one pass from a cle
 
 | release | commit (tag) | run | rebuild |
 |---|---|---|---|
+| 1.6 | `aa17d69` (layout of `80eb0f1`, built at `c034bd4` and `103e747`) | signoff-16 | replaced by release 1.7, the same RTL: a clean checkout did not rebuild its layout, and a clean build stopped in the ECO stage (run record of the clean builds) |
 | 1.5 | `fb935bd` (layout of `6bf1ee1`, signed off at `7dac2b3`) | signoff-15 | `make signoff` at `6bf1ee1`; replaced, since start flags 0.5 to 1.0 sample before the window were lost |
 | 1.4 | `37a4f9c` (`v1.4`) | signoff-14 | `make signoff` at its commit; on this machine its clock stage stops with EST-0104 unless the clock stage fix of release 1.5 is applied |
 | 1.3 | `e585e52` (`v1.3`) | signoff-12 | metal-only change on release 1.2's base. Its ECO scripts, patch and configuration (`eco/`, `signoff/aisrx_window_eco.toml`) run at that commit: `make final FLOW_VARIANT=base`, `make signoff-one FLOW_VARIANT=base`, then `make final FLOW_VARIANT=window-eco` and `make signoff-one FLOW_VARIANT=window-eco`, which goes on only if the base's own report says SIGNOFF PASS. A clean build of the base on another machine missed setup by 37 ps, so release 1.3 is not rebuilt where the base misses its own sign-off |
@@ -123,36 +152,38 @@ Run signoff-15 (run record of signoff-15) built the block in one pass from a cle
 | 1.0 | `10aa83a` (`v1.0`) | signoff-5 | SIGNOFF FAIL; replaced |
 
 Software tells release 1.2 from later ones by WINDOW_PHASE after a core reset (165 on 1.2, 218 from 1.3 on).
+Releases up to 1.6 were placed with the channel cells in an order that changed from one session to the next,
+so a rebuild at their commits gives a layout of its own rather than the released one.
 
 ## Targets and results
 
-Every figure comes from run signoff-16 at eight threads (commit `103e747`, layout of the RTL of `80eb0f1`),
-release 1.6, unless its row names another source.
+Every figure comes from run signoff-17 at eight threads (commit `27c1e54`, layout of the RTL of `80eb0f1`),
+release 1.7, unless its row names another source.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns), slow corner with OCV | setup met in every mode, +0.055 ns at slow (project aim +0.20 ns, missed); hold met, +0.085 ns at fast; extracted | run signoff-16 |
-| cells | about 31,000 | 54,562 logic cells from flat synthesis without its buffers at run signoff-3; 1,108,983 um2 of standard cells at the end | runs signoff-3 and signoff-16 |
+| core clock | 115 MHz (8.695 ns), slow corner with OCV | setup met in every mode, +0.044 ns at slow (project aim +0.20 ns, missed); hold met, +0.091 ns at fast; extracted | run signoff-17 |
+| cells | about 31,000 | 54,562 logic cells from flat synthesis without its buffers at run signoff-3; 1,110,072 um2 of standard cells at the end | runs signoff-3 and signoff-17 |
 | full-load slot | at most 2,100,000 cycles | 1,546,650 cycles; up to 2,898,998 cycles with eight full-length messages in every round (model), within the closest window spacing of 3,065,900; up to 3,116,199 cycles with eight of the largest records in every round (model), which misses it (specification, Canceller) | bench `+test=workload`, `model/worst_slot.py` |
-| MBIST | under 20,000 cycles, all twelve macros | 10,262 cycles from BUSY to DONE (10,260 between the bench's STATUS polls); through the TAP on the final netlist every macro passes, a stuck bit in snapshot B2 raises exactly its fail bit, and the status holds across a core reset before Capture-DR; MBIST power 50.46 mW within the 64.08 mW full load | bench `+test=mbist`, `make check-mbist` and `make check-mbist-power` |
-| outline | about 1.3:1, sized for 52% at RTL freeze, die at most 3,450,000 um2 | core 2,047.20 x 1,576.26 um, 1.2988:1, filled to 51.94% by the frozen netlist (commit `8c8ec75`); die 3,449,724 um2; present fill 55.13% at the floorplan and 60.94% at the end | `make check-utilisation` |
-| clock insertion | at most 3.0 ns per domain with the 5% late derate | clk 2.708 ns at slow and 1.202 ns at fast, AXI 2.357 ns, TCK 0.710 ns at slow, extracted | `make check-clock` |
-| clock skew | at most 0.6 ns per domain | clk 0.505 ns at slow and 0.258 ns at fast, AXI 0.026 ns, TCK 0.072 ns at slow, extracted; clk 0.635 ns on the ECO stage's extraction of the routed database before its trim | `make check-clock`, ECO stage |
-| AXI tree against core | within 0.15 ns at the crossing registers | 0.036 ns late at slow, extracted | `make check-clock` |
-| hold buffers | under 8% of cell area | 882 cells, 1.30% | `make check-hold` |
+| MBIST | under 20,000 cycles, all twelve macros | 10,262 cycles from BUSY to DONE (10,260 between the bench's STATUS polls); through the TAP on the final netlist every macro passes, a stuck bit in snapshot B2 raises exactly its fail bit, and the status holds across a core reset before Capture-DR; MBIST power 50.54 mW within the 64.22 mW full load | bench `+test=mbist`, `make check-mbist` and `make check-mbist-power` |
+| outline | about 1.3:1, sized for 52% at RTL freeze, die at most 3,450,000 um2 | core 2,047.20 x 1,576.26 um, 1.2988:1, filled to 51.94% by the frozen netlist (commit `8c8ec75`); die 3,449,724 um2; present fill 55.13% at the floorplan and 60.98% at the end | `make check-utilisation` |
+| clock insertion | at most 3.0 ns per domain with the 5% late derate | clk 2.632 ns at slow and 1.158 ns at fast, AXI 2.341 ns, TCK 0.688 ns at slow, extracted | `make check-clock` |
+| clock skew | at most 0.6 ns per domain | clk 0.501 ns at slow and 0.240 ns at fast, AXI 0.025 ns, TCK 0.079 ns at slow, extracted; clk 0.534 ns on the ECO stage's extraction of the routed database before its trim | `make check-clock`, ECO stage |
+| AXI tree against core | within 0.15 ns at the crossing registers | 0.048 ns late at slow, extracted | `make check-clock` |
+| hold buffers | under 8% of cell area | 859 cells, 1.26% | `make check-hold` |
 | scan | eight chains within 2% | 8 chains of 887 and 886 registers, spread 0.11%; 7,092 cells shifted through as the tester description lists them | `make check-chains`, `make check-scan` |
-| routing | no overflow, no violation | 0 overflow, 0 router violations; routing and LVS pass | run signoff-16 |
+| routing | no overflow, no violation | 0 overflow, 0 router violations; routing and LVS pass | run signoff-17 |
 | WINDOW_PHASE reset | 218 | 218 read in the first access after a core reset, on the RTL and on the final netlist | bench `+window_reset`, gate simulation |
-| coverage | 90% of lines and branches | 97.21% lines, 95.25% branches | run signoff-16 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | run signoff-16, record of the surviving mutants |
-| DRC and LVS | no marker, every pin matched | DRC passes (the kit's main rules; its extra rules left out, as at a release); LVS 12 of 12; antenna passes | run signoff-16 |
-| equivalence, gate simulation | final netlist equal to the RTL, every run on both netlists | equivalence passes; gate simulation passes, every run on both netlists | run signoff-16 |
-| electrical | Liberty's slew, capacitance, fanout; a buffer at each port | pass at every corner | run signoff-16 |
-| crossings | every crossing listed and of its scheme | pass, the TAP's fail bits included | run signoff-16 |
-| power and IR | 24 mV (2%) at 1.25 x full load | 64.08 mW and 14.3 mV (1.19%) at full load with the six TopMetal1 taps per rail | run signoff-16 |
+| coverage | 90% of lines and branches | 97.21% lines, 95.25% branches | run signoff-17 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | run signoff-17, record of the surviving mutants |
+| DRC and LVS | no marker, every pin matched | DRC passes (the kit's main rules; its extra rules left out, as at a release); LVS 12 of 12; antenna passes | run signoff-17 |
+| equivalence, gate simulation | final netlist equal to the RTL, every run on both netlists | equivalence passes; gate simulation passes, every run on both netlists | run signoff-17 |
+| electrical | Liberty's slew, capacitance, fanout; a buffer at each port | pass at every corner | run signoff-17 |
+| crossings | every crossing listed and of its scheme | pass, the TAP's fail bits included | run signoff-17 |
+| power and IR | 24 mV (2%) at 1.25 x full load | 64.22 mW and 14.6 mV (1.22%) at full load with the six TopMetal1 taps per rail | run signoff-17 |
 | abstracts | each mode's view within 20 ps of the block | all ten modes and corners pass | `make check-abstracts` |
-| bench | all runs under 40 s together | 12 runs pass in 55 s (44 s in CI at commit `f8e2fd4`) | run signoff-16 and CI |
-| sign-off | SIGNOFF PASS in all five modes | SIGNOFF PASS, 30 passed (no release run) | run signoff-16 |
+| bench | all runs under 40 s together | 12 runs pass in 60 s (44 s in CI at commit `f8e2fd4`) | run signoff-17 and CI |
+| sign-off | SIGNOFF PASS in all five modes | SIGNOFF PASS, 30 passed (no release run) | run signoff-17 |
 
 ## RTL changes since the freeze
 
@@ -185,19 +216,21 @@ routed GDS with the project's floorplan, macro, pin, grid, scan, capture registe
 clock-gate, global-route repair, routing and ECO scripts; the hand-off views with a tester description generated
 from the final database; the integration and production test chapters; the five receiver defects of release 1.4
 (search end, stale records, canceller ramps, start flags at the pass start, MBIST status across a core reset) and
-the start flags before the window's first sample of release 1.5. Release 1.6 (run signoff-16) is signed off at
-eight threads with every own check passing, and is the hand-off; on its routed database `make
-check-spare-access` reached all 1,960 spare pins of 56 groups without a violation (run record of signoff-16).
-Nothing stands in `signoff/pending`.
+the start flags before the window's first sample of release 1.5. Release 1.7 (run signoff-17) is signed off at
+eight threads with every own check passing, and is the hand-off. Two clean builds of its files at eight threads
+on this machine wrote the same routed database, byte for byte (run record of the clean builds). Nothing stands
+in `signoff/pending`.
 
 Open:
 
-- Setup margin: +0.055 ns at slow in run signoff-16, under the project's aim of +0.20 ns, on the write-back
-  class (`u_snap_b0.rdata[16]` to bank 4's `din[29]`, design review S2). The global route repair ended at -0.63 ns with 13 slew misses, and the
-  ECO stage needed three repairs and kept its second. No second thread count was built.
-- The clk skew before the ECO stage's trim was 0.635 ns, over the 0.6 ns that release 1.4 met before any trim;
-  the trim brought it to 0.498 ns and the sign-off reads 0.505 ns (run record of signoff-16).
-- No release run (`signoff run --release`) was made for release 1.5 or 1.6.
+- Setup margin: +0.044 ns at slow in run signoff-17, under the project's aim of +0.20 ns, on the write-back
+  class (`u_snap_b0.rdata[16]` to bank 4's `din[24]`, design review S2). The global route repair ended at -1.02 ns
+  with 7 slew misses, and the ECO stage needed three repairs and kept its second. No second thread count was
+  built.
+- No release run (`signoff run --release`) was made for release 1.5, 1.6 or 1.7, and `make check-spare-access`
+  was not run on release 1.7's database (release 1.6's passed it).
+- Builds on other machines were not compared with this machine's; the builds that stopped elsewhere were of
+  release 1.6's files, whose layout changed from one build to the next.
 - Worst-case search: eight of the largest records in every round of both channels take 3,111,799 to 3,116,199
   cycles, over the closest window spacing of 3,065,900, since the canceller's span took in the ramps. In that
   case every second window goes unsearched (specification, Canceller; design review C8).
@@ -216,16 +249,17 @@ Open:
 - Design review of release 1.4: S2, S3, S6, S7, S8, S10 and S15 stay open as the design review states them. No
   RTL run reaches the worst-case slot (C8).
 
-Weaknesses found and left: `flow/channel_cells.tcl` takes a bank's registers in the order of a Tcl array of
-database handles, so two sessions on the same placed database moved 1,622 and 1,624 cells (run record of layout
-16); the ECO stage's last repairs are smaller than what rerouting their nets moves: round 2's repair resized
-one cell, and the route of its 29 nets took the worst setup from +0.055 to -0.0185 ns (run record of
-signoff-16); the bench takes 44 to 76 s against the 40 s aim, which slows the gate simulation and
+Weaknesses found and left: the ECO stage's last repairs are smaller than what rerouting their nets moves:
+round 2's repair resized one cell and swapped the pins of 15, and the route of its 47 nets took the worst setup
+from +0.044 to -0.081 ns (run record of signoff-17); the clock stage's AXI delay buffers and the clock trunk's
+buffers take the same name prefix as their nets, told apart only by the counter after it (no clash in release
+1.7); a direct call of buffer removal's slew estimate (`rsz::check_slew_after_buffer_rm`) crashed OpenROAD, so
+which nets lack a global route to a pin was not listed (run record of the clean builds); the bench takes 44 to 76 s against the 40 s aim, which slows the gate simulation and
 the mutants; the collision case's edge for mutants 0 and 14 rests on a timing quotient placed at a rounding edge
 (run record of the surviving mutants); the power window's goals rest on the model's schedule of the first
 cancellation, since the bench cannot see the canceller's writes, and the comment beside the window in
-`signoff/aisrx.toml` gives the model's times before the ramped span; runs repeat at a fixed thread count only on
-the same machine; full-scale bursts leave edge overshoot at the ends of the cancelled span; the extraction reads
+`signoff/aisrx.toml` gives the model's times before the ramped span; builds repeat only at the same thread
+count, and were compared on one machine only; full-scale bursts leave edge overshoot at the ends of the cancelled span; the extraction reads
 signal capacitance below the global-route estimate; the router takes up trunk nets in every ECO and the flow
 routes them again on their own; six of the review's cases do not hold SLOT_CYCLES to the model within 1%; the
 fifo_overflow run's last window reads 29,944 cycles against the model's 28,543, beyond its note tolerance, since
