@@ -31,7 +31,9 @@ placement and clock tree databases; their global route databases differ in their
 cells, masters, locations, orientations, connections and routing guides, and their global route logs
 agree in every figure. Their detailed route databases and their routed databases after fill have the same
 bytes again. Build B2 ran its clock stage and every later stage at commit ``49528b1`` (below), whose change
-those stages of build B2 did not run.
+those stages of build B2 did not run. Build B2's ECO stage read the same figures in every round as build B's
+and kept round 2 as well; its final database has the same bytes as build B's, and its GDS differs from build
+B's only in the dates of the library and of its structures (every other GDS record equal).
 
 The ECO stage's buffer removal
 ------------------------------

@@ -117,5 +117,9 @@ Not met or not run
 - Setup is +0.044 ns, under the project's aim of +0.20 ns. The worst class is again the write-back from a
   capture register to its bank's ``din`` (design review S2).
 - Global route repair ended at -1.02 ns with 7 slew misses.
-- ``make check-spare-access`` was not run on this database.
+- ``make check-spare-access`` (outside ``check-own`` and the sign-off) ran afterwards on the final database
+  and failed with one violation::
+
+      FAIL Metal Spacing, net:net6258 net:spare_7_low, (854.0200, 304.4000) - (854.1950, 304.6000) on Layer Metal2
+      spare access check: 1 failed, 1 violations at spare nets (0 among held nets alone) and 0 unrouted nets over 1960 pins of 56 groups
 - No second thread count and no release run.

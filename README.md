@@ -18,7 +18,8 @@ release 1.6 (commit `80eb0f1`). `make signoff` ended SIGNOFF PASS with 30 passed
 every own check passing. Setup at slow is +0.044 ns in every mode but shift, under the project's aim of +0.20 ns,
 and hold at fast +0.091 ns. No release run (`signoff run --release`) was made for release 1.7. The layout above
 is that routed block. Commit `49528b1` changes clock stage lines that this layout does not run: a second clean
-build with it wrote the same routed database, byte for byte (run record of the clean builds).
+build with it wrote the same final database, byte for byte, and a GDS that differs only in its dates (run record
+of the clean builds).
 
 Release 1.4 (tag `v1.4`, commit `37a4f9c`, run signoff-14) stays the last release with a release run.
 
@@ -30,7 +31,7 @@ in its setup repair (run record of the clean builds):
 
 | defect | mend | check |
 |---|---|---|
-| The cells that the placement moves into each macro's channel were taken in the order of their database handles' addresses, so each session spread them differently and no two builds gave the same layout | they are taken in the order in which they are found, which follows the database (`flow/channel_cells.tcl`) | two sessions on one floorplan database placed the 1,627 cells at different locations before the mend and at the same ones after it; two clean builds with the mend wrote the same databases, byte for byte, through the clock stage and again after the detailed route |
+| The cells that the placement moves into each macro's channel were taken in the order of their database handles' addresses, so each session spread them differently and no two builds gave the same layout | they are taken in the order in which they are found, which follows the database (`flow/channel_cells.tcl`) | two sessions on one floorplan database placed the 1,627 cells at different locations before the mend and at the same ones after it; two clean builds with the mend wrote the same databases, byte for byte, through the clock stage and again from the detailed route to the final database |
 | The ECO stage's setup repair stopped with RSZ-0074 (no global route to a pin) in its buffer removal, in the repair of round 1 or 2 | the setup repair sizes cells and swaps pins only, without buffer removal (`flow/eco.tcl`) | a clean build of release 1.6's files stopped so in round 2's repair; the repair with the mend went through on the same database and extraction |
 | A buffer that lengthens the AXI tree's delay chain on the global route drove a net of its own name, whose nodes the extraction's reader takes for the buffer's pins (STA-1652) | the net is named `axi_clock_delay_net_<n>` (`flow/clock_balance.tcl`, commit `49528b1`) | on that clean build's placed database the clock stage lengthened the chain and no net was named like an instance; on release 1.7's placed database the chain keeps its length and the clock stage at `49528b1` wrote the same bytes as at `27c1e54` |
 
@@ -218,7 +219,7 @@ from the final database; the integration and production test chapters; the five 
 (search end, stale records, canceller ramps, start flags at the pass start, MBIST status across a core reset) and
 the start flags before the window's first sample of release 1.5. Release 1.7 (run signoff-17) is signed off at
 eight threads with every own check passing, and is the hand-off. Two clean builds of its files at eight threads
-on this machine wrote the same routed database, byte for byte (run record of the clean builds). Nothing stands
+on this machine wrote the same final database, byte for byte (run record of the clean builds). Nothing stands
 in `signoff/pending`.
 
 Open:
@@ -227,8 +228,10 @@ Open:
   class (`u_snap_b0.rdata[16]` to bank 4's `din[24]`, design review S2). The global route repair ended at -1.02 ns
   with 7 slew misses, and the ECO stage needed three repairs and kept its second. No second thread count was
   built.
-- No release run (`signoff run --release`) was made for release 1.5, 1.6 or 1.7, and `make check-spare-access`
-  was not run on release 1.7's database (release 1.6's passed it).
+- No release run (`signoff run --release`) was made for release 1.5, 1.6 or 1.7.
+- Spare cell access: `make check-spare-access` on release 1.7's final database reached the 1,960 pins of 56
+  groups with 1 violation, a Metal2 spacing between `net6258` and spare group 7's tie-low net at (854.02,
+  304.40) um (run record of signoff-17); release 1.6's database passed it with none.
 - Builds on other machines were not compared with this machine's; the builds that stopped elsewhere were of
   release 1.6's files, whose layout changed from one build to the next.
 - Worst-case search: eight of the largest records in every round of both channels take 3,111,799 to 3,116,199
