@@ -189,23 +189,21 @@ power-sources: final
 	ODB=$(OUT)/final.odb $(OPENROAD) flow/power_sources.tcl > $(OUT)/power_sources.log
 	python3 flow/power_sources.py $(OUT)/power_sources.log $(SIGNOFF_CONFIG)
 
-# Every stage whose inputs changed (from a clean checkout, all of them), then the sign-off beside the
-# hand-off views and the project's own checks; the wire estimate and MBIST power checks wait for the
-# sign-off's parasitics and power report. Stages rerun by the content of their inputs, so a stage kept
-# from an earlier run was built from the same files.
+# Every stage whose inputs changed (from a clean checkout, all of them), then the hand-off views, the sign-off and
+# the project's own checks. Stages rerun by the content of their inputs, so a stage kept from an earlier run was
+# built from the same files. The three parts run one after another, each at NUM_CORES, since side by side they
+# held 21 GB at eight threads (run record of the sign-off's memory); the wire estimate and MBIST power checks read
+# the sign-off's parasitics and power report.
 SIGNOFF_OUT := build/signoff/$(notdir $(OUT))-full
 # e.g. SIGNOFF_ARGS=--record to renew runs/signoff.csv from this run
 SIGNOFF_ARGS ?=
 
 signoff: power-sources
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(OUT)/signoff.log 2>&1 & run=$$!; \
 	status=0; \
 	$(MAKE) handoff > $(OUT)/handoff.log 2>&1 || { echo "hand-off views failed, see $(OUT)/handoff.log"; status=1; }; \
-	$(MAKE) check-own OWN_SKIP="check-mbist-power check-rc" || status=1; \
-	wait $$run || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(OUT)/signoff.log 2>&1 || status=1; \
 	tail -40 $(OUT)/signoff.log; \
-	$(MAKE) check-rc || { echo "CHECK FAIL check-rc"; status=1; }; \
-	$(MAKE) check-mbist-power POWER_REPORT=$(SIGNOFF_OUT)/report.json || { echo "CHECK FAIL check-mbist-power"; status=1; }; \
+	$(MAKE) check-own POWER_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
 	exit $$status
 
 include scripts/checks.mk
