@@ -65,3 +65,4 @@ signoff-16-first,606d3f0,signoff,,,,0,0,,first sign-off of layout 16's ECO round
 signoff-16,103e747,signoff,0.055,0.00,0.085,0,0,1108983,SIGNOFF PASS with 30 passed at eight threads (release 1.6; layout of the RTL of 80eb0f1); global route -0.63 ns with 13 slew misses; ECO kept round 2 of three; clk 0.635 ns before the ECO's trim; 2.708 / 0.505 ns at slow extracted; every own check passes
 clean-builds-A,2b87bb4,ECO round 2 (extracted),-0.8924,-2.43,0.100,0,0,,clean build of release 1.6's files at eight threads with a layout of its own; global route -1.43 ns with 17 slew misses; round 2's setup repair stopped with RSZ-0074 in buffer removal; the repair of 27c1e54 went through on the same database
 signoff-17,27c1e54,signoff,0.044,0.00,0.091,0,0,1110072,SIGNOFF PASS with 30 passed at eight threads (release 1.7; RTL of 80eb0f1) from a clean clone; global route -1.02 ns with 7 slew misses; ECO kept round 2 of three; clk 0.534 ns before the ECO's trim; 2.632 / 0.501 ns at slow extracted; every own check passes
+signoff-17b,b388523,signoff,0.044,0.00,0.091,0,0,1110072,SIGNOFF PASS with 31 passed at eight threads on release 1.7's final database; make signoff confined to 8 processors and 22.41 GB peaked at 14.28 GB resident; faults check 258 s; every own check passes

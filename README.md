@@ -19,7 +19,10 @@ every own check passing. Setup at slow is +0.044 ns in every mode but shift, und
 and hold at fast +0.091 ns. No release run (`signoff run --release`) was made for release 1.7. The layout above
 is that routed block. Commit `49528b1` changes clock stage lines that this layout does not run: a second clean
 build with it wrote the same final database, byte for byte, and a GDS that differs only in its dates (run record
-of the clean builds).
+of the clean builds). Run signoff-17b signed that database off again with the files of commit `b388523`, whose
+compiled bench's largest function is a fifth of its former length and whose `make signoff` runs its parts one after another. Confined
+to eight processors and 22.41 GB, it ended SIGNOFF PASS with 31 passed and every own check passing, and held at
+most 14.28 GB (run record of signoff-17b).
 
 Release 1.4 (tag `v1.4`, commit `37a4f9c`, run signoff-14) stays the last release with a release run.
 
@@ -183,7 +186,7 @@ release 1.7, unless its row names another source.
 | crossings | every crossing listed and of its scheme | pass, the TAP's fail bits included | run signoff-17 |
 | power and IR | 24 mV (2%) at 1.25 x full load | 64.22 mW and 14.6 mV (1.22%) at full load with the six TopMetal1 taps per rail | run signoff-17 |
 | abstracts | each mode's view within 20 ps of the block | all ten modes and corners pass | `make check-abstracts` |
-| bench | all runs under 40 s together | 12 runs pass in 60 s (44 s in CI at commit `f8e2fd4`) | run signoff-17 and CI |
+| bench | all runs under 40 s together | 12 runs pass in 84 s (60 s in run signoff-17, before the accesses and cases ran as requests) | run signoff-17b |
 | sign-off | SIGNOFF PASS in all five modes | SIGNOFF PASS, 30 passed (no release run) | run signoff-17 |
 
 ## RTL changes since the freeze
@@ -257,8 +260,8 @@ round 2's repair resized one cell and swapped the pins of 15, and the route of i
 from +0.044 to -0.081 ns (run record of signoff-17); the clock stage's AXI delay buffers and the clock trunk's
 buffers take the same name prefix as their nets, told apart only by the counter after it (no clash in release
 1.7); a direct call of buffer removal's slew estimate (`rsz::check_slew_after_buffer_rm`) crashed OpenROAD, so
-which nets lack a global route to a pin was not listed (run record of the clean builds); the bench takes 44 to 76 s against the 40 s aim, which slows the gate simulation and
-the mutants; the collision case's edge for mutants 0 and 14 rests on a timing quotient placed at a rounding edge
+which nets lack a global route to a pin was not listed (run record of the clean builds); the bench takes 77 to 87 s against the 40 s aim, which slows the gate simulation and
+the mutants, about 12% more since its accesses and cases run as requests (run record of signoff-17b); the collision case's edge for mutants 0 and 14 rests on a timing quotient placed at a rounding edge
 (run record of the surviving mutants); the power window's goals rest on the model's schedule of the first
 cancellation, since the bench cannot see the canceller's writes, and the comment beside the window in
 `signoff/aisrx.toml` gives the model's times before the ramped span; builds repeat only at the same thread
@@ -279,7 +282,7 @@ kit installed at `$PDK_ROOT`.
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement, then the flow's constraint checks, `signoff run --early` on the placed database and the floorplan check |
 | `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final` | the flow by stage; a stage reruns only when the content of its inputs changes; `eco` repairs the routed database on extracted parasitics in rounds, each extracted in a session of its own (`ECO_ROUNDS`, three by default), each repair first trimming the clk skew to 0.05 ns under `ECO_SKEW_AIM` (0.55 ns), buffering long wires on failing setup paths, sizing for setup up to `ECO_SETUP_MARGIN` (0.25 ns), delaying the clock of early capture registers that still miss it, and repairing hold within that margin, and repairing on while setup is under `ECO_SETUP_AIM` (0.20 ns); when no round reaches that aim it keeps the clean round with the most setup slack, and it fails when no round is clean |
 | `make handoff` | GDS, LEF, Liberty timing views for every mode and corner, the scan-inserted netlist, SPEF, SDC and the tester description of the chains and the TAP |
-| `make signoff` | builds every stage whose inputs changed (from a clean checkout, all of them) to GDS, then runs the sign-off beside the hand-off views and the project's own checks, at `NUM_CORES` threads throughout (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | builds every stage whose inputs changed (from a clean checkout, all of them) to GDS, then makes the hand-off views, runs the sign-off and runs the project's own checks, one after another at `NUM_CORES` threads (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make check-spare-access` | on a routed database (`SPARE_ODB`), routes a net to every spare cell's pins with every other net held, outside CI |
 | `make check-own` | the project's own checks: scan shift, four-state reset, MBIST through the TAP, chains, clock, hold, utilisation, MBIST power, the wire estimate against the extraction, and the abstracts against the block |
 | `make unit-map-placed` | a placement picture with each unit's registers in a colour of its own |
@@ -291,3 +294,8 @@ kit installed at `$PDK_ROOT`.
 | `python3 model/error_rate.py` | the message error rate against Eb/N0 in the model (four processes) |
 
 `build/` holds every result and is not committed.
+
+After the layout, `make signoff` at eight threads (the default) held at most 14.28 GB resident in run signoff-17b,
+confined to eight processors and 22.41 GB (16.97 GB with the page cache, 7.54 GB of it in the sign-off command's
+own process), and took 83 minutes. A machine of 24 GB therefore runs it with its defaults. The layout stages were
+not measured under that limit.
