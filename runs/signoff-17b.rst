@@ -72,6 +72,7 @@ The bench runs take longer with the requests. Run one after another on an idle p
 Not checked
 -----------
 
-The run reused built stages; a clean checkout's layout stages were not run under the limit here (the failing
-machine ran them to the end). No figure was taken on a machine of 24 GB itself, and no other thread count was
+The run reused built stages; a clean checkout's layout stages were not run under the limit here. The flow's
+logs of release 1.7's build at eight threads give detailed routing as their largest step, at 4.68 GB; the ECO
+stage's sessions log no figure. No figure was taken on a machine of 24 GB itself, and no other thread count was
 run under the limit.

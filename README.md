@@ -298,4 +298,5 @@ kit installed at `$PDK_ROOT`.
 After the layout, `make signoff` at eight threads (the default) held at most 14.28 GB resident in run signoff-17b,
 confined to eight processors and 22.41 GB (16.97 GB with the page cache, 7.54 GB of it in the sign-off command's
 own process), and took 83 minutes. A machine of 24 GB therefore runs it with its defaults. The layout stages were
-not measured under that limit.
+not run under that limit; in the flow's logs of release 1.7's build at eight threads their largest step is
+detailed routing at 4.68 GB, and the ECO stage's sessions log no figure.
