@@ -1,5 +1,5 @@
 Run signoff-17b: the sign-off's memory on eight processors
-=========================================================
+==========================================================
 
 A clean checkout of release 1.7 (commit ``dbd2a7e``) ran ``make signoff`` with its defaults on a machine with
 8 processors and 24,679,748 kB of memory. Every stage, hand-off view and own check passed, and the sign-off
@@ -18,7 +18,9 @@ run signoff-17 each faulty copy's bench took 13 to 15 minutes to build. Commit `
 the cases in one process each, started by a request, so the compiled bench holds one copy of each. Its
 largest function has 79,567 lines, Verilator takes 5 s, and the whole compile, one job at a time, takes 131 s
 with a largest compiler of 1.0 GB. All twelve runs print the same lines as before, but for the file's line
-numbers and the run times.
+numbers and the run times. A comment line that begins with the word Verilator is read by Verilator as a
+metacomment: the first sign-off attempt with the mended bench stopped on one (BADVLTPRAGMA) in every check
+that builds the bench.
 
 ``make signoff`` ran the sign-off, the hand-off views and the own checks side by side, each at ``NUM_CORES``.
 A first attempt with the new bench and that order, confined like the run below, held 20.94 GB resident after
@@ -36,14 +38,14 @@ stages matched the hashes of these files, so only the supply feed points, the ha
 the own checks ran. Its final database is release 1.7's, byte for byte. ``runs/memory_sampler.py`` read the
 cgroup every 5 s (1,050 samples); figures are GB of 2^30 bytes.
 
-======================== ============ ================= ============================================
-part                     time         peak resident     largest part
-======================== ============ ================= ============================================
-hand-off views           05:02 - 05:09  6.50 GB         eight timing sessions
-sign-off                 05:09 - 06:13  14.28 GB        at 05:30, 6.85 GB in the command's own process
-sign-off, faults check   06:08 - 06:12  10.76 GB        6.69 GB own process, 4.07 GB in compilers
-own checks               06:13 - 06:25  2.60 GB         three checks at a time
-======================== ============ ================= ============================================
+========================== =============== ================ ==============================================
+part                       time            peak resident    largest part
+========================== =============== ================ ==============================================
+hand-off views             05:02 to 05:09  6.50 GB          eight timing sessions
+sign-off                   05:09 to 06:13  14.28 GB         at 05:30, 6.85 GB in the command's own process
+sign-off, faults check     06:08 to 06:12  10.76 GB         6.69 GB own process, 4.07 GB in compilers
+own checks                 06:13 to 06:25  2.60 GB          three checks at a time
+========================== =============== ================ ==============================================
 
 The cgroup's largest use, page cache included, was 16.97 GB; it never reached its limit (failure count 0)
 and nothing was killed (``oom_kill 0``). The command's own process grew to 7.54 GB. ``make signoff`` took
@@ -59,7 +61,7 @@ as in run signoff-17; ``record`` passes against ``runs/signoff.csv``.
 =================================== ================== ==================
 figure                              run signoff-17     run signoff-17b
 =================================== ================== ==================
-threads                             12                 8
+sign-off threads                    12                 8
 faulty copies' bench builds         13 to 15 min       1 min
 faults check                        1,570 s            258 s
 sign-off                            77 min             63 min
