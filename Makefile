@@ -191,9 +191,8 @@ power-sources: final
 
 # Every stage whose inputs changed (from a clean checkout, all of them), then the hand-off views, the sign-off and
 # the project's own checks. Stages rerun by the content of their inputs, so a stage kept from an earlier run was
-# built from the same files. The three parts run one after another, each at NUM_CORES, since side by side they
-# held 21 GB at eight threads (run record of the sign-off's memory); the wire estimate and MBIST power checks read
-# the sign-off's parasitics and power report.
+# built from the same files. The three parts run one after another, each at NUM_CORES, so that each holds its
+# memory alone; the wire estimate and MBIST power checks read the sign-off's parasitics and power report.
 SIGNOFF_OUT := build/signoff/$(notdir $(OUT))-full
 # e.g. SIGNOFF_ARGS=--record to renew runs/signoff.csv from this run
 SIGNOFF_ARGS ?=

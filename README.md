@@ -19,8 +19,7 @@ every own check passing. Setup at slow is +0.044 ns in every mode but shift, und
 and hold at fast +0.091 ns. No release run (`signoff run --release`) was made for release 1.7. The layout above
 is that routed block. Commit `49528b1` changes clock stage lines that this layout does not run: a second clean
 build with it wrote the same final database, byte for byte, and a GDS that differs only in its dates (run record
-of the clean builds). Run signoff-17b signed that database off again with the files of commit `b388523`, whose
-compiled bench's largest function is a fifth of its former length and whose `make signoff` runs its parts one after another. Confined
+of the clean builds). Run signoff-17b signed that database off again with the files of commit `b388523`. Confined
 to eight processors and 22.41 GB, it ended SIGNOFF PASS with 31 passed and every own check passing, and held at
 most 14.28 GB (run record of signoff-17b).
 
@@ -186,7 +185,7 @@ release 1.7, unless its row names another source.
 | crossings | every crossing listed and of its scheme | pass, the TAP's fail bits included | run signoff-17 |
 | power and IR | 24 mV (2%) at 1.25 x full load | 64.22 mW and 14.6 mV (1.22%) at full load with the six TopMetal1 taps per rail | run signoff-17 |
 | abstracts | each mode's view within 20 ps of the block | all ten modes and corners pass | `make check-abstracts` |
-| bench | all runs under 40 s together | 12 runs pass in 84 s (60 s in run signoff-17, before the accesses and cases ran as requests) | run signoff-17b |
+| bench | all runs under 40 s together | 12 runs pass in 84 s | run signoff-17b |
 | sign-off | SIGNOFF PASS in all five modes | SIGNOFF PASS, 30 passed (no release run) | run signoff-17 |
 
 ## RTL changes since the freeze
@@ -261,7 +260,7 @@ from +0.044 to -0.081 ns (run record of signoff-17); the clock stage's AXI delay
 buffers take the same name prefix as their nets, told apart only by the counter after it (no clash in release
 1.7); a direct call of buffer removal's slew estimate (`rsz::check_slew_after_buffer_rm`) crashed OpenROAD, so
 which nets lack a global route to a pin was not listed (run record of the clean builds); the bench takes 77 to 87 s against the 40 s aim, which slows the gate simulation and
-the mutants, about 12% more since its accesses and cases run as requests (run record of signoff-17b); the collision case's edge for mutants 0 and 14 rests on a timing quotient placed at a rounding edge
+the mutants (run record of signoff-17b); the collision case's edge for mutants 0 and 14 rests on a timing quotient placed at a rounding edge
 (run record of the surviving mutants); the power window's goals rest on the model's schedule of the first
 cancellation, since the bench cannot see the canceller's writes, and the comment beside the window in
 `signoff/aisrx.toml` gives the model's times before the ramped span; builds repeat only at the same thread
